@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram_32x46.sv    Behavioural model of the 32-word SRAM
+// ============================================================================
+
+module fakeram_32x46 (
+  output logic [45:0] rd_out,
+  input  logic [4:0] addr_in,
+  input  logic        we_in,
+  input  logic [45:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [45:0] mem [0:31];
+
+  // Plain write, read of the old word
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
