@@ -1,0 +1,118 @@
+.. ==========================================================================
+.. design_review.rst  Plan review findings, fixes and their tests
+.. ==========================================================================
+
+=========================
+Segamat-STC design review
+=========================
+
+1 Plan review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Each finding is listed below with its failing case, severity, fix
+and the test or run that covers it. Section numbers refer to the Segamat-STC
+specification. No test or run in this document has been run yet, so every
+one is marked planned.
+
+==== ======== ================================ ================================ ======================
+No.  Severity Failing case                     Fix                              Covered by
+==== ======== ================================ ================================ ======================
+R1   serious  A block reads its set in A while Every tag write takes the tag    Murphi pipeline model,
+              the block in B marks a clean     port for one cycle, and the      ``test=miss``, planned
+              line dirty or a fill rewrites    block in A reads its set again
+              the set. It then evicts a dirty  (5.2).
+              line as clean or hits a way that
+              now holds another tile.
+R2   serious  A hit behind the other port's    Latency is defined for a hit     hit latency figure in
+              reads or a miss in its bank      with no older block in its bank  ``test=random`` and
+              returns in 14 to 27 cycles, so   and none outstanding on its      ``test=virus``, planned
+              no 12-cycle bound holds for      port (7.1). The 12-cycle limit
+              every hit.                       stays.
+R3   serious  The kit's tag and table models   The project's own behavioural    macro model test,
+              OR each write into the old word, model of each macro is used in   gate-level BIST,
+              and the 128x64 model has no      every simulation (4.1).          planned
+              body, so sweeps and March C-
+              fail in simulation.
+R4   serious  With the table macros in a       The table macros move to the     global route of the
+              24 um spine, about 480 tracks    east end, turned R90 and         top, floorplan check,
+              remain for about 760 link wires, stacked, and the spine keeps no  planned
+              and slices fall under macros.    macro (8.2, 8.3).
+R5   serious  A slice at every bank boundary   One slice per request and return ``test=stream`` in bank
+              gives bank 3 a 15 to 17 cycle    link, at the channel between     3, hit latency per
+              hit and a 10-cycle credit loop,  banks 1 and 2, and pad registers bank, planned
+              so one tile streams at 0.8       for banks 0 and 1 (6.3).
+              blocks per cycle.
+R6   serious  Sized from synthesis alone, the  The outline adds scan flops and  routed bank
+              bank reaches about 56% once scan 1% for buffers, and is corrected utilization in the
+              and hold buffers are added.      from the first routed run (8.1). floorplan check,
+                                                                                planned
+R7   serious  Nothing writes the table after   The table is swept after every   reset four-state
+              power-up, so the first miss      core reset, with the ports       check, ``test=reset``,
+              reads unknown flags and can      closed until the sweep ends      planned
+              drive ``axi_arvalid`` unknown.   (3.2, 4.4).
+R8   serious  A dirty victim held by           The lookup leaves only after     Murphi message model,
+              ``axi_awready`` low is still in  both eviction beats are taken,   ``test=miss``, planned
+              the bank when a later miss on    on the same in-order link as the
+              its tile reads the old L2 copy.  eviction update (5.3).
+R9   serious  The 4 ns scan port budgets leave Each chain's ends are gated by   sign-off timing in
+              about -3 ns of slack in ``func`` ``test_mode``, so case analysis  ``func`` and ``bist``,
+              and ``bist`` at a 1 ns clock.    removes them outside ``shift``   planned
+                                               (2.2).
+R10  serious  With a toggle handshake, the     The core takes the toggle as     ``test=reset``,
+              configuration after a reset of   seen after its reset, a ring     ``test=ring``, planned
+              one side depends on the parity   reset makes no edge, and
+              of earlier writes, and a clear   commands cross as request and
+              or BIST can repeat.              acknowledge (3.2, 3.3, 6.7).
+R11  serious  A core reset in mid-burst drops  ``rst_n`` is also the AXI link's ``test=reset`` with the
+              ``axi_wvalid`` early and orphans reset, so the L2 port is reset   L2 model reset by
+              reads, so later beats and fills  with the core (3.2).             ``rst_n``, planned
+              go to the wrong line.
+R12  minor    At 8 lanes a peak run with one   The rate is stated, and the peak ``test=peak`` at the
+              bank per port reaches 1.0 blocks run spreads each port over two   chosen ``LANES``,
+              per cycle, not 1.98.             banks (7.2).                     planned
+==== ======== ================================ ================================ ======================
+
+The review found sound the tag and table word widths, the macro sizes and
+count, forwarding for one tile and for two tiles alternating, the unloaded
+11-cycle hit, the 32-entry reorder buffers, the plane address and read
+paths, the port budgets at each edge, the IR split and the bump count.
+
+2 Second review
+===============
+
+A second review of the plan raised the five cases below. Their rules are in
+the Segamat-STC specification, section 12.
+
+==== ======== ================================ ================================ ======================
+No.  Severity Failing case                     Fix or reason                    Covered by
+==== ======== ================================ ================================ ======================
+S1   serious  A flush leaves uniform tiles     Flush writes every uniform tile  ``test=ring``, planned
+              only in the table, so after a    to the L2 as a full line, clears
+              surface change they return the   its flag, invalidates every line
+              old surface's data.              and ends after the last write
+                                               response. A flush is required
+                                               before the base changes (12.1).
+S2   serious  A ring reset during BIST leaves  Every command drains and closes  ``test=ring``, planned
+              March patterns that read as      the request and depth ports,
+              valid tags and table entries,    BIST ends with the reset sweeps,
+              and BIST did not drain the       and a started command always
+              ports.                           finishes (12.2).
+S3   serious  A core reset during a ring       The acknowledge resets to 1, so  ``test=reset``, planned
+              command repeats the command or   a request still high is
+              hangs the handshake.             acknowledged without running and
+                                               reported in ``STATUS.aborted``.
+                                               A new command is taken only
+                                               after the request is seen low
+                                               (12.3).
+S4   serious  Nothing writes the depth-clear   The depth port writes a state,   ``test=depth``, planned
+              state.                           a clear sets
+                                               ``CLEAR_VALUE.depth``, a reset
+                                               sets 0, and the codes are the
+                                               depth unit's (12.4).
+S5   serious  Blocking misses cannot sustain   Open. The bank keeps its         AXI rate printed by
+              the AXI rate that the virus run  blocking miss this round, and    ``test=virus``,
+              needs.                           the rate is measured (12.5).     planned
+==== ======== ================================ ================================ ======================

@@ -1,0 +1,1156 @@
+.. ==========================================================================
+.. specification.rst  Segamat-STC design specification
+.. ==========================================================================
+
+=========================
+Segamat-STC specification
+=========================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+Segamat-STC is the stencil bit-plane cache of one render-backend slice. It
+takes 4x4-pixel blocks from the raster stage on two request ports, tests and
+updates their stencil values, and returns a 16-bit pass mask for every block
+on the response port of the same number, in request order. It is built in
+ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with hold also
+closed at the fast corner. The ports, packing and registers are given in the
+Segamat-STC interface description, which this document follows.
+
+The stencil values of an 8x8-pixel tile are held as eight bit planes of 64
+bits, so a write mask touches only the planes it names. Blocks go to four
+identical banks by ``tile[1:0]``. Each bank caches 128 tile lines in eight
+plane SRAMs and a four-way tag SRAM, and its pipeline tests and updates every
+covered pixel with all eight stencil operations. A uniform-tile table at the
+top holds a uniform flag and value for every tile and a depth-clear state for
+every group of four tiles, which the depth unit reads and writes over its own
+port. A miss looks its tile up in the table first, and a uniform tile is
+filled from the table without an L2 read. Lines are filled from and written
+back to the L2 over a 256-bit AXI4 master port. A byte-wide register ring on
+its own clock sets the surface layout and starts flush, clear and BIST.
+
+1.2 Levels
+----------
+
+The design has two levels. The top level ``stc_top`` holds the ingress,
+crossbar, return, table, AXI, command and ring logic and the two table
+macros. The partition ``stc_bank`` is hardened once and placed four times,
+as ``u_bank0`` to ``u_bank3`` from west to east. The planning estimates are
+24,000 instances for a bank and 14,000 for the top's own logic, with 38
+macros in all. The package constant ``LANES`` sets the bank's pixel lanes. It
+is 16 as planned and may be set from 8 to 16 at the first synthesis to bring
+the bank nearest its estimate.
+
+1.3 Units
+---------
+
+The units are listed below, one module to a file. SRAMs, clock gates and
+synchronizers are used only through their wrappers.
+
+==================== ====== ==================================================
+Module               Level  Function
+==================== ====== ==================================================
+``stc_ingress``      top    skid buffers, face rewrite, sequence numbers,
+                            reorder-buffer credits
+``stc_xbar``         top    routing by ``tile[1:0]``, round-robin arbitration,
+                            bank input credits
+``stc_spine_slice``  top    register slice or pad register of a spine link
+``stc_return``       top    one 32-entry reorder buffer per port
+``stc_utt``          top    uniform-tile table, depth port, table sweeps and
+                            walks
+``stc_axi``          top    fill and write queues, read-after-write hold,
+                            AXI4 bursts
+``stc_ctrl``         top    reset sweeps, port opening, command sequencing,
+                            command handshake
+``stc_ring_node``    both   ring node, one byte stage, with a bank's registers
+``stc_ring_regs``    top    registers of node 0, ring side of the command
+                            handshake
+``stc_bist``         both   March C- engine over the level's SRAMs
+``stc_bank_fifo``    bank   input FIFO of stage I with its credit pulses
+``stc_bank_tag``     bank   tag lookup, victim pointers, tag sweep
+``stc_bank_fwd``     bank   in-flight line tracking and forward select
+``stc_pixel_lane``   bank   per-pixel test, stencil operation, write-mask
+                            merge
+``stc_bank_miss``    bank   miss, eviction, fill and bank commands, uniform
+                            detection
+``stc_sram_plane``   bank   wrapper of ``fakeram7_128x64`` with BIST mux
+``stc_sram_tag``     bank   wrapper of ``fakeram_32x46`` with BIST mux
+``stc_sram_utt``     top    wrapper of ``fakeram7_2048x39`` with BIST mux
+``stc_clock_gate``   both   wrapper of ``ICGx1_ASAP7_75t_R``
+``stc_sync``         both   two-stage synchronizer
+==================== ====== ==================================================
+
+2 Clocks and modes
+==================
+
+2.1 Clocks
+----------
+
+The design has the two clocks below. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps on both, in every mode and at both corners, with 5% on-chip
+variation on cells and nets.
+
+============ ==================================== ===========================
+Clock        Rate                                 Clocks
+============ ==================================== ===========================
+``clk``      1.0 GHz in ``func`` and ``bist``,    every pipeline, SRAM and
+             100 MHz in ``shift``                 BIST engine
+``ring_clk`` 100 MHz in every mode, asynchronous  the ring nodes and their
+             to ``clk``                           registers
+============ ==================================== ===========================
+
+2.2 Timing modes
+----------------
+
+Three modes are signed off. Each holds the values below by case analysis.
+``bist_select`` is the output pin of the BIST engine's select register, so
+that in ``bist`` every SRAM is timed from its engine. Every chain's scan input
+and output is gated by ``test_mode`` at each level's ports, so the scan paths
+are removed in ``func`` and ``bist``.
+
+========= ============ =========== ============= =============== ==============
+Mode      Period       ``scan_en`` ``test_mode`` ``bist_select`` Paths timed
+========= ============ =========== ============= =============== ==============
+``func``  1.0 ns       0           0             0               functional
+``shift`` 10 ns        1           1             free            scan shift
+``bist``  1.0 ns       0           0             1               BIST engines
+                                                                 to the SRAMs
+========= ============ =========== ============= =============== ==============
+
+2.3 Port budgets
+----------------
+
+Each interface's budget below applies to inputs and outputs alike and counts
+from the mean clock arrival at the port registers. In ``shift`` every timed
+port has 4 ns. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with
+5 fF.
+
+============================== ======================= ======================
+Ports                          Budget                  Modes
+============================== ======================= ======================
+``req*``                       450 ps                  ``func``, ``bist``
+``rsp*``                       400 ps                  ``func``, ``bist``
+``dep_*``                      400 ps                  ``func``, ``bist``
+``axi_*``                      550 ps                  ``func``, ``bist``
+``ring_in_*``, ``ring_out_*``  4 ns on ``ring_clk``    every mode
+``scan_*``, ``test_mode``      4 ns                    every mode
+============================== ======================= ======================
+
+2.4 Crossings
+-------------
+
+Signals cross between ``clk`` and ``ring_clk`` only through ``stc_sync`` or
+as data held stable while a synchronized level qualifies it. Every crossing
+and both asynchronous resets are bounded by a maximum delay of 1.0 ns, with
+the hold check removed. The crossings are listed below.
+
+============================== ================ ==============================
+Signal                         Direction        Scheme
+============================== ================ ==============================
+``rst_n``                      pin to clk       reset synchronizer, then the
+                                                distribution register
+``ring_rst_n``                 pin to ring_clk  reset synchronizer, then the
+                                                distribution register
+``ring_rst_n``                 pin to clk       synchronizer, the core's ring
+                                                reset flag (section 3.3)
+configuration toggle           ring_clk to clk  synchronizer
+configuration registers 0 to 4 ring_clk to clk  qualified by the toggle
+command request                ring_clk to clk  synchronizer
+command code                   ring_clk to clk  qualified by the request
+acknowledge, running           clk to ring_clk  synchronizer
+top aborted and BIST results   clk to ring_clk  qualified by the acknowledge
+open, AXI error request        clk to ring_clk  synchronizer
+AXI error acknowledge          ring_clk to clk  synchronizer
+bank BIST done                 clk to ring_clk  synchronizer, in each bank
+bank BIST faults               clk to ring_clk  qualified by the bank's done
+============================== ================ ==============================
+
+3 Resets
+========
+
+3.1 Distribution
+----------------
+
+The raw ``rst_n`` passes a two-stage ``stc_sync`` on ``clk`` and one
+distribution register. The register's output is the reset of every top unit
+and drives each bank's ``rst_n`` port, which the bank uses directly, so every
+register of the core is cleared on the same edge. The raw ``ring_rst_n`` is
+treated the same way on ``ring_clk`` and reaches the top's ring node and each
+bank's ``ring_rst_n`` port. Every flip-flop has a synchronous reset. Every
+control register is reset. Wide data registers are not, where a reset valid
+bit guards them. The enable register of every clock gate resets to 1, so that
+the registers behind the gate see the reset on the next edge. Equal depth
+matters because the crossbar's credits and the bank input FIFOs must be
+cleared on the same edge. If the flow copies the distribution register for
+each region, every copy is loaded from the one synchronizer.
+
+3.2 Core reset alone
+--------------------
+
+A core reset ends every transfer on the core's ports and clears the core
+without touching the ring's registers.
+
+* Blocks accepted and not yet returned are dropped without a response, and
+  ``rspN_valid`` falls. Depth requests not yet answered are dropped.
+* The L2 port is reset with the core, because ``rst_n`` is also the reset of
+  the AXI link and of its L2 side. Bursts in progress and unanswered
+  transfers are abandoned on both sides.
+* After the internal reset ends, each bank sweeps its tag SRAM and ``stc_utt``
+  sweeps both table macros (section 4.4). Every line is then invalid, with
+  dirty data lost, every tile is non-uniform and every depth state is 0.
+* The request and depth ports stay not ready, and ``axi_bready`` and
+  ``axi_rready`` stay low, until the sweeps end. The ports open no later
+  than 2,080 ``clk`` cycles after ``rst_n`` rises.
+* The core copies registers 0 to 4 of the top node once at the end of the
+  sweep, before its ports open, and takes the synchronized configuration
+  toggle as already seen.
+* A running command ends. Because the acknowledge resets to 1, a pending
+  request is acknowledged without being run, and ``STATUS.aborted`` is set
+  (section 6.7).
+
+3.3 Ring reset alone
+--------------------
+
+A ring reset clears the ring without disturbing traffic.
+
+* Every ring register goes to its reset value (``STENCIL_CTRL`` to 3, the
+  other RW registers to 0, the sticky ``STATUS`` bits to 0).
+* The core keeps its configuration copy. While the core's synchronized copy
+  of ``ring_rst_n`` is asserted, its last-seen toggle level follows the
+  synchronized toggle and no copy is made, so the toggle's return to 0 makes
+  no edge. The next write to any of registers 0 to 4 copies all five,
+  including the reset values of those not rewritten.
+* A command that has started finishes and then acknowledges. Its outcome is
+  recorded in ``STATUS`` only if the ring node sees it still running after
+  the ring reset. ``STATUS.busy`` stays 1 until that acknowledge has
+  fallen.
+* Bytes in the ring are dropped, and so are bytes that arrive while the
+  reset is asserted. Bytes in the first four ``ring_clk`` cycles after it
+  ends can be dropped, and every byte from the fifth cycle on is taken, but
+  none before the fourth. ``ring_out_valid`` is low from the fifth
+  ``ring_clk`` edge after ``ring_rst_n`` falls until bytes that entered after
+  the reset reach the output.
+* The core drops its AXI error request while its synchronized copy of
+  ``ring_rst_n`` is asserted (section 6.7).
+
+With both resets asserted, as at power-up, both sets of effects apply.
+
+3.4 Reset timeline
+------------------
+
+A reset pin is sampled on the first edge of its clock after it changes, and
+that edge can miss it, so each change takes up to one cycle to be captured,
+two cycles in the synchronizer and one in the distribution register. The
+logic therefore enters reset up to four cycles after the pin falls and leaves
+it up to four cycles after the pin rises. Transfers in the cycles before the
+internal reset takes effect are ended by it. No port accepts a transfer while
+the logic behind it is in reset.
+
+3.5 Minimum lengths
+-------------------
+
+Each reset must be held long enough to be captured, pass the synchronizer
+and the distribution register, and clear every register, clock gate and
+handshake behind it. The steps for ``rst_n`` are listed below.
+
+======================================================= ============
+Step                                                    ``clk``
+                                                        cycles
+======================================================= ============
+capture of the asynchronous assertion                   1
+synchronizer                                            2
+distribution register                                   1
+clock-gate enables opened, then gated registers cleared 2
+minimum length of ``rst_n``                             6
+======================================================= ============
+
+``rst_n`` must still be low when the last step ends, because the L2 side of
+the AXI link is reset by the same pin and must not leave reset before the
+port's valid outputs have fallen. The minimum is therefore 6 ``clk`` cycles,
+which is 6 ns with ``clk`` at 1.0 GHz and 60 ns with ``clk`` at 100 MHz. No
+``ring_clk`` length is needed. While a command is requested, the acknowledge
+that the core reset sets stays high until the ring has seen it and dropped
+the request, so the ring always sees it. With no request high, the ring need
+not see it. The core's synchronizers of the ring's levels are not cleared by
+the core reset and keep sampling through it, so the levels are valid when
+the reset ends. The L2's own minimum reset length applies as well.
+
+The ring reset must clear the ring, which takes the same steps as above on
+``ring_clk``, and the core's ring reset flag must still hold while the
+toggle's return to 0 reaches the core. The toggle is
+cleared at most 5 ``ring_clk`` cycles after ``ring_rst_n`` falls (capture,
+two synchronizer stages, distribution register, clearing edge). The core's
+last-seen level follows it at most 4 ``clk`` cycles later (capture, two
+stages, last-seen register), and the core's flag holds for at least one
+``clk`` cycle after ``ring_rst_n`` rises. The requirements are listed below.
+
+==================================================== ========== ==========
+Requirement                                          ``clk`` at ``clk`` at
+                                                     1.0 GHz    100 MHz
+==================================================== ========== ==========
+ring registers cleared, 6 ``ring_clk`` cycles        60 ns      60 ns
+toggle followed, 5 ``ring_clk`` + 3 ``clk`` cycles   53 ns      80 ns
+minimum length of ``ring_rst_n``                     80 ns      80 ns
+==================================================== ========== ==========
+
+The minimum of ``ring_rst_n`` is 8 ``ring_clk`` cycles, or 80 ns, which
+covers both rates of ``clk``. The testbench applies each reset at exactly its
+minimum length.
+
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+The design uses the 38 macros below. Each is single-ported with no bit mask,
+so a plane read and a plane write cannot share a cycle, and tag and table
+updates are read-modify-write. Every simulation uses the project's own
+behavioural model of each macro, with a plain write, a read of the old word
+and unknown read data after a cycle with ``ce_in`` low. The RTL never uses
+read data after such a cycle.
+
+==================== ===== ===================== ========= ========= ========
+Macro                Count Size (um)             Area      Use       Power
+                                                 (um2)               (mW)
+==================== ===== ===================== ========= ========= ========
+``fakeram7_128x64``  32    16.72 x 21.60         361.2     planes,   3.0
+                                                           8 a bank
+``fakeram_32x46``    4     6.08 x 11.20          68.1      tags,     1.5
+                                                           1 a bank
+``fakeram7_2048x39`` 2     20.33 x 166.60        3,387     table     5.0
+==================== ===== ===================== ========= ========= ========
+
+The power figures are estimates at one access per cycle, used for the IR
+analysis. All macro pins are on M4 along one long edge.
+
+4.2 Word layouts
+----------------
+
+A tile's set index is ``tile[6:2]`` and its tag ``tile[13:7]``. Line
+``4*set + way`` is the address of all eight plane SRAMs, and bit ``p`` of
+plane ``k``'s word is bit ``k`` of pixel ``p``. The tag word of a set is laid
+out as below.
+
+=========== ============================================
+Bits        Field
+=========== ============================================
+9w+6:9w     tag of way ``w`` (``w`` = 0 to 3)
+9w+7        valid of way ``w``
+9w+8        dirty of way ``w``
+37:36       victim pointer of the set
+45:38       0
+=========== ============================================
+
+The table word of group ``g`` (tiles ``4g`` to ``4g+3``, ``g`` =
+``tile[13:2]``) is held in macro ``g[0]`` at address ``g[11:1]`` and laid out
+as below. Field ``k`` belongs to tile ``4g+k``, which lives in bank ``k``.
+
+=========== ============================================
+Bits        Field
+=========== ============================================
+9k+7:9k     uniform value of tile ``4g+k`` (``k`` = 0 to 3)
+9k+8        uniform flag of tile ``4g+k``
+38:36       depth-clear state of group ``g``
+=========== ============================================
+
+4.3 Line data on the L2
+-----------------------
+
+The line of tile ``t`` lies at ``BASE + 64*t``. Byte ``j`` of beat 0 holds
+pixel ``j`` and byte ``j`` of beat 1 pixel ``32 + j``, as in the Segamat-STC
+interface description, section 6.2.
+
+4.4 Sweeps and walks
+--------------------
+
+The SRAMs are written in whole passes at the times below. A pass over the
+table writes both macros in parallel, one word each per cycle.
+
+================ ================================ ===========================
+Pass             When and length                  Writes
+================ ================================ ===========================
+tag sweep        after a core reset and at the    every tag word 0
+                 end of flush, clear and BIST,
+                 32 cycles
+table sweep      after a core reset and at the    every table word 0
+                 end of BIST, 2,048 cycles
+table clear walk clear, 2,048 cycles              every flag 1, every value
+                                                  ``CLEAR_VALUE.stencil``,
+                                                  every state
+                                                  ``CLEAR_VALUE.depth``
+table flush walk flush, after the banks' flush,   each uniform tile to the L2
+                 at least 2,048 cycles and 2      as a full line of its
+                 more for each uniform tile       value, then its flag 0
+================ ================================ ===========================
+
+After a clear every one of the 16,384 tiles is uniform, so a flush then takes
+at least 32,768 cycles for its W beats.
+
+5 Bank pipeline
+===============
+
+5.1 Stages
+----------
+
+A block passes the stages below.
+
+===== ========================================================================
+Stage Work
+===== ========================================================================
+I     bank input FIFO of 8 entries, credited by the crossbar
+A     tag SRAM read at the set index
+B     way compare, hit or miss, line index, in-flight compare against C and
+      D, plane read unless the line is in flight, dirty-bit tag write
+C     plane read data registered
+D     forward mux, quadrant extract, ``LANES`` test-and-operate lanes, merge,
+      pass mask registered
+E     planes written under the write mask, pass mask to the output register
+F     copy of the line written in the previous cycle
+===== ========================================================================
+
+A block writes plane ``k`` when ``wmask[k]`` is 1 and any of its pixels is
+covered. Such a block sets the dirty bit of a clean line.
+
+5.2 Hazards, forwarding and stalls
+----------------------------------
+
+A line is in flight while a block on it is in C or D. The rules below are the
+only stalls and bypasses of the bank. The forward mux and the lanes form the
+one-cycle loop that limits the clock.
+
+============================ =================================================
+Case                         Rule
+============================ =================================================
+block on a line in flight    No plane read is issued. In B the block's tile is
+                             compared with the tiles in C and D. Two cycles
+                             later, in D, the registered result selects the
+                             line in E if the block that was in C matched,
+                             else the line in F if the block that was in D
+                             matched, else the block's own read data.
+read meets a write in E      The write has priority because both are latched
+                             on one edge. Stages I to B hold one cycle, B
+                             compares again and reads in the next cycle, and
+                             sees the written data.
+tag write                    A dirty-bit write from B or a fill's tag write
+                             takes the tag port for one cycle. The block then
+                             in A reads its set again, and I and A hold.
+miss in B                    Stages I to B stall, C to F drain, and the
+                             sequence of section 5.3 runs. The block then
+                             restarts from A.
+stages C to F                never stall
+``LANES`` below 16           D takes two cycles, and B passes a block to C at
+                             most every other cycle.
+============================ =================================================
+
+5.3 Miss, eviction and fill
+---------------------------
+
+The miss is blocking. The victim is the way named by the set's pointer, and
+the pointer advances on each fill. The sequence is as follows.
+
+1. Stages C to F drain.
+2. If the victim is valid and dirty, its eight planes are read into the
+   512-bit eviction buffer. If all 64 pixels are equal, the bank sends an
+   evict-uniform request with the tile and value and writes nothing to the
+   L2. Otherwise it sends an evict-line request, then offers the two beats on
+   ``evict_*`` and waits until both have been taken.
+3. The bank sends a lookup for the missing tile.
+4. A uniform answer gives the value in every pixel. Any other answer is
+   followed by exactly two fill beats, which the bank takes.
+5. The eight planes and the tag word (valid, clean, pointer advanced) are
+   written.
+
+A bank's table requests leave in the order above, and ``stc_utt`` serves each
+bank's link in order. Because the lookup leaves only after both eviction
+beats have been taken, a miss on a tile that the bank has just evicted always
+finds the write queued at ``stc_axi``, whose read-after-write hold (section
+6.6) returns the data as evicted.
+
+5.4 Bank commands
+-----------------
+
+The top gives a bank command only while the bank is idle. Each command ends
+with one ``ctl_done`` pulse.
+
+=============== ==============================================================
+Command         Work in the bank
+=============== ==============================================================
+``ctl_flush``   Every valid dirty line of the 128 is evicted by step 2 of
+                section 5.3, then the tag sweep runs. ``ctl_done`` follows
+                the last table request and eviction beat taken.
+``ctl_clear``   the tag sweep, so every line is invalid without write-back
+``ctl_bist``    March C- over the bank's nine macros (section 11.2), then the
+                tag sweep. ``bist_fail`` holds the result until the next
+                command or core reset.
+=============== ==============================================================
+
+5.5 Pixel lane
+--------------
+
+``stc_pixel_lane`` computes one pixel's test, operation and merge as in the
+Segamat-STC interface description, section 3.4. It has no state. The face
+rule is applied by ``stc_ingress``, which rewrites a block whose face's test
+is disabled to ALWAYS with all three operations KEEP.
+
+The lane is checked against the testbench's reference model by the method of
+the report "Formal proof of correspondence between the specification of a
+hardware module and its gate level implementation" (RSRE Report 85012). An
+input bit is irrelevant to a case when no change of it, together with any
+change of the bits already found irrelevant, can change ``result`` or
+``pass``. The bits are taken in the order ``zpass``, the three operations,
+the ``ref_value`` and ``stored`` bits grouped by their ``cmask`` and
+``wmask`` bits, then ``cmask``, ``func``, ``wmask`` and ``covered``, so all
+irrelevant bits of a case can be unknown at once. The compare and the
+increment and decrement operations are taken whole, so an unknown bit at
+their input makes their whole output unknown. The check drives every
+irrelevant bit unknown and fails on any unknown output. The main cases are
+listed below.
+
+================================ ============================ ===============
+Condition                        Irrelevant inputs            Output
+================================ ============================ ===============
+pixel not covered                all but ``stored``           ``result``
+pixel not covered                all                          ``pass``
+stencil test fails               ``zpass``, ``op_zfail``,     both
+                                 ``op_zpass``
+stencil test passes              ``op_sfail``                 ``result``
+test passes, ``zpass`` = 1       ``op_zfail``                 ``result``
+test passes, ``zpass`` = 0       ``op_zpass``                 ``result``
+``func`` is NEVER or ALWAYS      ``ref_value``, ``cmask``     ``pass``
+``cmask`` = 0                    ``ref_value``                ``pass``
+``wmask`` = 0                    all three operations,        ``result``
+                                 ``ref_value``
+operation taken is not REPLACE   ``ref_value``                ``result``
+================================ ============================ ===============
+
+6 Top units
+===========
+
+6.1 Ingress
+-----------
+
+Each port has a two-entry skid buffer behind a registered ready. The ingress
+applies the face rule, gives each accepted block the port's next 5-bit
+sequence number and reserves its reorder-buffer entry. ``reqN_ready`` is low
+unless the core is open, a skid entry is free and fewer than 32 blocks of the
+port are outstanding.
+
+6.2 Crossbar and credits
+------------------------
+
+The crossbar sends each block to bank ``tile[1:0]`` from a registered output,
+takes the two ports in round-robin order when both want one bank, and holds
+one credit for each entry of every bank's input FIFO. A port whose head block
+has no credit waits, and the other port goes on. The credit loop is listed
+below.
+
+================================================================= ==========
+Step                                                              Cycles
+================================================================= ==========
+crossbar output register to the slice or pad register             1
+slice or pad register to the bank input FIFO                      1
+entry leaves the FIFO for A, ``in_credit`` registered             1
+``in_credit`` through the slice or pad register                   1
+credit counter updated in the crossbar                            1
+next block launched on that credit                                1
+round trip                                                        6
+================================================================= ==========
+
+The 8-entry FIFO exceeds the 6-cycle round trip, so the credits never limit
+a bank that takes one block per cycle.
+
+6.3 Spine slices
+----------------
+
+Every request and return link has exactly one register, a ``stc_spine_slice``
+at the channel between banks 1 and 2 for banks 2 and 3, and the same module
+as a pad register above banks 0 and 1, so every bank sees two cycles each
+way. The table, fill and eviction links of banks 0 and 1 may take a slice at
+the same channel, and each receiving queue then covers its own round trip.
+The eviction data of the four banks are ORed along the spine into one
+256-bit bus, which is valid because a bank drives 0 while ``evict_valid`` is
+low. The fill data are one 256-bit bus to all banks.
+
+6.4 Reorder buffers
+-------------------
+
+``stc_return`` has one 32-entry reorder buffer per port, indexed by sequence
+number. It stores the request tag at acceptance and the pass mask at return,
+and pops in order to ``rspN``. Since an entry is reserved at acceptance, the
+return links need no credits and a bank never waits on them. The depth of 32
+is derived below for a port that takes one block per cycle without misses.
+
+================================================================= ==========
+Step                                                              Cycles
+================================================================= ==========
+unloaded hit, acceptance to ``rspN_valid`` (section 7.1)          11
+wait behind a full bank FIFO, 8 blocks at one every two cycles    16
+entry freed and counted by the ingress                            1
+longest time a block is outstanding                               28
+================================================================= ==========
+
+A port therefore has at most 28 blocks outstanding, and the 32 entries of
+the 5-bit sequence number leave 4 spare. With ``rspN_ready`` low, a port stops
+at 32 and never stops the other port.
+
+6.5 Table unit
+--------------
+
+``stc_utt`` performs one operation at a time, each a read-modify-write of one
+table word. It takes the four bank links and the depth port in round-robin
+order, and each in its own order. A depth write and an eviction update on one
+word both take effect, each on its own fields. The operations are listed
+below.
+
+================ ========= ================== ================================
+Operation        Source    Table change       Other effect
+================ ========= ================== ================================
+lookup           bank      none               answers flag and value, and for
+                                              a non-uniform tile queues a read
+                                              at ``stc_axi``
+evict uniform    bank      flag 1, value      none
+evict line       bank      flag 0             queues a write at ``stc_axi``,
+                                              with the bank's two beats as
+                                              data
+depth read       depth     none               returns the state
+depth write      depth     state              returns the state written
+================ ========= ================== ================================
+
+A lookup's read is queued after every write queued by an earlier operation.
+The sweeps and walks of section 4.4 run only while the ports are closed and
+every link is empty. ``dep_req_ready`` is low while the depth response queue
+is full, and while the core is in reset, in a sweep or in a command.
+
+6.6 AXI unit
+------------
+
+``stc_axi`` issues every transfer as one line in a burst of two beats with ID
+0 at address ``BASE[39:6] + tile``, and may present W before AW. Write data
+come from the granted bank's eviction bus, where ``evict_ready`` is the
+grant, or from a flush walk's value repeated over the line. Each write is
+held from the time it is queued until its B response. A read whose tile
+matches any held write waits until no held write matches it. Reads are
+issued in order, and the two R beats of each go out on ``fill_data`` with
+``fill_valid`` to the bank at the head of a queue of bank numbers, because ID
+0 keeps read data in order. A response other than OKAY sets the AXI error
+level, and the data are used as given. ``axi_bready`` and ``axi_rready`` are
+low during a core reset and the sweeps. The unit reports idle when it holds
+no write, for the end of a flush.
+
+6.7 Command sequencer and handshake
+-----------------------------------
+
+``stc_ctrl`` opens the ports after the sweeps of a core reset and runs the
+ring's commands. A command first closes the request and depth ports and
+waits until both reorder buffers are empty, every depth request has been
+answered, every table link is empty and ``stc_axi`` is idle. It then runs as
+below, acknowledges and reopens the ports.
+
+=========== ==================================================================
+Command     Sequence
+=========== ==================================================================
+flush       ``ctl_flush`` to every bank, then, after every ``ctl_done`` and
+            with the table links empty, the table flush walk, then the wait
+            until ``stc_axi`` is idle
+clear       ``ctl_clear`` to every bank and the table clear walk, in parallel
+BIST        ``ctl_bist`` to every bank and the top's March C- over both table
+            macros, then the table sweep
+=========== ==================================================================
+
+The command crosses between the clocks as the levels below.
+
+===================== ========= ====== =======================================
+Level                 Driven by Reset  Meaning
+===================== ========= ====== =======================================
+request               ring node 0      a command is requested, its code held
+                                       while the level is high
+acknowledge           core      1      the request has been served, falls
+                                       once the request has been seen low
+running               core      0      a command is being run
+aborted               core      1      cleared when the core takes a command
+AXI error request     core      0      set by a response other than OKAY,
+                                       dropped on the error acknowledge and
+                                       while the core's ring reset flag is
+                                       asserted
+error acknowledge     ring node 0      follows the synchronized AXI error
+                                       request
+===================== ========= ====== =======================================
+
+The ring node accepts a ``COMMAND`` write only while ``STATUS.busy`` is 0,
+where busy is the request or the synchronized acknowledge or running level.
+When it sees the acknowledge with its request high, it drops the request and
+records ``aborted`` and the BIST results into ``STATUS``. It records them too
+when the acknowledge follows a command that it saw running, which is the case
+after a ring reset. The core takes a command only in its open state, after
+its sweeps, and only while its acknowledge is low. After the ring reset, the
+ring-side synchronizers hold the core's levels again before any write can
+complete, since no byte is taken before the fourth cycle and a packet takes
+three. The ring node sets ``STATUS.axi_error`` when it sees the AXI error
+request.
+
+A core reset in the first 40 ns after a command has acknowledged can record
+that command as aborted, because the ring samples ``aborted`` after the
+acknowledge crosses.
+
+6.8 Queue and credit depths
+---------------------------
+
+The depths of the links are listed below.
+
+==================== ======================== ======= =======================
+Link                 Receiver                 Depth   Flow control
+==================== ======================== ======= =======================
+``reqN``             ingress skid buffer      2       registered ready
+crossbar to bank     bank input FIFO          8       8 credits a bank,
+                                                      6-cycle loop
+bank to return       reorder buffer           32 a    entry reserved at
+                                              port    acceptance
+table request        ``stc_utt`` link queue   2 a     valid/ready
+                                              bank
+fill                 bank fill register       2 beats none, the bank waits
+                                                      for its beats
+eviction             ``stc_axi`` W channel    2 beats valid/ready, grant
+depth response       depth response queue     unit's  ``dep_req_ready``
+==================== ======================== ======= =======================
+
+6.9 Ring
+--------
+
+The ring passes node 0 in the west end, then the bank nodes 1 to 4 (node
+``1 + bank_id``), and leaves on the east edge. Each node holds every byte for
+one ``ring_clk`` cycle, so a byte leaves ``ring_out`` five cycles after it
+enters ``ring_in``. The top node holds registers 0 to 6 and the request side
+of the command handshake, and changes its configuration toggle after each
+write to registers 0 to 4. A bank node holds ``BANK_ID`` and
+``BIST_STATUS``, which shows the bank's result of its last BIST since the
+last core reset. Registers 0 to 4 are written only while ``STATUS.open`` is
+1, ``STATUS.busy`` is 0 and the request ports are idle, so that every copy
+the core takes is of stable registers.
+
+7 Latency and throughput
+========================
+
+7.1 Hit latency
+---------------
+
+Hit latency is counted from acceptance to ``rspN_valid`` for a hit that
+finds no older block of either port in its bank and none outstanding on its
+own port, with ``rspN_ready`` high. A hit behind other blocks waits for them
+as well, because a bank serves both ports through one SRAM port and returns
+follow request order. The budget is listed below against the 12 cycles
+allowed.
+
+================================================================= ==========
+Step                                                              Cycles
+================================================================= ==========
+ingress and crossbar registers                                    2
+slice or pad register, then the bank input                        2
+bank stages A to D                                                4
+bank output register, then the slice or pad register              2
+reorder buffer to ``rspN_valid``                                  1
+total                                                             11
+================================================================= ==========
+
+The testbench records the latency of every hit in that class and reports the
+maximum as ``bench_hit_latency_max_cycles``, which must not exceed 12.
+
+7.2 Throughput
+--------------
+
+The rates below follow from section 5.2, in blocks per cycle.
+
+=============================================== =============== ============
+Case                                            ``LANES`` = 16  ``LANES`` = 8
+=============================================== =============== ============
+one bank, lines in flight                       1               0.5
+one bank, lines that must be read               0.5             0.4
+stream on one tile                              1               0.5
+peak, each port on two banks, one tile each     2               2
+=============================================== =============== ============
+
+Peak is two blocks, 32 pixels, per cycle. The peak run must reach at least
+1.98 blocks per cycle (``bench_peak_blocks_per_cycle``).
+
+8 Floorplan
+===========
+
+8.1 Bank outline
+----------------
+
+The bank is sized from its placed area at the 53% utilization of the
+specification, where utilization is standard cells and taps plus macros over
+the core. The figures below are the planning estimates, to be replaced by
+the first synthesis and corrected from the first routed bank.
+
+=============================================== ================
+Item                                            Area (um2)
+=============================================== ================
+standard cells at synthesis                     3,500
+scan flops, 5,000 x 0.073                       365
+hold and clock buffers, 1% of the cells above   39
+plane macros, 8 x 361.2                         2,889
+tag macro                                       68
+placed area                                     6,861
+core at 53%                                     12,945
+chosen core, 130 x 100 um                       13,000 (52.8%)
+=============================================== ================
+
+The height is set by a column of four plane macros, 4 x 21.6 um with three
+2 um gaps, which is 92.4 um, and 3.8 um of rows at each end. The width
+follows as 13,000 / 100 = 130 um. The eight plane macros stand in two
+columns along the west and east edges. The west column is mirrored (MY) so
+that both columns' pins face the datapath between them. The tag macro sits
+near the north edge. Stages C to F fill the centre, with the lanes between
+the two columns, because every pixel takes four bits from each column. All
+bank ports are on M5 on the north edge, with ``clk`` at its centre, except
+the ring, which enters on the west edge and leaves on the east on M4.
+
+8.2 Top outline
+---------------
+
+The top is about 6:1, 770 um by 128 um. The four banks sit in a row along
+the south edge, with 12 um channels, and the spine runs along the north edge
+above them. The height is 2 um below the banks, 100 um of bank, 2 um above
+them and the 24 um spine (section 8.3). The width is made up as below.
+
+============= ============ ===================================================
+Region        Width (um)   Contents
+============= ============ ===================================================
+west end      32           ingress, crossbar, return, ``stc_ctrl`` and the
+                           top's ring node
+banks         4 x 130      ``u_bank0`` to ``u_bank3`` at x = 32, 174, 316 and
+                           458, y = 2, orientation R0
+channels      3 x 12       the spine slices at the channel between banks 1
+                           and 2
+east end      182          a 12 um channel, the table macros (166.6 um), a
+                           3.4 um margin, ``stc_utt``, ``stc_axi`` and the top
+                           BIST engine
+total         770
+============= ============ ===================================================
+
+About half of the top's logic sits in the west end. By the bank's area per
+instance that is roughly 1,000 um2 of cells, a strip about 15 um wide over
+the 128 um height at 53%. The rest of the 32 um carries the 237 west-edge
+pins and separates the logic from bank 0.
+
+In the east end the two table macros are turned R90, so each is 166.6 um by
+20.33 um, and stacked along the north edge with the table logic in a 12 um
+strip between them. The upper macro is R90 with its pins on its south edge,
+and the lower macro is MYR90 with its pins on its north edge, so both face
+the strip. ``stc_axi`` lies below the lower macro, beside the east edge.
+The fill and eviction buses leave the spine at its east end and run south to
+``stc_axi`` on M7 over the table macros, which block only M1 to M4.
+
+8.3 Spine height
+----------------
+
+Every east-west wire of the top runs in the spine, because the banks own M1
+to M6 and M7 runs north-south. The busiest boundary is the channel between
+banks 0 and 1, with ``stc_ctrl`` at the west end. Its wires are counted
+below.
+
+=================================================== ======= ====== ========
+Group                                               Per     Banks  Wires
+                                                    bank
+=================================================== ======= ====== ========
+request links, ``in_*``                             91      3      273
+return links, ``out_valid``, ``out_data``           23      3      69
+table links, ``tbl_req_*`` and ``tbl_rsp_*``        34      1      34
+``fill_valid``, ``evict_valid``, ``evict_ready``    3       1      3
+fill data bus                                                      256
+eviction data bus                                                  256
+bank commands, ``ctl_*`` and ``bist_fail``          5       3      15
+bank scan chains                                    5       4      20
+top scan, scan control, resets, clocks, controls                   30
+total                                                              956
+=================================================== ======= ====== ========
+
+The horizontal layers M2, M4 and M6 were counted, with their pitches from
+the ASAP7 technology LEF. M8, the other horizontal layer, carries only power.
+The free tracks are listed below.
+
+====== ========= ============ ==================================== ==========
+Layer  Pitch     Tracks per   Taken                                Free per
+       (nm)      um                                                um
+====== ========= ============ ==================================== ==========
+M2     36        27.8         one followpin rail per 0.27 um row   24.1
+M4     48        20.8         none                                 20.8
+M6     64        15.6         two strap pairs in 24 um             14.6
+total                                                              59.5
+====== ========= ============ ==================================== ==========
+
+At most 80% of the free tracks are planned for the long buses, to leave pin
+access for the repeaters and slices. The spine must then be at least
+956 / (0.8 x 59.5) = 20.1 um high, and 24 um is chosen, which fills 67% of
+its 1,428 free tracks. The spine keeps its M2, M4 and M6 tracks free of
+macros along its whole length.
+
+8.4 Pin sides
+-------------
+
+The pins are placed as below. West and east pins are on horizontal layers,
+north and south pins on vertical ones.
+
+============================================ ======= ============== =========
+Pins                                         Count   Place          Layers
+============================================ ======= ============== =========
+``req0_*``, ``req1_*``                       196     west           M4, M6
+``ring_clk``, ``ring_rst_n``, ``ring_in_*``  11      west           M4
+``scan_in``, ``scan_en``, ``test_mode``      30      west           M4
+``rsp0_*``, ``rsp1_*``                       52      south, west    M5, M7
+                                                     end
+``clk``, ``rst_n``                           2       north, centre  M7
+``dep_req_*``, ``dep_rsp_*``                 23      north, above   M7
+                                                     the table
+``axi_*``                                    596     east, below    M4, M6
+                                                     the table
+``ring_out_*``, ``scan_out``                 37      east           M4
+============================================ ======= ============== =========
+
+The 596 AXI pins take 46% of the 1,293 slots on every second M4 and M6 track
+of the 71 um of east edge below the macros.
+
+9 Power
+=======
+
+9.1 Bumps
+---------
+
+Bumps lie on a 50 um pitch over the whole outline, the first 25 um from the
+south-west corner in both axes. A bump in column ``i`` and row ``j``,
+counted from 0, is VDD where ``i + j`` is even and VSS elsewhere. The outline
+holds 15 columns by 3 rows, the last row 3 um inside the north edge, which is
+23 VDD and 22 VSS bumps. For the IR analysis each bump feeds the M9 straps
+of its own net under a 16 um square centred on it.
+
+9.2 Grid
+--------
+
+The grid is planned as below. The widths and pitches are starting values for
+the first IR run.
+
+======== ===== ========== =============================== ====================
+Layer    Level Direction  Use                             Width, pair pitch
+======== ===== ========== =============================== ====================
+M9       top   vertical   mesh fed at every bump          1.6 um, 8 um
+M8       top   horizontal mesh                            1.6 um, 8 um
+M7       top   vertical   to the banks' M6 pins and the   0.544 um, 5.4 um
+                          top's M6
+M6       top   horizontal both ends                       0.288 um, 4.32 um
+M6       top   horizontal two pairs in the spine          0.288 um, 12 um
+M5       top   vertical   to the rails                    0.12 um, 2.16 um
+M6       bank  horizontal supply pins                     0.288 um, 8.64 um
+M5       bank  vertical   to the rails                    0.12 um, 4.32 um
+M5, M6   both  both       macro grid over every SRAM      the level's straps
+M1, M2   both  rows       followpin rails                 0.018 um, 0.54 um
+======== ===== ========== =============================== ====================
+
+In the bank the M5 and M6 pitches are twice the platform's, because the 512
+read and 512 write data bits of the planes need more than half of the M5 tracks between
+the columns. That region is about 92 um wide, with 1,916 M5 tracks, and the
+straps at 4.32 um take 128 of them where the platform's pitch would take 256.
+Once turned, the table macros' M4 supply pins run north-south, so their macro
+grid lays M5 over the pins and crosses them with M6.
+
+9.3 IR drop
+-----------
+
+The limit is 3% static drop on VDD and on VSS at 1.25 times the virus power.
+The drop is linear in current, so the limit is 3 / 1.25 = 2.4% at the virus
+power that sign-off simulates. The drops of the two levels add, and the
+shares below are fixed for sign-off.
+
+================================ ============= ==============================
+Level                            Share         At the 0.70 V typical supply
+================================ ============= ==============================
+top, banks in place              1.6%          11.2 mV
+bank                             0.8%          5.6 mV
+total at virus power             2.4%          16.8 mV
+total at 1.25 times virus power  3.0%          21.0 mV
+================================ ============= ==============================
+
+The top gets the larger share because its current passes the thin M9 and the
+long M8 and M7 straps, while a bank's grid is short and dense. The virus
+power is estimated at 200 mW, which is 2.0 W/mm2 over the outline.
+
+9.4 SRAM power
+--------------
+
+The SRAM powers used for the IR analysis are listed below, at one access per
+cycle.
+
+==================== ========== ========== ==========
+Macro                Each (mW)  Count      Total (mW)
+==================== ========== ========== ==========
+``fakeram7_128x64``  3.0        32         96.0
+``fakeram_32x46``    1.5        4          6.0
+``fakeram7_2048x39`` 5.0        2          10.0
+total                                      112.0
+==================== ========== ========== ==========
+
+10 Clock tree
+=============
+
+``clk`` enters at the centre of the north edge. The top's tree runs as a
+trunk along the spine and taps each bank's ``clk`` pin at the centre of the
+bank's north edge. The top's registers are balanced against each bank's
+insertion delay, taken from its timing model, and the port registers of each
+interface are kept within 30 ps of that interface's mean arrival. SRAM clock
+pins hang on the register tree of their level, not on a separate macro tree.
+``ring_clk`` enters on the west edge and has its own small tree to the five
+ring nodes. Clock gates come from the RTL's wrapper, one per pipeline stage
+register group and per buffer, with registered enables, and all are open
+while ``scan_en`` is 1.
+
+11 Test
+=======
+
+11.1 Scan
+---------
+
+Every flip-flop is scanned. Flops are swapped to ``SDFHx*`` and stitched by
+location in the project's scripts, in chains of one clock each and of at
+most 1,200 flops. No chain ends on a synchronizer's first stage. Each bank
+stitches its own chains behind its scan ports, and the top stitches its own
+and connects the banks' chains to its ports. The chains are as in the
+Segamat-STC interface description, section 8, and are listed below.
+
+==================== ====== ============ ===============
+Chains               Level  Clock        Capacity (flops)
+==================== ====== ============ ===============
+0 to 6               top    ``clk``      8,400
+7                    top    ``ring_clk`` 1,200
+8+5k to 11+5k        bank k ``clk``      4,800
+12+5k                bank k ``ring_clk`` 1,200
+==================== ====== ============ ===============
+
+The plan's estimate of about 5,000 flip-flops in a bank exceeds the 4,800
+that its four ``clk`` chains hold. If the first synthesis gives more than
+4,800, each bank needs a fifth ``clk`` chain, which changes the scan ports of
+both levels. A scan shift simulation through every chain is planned.
+
+11.2 BIST
+---------
+
+Each level's ``stc_bist`` runs March C- over all its macros in parallel at
+1.0 GHz: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). It
+drives the select register, address, enables, pattern bit and compare
+strobe of every wrapper. Each wrapper repeats the pattern bit over its width,
+disables addresses beyond its own depth, and returns a fail bit one cycle
+after a read. The engine keeps a sticky fail bit per macro and a done flag.
+The passes take 10 x 128 = 1,280 cycles in a bank and 10 x 2,048 = 20,480 at
+the top, so a BIST command lasts about 22,600 cycles with the table sweep.
+BIST is started and read through the ring and must pass on the final
+netlist.
+
+12 Rules settled by the second review of the plan
+=================================================
+
+The second review of the plan raised five cases, S1 to S5. The rules below
+settle them, and sections 3, 4.4 and 6.7 apply them.
+
+12.1 Flush and uniform tiles (S1)
+---------------------------------
+
+A flush writes every dirty line of every bank to the L2, uniform lines going
+to the table as uniform tiles. The table flush walk then writes every uniform
+tile to the L2 as a full line of its value and clears its flag. Every line
+is invalidated, and the flush ends after the last write response. A flush is
+required before the base address changes, and before BIST if the data are to
+be kept.
+
+12.2 Commands and the ring reset (S2)
+-------------------------------------
+
+Every command, BIST included, first closes and drains the request and depth
+ports. BIST ends with the tag and table sweeps, so no March pattern is left
+as a valid tag or table entry. A command that has started always finishes,
+even if the ring reset is asserted meanwhile.
+
+12.3 Commands and the core reset (S3)
+-------------------------------------
+
+The core's acknowledge resets to 1. A request still high during or after a
+core reset is therefore acknowledged without being run, and
+``STATUS.aborted`` is set. The core takes a new command only after it has
+seen the request low, and only once its sweeps have ended.
+
+12.4 Depth-clear state (S4)
+---------------------------
+
+The depth port writes a group's state and reads it back. A clear sets every
+state to ``CLEAR_VALUE.depth``, and a core reset or BIST sets every state to
+0. The codes are the depth unit's own, and nothing else changes a state.
+
+12.5 Blocking misses and the virus AXI rate (S5)
+------------------------------------------------
+
+The bank keeps its blocking miss in this design. The virus run measures the
+AXI rate that it reaches, and the item stays open.
+
+13 Verification plan
+====================
+
+The checks below are planned, and none has been run yet. Bench runs are
+selected by the plusarg ``test``. Every run checks each pass mask, depth
+response and L2 write against the testbench's reference model, and each
+counterexample of a model becomes a bench case.
+
+========================== ================================================ =========
+Run or model               Content                                          Covers
+========================== ================================================ =========
+``test=random``            random mixed traffic on both ports, all          R1, R2
+                           functions and operations, misses, depth
+                           requests, hit latency of every hit in the class
+``test=stream``            one tile in bank 3 at one block per cycle,       R5
+                           increment-wrap over overlapping quadrants
+``test=peak``              each port over two banks with one tile in each   R12
+``test=virus``             full-coverage blocks on both ports every cycle   R2, S5
+                           in all banks, increment-wrap and invert
+                           alternating, AXI at full rate, activity for
+                           power, AXI rate printed
+``test=miss``              misses, evictions and uniform tiles with AW      R1, R8
+                           back-pressure, an evicted tile requested again,
+                           a write to a clean line then a miss in its set,
+                           a miss then a block on the victim's tile
+``test=depth``             depth reads and writes with eviction updates on  S4
+                           the same words, after clear and reset
+``test=ring``              configuration writes, flush with a base change,  R10, S1,
+                           clear then flush, BIST, a ring reset during each S2
+                           command
+``test=reset``             each reset alone and both together at the        R7, R10,
+                           minimum length, from a random start, in          R11, S3
+                           mid-traffic, in each cycle of a crossing and of
+                           the command handshake, after odd and even
+                           numbers of ring writes and after a clear, fills
+                           and an open write burst with the L2 model reset
+                           by ``rst_n``, an access in the first cycle after
+                           each reset ends
+macro model test           short write and read pattern on each macro       R3
+                           model, seen to fail on an OR-write model
+lane four-state check      ``stc_pixel_lane`` in Icarus with the inputs of  lane
+                           section 5.5 driven unknown                       function
+reset four-state check     the top in Icarus, no control output unknown     R7
+                           after reset
+Murphi message model       one bank link, ``stc_utt``, ``stc_axi`` and the  R8
+                           L2, at the smallest size where requests collide
+Murphi pipeline model      stages I to F cycle by cycle with the tag table  R1
+                           and only the stalls and forwards of section 5.2
+gate-level BIST            ``test=ring`` BIST on the final netlist          R3
+flow runs                  global route of the top, floorplan check,        R4, R6,
+                           routed bank utilization, timing in ``func`` and  R9
+                           ``bist`` at both corners
+========================== ================================================ =========
+
+Both models are kept at the smallest size at which requests collide, with
+tiles that share one set. The message model chooses AW, W and AR
+back-pressure freely and treats a message that a state does not expect as an
+error. The pipeline model holds every table of the bank's pipeline and only
+the stalls and bypasses of section 5.2. Both check ownership, data, order and
+deadlock. Their sizes, what they find, what their writer had to decide and
+what a model cut to five minutes leaves out will be added here once they
+have run.

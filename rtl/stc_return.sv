@@ -1,0 +1,175 @@
+// ============================================================================
+// stc_return.sv       Reorder buffers and response ports
+// ============================================================================
+
+module stc_return
+  import stc_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  // Tags from the ingress
+  input  logic [1:0]                    tag_write,
+  input  logic [1:0][SEQ_BITS-1:0]      tag_seq,
+  input  logic [1:0][7:0]               tag_value,
+
+  // Bank return links
+  input  logic [3:0]                    bank_valid,
+  input  logic [3:0][BANK_OUT_BITS-1:0] bank_data,
+
+  // Response ports
+  output logic [1:0]                    rsp_valid,
+  input  logic [1:0]                    rsp_ready,
+  output logic [1:0][RSP_BITS-1:0]      rsp_data,
+  output logic [1:0]                    response_pop
+);
+
+  localparam int PASS_BITS = BLOCK_PIXELS;
+  localparam int PORT_BIT  = PASS_BITS;
+  localparam int SEQ_LSB   = PASS_BITS + 1;
+
+  logic [3:0]                bank_port;
+  logic [SEQ_BITS-1:0]       bank_seq  [4];
+  logic [PASS_BITS-1:0]      bank_pass [4];
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_field
+    assign bank_port[bank] = bank_data[bank][PORT_BIT];
+    assign bank_seq[bank]  = bank_data[bank][SEQ_LSB +: SEQ_BITS];
+    assign bank_pass[bank] = bank_data[bank][PASS_BITS-1:0];
+  end
+
+  for (genvar port = 0; port < 2; port++) begin : g_port
+
+    logic [3:0]                arrive;
+    logic [3:0]                at_head;
+    logic [PASS_BITS-1:0]      head_pass_in;
+    logic [ROB_DEPTH-1:0]      done_q;
+    logic [SEQ_BITS-1:0]       head_q;
+    logic                      out_valid_q;
+    logic [RSP_BITS-1:0]       out_data_q;
+    logic                      out_free;
+    logic                      head_ready;
+    logic                      load;
+    logic [PASS_BITS-1:0]      head_pass;
+    logic [7:0]                head_tag;
+    logic [ROB_DEPTH-1:0]      pass_write;
+    logic [PASS_BITS-1:0]      pass_mem [ROB_DEPTH];
+    logic [7:0]                tag_mem  [ROB_DEPTH];
+
+    // ------------------------------------------------------------------------
+    // Returns of this port
+    // ------------------------------------------------------------------------
+
+    for (genvar bank = 0; bank < 4; bank++) begin : g_arrive
+      assign arrive[bank]  = bank_valid[bank] & (bank_port[bank] == port);
+      assign at_head[bank] = arrive[bank] & (bank_seq[bank] == head_q);
+    end
+
+    always_comb begin
+      head_pass_in = '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        head_pass_in = head_pass_in | ({PASS_BITS{at_head[bank]}} & bank_pass[bank]);
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Storage
+    // ------------------------------------------------------------------------
+
+    for (genvar entry = 0; entry < ROB_DEPTH; entry++) begin : g_entry
+
+      logic [3:0]           hit;
+      logic [PASS_BITS-1:0] pass_in;
+      logic                 pass_clk;
+      logic                 tag_load;
+      logic                 tag_clk;
+      logic [PASS_BITS-1:0] pass_q;
+      logic [7:0]           tag_q;
+
+      for (genvar bank = 0; bank < 4; bank++) begin : g_hit
+        assign hit[bank] = arrive[bank] & (bank_seq[bank] == SEQ_BITS'(entry));
+      end
+
+      // Sequence numbers of one port are unique, so at most one bank hits
+      always_comb begin
+        pass_in = '0;
+        for (int bank = 0; bank < 4; bank++) begin
+          pass_in = pass_in | ({PASS_BITS{hit[bank]}} & bank_pass[bank]);
+        end
+      end
+
+      assign pass_write[entry] = |hit;
+      assign tag_load          = tag_write[port] & (tag_seq[port] == entry);
+
+      stc_clock_gate u_pass_gate (
+        .clk       (clk),
+        .enable    (pass_write[entry]),
+        .scan_en   (scan_en),
+        .gated_clk (pass_clk)
+      );
+
+      always_ff @(posedge pass_clk) begin
+        pass_q <= pass_in;
+      end
+
+      stc_clock_gate u_tag_gate (
+        .clk       (clk),
+        .enable    (tag_load),
+        .scan_en   (scan_en),
+        .gated_clk (tag_clk)
+      );
+
+      always_ff @(posedge tag_clk) begin
+        tag_q <= tag_value[port];
+      end
+
+      assign pass_mem[entry] = pass_q;
+      assign tag_mem[entry]  = tag_q;
+
+    end
+
+    // ------------------------------------------------------------------------
+    // In-order output
+    // ------------------------------------------------------------------------
+
+    assign out_free   = !out_valid_q | rsp_ready[port];
+    assign head_ready = done_q[head_q] | (|at_head);
+    assign load       = out_free & head_ready;
+    assign head_pass  = done_q[head_q] ? pass_mem[head_q] : head_pass_in;
+    assign head_tag   = tag_mem[head_q];
+
+    // A return for the head entry goes straight to the output register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        done_q      <= '0;
+        head_q      <= '0;
+        out_valid_q <= 1'b0;
+      end else begin
+        for (int entry = 0; entry < ROB_DEPTH; entry++) begin
+          if (load && head_q == SEQ_BITS'(entry)) begin
+            done_q[entry] <= 1'b0;
+          end else if (pass_write[entry]) begin
+            done_q[entry] <= 1'b1;
+          end
+        end
+        if (load) begin
+          head_q <= head_q + 1'b1;
+        end
+        out_valid_q <= load | (out_valid_q & !rsp_ready[port]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        out_data_q <= {head_tag, head_pass};
+      end
+    end
+
+    assign rsp_valid[port]    = out_valid_q;
+    assign rsp_data[port]     = out_data_q;
+    assign response_pop[port] = out_valid_q & rsp_ready[port];
+
+  end
+
+endmodule

@@ -1,0 +1,587 @@
+// ============================================================================
+// stc_utt.sv          Uniform-tile table, depth-clear states and walks
+// ============================================================================
+
+module stc_utt
+  import stc_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic                         open,
+
+  // Walks
+  input  logic                         walk_sweep,
+  input  logic                         walk_clear,
+  input  logic                         walk_flush,
+  input  logic [7:0]                   clear_stencil,
+  input  logic [2:0]                   clear_depth,
+  output logic                         walk_done,
+  output logic                         idle,
+
+  // Bank table links
+  input  logic [3:0]                   tbl_req_valid,
+  output logic [3:0]                   tbl_req_ready,
+  input  logic [3:0][TBL_REQ_BITS-1:0] tbl_req_data,
+  output logic [3:0]                   tbl_rsp_valid,
+  output logic [TBL_RSP_BITS-1:0]      tbl_rsp_data,
+
+  // Depth port
+  input  logic                         dep_req_valid,
+  output logic                         dep_req_ready,
+  input  logic [15:0]                  dep_req_data,
+  output logic                         dep_rsp_valid,
+  input  logic                         dep_rsp_ready,
+  output logic [2:0]                   dep_rsp_data,
+
+  // AXI write and read queues
+  output logic                         write_push,
+  output logic [13:0]                  write_tile,
+  output logic                         write_uniform,
+  output logic [7:0]                   write_value,
+  input  logic [3:0]                   write_free,
+  output logic                         read_push,
+  output logic [13:0]                  read_tile,
+  input  logic [2:0]                   read_free,
+
+  // BIST
+  input  logic                         bist_select,
+  input  logic [10:0]                  bist_addr,
+  input  logic                         bist_ce,
+  input  logic                         bist_we,
+  input  logic                         bist_pattern,
+  input  logic                         bist_check,
+  input  logic                         bist_expect,
+  output logic [1:0]                   bist_mismatch
+);
+
+  localparam int WORD_BITS   = 39;
+  localparam int FIELD_BITS  = 9;
+  localparam int DEPTH_LSB   = 36;
+  localparam int SOURCES     = 5;
+  localparam int DEPTH_SRC   = 4;
+
+  // Operation kinds, bank link codes kept
+  localparam logic [2:0] KIND_LOOKUP        = {1'b0, TBL_LOOKUP};
+  localparam logic [2:0] KIND_EVICT_UNIFORM = {1'b0, TBL_EVICT_UNIFORM};
+  localparam logic [2:0] KIND_EVICT_LINE    = {1'b0, TBL_EVICT_LINE};
+  localparam logic [2:0] KIND_DEPTH_READ    = 3'd4;
+  localparam logic [2:0] KIND_DEPTH_WRITE   = 3'd5;
+  localparam logic [2:0] KIND_FLUSH         = 3'd6;
+
+  typedef struct packed {
+    logic [2:0]  kind;
+    logic [11:0] group;
+    logic [1:0]  field;
+    logic [7:0]  value;
+  } op_t;
+
+  typedef enum logic [1:0] {
+    WALK_IDLE,
+    WALK_WRITE,
+    WALK_FLUSH,
+    WALK_DRAIN
+  } walk_state_t;
+
+  // --------------------------------------------------------------------------
+  // Input buffers
+  // --------------------------------------------------------------------------
+
+  logic [SOURCES-1:0]      source_valid;
+  logic [SOURCES-1:0]      source_pop;
+  op_t  [SOURCES-1:0]      source_op;
+
+  for (genvar source = 0; source < SOURCES; source++) begin : g_source
+
+    localparam int BITS = (source == DEPTH_SRC) ? 16 : TBL_REQ_BITS;
+
+    logic            in_valid;
+    logic [BITS-1:0] in_data;
+    logic            allowed;
+    logic            ready_q;
+    logic            accept;
+    logic            head_valid_q;
+    logic            tail_valid_q;
+    logic [BITS-1:0] head_q;
+    logic [BITS-1:0] tail_q;
+    logic            head_take_tail;
+    logic            head_take_input;
+    logic            tail_take_input;
+    logic            head_valid_next;
+    logic            tail_valid_next;
+    logic            head_clk;
+    logic            tail_clk;
+
+    if (source == DEPTH_SRC) begin : g_depth
+      assign in_valid      = dep_req_valid;
+      assign in_data       = dep_req_data;
+      assign allowed       = open;
+      assign dep_req_ready = ready_q;
+
+      // Depth request: [15] write, [14:12] state, [11:0] group
+      assign source_op[source].kind  = head_q[15] ? KIND_DEPTH_WRITE : KIND_DEPTH_READ;
+      assign source_op[source].group = head_q[11:0];
+      assign source_op[source].field = 2'd0;
+      assign source_op[source].value = {5'd0, head_q[14:12]};
+    end else begin : g_bank
+      assign in_valid              = tbl_req_valid[source];
+      assign in_data               = tbl_req_data[source];
+      assign allowed               = 1'b1;
+      assign tbl_req_ready[source] = ready_q;
+
+      // Table request: {op[1:0], value[7:0], tile[13:2]}
+      assign source_op[source].kind  = {1'b0, head_q[21:20]};
+      assign source_op[source].group = head_q[11:0];
+      assign source_op[source].field = 2'(source);
+      assign source_op[source].value = head_q[19:12];
+    end
+
+    assign accept          = in_valid & ready_q;
+    assign head_take_tail  = (source_pop[source] | !head_valid_q) & tail_valid_q;
+    assign head_take_input = (source_pop[source] | !head_valid_q) & !tail_valid_q & accept;
+    assign tail_take_input = accept & !head_take_input;
+    assign head_valid_next = head_take_tail | head_take_input | (head_valid_q & !source_pop[source]);
+    assign tail_valid_next = tail_take_input | (tail_valid_q & !head_take_tail);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ready_q      <= 1'b0;
+        head_valid_q <= 1'b0;
+        tail_valid_q <= 1'b0;
+      end else begin
+        ready_q      <= allowed & !(head_valid_next & tail_valid_next);
+        head_valid_q <= head_valid_next;
+        tail_valid_q <= tail_valid_next;
+      end
+    end
+
+    stc_clock_gate u_head_gate (
+      .clk       (clk),
+      .enable    (head_take_tail | head_take_input),
+      .scan_en   (scan_en),
+      .gated_clk (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_q <= head_take_tail ? tail_q : in_data;
+    end
+
+    stc_clock_gate u_tail_gate (
+      .clk       (clk),
+      .enable    (tail_take_input),
+      .scan_en   (scan_en),
+      .gated_clk (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      tail_q <= in_data;
+    end
+
+    assign source_valid[source] = head_valid_q;
+
+  end
+
+  // --------------------------------------------------------------------------
+  // Pipeline registers
+  // --------------------------------------------------------------------------
+
+  // Stage 1 reads the macro, stage 2 merges its read data into the new word,
+  // and stage 3 writes it back.
+  logic                  s1_valid_q;
+  op_t                   s1_op_q;
+  logic                  s2_valid_q;
+  op_t                   s2_op_q;
+  logic                  s3_write_q;
+  logic                  s3_macro_q;
+  logic [10:0]           s3_addr_q;
+  logic [WORD_BITS-1:0]  s3_word_q;
+
+  logic                  tbl_rsp_valid_any;
+  logic [3:0]            tbl_rsp_valid_q;
+  logic [TBL_RSP_BITS-1:0] tbl_rsp_data_q;
+  logic                  dep_rsp_valid_q;
+  logic [2:0]            dep_rsp_data_q;
+  logic                  write_push_q;
+  logic [13:0]           write_tile_q;
+  logic                  write_uniform_q;
+  logic [7:0]            write_value_q;
+  logic                  read_push_q;
+  logic [13:0]           read_tile_q;
+
+  // --------------------------------------------------------------------------
+  // Walks
+  // --------------------------------------------------------------------------
+
+  walk_state_t           walk_state_q;
+  logic [10:0]           walk_addr_q;
+  logic [WORD_BITS-1:0]  walk_word_q;
+  logic [13:0]           flush_count_q;
+  logic                  walk_done_q;
+  logic                  walk_write;
+  logic                  flush_active;
+  logic                  flush_grant;
+  logic                  pipeline_empty;
+  op_t                   flush_op;
+
+  assign walk_write     = walk_state_q == WALK_WRITE;
+  assign flush_active   = walk_state_q == WALK_FLUSH;
+  assign pipeline_empty = !s1_valid_q & !s2_valid_q & !s3_write_q & !write_push_q & !read_push_q
+                          & !tbl_rsp_valid_any;
+
+  // Flush order: group inner, so that consecutive operations alternate macros
+  assign flush_op.kind  = KIND_FLUSH;
+  assign flush_op.group = flush_count_q[11:0];
+  assign flush_op.field = flush_count_q[13:12];
+  assign flush_op.value = 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_state_q  <= WALK_IDLE;
+      walk_addr_q   <= '0;
+      flush_count_q <= '0;
+      walk_done_q   <= 1'b0;
+    end else begin
+      walk_done_q <= 1'b0;
+      case (walk_state_q)
+        WALK_IDLE: begin
+          walk_addr_q   <= '0;
+          flush_count_q <= '0;
+          if (walk_sweep || walk_clear) begin
+            walk_state_q <= WALK_WRITE;
+          end else if (walk_flush) begin
+            walk_state_q <= WALK_FLUSH;
+          end
+        end
+        WALK_WRITE: begin
+          walk_addr_q <= walk_addr_q + 1'b1;
+          if (&walk_addr_q) begin
+            walk_state_q <= WALK_IDLE;
+            walk_done_q  <= 1'b1;
+          end
+        end
+        WALK_FLUSH: begin
+          if (flush_grant) begin
+            flush_count_q <= flush_count_q + 1'b1;
+            if (&flush_count_q) begin
+              walk_state_q <= WALK_DRAIN;
+            end
+          end
+        end
+        default: begin
+          if (pipeline_empty) begin
+            walk_state_q <= WALK_IDLE;
+            walk_done_q  <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // A sweep writes every tile non-uniform with depth state 0, and a clear
+  // writes every tile uniform with the clear value and its depth state.
+  always_ff @(posedge clk) begin
+    if (walk_state_q == WALK_IDLE && (walk_sweep || walk_clear)) begin
+      walk_word_q <= walk_clear ? {clear_depth, {4{1'b1, clear_stencil}}} : '0;
+    end
+  end
+
+  assign walk_done = walk_done_q;
+
+  // --------------------------------------------------------------------------
+  // Issue
+  // --------------------------------------------------------------------------
+
+  logic [1:0]            macro_busy;
+  logic [1:0]            pending_reads;
+  logic [1:0]            pending_writes;
+  logic                  read_room;
+  logic                  write_room;
+  logic                  depth_free;
+  logic [SOURCES-1:0]    candidate;
+  logic [SOURCES-1:0]    grant;
+  logic [2:0]            pointer_q;
+  logic                  issue;
+  op_t                   issue_op;
+
+  function automatic logic may_read(input logic [2:0] kind);
+    return kind == KIND_LOOKUP;
+  endfunction
+
+  function automatic logic may_write(input logic [2:0] kind);
+    return (kind == KIND_EVICT_LINE) || (kind == KIND_FLUSH);
+  endfunction
+
+  function automatic logic is_depth(input logic [2:0] kind);
+    return (kind == KIND_DEPTH_READ) || (kind == KIND_DEPTH_WRITE);
+  endfunction
+
+  // A macro takes one operation at a time, because its write in stage 3
+  // would meet the read of an operation issued while stage 2 holds one.
+  for (genvar macro = 0; macro < 2; macro++) begin : g_busy
+    assign macro_busy[macro] = (s1_valid_q & (s1_op_q.group[0] == macro))
+                             | (s2_valid_q & (s2_op_q.group[0] == macro));
+  end
+
+  // Queue space is reserved at issue for every operation that may push
+  assign pending_reads  = 2'(s1_valid_q & may_read(s1_op_q.kind))
+                        + 2'(s2_valid_q & may_read(s2_op_q.kind))
+                        + 2'(read_push_q);
+  assign pending_writes = 2'(s1_valid_q & may_write(s1_op_q.kind))
+                        + 2'(s2_valid_q & may_write(s2_op_q.kind))
+                        + 2'(write_push_q);
+  assign read_room  = read_free  > {1'b0, pending_reads};
+  assign write_room = write_free > {2'b0, pending_writes};
+
+  // One depth operation at a time, and only with the response register free
+  assign depth_free = !(s1_valid_q & is_depth(s1_op_q.kind)) & !(s2_valid_q & is_depth(s2_op_q.kind))
+                    & !dep_rsp_valid_q;
+
+  for (genvar source = 0; source < SOURCES; source++) begin : g_candidate
+    logic room;
+    if (source == DEPTH_SRC) begin : g_depth
+      assign room = depth_free;
+    end else begin : g_bank
+      assign room = (!may_read(source_op[source].kind) | read_room)
+                  & (!may_write(source_op[source].kind) | write_room);
+    end
+    assign candidate[source] = source_valid[source] & (walk_state_q == WALK_IDLE)
+                             & !macro_busy[source_op[source].group[0]] & room;
+  end
+
+  assign flush_grant = flush_active & !macro_busy[flush_op.group[0]] & write_room;
+
+  // Round robin over the four bank links and the depth port
+  always_comb begin
+    logic       found;
+    logic [3:0] index;
+    grant = '0;
+    found = 1'b0;
+    for (int offset = 0; offset < SOURCES; offset++) begin
+      index = {1'b0, pointer_q} + 4'(offset);
+      if (index >= 4'(SOURCES)) begin
+        index = index - 4'(SOURCES);
+      end
+      if (!found && candidate[index[2:0]]) begin
+        grant[index[2:0]] = 1'b1;
+        found        = 1'b1;
+      end
+    end
+  end
+
+  assign source_pop = grant;
+  assign issue      = (|grant) | flush_grant;
+
+  always_comb begin
+    issue_op = flush_op;
+    for (int source = 0; source < SOURCES; source++) begin
+      if (grant[source]) begin
+        issue_op = source_op[source];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer_q <= '0;
+    end else begin
+      for (int source = 0; source < SOURCES; source++) begin
+        if (grant[source]) begin
+          pointer_q <= (source == SOURCES - 1) ? 3'd0 : 3'(source + 1);
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stages 1 and 2
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid_q <= 1'b0;
+      s2_valid_q <= 1'b0;
+    end else begin
+      s1_valid_q <= issue;
+      s2_valid_q <= s1_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      s1_op_q <= issue_op;
+    end
+    if (s1_valid_q) begin
+      s2_op_q <= s1_op_q;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Merge
+  // --------------------------------------------------------------------------
+
+  logic [1:0][WORD_BITS-1:0] macro_rdata;
+  logic [WORD_BITS-1:0]      old_word;
+  logic [FIELD_BITS-1:0]     old_field;
+  logic                      old_uniform;
+  logic [7:0]                old_value;
+  logic [2:0]                old_depth;
+  logic [WORD_BITS-1:0]      new_word;
+  logic                      word_write;
+  logic                      line_write;
+  logic                      tile_read;
+  logic                      depth_response;
+  logic [13:0]               s2_tile;
+  logic                      merge_clk;
+
+  assign old_word    = macro_rdata[s2_op_q.group[0]];
+  assign old_field   = old_word[FIELD_BITS * s2_op_q.field +: FIELD_BITS];
+  assign old_uniform = old_field[8];
+  assign old_value   = old_field[7:0];
+  assign old_depth   = old_word[DEPTH_LSB +: 3];
+  assign s2_tile     = {s2_op_q.group, s2_op_q.field};
+
+  always_comb begin
+    new_word       = old_word;
+    word_write     = 1'b0;
+    line_write     = 1'b0;
+    tile_read      = 1'b0;
+    depth_response = 1'b0;
+    case (s2_op_q.kind)
+      KIND_LOOKUP: begin
+        tile_read = !old_uniform;
+      end
+      KIND_EVICT_UNIFORM: begin
+        new_word[FIELD_BITS * s2_op_q.field +: FIELD_BITS] = {1'b1, s2_op_q.value};
+        word_write = 1'b1;
+      end
+      KIND_EVICT_LINE: begin
+        new_word[FIELD_BITS * s2_op_q.field + 8] = 1'b0;
+        word_write = 1'b1;
+        line_write = 1'b1;
+      end
+      KIND_DEPTH_READ: begin
+        depth_response = 1'b1;
+      end
+      KIND_DEPTH_WRITE: begin
+        new_word[DEPTH_LSB +: 3] = s2_op_q.value[2:0];
+        word_write     = 1'b1;
+        depth_response = 1'b1;
+      end
+      KIND_FLUSH: begin
+        new_word[FIELD_BITS * s2_op_q.field + 8] = 1'b0;
+        word_write = old_uniform;
+        line_write = old_uniform;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 3 and responses
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_write_q      <= 1'b0;
+      tbl_rsp_valid_q <= '0;
+      dep_rsp_valid_q <= 1'b0;
+      write_push_q    <= 1'b0;
+      read_push_q     <= 1'b0;
+    end else begin
+      s3_write_q   <= s2_valid_q & word_write;
+      write_push_q <= s2_valid_q & line_write;
+      read_push_q  <= s2_valid_q & tile_read;
+      for (int bank = 0; bank < 4; bank++) begin
+        tbl_rsp_valid_q[bank] <= s2_valid_q & (s2_op_q.kind == KIND_LOOKUP) & (s2_op_q.field == 2'(bank));
+      end
+      if (s2_valid_q && depth_response) begin
+        dep_rsp_valid_q <= 1'b1;
+      end else if (dep_rsp_ready) begin
+        dep_rsp_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  // Read data is unknown outside the cycle after a read, so the merged
+  // results load only behind a valid stage 2.
+  stc_clock_gate u_merge_gate (
+    .clk       (clk),
+    .enable    (s2_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    s3_macro_q      <= s2_op_q.group[0];
+    s3_addr_q       <= s2_op_q.group[11:1];
+    s3_word_q       <= new_word;
+    write_tile_q    <= s2_tile;
+    write_uniform_q <= s2_op_q.kind == KIND_FLUSH;
+    write_value_q   <= old_value;
+    read_tile_q     <= s2_tile;
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_valid_q && s2_op_q.kind == KIND_LOOKUP) begin
+      tbl_rsp_data_q <= {old_uniform, old_value};
+    end
+    if (s2_valid_q && depth_response) begin
+      dep_rsp_data_q <= (s2_op_q.kind == KIND_DEPTH_WRITE) ? s2_op_q.value[2:0] : old_depth;
+    end
+  end
+
+  assign tbl_rsp_valid_any = |tbl_rsp_valid_q;
+  assign tbl_rsp_valid     = tbl_rsp_valid_q;
+  assign tbl_rsp_data      = tbl_rsp_data_q;
+  assign dep_rsp_valid     = dep_rsp_valid_q;
+  assign dep_rsp_data      = dep_rsp_data_q;
+  assign write_push        = write_push_q;
+  assign write_tile        = write_tile_q;
+  assign write_uniform     = write_uniform_q;
+  assign write_value       = write_value_q;
+  assign read_push         = read_push_q;
+  assign read_tile         = read_tile_q;
+
+  assign idle = !(|source_valid) & pipeline_empty & (walk_state_q == WALK_IDLE);
+
+  // --------------------------------------------------------------------------
+  // Macros
+  // --------------------------------------------------------------------------
+
+  for (genvar macro = 0; macro < 2; macro++) begin : g_macro
+
+    logic        read;
+    logic        write;
+    logic        ce;
+    logic        we;
+    logic [10:0] addr;
+    logic [WORD_BITS-1:0] wdata;
+
+    assign read  = s1_valid_q & (s1_op_q.group[0] == macro);
+    assign write = s3_write_q & (s3_macro_q == macro);
+    assign ce    = walk_write | read | write;
+    assign we    = walk_write | write;
+    assign addr  = walk_write ? walk_addr_q : (write ? s3_addr_q : s1_op_q.group[11:1]);
+    assign wdata = walk_write ? walk_word_q : s3_word_q;
+
+    stc_sram_utt u_table (
+      .clk          (clk),
+      .ce           (ce),
+      .we           (we),
+      .addr         (addr),
+      .wdata        (wdata),
+      .rdata        (macro_rdata[macro]),
+      .bist_select  (bist_select),
+      .bist_addr    (bist_addr),
+      .bist_ce      (bist_ce),
+      .bist_we      (bist_we),
+      .bist_pattern (bist_pattern),
+      .bist_check   (bist_check),
+      .bist_expect  (bist_expect),
+      .mismatch     (bist_mismatch[macro])
+    );
+
+  end
+
+endmodule
