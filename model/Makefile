@@ -1,0 +1,5 @@
+# ============================================================================
+# Makefile            Model checks run from this folder
+# ============================================================================
+
+include Makefile.inc
