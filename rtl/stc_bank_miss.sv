@@ -423,10 +423,28 @@ module stc_bank_miss (
   // Eviction data
   // --------------------------------------------------------------------------
 
-  // Byte j of beat b is pixel 32b + j, and the bus is zero between beats
+  // Byte j of beat b is pixel 32b + j
+  logic [255:0] beat_low;
+  logic [255:0] beat_high;
+  logic         load_beat_low;
+  logic         load_beat_high;
+
   for (genvar j = 0; j < 32; j++) begin : g_byte
     for (genvar k = 0; k < 8; k++) begin : g_bit
-      assign evict_data[8*j + k] = evict_valid & (beat ? line[k][32 + j] : line[k][j]);
+      assign beat_low[8*j + k]  = line[k][j];
+      assign beat_high[8*j + k] = line[k][32 + j];
+    end
+  end
+
+  // The bus is driven from flops, because it crosses the outline to the AXI unit
+  assign load_beat_low  = (state == EVICT_TABLE) & tbl_req_ready & ~uniform;
+  assign load_beat_high = (state == EVICT_BEATS) & evict_ready & ~beat;
+
+  always_ff @(posedge clk) begin
+    if (load_beat_low) begin
+      evict_data <= beat_low;
+    end else if (load_beat_high) begin
+      evict_data <= beat_high;
     end
   end
 

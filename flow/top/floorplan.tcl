@@ -1,0 +1,121 @@
+# ============================================================================
+# floorplan.tcl       Top outline from the banks, spine and ends
+# ============================================================================
+
+source [file join [file dirname [info script]] .. load.tcl]
+
+read_physical_views
+read_timing_views
+read_verilog $out_dir/1_synth.v
+link_design $design
+read_constraints $sdc_file
+
+set target_utilization 0.53
+set scan_growth        0.0729
+set buffer_growth      0.01
+set row_height         0.27
+set site_width         0.054
+set core_margin        1.08
+
+# Blocks
+set bank  [[ord::get_db] findMaster stc_bank]
+set table [[ord::get_db] findMaster fakeram7_2048x39]
+set bank_width  [microns [$bank getWidth]]
+set bank_height [microns [$bank getHeight]]
+set halo        2.0
+
+# Turned by 90 degrees, a table macro's long side runs along the north edge.
+set table_width  [microns [$table getHeight]]
+set table_height [microns [$table getWidth]]
+
+# Channels and spine
+# Channels between banks are 10.8 um, within the specification's 12 um, and
+# take the bank-to-bank ring and scan wires and the M7 straps.
+# The spine's busiest boundary is the east end of bank 3, where the shared
+# fill and eviction buses (512 wires), four table links (4 x 32) and their
+# handshakes cross, about 660 wires. M2, M4 and M6 give 64 tracks a micron,
+# of which about 45% are free between supply rails, pin access and vias, so
+# the spine needs 660 / 29 = 23 um and is made 24 um.
+set channel      10.8
+set spine_height 24.0
+
+# Core height
+set core_height [round_up [expr {$bank_height + $spine_height}] $row_height]
+
+# Areas by end
+# The west end takes ingress, crossbar and return, the east end the table and
+# the AXI logic; the rest lies in the spine and the channels.
+proc unit_area {prefixes} {
+  global buffer_growth scan_growth
+  set area 0.0
+  set flops 0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    foreach prefix $prefixes {
+      if {[string match $prefix/* [$inst getName]]} {
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[string match DFFHQN* [$master getName]]} {
+          incr flops
+        }
+        break
+      }
+    }
+  }
+  return [expr {$area * (1 + $buffer_growth) + $scan_growth * $flops}]
+}
+proc end_width {area free_height} {
+  global target_utilization site_width
+  return [round_up [expr {$area / $target_utilization / $free_height}] [expr {20 * $site_width}]]
+}
+
+set west_area [unit_area {u_ingress u_xbar u_return}]
+set east_area [unit_area {u_utt u_axi}]
+set west_width [end_width $west_area $core_height]
+
+# The east end holds the two table macros stacked under the north edge, with
+# 10.8 um of table logic between them, and the AXI logic below.
+set table_gap   10.8
+set table_stack [expr {2 * $table_height + $table_gap + 2 * $halo}]
+set east_width  [expr {max([round_up [expr {$table_width + 2 * $halo + $channel}] [expr {20 * $site_width}]],
+                           [end_width $east_area [expr {$core_height - $table_stack}]])}]
+
+set core_width [expr {$west_width + 4 * $bank_width + 3 * $channel + $channel + $east_width}]
+set core_width [round_up $core_width [expr {20 * $site_width}]]
+set die_width  [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+  -site      $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+# The macro stage reads the plan from here.
+set plan [open $out_dir/plan.tcl w]
+puts $plan "set west_width  $west_width"
+puts $plan "set east_width  $east_width"
+puts $plan "set channel     $channel"
+puts $plan "set spine_height $spine_height"
+puts $plan "set table_gap   $table_gap"
+puts $plan "set halo        $halo"
+close $plan
+
+set areas [synthesized_areas]
+set report [open $out_dir/reports/floorplan.txt w]
+puts $report [format "%-28s %10.1f um2" "standard cells, synthesized" [dict get $areas cells]]
+puts $report [format "%-28s %10d"       "flip-flops"                  [dict get $areas flops]]
+puts $report [format "%-28s %10.1f um2" "west end units"              $west_area]
+puts $report [format "%-28s %10.1f um2" "east end units"              $east_area]
+puts $report [format "%-28s %10.1f um"  "west end width"              $west_width]
+puts $report [format "%-28s %10.1f um"  "east end width"              $east_width]
+puts $report [format "%-28s %10.1f um"  "bank width"                  $bank_width]
+puts $report [format "%-28s %10.2f x %.2f um" "core outline" $core_width $core_height]
+puts $report [format "%-28s %10.2f x %.2f um" "die outline"  $die_width $die_height]
+puts $report [format "%-28s %10.1f"     "aspect ratio"                [expr {$die_width / $die_height}]]
+puts $report [format "%-28s %10d"       "instances"                   [llength [[block] getInsts]]]
+close $report
+puts [exec cat $out_dir/reports/floorplan.txt]
+
+write_checkpoint 2_floorplan

@@ -1,0 +1,1960 @@
+// ============================================================================
+// stc_tb.sv           Self-checking top-level testbench of Segamat-STC
+// ============================================================================
+
+module stc_tb;
+
+  import stc_pkg::*;
+  import stc_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Timing and limits
+  // ==========================================================================
+
+  // ring_clk runs 0.38% slow of 100 MHz, so its edges slide over every phase of clk
+  localparam real RING_HALF_NS     = 5.019;
+  localparam real RING_START_NS    = 1.7;
+
+  localparam int  CORE_RESET_MIN   = 6;
+  localparam int  RING_RESET_MIN   = 8;
+  localparam int  CORE_QUIET       = 6;
+  localparam int  RING_QUIET       = 5;
+  localparam int  RING_DEAF        = 4;
+  localparam int  SWEEP_CYCLES     = 2048;
+  localparam int  OPEN_DEADLINE    = 2080;
+  localparam int  RING_TIMEOUT     = 400;
+  localparam int  COMMAND_TIMEOUT  = 120000;
+  localparam int  DRAIN_TIMEOUT    = 200000;
+
+  localparam logic [33:0] SURFACE_BASE  = {2'b10, 16'h1A2B, 16'hF123};
+  localparam logic [33:0] SURFACE_OTHER = {2'b01, 16'h0F0E, 16'h0800};
+  localparam logic [15:0] CLEAR_SETTING = 16'h05A7;
+
+  localparam string CASE_BLOCKS = "tests/cases/miss_blocks.hex";
+  localparam string CASE_WRITES = "tests/cases/miss_writes.hex";
+  localparam string CASE_LANES  = "tests/cases/lane_vectors.hex";
+  localparam int    CASE_DEPTH  = 4096;
+
+  real    period_ns      = 1.0;
+  longint seed           = 1;
+  string  test           = "random";
+  longint watchdog_limit = 600000;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  logic          clk            = 1'b0;
+  logic          ring_clk       = 1'b0;
+  logic          rst_n          = 1'b0;
+  logic          ring_rst_n     = 1'b0;
+
+  logic          req0_valid;
+  logic          req0_ready;
+  logic [95:0]   req0_data;
+  logic          req1_valid;
+  logic          req1_ready;
+  logic [95:0]   req1_data;
+  logic          rsp0_valid;
+  logic          rsp0_ready;
+  logic [23:0]   rsp0_data;
+  logic          rsp1_valid;
+  logic          rsp1_ready;
+  logic [23:0]   rsp1_data;
+  logic          dep_req_valid;
+  logic          dep_req_ready;
+  logic [15:0]   dep_req_data;
+  logic          dep_rsp_valid;
+  logic          dep_rsp_ready;
+  logic [2:0]    dep_rsp_data;
+  logic          axi_awvalid;
+  logic          axi_awready;
+  logic [39:6]   axi_awaddr;
+  logic          axi_wvalid;
+  logic          axi_wready;
+  logic [255:0]  axi_wdata;
+  logic          axi_wlast;
+  logic          axi_bvalid;
+  logic          axi_bready;
+  logic [1:0]    axi_bresp;
+  logic          axi_arvalid;
+  logic          axi_arready;
+  logic [39:6]   axi_araddr;
+  logic          axi_rvalid;
+  logic          axi_rready;
+  logic [255:0]  axi_rdata;
+  logic          axi_rlast;
+  logic [1:0]    axi_rresp;
+  logic          ring_in_valid;
+  logic [7:0]    ring_in_data;
+  logic          ring_out_valid;
+  logic [7:0]    ring_out_data;
+  logic          scan_en        = 1'b0;
+  logic          test_mode      = 1'b0;
+  logic [27:0]   scan_in        = '0;
+  logic [27:0]   scan_out;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(RING_START_NS);
+    forever begin
+      #(RING_HALF_NS);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(negedge clk) begin
+    cycle++;
+    scan_in = 28'(rand32());
+  end
+
+  // ==========================================================================
+  // Design and agents
+  // ==========================================================================
+
+  stc_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .req0_valid     (req0_valid),
+    .req0_ready     (req0_ready),
+    .req0_data      (req0_data),
+    .req1_valid     (req1_valid),
+    .req1_ready     (req1_ready),
+    .req1_data      (req1_data),
+    .rsp0_valid     (rsp0_valid),
+    .rsp0_ready     (rsp0_ready),
+    .rsp0_data      (rsp0_data),
+    .rsp1_valid     (rsp1_valid),
+    .rsp1_ready     (rsp1_ready),
+    .rsp1_data      (rsp1_data),
+    .dep_req_valid  (dep_req_valid),
+    .dep_req_ready  (dep_req_ready),
+    .dep_req_data   (dep_req_data),
+    .dep_rsp_valid  (dep_rsp_valid),
+    .dep_rsp_ready  (dep_rsp_ready),
+    .dep_rsp_data   (dep_rsp_data),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awaddr     (axi_awaddr),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wlast      (axi_wlast),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bresp      (axi_bresp),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rlast      (axi_rlast),
+    .axi_rresp      (axi_rresp),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  stc_req_agent u_req (
+    .clk        (clk),
+    .req0_valid (req0_valid),
+    .req0_ready (req0_ready),
+    .req0_data  (req0_data),
+    .req1_valid (req1_valid),
+    .req1_ready (req1_ready),
+    .req1_data  (req1_data),
+    .rsp0_valid (rsp0_valid),
+    .rsp0_ready (rsp0_ready),
+    .rsp0_data  (rsp0_data),
+    .rsp1_valid (rsp1_valid),
+    .rsp1_ready (rsp1_ready),
+    .rsp1_data  (rsp1_data)
+  );
+
+  stc_depth_agent u_depth (
+    .clk           (clk),
+    .dep_req_valid (dep_req_valid),
+    .dep_req_ready (dep_req_ready),
+    .dep_req_data  (dep_req_data),
+    .dep_rsp_valid (dep_rsp_valid),
+    .dep_rsp_ready (dep_rsp_ready),
+    .dep_rsp_data  (dep_rsp_data)
+  );
+
+  stc_ring_agent u_ring (
+    .ring_clk       (ring_clk),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  stc_l2_model u_l2 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wlast   (axi_wlast),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rlast   (axi_rlast),
+    .axi_rresp   (axi_rresp)
+  );
+
+  // ==========================================================================
+  // Reset windows and port checks
+  // ==========================================================================
+
+  bit     core_in_reset   = 1'b1;
+  longint core_fall       = 0;
+  longint core_rise       = -1;
+  bit     core_swept      = 1'b0;
+  bit     ring_in_reset   = 1'b1;
+  longint ring_fall       = 0;
+  longint ring_rise       = -1;
+  bit     quiet_reported  = 1'b0;
+  bit     ring_reported   = 1'b0;
+  bit     scan_reported   = 1'b0;
+  int     config_writes   = 0;
+
+  always @(posedge clk) begin
+    if (scan_out != '0 && !scan_reported) begin
+      fail($sformatf("scan_out %07h with test_mode low", scan_out));
+      scan_reported = 1'b1;
+    end
+    if (cycle >= core_fall + CORE_QUIET && (core_in_reset || cycle < core_rise + SWEEP_CYCLES) &&
+        !quiet_reported) begin
+      if (req0_ready || req1_ready || dep_req_ready) begin
+        fail("a request port is ready during a core reset or its sweeps");
+        quiet_reported = 1'b1;
+      end
+      if (rsp0_valid || rsp1_valid || dep_rsp_valid) begin
+        fail("a response is offered during a core reset or its sweeps");
+        quiet_reported = 1'b1;
+      end
+      if (axi_awvalid || axi_wvalid || axi_arvalid || axi_bready || axi_rready) begin
+        fail("the AXI port is active during a core reset or its sweeps");
+        quiet_reported = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_cycle >= ring_fall + RING_QUIET && (ring_in_reset || ring_cycle < ring_rise + RING_QUIET) &&
+        ring_out_valid && !ring_reported) begin
+      fail("ring_out_valid high during the ring reset");
+      ring_reported = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_limit) begin
+      fail($sformatf("watchdog: run %s exceeded %0d cycles", test, watchdog_limit));
+      finish_run();
+    end
+  end
+
+  task automatic finish_run();
+    $display("SUMMARY test=%s seed=%0d cycles=%0d blocks=%0d+%0d responses=%0d+%0d depth=%0d ring=%0d l2_reads=%0d l2_writes=%0d commands=%0d errors=%0d",
+             test, seed, cycle, accepted[0], accepted[1], answered[0], answered[1], depth_answered,
+             ring_packets, l2_reads, l2_writes, command_runs, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Test sequences
+  // ==========================================================================
+  // The sequences are methods of a class, so that the simulator builds each
+  // as a routine of its own rather than one inlined process.
+
+  class test_sequence;
+
+    // ==========================================================================
+    // Reset sequences
+    // ==========================================================================
+
+    task core_reset_assert();
+      @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n          = 1'b0;
+      core_in_reset  = 1'b1;
+      core_fall      = cycle;
+      core_swept     = 1'b0;
+      core_hold      = 1'b1;
+      offer_in_hold  = 1'b0;
+      quiet_reported = 1'b0;
+      scoreboard_core_reset();
+    endtask
+
+    // Pending blocks are offered from the reset's last cycle on, so that an
+    // access waits in the first cycle after the reset ends
+    task core_reset_release();
+      offer_in_hold = 1'b1;
+      @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n         = 1'b1;
+      core_in_reset = 1'b0;
+      core_rise     = cycle;
+      core_hold     = 1'b0;
+      offer_in_hold = 1'b0;
+    endtask
+
+    task core_reset(int length = CORE_RESET_MIN);
+      core_reset_assert();
+      repeat (length - 1) begin
+        @(posedge clk);
+      end
+      core_reset_release();
+    endtask
+
+    task ring_reset_assert();
+      @(posedge ring_clk);
+      #2.0;
+      ring_rst_n    = 1'b0;
+      ring_in_reset = 1'b1;
+      ring_fall     = ring_cycle;
+      ring_hold     = 1'b1;
+      ring_reported = 1'b0;
+      ring_expect_queue.delete();
+      ring_regs_reset();
+      config_writes = 0;
+    endtask
+
+    // A packet sent in the first cycle after the reset ends is dropped, so it
+    // goes out without an expected answer
+    task ring_reset_release();
+      packet_t p;
+      @(posedge ring_clk);
+      #2.0;
+      ring_rst_n      = 1'b1;
+      ring_in_reset   = 1'b0;
+      ring_rise       = ring_cycle;
+      ring_open_cycle = ring_cycle + RING_DEAF + 1;
+      p.id            = 0;
+      p.header        = 8'h11;
+      p.data          = 16'h0000;
+      ring_inject_queue.push_back(p);
+      ring_hold       = 1'b0;
+    endtask
+
+    task ring_reset(int length = RING_RESET_MIN);
+      ring_reset_assert();
+      repeat (length - 1) begin
+        @(posedge ring_clk);
+      end
+      ring_reset_release();
+    endtask
+
+    // ==========================================================================
+    // Waits
+    // ==========================================================================
+
+    task clk_wait(int count);
+      repeat (count) begin
+        @(posedge clk);
+      end
+    endtask
+
+    task wait_open(string what);
+      longint start;
+      start = cycle;
+      while (!(req0_ready && req1_ready)) begin
+        @(posedge clk);
+        if (cycle - start > 40000) begin
+          fail($sformatf("%s: request ports did not open", what));
+          return;
+        end
+      end
+      if (!core_swept) begin
+        if (cycle > core_rise + OPEN_DEADLINE + 2) begin
+          fail($sformatf("%s: ports opened %0d cycles after rst_n rose", what, cycle - core_rise));
+        end
+        config_at_open();
+        core_swept = 1'b1;
+      end
+    endtask
+
+    function bit traffic_idle();
+      return ports_idle() && depth_send_queue.size() == 0 && depth_expect_queue.size() == 0 &&
+             !depth_offering;
+    endfunction
+
+    task drain(int limit = DRAIN_TIMEOUT);
+      longint start;
+      start = cycle;
+      while (!traffic_idle()) begin
+        @(posedge clk);
+        if (cycle - start > limit) begin
+          fail($sformatf("traffic did not drain: %0d and %0d to send, %0d and %0d outstanding, depth %0d",
+                         send_queue[0].size(), send_queue[1].size(), outstanding(0), outstanding(1),
+                         depth_expect_queue.size()));
+          send_queue[0].delete();
+          send_queue[1].delete();
+          depth_send_queue.delete();
+          finish_run();
+        end
+      end
+      clk_wait(2);
+    endtask
+
+    // ==========================================================================
+    // Ring access
+    // ==========================================================================
+
+    task ring_send(bit write, int node, int address, logic [15:0] data, output int id);
+      packet_t p;
+      p.id     = ring_next_id++;
+      p.header = {write, 3'(node), 4'(address)};
+      p.data   = data;
+      id       = p.id;
+      ring_send_queue.push_back(p);
+    endtask
+
+    task ring_wait(int id, output logic [15:0] result);
+      longint start;
+      start  = ring_cycle;
+      result = '0;
+      while (!ring_results.exists(id)) begin
+        @(posedge ring_clk);
+        if (ring_cycle - start > RING_TIMEOUT) begin
+          fail($sformatf("ring packet %0d did not return", id));
+          return;
+        end
+      end
+      result = ring_results[id];
+      ring_results.delete(id);
+    endtask
+
+    task ring_write(int node, int address, logic [15:0] data);
+      int          id;
+      logic [15:0] unused;
+      ring_send(1'b1, node, address, data, id);
+      ring_wait(id, unused);
+      if (node == 0 && address < 5) begin
+        config_writes++;
+      end
+    endtask
+
+    task ring_read(int node, int address, output logic [15:0] data);
+      int id;
+      ring_send(1'b0, node, address, 16'h0000, id);
+      ring_wait(id, data);
+    endtask
+
+    // The core copies the registers a few cycles after the write passes node 0
+    task config_write(int address, logic [15:0] value);
+      ring_write(0, address, value);
+      clk_wait(20);
+      if (!core_in_reset && core_swept) begin
+        core_copy_config();
+      end
+    endtask
+
+    task set_surface(logic [33:0] line_base);
+      config_write(0, line_base[15:0]);
+      config_write(1, line_base[31:16]);
+      config_write(2, {14'd0, line_base[33:32]});
+    endtask
+
+    task read_status(output logic [15:0] status);
+      ring_read(0, 6, status);
+    endtask
+
+    task wait_not_busy(string what);
+      logic [15:0] status;
+      longint      start;
+      start = cycle;
+      do begin
+        read_status(status);
+        if (cycle - start > COMMAND_TIMEOUT) begin
+          fail($sformatf("%s: STATUS.busy stays 1", what));
+          return;
+        end
+      end while (status[1]);
+    endtask
+
+    // ==========================================================================
+    // Commands
+    // ==========================================================================
+
+    localparam int FLUSH = 1;
+    localparam int CLEAR = 2;
+    localparam int BIST  = 4;
+
+    task command_poll(string what, output logic [15:0] status);
+      logic [15:0] pending;
+      longint      start;
+      start = cycle;
+      do begin
+        read_status(status);
+        if (cycle - start > COMMAND_TIMEOUT) begin
+          fail($sformatf("%s did not end", what));
+          return;
+        end
+      end while (status[1]);
+      command_effect();
+      ring_read(0, 5, pending);
+      if (pending != 16'd0) begin
+        fail($sformatf("COMMAND reads %04h after %s ended", pending, what));
+      end
+    endtask
+
+    task run_command(int kind, output logic [15:0] status);
+      string what;
+      what = (kind == FLUSH) ? "flush" : (kind == CLEAR) ? "clear" : "BIST";
+      wait_not_busy(what);
+      command_start(kind);
+      ring_write(0, 5, kind);
+      command_poll(what, status);
+      if (status[2]) begin
+        fail($sformatf("STATUS.aborted set after %s", what));
+      end
+    endtask
+
+    task flush();
+      logic [15:0] status;
+      drain();
+      run_command(FLUSH, status);
+    endtask
+
+    task clear(logic [15:0] setting);
+      logic [15:0] status;
+      drain();
+      config_write(4, setting);
+      run_command(CLEAR, status);
+    endtask
+
+    task expect_open(string what);
+      logic [15:0] status;
+      clk_wait(20);
+      read_status(status);
+      if (!status[0] || status[1]) begin
+        fail($sformatf("%s: STATUS %04h, expected open and not busy", what, status));
+      end
+    endtask
+
+    // ==========================================================================
+    // Blocks
+    // ==========================================================================
+
+    function int tile_at(int bank, int set, int tag);
+      return (tag << 7) | (set << 2) | bank;
+    endfunction
+
+    function logic [33:0] line_of(int tile);
+      return core_line_base() + tile;
+    endfunction
+
+    function block_t make_block(int tile, int quad, logic [15:0] coverage, logic [2:0] func,
+                                          logic [2:0] op_sfail, logic [2:0] op_zfail,
+                                          logic [2:0] op_zpass, logic [7:0] ref_value,
+                                          logic [7:0] wmask);
+      block_t b;
+      b           = '0;
+      b.tile      = 14'(tile);
+      b.quad      = 2'(quad);
+      b.coverage     = coverage;
+      b.zpass     = 16'hFFFF;
+      b.ref_value = ref_value;
+      b.cmask     = 8'hFF;
+      b.wmask     = wmask;
+      b.func      = func;
+      b.op_sfail  = op_sfail;
+      b.op_zfail  = op_zfail;
+      b.op_zpass  = op_zpass;
+      return b;
+    endfunction
+
+    function block_t random_block(int tile);
+      block_t b;
+      line_t  now;
+      int     p;
+      b      = '0;
+      b.tile = 14'(tile);
+      b.quad = 2'(below(4));
+      case (below(20))
+        0:          b.coverage = 16'h0000;
+        1, 2, 3:    b.coverage = 16'hFFFF;
+        4, 5:       b.coverage = 16'(rand32() & rand32());
+        default:    b.coverage = 16'(rand32());
+      endcase
+      b.zpass = chance(60) ? 16'hFFFF : 16'(rand32());
+      b.face  = below(2);
+      now     = surface_read(tile);
+      p       = pixel_index(b.quad, below(16));
+      b.ref_value = chance(50) ? now[8*p +: 8] : 8'(rand32());
+      case (below(10))
+        0, 1, 2, 3, 4: b.cmask = 8'hFF;
+        5, 6:          b.cmask = 8'(rand32());
+        7:             b.cmask = 8'h0F;
+        8:             b.cmask = 8'hF0;
+        default:       b.cmask = 8'h00;
+      endcase
+      case (below(10))
+        0, 1, 2, 3, 4: b.wmask = 8'hFF;
+        5, 6, 7:       b.wmask = 8'(rand32());
+        8:             b.wmask = 8'h00;
+        default:       b.wmask = 8'(1 << below(8));
+      endcase
+      b.func     = 3'(below(8));
+      b.op_sfail = 3'(below(8));
+      b.op_zfail = 3'(below(8));
+      b.op_zpass = 3'(below(8));
+      return b;
+    endfunction
+
+    // A block that changes every covered pixel
+    function block_t dirty_block(int tile);
+      return make_block(tile, below(4), 16'(rand32()) | 16'h0001, FUNC_ALWAYS, OP_KEEP, OP_KEEP,
+                        OP_INCR_WRAP, 8'd0, 8'hFF);
+    endfunction
+
+    // A block that writes no plane
+    function block_t clean_block(int tile);
+      block_t b;
+      b       = random_block(tile);
+      b.wmask = 8'h00;
+      return b;
+    endfunction
+
+    task send(int port, block_t b, bit wait_free = 1'b0);
+      item_t item;
+      item.block      = b;
+      item.pair       = 1'b0;
+      item.wait_free  = wait_free;
+      item.case_check = 1'b0;
+      item.case_pass  = '0;
+      send_queue[port].push_back(item);
+    endtask
+
+    function logic [15:0] depth_request(bit write, int group, int state);
+      return {write, 3'(state), 12'(group)};
+    endfunction
+
+    task depth_random(int count, int groups);
+      for (int i = 0; i < count; i++) begin
+        depth_send_queue.push_back(depth_request(chance(45), below(groups), below(8)));
+      end
+    endtask
+
+    // ==========================================================================
+    // Tile pools
+    // ==========================================================================
+    // Hot tiles take sets 0 to 3 of every bank with two tags, so they are never
+    // evicted. Each port's private tiles take their own sets, so misses of the
+    // two ports never meet in one set. Fresh tiles use tags 96 to 127.
+
+    int hot_tiles [$];
+    int private_tiles [2][$];
+    int fresh_count = 0;
+
+    task build_pools(int private_tags);
+      hot_tiles.delete();
+      private_tiles[0].delete();
+      private_tiles[1].delete();
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int set = 0; set < 4; set++) begin
+          for (int tag = 0; tag < 2; tag++) begin
+            hot_tiles.push_back(tile_at(bank, set, tag));
+          end
+        end
+        for (int set = 4; set < 32; set++) begin
+          for (int tag = 0; tag < private_tags; tag++) begin
+            private_tiles[set < 18 ? 0 : 1].push_back(tile_at(bank, set, tag));
+          end
+        end
+      end
+    endtask
+
+    function int fresh_tile();
+      int k;
+      k = fresh_count++;
+      return tile_at(k % 4, (k / 4) % 32, 96 + (k / 128) % 32);
+    endfunction
+
+    function int pick_tile(int port, int hot_pct);
+      if (chance(hot_pct)) begin
+        return hot_tiles[below(hot_tiles.size())];
+      end
+      return private_tiles[port][below(private_tiles[port].size())];
+    endfunction
+
+    task mixed_phase(int per_port, int hot_pct);
+      for (int i = 0; i < per_port; i++) begin
+        for (int port = 0; port < 2; port++) begin
+          send(port, random_block(pick_tile(port, hot_pct)));
+        end
+      end
+    endtask
+
+    // ==========================================================================
+    // Probes
+    // ==========================================================================
+
+    // Isolated hits on resident tiles, some while the other port works in
+    // another bank, for the hit latency class
+    task hit_probes(int count);
+      int port;
+      int tile;
+      int other_bank;
+      offer_pct     = '{100, 100};
+      rsp_ready_pct = '{100, 100};
+      for (int i = 0; i < count; i++) begin
+        drain();
+        port = i % 2;
+        tile = -1;
+        for (int attempt = 0; attempt < 64 && tile < 0; attempt++) begin
+          tile = hot_tiles[below(hot_tiles.size())];
+          if (!cache_resident(tile) || !cache_known(tile)) begin
+            tile = -1;
+          end
+        end
+        if (tile < 0) begin
+          tile = hot_tiles[below(hot_tiles.size())];
+          send(port, random_block(tile));
+          continue;
+        end
+        if (i % 4 == 3) begin
+          other_bank = (tile % 4 + 1 + below(3)) % 4;
+          for (int k = 0; k < 6; k++) begin
+            send(1 - port, random_block(tile_at(other_bank, 0, 0)));
+          end
+          clk_wait(3);
+        end
+        send(port, random_block(tile));
+      end
+      drain();
+    endtask
+
+    // Blocks that show the core's STENCIL_CTRL in their pass masks
+    task face_probe(int tile);
+      block_t b;
+      b = make_block(tile, 0, 16'hFFFF, FUNC_NEVER, OP_INVERT, OP_KEEP, OP_KEEP, 8'h00, 8'hFF);
+      send(0, b);
+      b.face = 1'b1;
+      b.quad = 2'd1;
+      send(0, b);
+      drain();
+    endtask
+
+    // A miss on a fresh tile, whose address shows the core's base
+    task base_probe();
+      send(1, random_block(fresh_tile()));
+      drain();
+    endtask
+
+    // A fresh tile whose L2 line is uniform, tested for equality over all pixels
+    task value_probe(int port);
+      int    tile;
+      line_t now;
+      for (int attempt = 0; attempt < 4000; attempt++) begin
+        tile = fresh_tile();
+        now  = surface_read(tile);
+        if (line_uniform(now) && now[7:0] != core_regs[4][7:0]) begin
+          break;
+        end
+      end
+      for (int quad = 0; quad < 4; quad++) begin
+        send(port, make_block(tile, quad, 16'hFFFF, FUNC_EQUAL, OP_KEEP, OP_KEEP, OP_KEEP, now[7:0],
+                              8'hFF));
+      end
+      drain();
+    endtask
+
+    // ==========================================================================
+    // Run start, figures and end
+    // ==========================================================================
+
+    function void lane_self_check();
+      logic [63:0] vectors [CASE_DEPTH];
+      logic [63:0] v;
+      logic [8:0]  out;
+      int          count;
+      for (int i = 0; i < CASE_DEPTH; i++) begin
+        vectors[i] = '1;
+      end
+      $readmemh(CASE_LANES, vectors);
+      count = 0;
+      for (int i = 0; i < CASE_DEPTH; i++) begin
+        v = vectors[i];
+        if (v == '1) begin
+          break;
+        end
+        count++;
+        out = v[48] ? lane(v[7:0], v[47], v[15:8], v[23:16], v[31:24], v[34:32], v[37:35], v[40:38],
+                           v[43:41]) : {1'b0, v[7:0]};
+        if (out != {v[57], v[56:49]}) begin
+          fail($sformatf("bench lane model differs from the reference model on vector %0d", i));
+          break;
+        end
+      end
+      if (count < 100) begin
+        fail($sformatf("%s holds %0d lane vectors", CASE_LANES, count));
+      end
+    endfunction
+
+    task start_run();
+      logic [15:0] status;
+      scoreboard_init();
+      lane_self_check();
+      core_hold     = 1'b1;
+      offer_in_hold = 1'b1;
+      ring_hold     = 1'b1;
+
+      // Accesses waiting from the start, taken when the ports open
+      send(0, random_block(tile_at(0, 1, 3)));
+      send(1, random_block(tile_at(3, 2, 4)));
+      depth_send_queue.push_back(depth_request(1'b1, 9, 6));
+      depth_send_queue.push_back(depth_request(1'b0, 9, 0));
+
+      // Both resets asserted from time 0; the ring is released first and sets
+      // the surface, which the core copies at the end of its sweeps
+      repeat (RING_RESET_MIN) begin
+        @(posedge ring_clk);
+      end
+      ring_reset_release();
+      set_surface(SURFACE_BASE);
+      config_write(4, CLEAR_SETTING);
+      core_reset_release();
+      wait_open("power-up");
+      drain();
+      expect_open("power-up");
+      note($sformatf("run %s seed %0d: ports open, surface at %010h", test, seed,
+                     {SURFACE_BASE, 6'd0}));
+    endtask
+
+    task report_hits(string where, bit required);
+      if (hit_samples == 0) begin
+        if (required) begin
+          fail($sformatf("%s: no hit of the latency class was seen", where));
+        end
+        return;
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        note($sformatf("hit latency bank %0d: %0d hits, %0d to %0d cycles", bank,
+                       hit_samples_bank[bank], hit_latency_min_bank[bank], hit_latency_bank[bank]));
+      end
+      $display("FIGURE hit_latency_max_cycles %0d", hit_latency_max);
+    endtask
+
+    // ==========================================================================
+    // Run random
+    // ==========================================================================
+
+    task rob_limit();
+      longint start;
+      longint base_accepted;
+      drain();
+      rsp_ready_pct = '{0, 100};
+      offer_pct     = '{100, 100};
+      base_accepted = accepted[0];
+      for (int i = 0; i < 40; i++) begin
+        send(0, random_block(hot_tiles[below(hot_tiles.size())]));
+      end
+      for (int i = 0; i < 80; i++) begin
+        send(1, random_block(private_tiles[1][below(private_tiles[1].size())]));
+      end
+      start = cycle;
+      while (send_queue[1].size() > 0 || outstanding(1) > 0) begin
+        @(posedge clk);
+        if (cycle - start > 20000) begin
+          fail("port 1 stopped while port 0 held its responses");
+          break;
+        end
+      end
+      clk_wait(100);
+      if (accepted[0] - base_accepted != OUTSTANDING_MAX) begin
+        fail($sformatf("port 0 took %0d blocks with its responses held, expected %0d",
+                       accepted[0] - base_accepted, OUTSTANDING_MAX));
+      end
+      rsp_ready_pct = '{100, 100};
+      drain();
+    endtask
+
+    task face_phase();
+      logic [1:0] settings [3] = '{2'b00, 2'b01, 2'b10};
+      foreach (settings[k]) begin
+        flush();
+        config_write(3, {14'd0, settings[k]});
+        mixed_phase(300, 60);
+        drain();
+      end
+      flush();
+      config_write(3, 16'h0003);
+    endtask
+
+    // Both ports at once on the same pixels of one tile
+    task pair_phase(int count);
+      item_t item;
+      int    tile;
+      drain();
+      offer_pct     = '{100, 100};
+      rsp_ready_pct = '{100, 100};
+      for (int i = 0; i < count; i++) begin
+        tile = fresh_tile();
+        for (int port = 0; port < 2; port++) begin
+          item.block      = random_block(tile);
+          item.block.quad = 2'(i % 4);
+          item.block.coverage = 16'hFFFF;
+          item.block.wmask = 8'hFF;
+          item.pair       = 1'b1;
+          item.wait_free  = 1'b0;
+          item.case_check = 1'b0;
+          send_queue[port].push_back(item);
+        end
+      end
+      drain();
+    endtask
+
+    task test_random();
+      start_run();
+      build_pools(8);
+      l2_aw_ready_pct      = 70;
+      l2_w_ready_pct       = 80;
+      l2_ar_ready_pct      = 80;
+      l2_r_gap_pct         = 10;
+      l2_b_ready_pct       = 80;
+      l2_read_latency_min  = 6;
+      l2_read_latency_max  = 40;
+      l2_write_latency_min = 4;
+      l2_write_latency_max = 30;
+      offer_pct            = '{90, 85};
+      rsp_ready_pct        = '{85, 75};
+      depth_offer_pct      = 30;
+      depth_ready_pct      = 70;
+      depth_random(600, GROUPS);
+      mixed_phase(3000, 55);
+      drain();
+      note("random: mixed traffic done");
+      hit_probes(96);
+      rob_limit();
+      face_phase();
+      pair_phase(24);
+      flush();
+      report_hits("random", 1'b1);
+    endtask
+
+    // ==========================================================================
+    // Runs stream and peak
+    // ==========================================================================
+
+    function block_t stream_block(int tile);
+      block_t b;
+      b           = random_block(tile);
+      b.coverage     = 16'(rand32() | rand32());
+      b.func      = chance(70) ? FUNC_ALWAYS : 3'(below(8));
+      b.op_sfail  = OP_DECR_WRAP;
+      b.op_zfail  = OP_INVERT;
+      b.op_zpass  = OP_INCR_WRAP;
+      b.wmask     = 8'hFF;
+      return b;
+    endfunction
+
+    // Rate of a back-to-back stream from the first to the last acceptance. With
+    // two ports on one tile, each port keeps to its own two quadrants.
+    task stream(int ports, int tiles [$], int count, output real rate);
+      longint first;
+      longint last;
+      longint base [2];
+      int     port;
+      block_t b;
+      for (int k = 0; k < tiles.size(); k++) begin
+        send(k % ports, stream_block(tiles[k]));
+      end
+      drain();
+      base = '{accepted[0], accepted[1]};
+      for (int i = 0; i < count; i++) begin
+        port = i % ports;
+        if (ports == 1) begin
+          b = stream_block(tiles[i % tiles.size()]);
+        end else begin
+          b = stream_block(tiles[port % tiles.size()]);
+          if (tiles.size() == 1) begin
+            b.quad = 2'(2 * port + below(2));
+          end
+        end
+        send(port, b);
+      end
+      while (accepted[0] + accepted[1] == base[0] + base[1]) begin
+        @(posedge clk);
+      end
+      first = cycle - 1;
+      while (accepted[0] + accepted[1] < base[0] + base[1] + count) begin
+        @(posedge clk);
+      end
+      last = cycle - 1;
+      rate = (last > first) ? real'(count - 1) / real'(last - first) : 0.0;
+      drain();
+    endtask
+
+    task test_stream();
+      real rate;
+      int  tiles [$];
+      start_run();
+      offer_pct     = '{100, 100};
+      rsp_ready_pct = '{100, 100};
+
+      tiles = '{tile_at(3, 7, 9)};
+      stream(1, tiles, 2000, rate);
+      note($sformatf("stream on one tile of bank 3: %0.3f blocks per cycle", rate));
+      $display("FIGURE stream_blocks_per_cycle %0.3f", rate);
+
+      for (int bank = 0; bank < 3; bank++) begin
+        tiles = '{tile_at(bank, 7, 9)};
+        stream(1, tiles, 400, rate);
+        note($sformatf("stream on one tile of bank %0d: %0.3f blocks per cycle", bank, rate));
+      end
+      tiles = '{tile_at(3, 8, 2), tile_at(3, 9, 2)};
+      stream(1, tiles, 600, rate);
+      note($sformatf("two tiles alternating in bank 3: %0.3f blocks per cycle", rate));
+      tiles = '{tile_at(3, 8, 2), tile_at(3, 8, 3)};
+      stream(1, tiles, 600, rate);
+      note($sformatf("two tiles of one set alternating in bank 3: %0.3f blocks per cycle", rate));
+      tiles = '{tile_at(2, 10, 1)};
+      stream(2, tiles, 800, rate);
+      note($sformatf("both ports on one tile of bank 2: %0.3f blocks per cycle", rate));
+      tiles = '{tile_at(1, 11, 1), tile_at(1, 12, 1)};
+      stream(2, tiles, 800, rate);
+      note($sformatf("both ports on one bank: %0.3f blocks per cycle", rate));
+
+      report_hits("stream", 1'b0);
+      flush();
+    endtask
+
+    // Two blocks per cycle: each port alternates between one tile in each of two banks
+    task peak(int banks [4], output real rate);
+      int     tiles [4];
+      longint start;
+      longint base;
+      for (int k = 0; k < 4; k++) begin
+        tiles[k] = tile_at(banks[k], 3, 5 + k);
+        send(k / 2, stream_block(tiles[k]));
+      end
+      drain();
+      for (int i = 0; i < 3000; i++) begin
+        send(0, stream_block(tiles[i % 2]));
+        send(1, stream_block(tiles[2 + i % 2]));
+      end
+      while (send_queue[0].size() > 2600 || send_queue[1].size() > 2600) begin
+        @(posedge clk);
+      end
+      start = cycle;
+      base  = accepted[0] + accepted[1];
+      clk_wait(2000);
+      if (send_queue[0].size() == 0 || send_queue[1].size() == 0) begin
+        fail("peak window ran out of blocks");
+      end
+      rate = real'(accepted[0] + accepted[1] - base) / real'(cycle - start);
+      drain();
+    endtask
+
+    task test_peak();
+      real rate;
+      start_run();
+      offer_pct     = '{100, 100};
+      rsp_ready_pct = '{100, 100};
+      peak('{0, 1, 2, 3}, rate);
+      note($sformatf("peak, port 0 on banks 0 and 1, port 1 on banks 2 and 3: %0.3f blocks per cycle",
+                     rate));
+      $display("FIGURE peak_blocks_per_cycle %0.3f", rate);
+      peak('{0, 2, 1, 3}, rate);
+      note($sformatf("peak, port 0 on banks 0 and 2, port 1 on banks 1 and 3: %0.3f blocks per cycle",
+                     rate));
+      peak('{3, 0, 1, 2}, rate);
+      note($sformatf("peak, port 0 on banks 3 and 0, port 1 on banks 1 and 2: %0.3f blocks per cycle",
+                     rate));
+      flush();
+    endtask
+
+    // ==========================================================================
+    // Run virus
+    // ==========================================================================
+    // Full-coverage blocks alternate increment-wrap and invert on each quadrant,
+    // so every plane bit flips. Port 0 alternates between banks 0 and 1 and
+    // port 1 between banks 2 and 3, as in the peak run. Every sixteenth block
+    // of a port misses on a tile of a pool that the cache cannot hold, so the
+    // dirty victim is written and the tile read. With blocking misses, more
+    // frequent misses lower the block rate more than they raise the AXI rate.
+
+    localparam int VIRUS_BLOCKS     = 7000;
+    localparam int VIRUS_MISS_EVERY = 16;
+    localparam int VIRUS_WINDOW     = 5000;
+
+    int virus_steps [TILES];
+
+    function block_t virus_block(int tile);
+      block_t b;
+      int     step;
+      step = virus_steps[tile]++;
+      b    = make_block(tile, step % 4, 16'hFFFF, FUNC_ALWAYS, OP_KEEP, OP_KEEP,
+                        ((step / 4) % 2 == 0) ? OP_INCR_WRAP : OP_INVERT, 8'(rand32()), 8'hFF);
+      b.face = 1'b0;
+      return b;
+    endfunction
+
+    task test_virus();
+      int     pool [2][4][$];
+      int     pool_next [2][4];
+      int     bank;
+      int     tile;
+      longint start;
+      longint blocks;
+      longint beats;
+      real    block_rate;
+      real    beat_rate;
+
+      start_run();
+      foreach (virus_steps[t]) begin
+        virus_steps[t] = 0;
+      end
+      l2_read_latency_min  = 8;
+      l2_read_latency_max  = 12;
+      l2_write_latency_min = 4;
+      l2_write_latency_max = 8;
+      offer_pct            = '{100, 100};
+      rsp_ready_pct        = '{100, 100};
+      for (int port = 0; port < 2; port++) begin
+        for (int b = 0; b < 4; b++) begin
+          pool_next[port][b] = 0;
+          for (int set = 1; set < 32; set++) begin
+            if ((set < 16) == (port == 0)) begin
+              for (int tag = 0; tag < 8; tag++) begin
+                pool[port][b].push_back(tile_at(b, set, tag + 64 * port));
+              end
+            end
+          end
+        end
+      end
+      hot_tiles.delete();
+      for (int b = 0; b < 4; b++) begin
+        hot_tiles.push_back(tile_at(b, 0, 0));
+        hot_tiles.push_back(tile_at(b, 0, 64));
+      end
+
+      for (int i = 0; i < VIRUS_BLOCKS; i++) begin
+        for (int port = 0; port < 2; port++) begin
+          bank = 2 * port + i % 2;
+          if (i % VIRUS_MISS_EVERY == VIRUS_MISS_EVERY - 1) begin
+            tile = pool[port][bank][pool_next[port][bank]];
+            pool_next[port][bank] = (pool_next[port][bank] + 1) % pool[port][bank].size();
+          end else begin
+            tile = tile_at(bank, 0, 64 * port);
+          end
+          send(port, virus_block(tile));
+        end
+      end
+
+      while (send_queue[0].size() > VIRUS_BLOCKS - 800) begin
+        @(posedge clk);
+      end
+      start  = cycle;
+      blocks = accepted[0] + accepted[1];
+      beats  = l2_read_beats + l2_write_beats;
+      $display("FIGURE virus_window_start_ns %0.1f", $realtime);
+      clk_wait(VIRUS_WINDOW);
+      $display("FIGURE virus_window_end_ns %0.1f", $realtime);
+      if (send_queue[0].size() == 0 || send_queue[1].size() == 0) begin
+        fail("virus window ran out of blocks");
+      end
+      block_rate = real'(accepted[0] + accepted[1] - blocks) / real'(cycle - start);
+      beat_rate  = real'(l2_read_beats + l2_write_beats - beats) / real'(cycle - start);
+      note($sformatf("virus: %0.3f blocks and %0.3f AXI beats per cycle", block_rate, beat_rate));
+      $display("FIGURE virus_blocks_per_cycle %0.3f", block_rate);
+      $display("FIGURE axi_beats_per_cycle %0.3f", beat_rate);
+      drain();
+      hit_probes(64);
+      report_hits("virus", 1'b1);
+      flush();
+    endtask
+
+    // ==========================================================================
+    // Run miss
+    // ==========================================================================
+
+    int l2_reads_before;
+    int l2_writes_before;
+
+    task predict_begin();
+      drain();
+      prediction_start();
+      l2_reads_before  = l2_reads;
+      l2_writes_before = l2_writes;
+    endtask
+
+    task predict_end(string what);
+      drain();
+      clk_wait(200);
+      if (!prediction_valid) begin
+        fail($sformatf("%s: cache order became ambiguous", what));
+      end else if (l2_reads - l2_reads_before != predicted_reads ||
+                   l2_writes - l2_writes_before != predicted_writes) begin
+        fail($sformatf("%s: %0d L2 reads and %0d writes, expected %0d and %0d", what,
+                       l2_reads - l2_reads_before, l2_writes - l2_writes_before, predicted_reads,
+                       predicted_writes));
+      end
+    endtask
+
+    // Blocks of the reference model's case file on port 0, then a flush, with
+    // the write-back of every line held against the model's
+    task case_phase();
+      logic [111:0] blocks [CASE_DEPTH];
+      logic [527:0] writes [CASE_DEPTH];
+      item_t        item;
+      int           count;
+      int           tile;
+      longint       line;
+      line_t        expected [longint][$];
+      for (int i = 0; i < CASE_DEPTH; i++) begin
+        blocks[i] = '1;
+        writes[i] = '1;
+      end
+      $readmemh(CASE_BLOCKS, blocks);
+      $readmemh(CASE_WRITES, writes);
+
+      // The model starts from empty lines and a table with no uniform tile
+      flush();
+      l2_write_log.delete();
+      l2_logging    = 1'b1;
+      offer_pct     = '{100, 100};
+      rsp_ready_pct = '{100, 100};
+      count         = 0;
+      for (int i = 0; i < CASE_DEPTH && blocks[i] != '1; i++) begin
+        item.block      = blocks[i][95:0];
+        item.pair       = 1'b0;
+        item.wait_free  = 1'b0;
+        item.case_check = 1'b1;
+        item.case_pass  = blocks[i][111:96];
+        send_queue[0].push_back(item);
+        count++;
+      end
+      if (count < 100) begin
+        fail($sformatf("%s holds %0d blocks", CASE_BLOCKS, count));
+      end
+      flush();
+      l2_logging = 1'b0;
+      for (int i = 0; i < CASE_DEPTH && writes[i] != '1; i++) begin
+        line = line_of(writes[i][527:512]);
+        expected[line].push_back(writes[i][511:0]);
+      end
+      foreach (expected[key]) begin
+        if (!l2_write_log.exists(key) || l2_write_log[key].size() != expected[key].size()) begin
+          fail($sformatf("case file: tile %0d written %0d times, the reference model %0d times",
+                         key - core_line_base(), l2_write_log.exists(key) ? l2_write_log[key].size() : 0,
+                         expected[key].size()));
+        end else begin
+          for (int k = 0; k < expected[key].size(); k++) begin
+            if (l2_write_log[key][k] != expected[key][k]) begin
+              fail($sformatf("case file: write %0d of tile %0d differs from the reference model", k,
+                             key - core_line_base()));
+            end
+          end
+        end
+      end
+      foreach (l2_write_log[key]) begin
+        if (!expected.exists(key)) begin
+          fail($sformatf("case file: tile %0d written, the reference model writes it never",
+                         key - core_line_base()));
+        end
+      end
+      note($sformatf("case file: %0d blocks, %0d lines written", count, expected.size()));
+    endtask
+
+    // R1: a write to a clean line, then at once a miss in its set whose victim it is;
+    // a miss, then at once blocks on the victim's tile and on a tile still resident
+    task r1_phase(int bank, int set);
+      int t [8];
+      for (int k = 0; k < 8; k++) begin
+        t[k] = tile_at(bank, set, 16 + k);
+      end
+      predict_begin();
+      for (int k = 0; k < 4; k++) begin
+        send(0, clean_block(t[k]));
+      end
+      drain();
+      send(0, dirty_block(t[0]));
+      send(0, dirty_block(t[4]));
+      drain();
+      if (writes_of(line_of(t[0])) != 1) begin
+        fail($sformatf("R1: tile %0d, written to while clean and then evicted, was written back %0d times",
+                       t[0], writes_of(line_of(t[0]))));
+      end
+      send(0, dirty_block(t[1]));
+      drain();
+      send(0, dirty_block(t[5]));
+      send(0, dirty_block(t[1]));
+      send(0, dirty_block(t[3]));
+      send(0, dirty_block(t[6]));
+      send(0, dirty_block(t[5]));
+      send(0, clean_block(t[2]));
+      send(0, dirty_block(t[7]));
+      send(0, dirty_block(t[3]));
+      predict_end($sformatf("R1 bank %0d set %0d", bank, set));
+    endtask
+
+    // A tile made uniform, evicted to the table, filled from it, made mixed and evicted again
+    task uniform_phase(int bank, int set);
+      int t [6];
+      for (int k = 0; k < 6; k++) begin
+        t[k] = tile_at(bank, set, 24 + k);
+      end
+      predict_begin();
+      for (int quad = 0; quad < 4; quad++) begin
+        send(0, make_block(t[0], quad, 16'hFFFF, FUNC_ALWAYS, OP_REPLACE, OP_REPLACE, OP_REPLACE,
+                           8'h5A, 8'hFF));
+      end
+      for (int k = 1; k < 5; k++) begin
+        send(0, dirty_block(t[k]));
+      end
+      drain();
+      if (writes_of(line_of(t[0])) != 0) begin
+        fail($sformatf("uniform tile %0d was written to the L2 on eviction", t[0]));
+      end
+      for (int quad = 0; quad < 4; quad++) begin
+        send(0, make_block(t[0], quad, 16'hFFFF, FUNC_EQUAL, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'h5A,
+                           8'hFF));
+      end
+      drain();
+      if (reads_of(line_of(t[0])) != 1) begin
+        fail($sformatf("uniform tile %0d was read %0d times from the L2", t[0],
+                       reads_of(line_of(t[0]))));
+      end
+      send(0, dirty_block(t[0]));
+      for (int k = 1; k < 6; k++) begin
+        send(0, dirty_block(t[k]));
+      end
+      predict_end($sformatf("uniform tiles bank %0d set %0d", bank, set));
+    endtask
+
+    // R8: the victim's write held on AW while its tile is requested again
+    task r8_phase(int bank, int set, bit hold_w);
+      int t [6];
+      for (int k = 0; k < 6; k++) begin
+        t[k] = tile_at(bank, set, 40 + k);
+      end
+      predict_begin();
+      for (int k = 0; k < 4; k++) begin
+        send(0, dirty_block(t[k]));
+      end
+      drain();
+      l2_aw_stop = 1'b1;
+      if (hold_w) begin
+        l2_w_ready_pct = 0;
+      end
+      send(0, dirty_block(t[4]));
+      send(0, dirty_block(t[0]));
+      send(0, dirty_block(t[1]));
+      clk_wait(400);
+      if (outstanding(0) == 0) begin
+        fail("R8: the block on the evicted tile returned while its write was held");
+      end
+      l2_aw_stop     = 1'b0;
+      l2_w_ready_pct = 100;
+      predict_end($sformatf("R8 bank %0d set %0d", bank, set));
+    endtask
+
+    bit aw_toggle_stop = 1'b0;
+
+    task miss_random_phase(int per_port);
+      l2_aw_ready_pct      = 30;
+      l2_w_ready_pct       = 50;
+      l2_ar_ready_pct      = 40;
+      l2_r_gap_pct         = 30;
+      l2_b_ready_pct       = 50;
+      l2_read_latency_min  = 20;
+      l2_read_latency_max  = 120;
+      l2_write_latency_min = 10;
+      l2_write_latency_max = 80;
+      offer_pct            = '{80, 90};
+      rsp_ready_pct        = '{70, 80};
+      build_pools(16);
+      aw_toggle_stop = 1'b0;
+      fork
+        begin
+          while (!aw_toggle_stop) begin
+            clk_wait(700);
+            l2_aw_stop = 1'b1;
+            clk_wait(200);
+            l2_aw_stop = 1'b0;
+          end
+        end
+      join_none
+      for (int i = 0; i < per_port; i++) begin
+        for (int port = 0; port < 2; port++) begin
+          send(port, random_block(pick_tile(port, 10)));
+        end
+      end
+      drain();
+      aw_toggle_stop = 1'b1;
+      clk_wait(1000);
+      l2_aw_stop = 1'b0;
+    endtask
+
+    task test_miss();
+      start_run();
+      offer_pct     = '{100, 100};
+      rsp_ready_pct = '{100, 100};
+      case_phase();
+      r1_phase(1, 5);
+      r1_phase(3, 30);
+      uniform_phase(2, 9);
+      l2_aw_ready_pct = 40;
+      r8_phase(3, 11, 1'b0);
+      r8_phase(0, 12, 1'b1);
+      uniform_phase(1, 13);
+      miss_random_phase(2000);
+      flush();
+    endtask
+
+    // ==========================================================================
+    // Run depth
+    // ==========================================================================
+
+    // Uniform lines on the groups that depth requests use, eight tags to a set
+    // so that they are evicted to the table
+    int churn_tiles [$];
+
+    task uniform_churn(int groups, int rounds);
+      int tile;
+      for (int r = 0; r < rounds; r++) begin
+        for (int g = 0; g < groups; g++) begin
+          tile = 4 * (g + 32 * (r % 8)) + below(4);
+          churn_tiles.push_back(tile);
+          for (int quad = 0; quad < 4; quad++) begin
+            send(r % 2, make_block(tile, quad, 16'hFFFF, FUNC_ALWAYS, OP_REPLACE, OP_REPLACE,
+                                   OP_REPLACE, 8'(g + r), 8'hFF));
+          end
+        end
+      end
+    endtask
+
+    task test_depth();
+      logic [15:0] status;
+      start_run();
+      offer_pct       = '{100, 100};
+      rsp_ready_pct   = '{90, 90};
+      depth_offer_pct = 70;
+      depth_ready_pct = 60;
+      depth_random(1500, 32);
+      depth_random(500, GROUPS);
+      uniform_churn(32, 8);
+      drain();
+
+      // Responses held, then released
+      depth_ready_pct = 0;
+      depth_offer_pct = 100;
+      depth_random(200, 64);
+      clk_wait(1000);
+      note($sformatf("depth: %0d requests taken with responses held", depth_accepted - depth_answered));
+      depth_ready_pct = 100;
+      drain();
+
+      // Back to back, then requests offered while a clear runs
+      depth_random(400, GROUPS);
+      drain();
+      config_write(4, 16'h0533);
+      depth_offer_pct = 20;
+      depth_random(300, GROUPS);
+      wait_not_busy("clear");
+      command_start(CLEAR);
+      ring_write(0, 5, CLEAR);
+      command_poll("clear", status);
+      drain();
+      depth_offer_pct = 100;
+      depth_random(300, GROUPS);
+      uniform_churn(16, 4);
+      value_probe(0);
+      drain();
+
+      // Core reset with depth traffic, then every state reads 0
+      depth_random(300, GROUPS);
+      clk_wait(50);
+      core_reset();
+      wait_open("depth reset");
+      depth_random(300, GROUPS);
+      drain();
+      config_write(4, CLEAR_SETTING);
+      flush();
+    endtask
+
+    // ==========================================================================
+    // Run ring
+    // ==========================================================================
+
+    task register_sweep();
+      logic [15:0] data;
+      for (int node = 0; node < 8; node++) begin
+        for (int address = 0; address < 16; address++) begin
+          if (node == 0 && address == 5) begin
+            ring_read(node, address, data);
+            if (data != 16'd0) begin
+              fail($sformatf("COMMAND reads %04h while idle", data));
+            end
+            continue;
+          end
+          ring_read(node, address, data);
+          if (node >= 1 && node <= 4 && address == 0 && data[1]) begin
+            fail($sformatf("bank %0d BIST_STATUS %04h shows a fault", node - 1, data));
+          end
+        end
+      end
+    endtask
+
+    task test_ring();
+      logic [15:0] status;
+      logic [15:0] data;
+      start_run();
+      offer_pct     = '{100, 100};
+      rsp_ready_pct = '{100, 100};
+      build_pools(8);
+
+      // Registers, masks and read-only addresses
+      register_sweep();
+      flush();
+      for (int address = 0; address < 5; address++) begin
+        ring_write(0, address, 16'hFFFF);
+      end
+      ring_write(0, 5, 16'hFFFF);
+      ring_write(0, 6, 16'hFFFF);
+      ring_write(0, 9, 16'hFFFF);
+      ring_write(1, 1, 16'hFFFF);
+      ring_write(3, 0, 16'hFFFF);
+      ring_write(6, 2, 16'h1234);
+      register_sweep();
+      read_status(status);
+      if (status[10:2] != 9'd0) begin
+        fail($sformatf("STATUS %04h after a write to it", status));
+      end
+      for (int address = 0; address < 5; address++) begin
+        ring_write(0, address, 16'h0000);
+      end
+      set_surface(SURFACE_BASE);
+      config_write(3, 16'h0003);
+      config_write(4, CLEAR_SETTING);
+
+      // Dirty lines and uniform tiles, then a flush and a new surface (S1)
+      churn_tiles.delete();
+      mixed_phase(500, 40);
+      uniform_churn(16, 8);
+      drain();
+      flush();
+      set_surface(SURFACE_OTHER);
+      foreach (churn_tiles[k]) begin
+        send(k % 2, random_block(churn_tiles[k]));
+      end
+      mixed_phase(300, 40);
+      uniform_churn(16, 6);
+      value_probe(0);
+      flush();
+      set_surface(SURFACE_BASE);
+
+      // Clear with traffic offered throughout, then the cleared values
+      mixed_phase(200, 50);
+      drain();
+      config_write(4, 16'h03C3);
+      offer_pct = '{30, 30};
+      mixed_phase(2500, 80);
+      wait_not_busy("clear");
+      command_start(CLEAR);
+      ring_write(0, 5, CLEAR);
+      command_poll("clear", status);
+      drain();
+      offer_pct = '{100, 100};
+      mixed_phase(300, 50);
+      drain();
+
+      // BIST with a second command written while it runs, then traffic sees
+      // invalid lines and non-uniform tiles (S2)
+      wait_not_busy("BIST");
+      command_start(BIST);
+      ring_write(0, 5, BIST);
+      ring_write(0, 5, CLEAR);
+      ring_write(0, 5, 16'h0003);
+      command_poll("BIST", status);
+      if (!status[3] || status[4] || status[10:6] != 5'd0) begin
+        fail($sformatf("STATUS %04h after BIST, expected done and no fault", status));
+      end
+      for (int node = 1; node <= 4; node++) begin
+        ring_read(node, 0, data);
+        if (data[1:0] != 2'b01 || data[10:2] != 9'd0) begin
+          fail($sformatf("bank %0d BIST_STATUS %04h after BIST", node - 1, data));
+        end
+      end
+      value_probe(1);
+      mixed_phase(300, 50);
+      depth_random(64, GROUPS);
+      drain();
+
+      // A write with a bad response sets STATUS.axi_error; the next command clears it
+      l2_bad_bresp = 1;
+      l2_bad_rresp = 1;
+      mixed_phase(400, 10);
+      drain();
+      clk_wait(100);
+      read_status(status);
+      if (!status[5]) begin
+        fail($sformatf("STATUS %04h after a bad AXI response", status));
+      end
+      flush();
+      read_status(status);
+      if (status[5]) begin
+        fail($sformatf("STATUS %04h, axi_error still set after the next command", status));
+      end
+
+      // Ring reset while a flush runs
+      mixed_phase(400, 20);
+      drain();
+      wait_not_busy("flush");
+      command_start(FLUSH);
+      ring_write(0, 5, FLUSH);
+      ring_reset();
+      clk_wait(100);
+      command_poll("flush under ring reset", status);
+      set_surface(SURFACE_BASE);
+      config_write(4, CLEAR_SETTING);
+
+      // Clear, traffic, then the full flush of every uniform tile
+      clear(CLEAR_SETTING);
+      mixed_phase(200, 50);
+      flush();
+      expect_open("ring");
+    endtask
+
+    // ==========================================================================
+    // Run reset
+    // ==========================================================================
+
+    task traffic(int per_port, int hot_pct);
+      mixed_phase(per_port, hot_pct);
+      depth_random(per_port / 4, GROUPS);
+    endtask
+
+    task restore_config();
+      core_reset_assert();
+      for (int address = 0; address < 5; address++) begin
+        ring_write(0, address, address == 0 ? SURFACE_BASE[15:0] : address == 1 ? SURFACE_BASE[31:16] :
+                   address == 2 ? {14'd0, SURFACE_BASE[33:32]} : address == 3 ? 16'h0003 : CLEAR_SETTING);
+      end
+      core_reset_release();
+      wait_open("restore");
+      drain();
+    endtask
+
+    task parity_writes(bit odd, logic [1:0] setting);
+      if ((config_writes % 2 == 1) == odd) begin
+        config_write(3, {14'd0, ~setting});
+      end
+      config_write(3, {14'd0, setting});
+    endtask
+
+    task test_reset();
+      logic [15:0] status;
+      int          id;
+      int          offsets [$];
+      int          aborted;
+      longint      start;
+      start_run();
+      build_pools(12);
+      l2_aw_ready_pct = 60;
+      l2_w_ready_pct  = 70;
+      offer_pct       = '{90, 90};
+      rsp_ready_pct   = '{85, 85};
+      depth_offer_pct = 40;
+
+      // Core reset alone in mid-traffic
+      for (int k = 0; k < 3; k++) begin
+        traffic(600, 40);
+        clk_wait(200 + below(1500));
+        core_reset();
+        wait_open("core reset");
+        drain();
+        face_probe(hot_tiles[k]);
+        base_probe();
+      end
+
+      // Ring reset alone in mid-traffic, with packets in flight
+      note("Ring reset alone in mid-traffic, with packets in flight");
+      for (int k = 0; k < 2; k++) begin
+        traffic(600, 40);
+        clk_wait(100 + below(500));
+        for (int i = 0; i < 3; i++) begin
+          ring_send(1'b0, 1 + i, 1, 16'h0000, id);
+        end
+        clk_wait(below(40));
+        ring_reset();
+        ring_results.delete();
+        register_sweep();
+        drain();
+        face_probe(hot_tiles[k]);
+        base_probe();
+      end
+      restore_config();
+
+      // Both resets together, then overlapping
+      note("Both resets together, then overlapping");
+      traffic(400, 40);
+      clk_wait(300);
+      fork
+        core_reset();
+        ring_reset();
+      join
+      wait_open("both resets");
+      drain();
+      base_probe();
+      traffic(400, 40);
+      clk_wait(300);
+      fork
+        core_reset();
+        begin
+          clk_wait(3);
+          ring_reset();
+        end
+      join
+      wait_open("overlapping resets");
+      drain();
+      restore_config();
+
+      // R11: core reset in an open write burst with fills outstanding
+      note("R11: core reset in an open write burst with fills outstanding");
+      l2_w_ready_pct      = 35;
+      l2_read_latency_min = 40;
+      l2_read_latency_max = 80;
+      for (int k = 0; k < 2; k++) begin
+        for (int i = 0; i < 250; i++) begin
+          send(0, dirty_block(private_tiles[0][below(private_tiles[0].size())]));
+          send(1, dirty_block(private_tiles[1][below(private_tiles[1].size())]));
+        end
+        start = cycle;
+        while (!(l2_w_beats_open == 1 && l2_reads_open > 0)) begin
+          @(posedge clk);
+          if (cycle - start > 30000) begin
+            fail("R11: no open write burst with reads outstanding was seen");
+            break;
+          end
+        end
+        core_reset();
+        wait_open("reset in a write burst");
+        traffic(200, 20);
+        drain();
+      end
+      l2_w_ready_pct      = 70;
+      l2_read_latency_min = 6;
+      l2_read_latency_max = 12;
+      base_probe();
+
+      // R10: each reset after an odd and an even number of configuration writes
+      note("R10: each reset after an odd and an even number of configuration writes");
+      parity_writes(1'b1, 2'b01);
+      core_reset();
+      wait_open("core reset after odd writes");
+      face_probe(hot_tiles[2]);
+      parity_writes(1'b0, 2'b10);
+      core_reset();
+      wait_open("core reset after even writes");
+      face_probe(hot_tiles[3]);
+      for (int odd = 1; odd >= 0; odd--) begin
+        parity_writes(odd[0], odd ? 2'b01 : 2'b10);
+        traffic(300, 40);
+        clk_wait(100);
+        ring_reset();
+        drain();
+        face_probe(hot_tiles[4]);
+        base_probe();
+        if (odd == 1) begin
+          // The next write copies all five registers, reset values included
+          flush();
+          config_write(3, 16'h0002);
+          face_probe(hot_tiles[5]);
+          base_probe();
+          flush();
+          set_surface(SURFACE_BASE);
+          config_write(3, 16'h0003);
+          config_write(4, CLEAR_SETTING);
+        end
+      end
+      restore_config();
+
+      // R10: each reset after a clear; the clear must not run again
+      note("R10: each reset after a clear; the clear must not run again");
+      clear(CLEAR_SETTING);
+      traffic(200, 50);
+      drain();
+      core_reset();
+      wait_open("core reset after clear");
+      value_probe(0);
+      read_status(status);
+      if (status[2]) begin
+        fail($sformatf("STATUS %04h: aborted after a clear that had ended", status));
+      end
+      clear(CLEAR_SETTING);
+      traffic(200, 50);
+      drain();
+      ring_reset();
+      clk_wait(3000);
+      traffic(200, 50);
+      drain();
+      restore_config();
+
+      // S3: core reset at each offset around a command write
+      note("S3: core reset at each offset around a command write");
+      aborted = 0;
+      offsets = '{-60, -30, -12, -4, 0, 6, 15, 30, 50, 90, 160};
+      foreach (offsets[k]) begin
+        note($sformatf("handshake sweep: core reset %0d cycles from the command write", offsets[k]));
+        traffic(50, 50);
+        drain();
+        wait_not_busy("handshake sweep");
+        if (offsets[k] < 0) begin
+          core_reset_assert();
+          clk_wait(-offsets[k]);
+          ring_send(1'b1, 0, 5, CLEAR, id);
+          if (-offsets[k] < CORE_RESET_MIN) begin
+            clk_wait(CORE_RESET_MIN + offsets[k]);
+          end
+          core_reset_release();
+        end else begin
+          ring_send(1'b1, 0, 5, CLEAR, id);
+          while (ring_expect_queue.size() == 0) begin
+            @(posedge clk);
+          end
+          clk_wait(offsets[k]);
+          core_reset();
+        end
+        ring_wait(id, status);
+        wait_open("handshake sweep");
+        wait_not_busy("handshake sweep");
+        read_status(status);
+        aborted += status[2];
+        ring_read(0, 5, status);
+        if (status != 16'd0) begin
+          fail($sformatf("COMMAND reads %04h after a core reset", status));
+        end
+        value_probe(k % 2);
+      end
+      note($sformatf("command handshake sweep: %0d of %0d commands recorded as aborted", aborted,
+                     offsets.size()));
+      if (aborted == 0) begin
+        fail("no command was recorded as aborted by a core reset");
+      end
+
+      // Core reset at each offset after a configuration write
+      note("Core reset at each offset after a configuration write");
+      for (int k = 0; k < 12; k++) begin
+        ring_send(1'b1, 0, 3, 16'(1 + k % 2), id);
+        config_writes++;
+        while (ring_expect_queue.size() == 0) begin
+          @(posedge clk);
+        end
+        clk_wait(7 * k);
+        core_reset();
+        ring_wait(id, status);
+        wait_open("configuration crossing");
+        face_probe(hot_tiles[k % 8]);
+      end
+      config_write(3, 16'h0003);
+
+      // Ring reset while a clear and while a BIST runs; both still complete
+      note("Ring reset while a clear and while a BIST runs; both still complete");
+      config_write(4, 16'h04C3);
+      wait_not_busy("clear");
+      command_start(CLEAR);
+      ring_write(0, 5, CLEAR);
+      clk_wait(300);
+      ring_reset();
+      command_poll("clear under ring reset", status);
+      value_probe(0);
+      depth_random(32, GROUPS);
+      drain();
+      restore_config();
+      traffic(200, 50);
+      drain();
+      wait_not_busy("BIST");
+      command_start(BIST);
+      ring_write(0, 5, BIST);
+      clk_wait(3000);
+      ring_reset();
+      command_poll("BIST under ring reset", status);
+      value_probe(1);
+      depth_random(32, GROUPS);
+      drain();
+      restore_config();
+      traffic(200, 40);
+      flush();
+    endtask
+
+  endclass
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin
+    test_sequence runner;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    test_name = test;
+    case (test)
+      "random": watchdog_limit = 400000;
+      "stream": watchdog_limit = 100000;
+      "peak":   watchdog_limit = 100000;
+      "virus":  watchdog_limit = 150000;
+      "miss":   watchdog_limit = 300000;
+      "depth":  watchdog_limit = 150000;
+      "ring":   watchdog_limit = 300000;
+      "reset":  watchdog_limit = 400000;
+      default: begin
+        fail($sformatf("unknown run %s", test));
+        finish_run();
+      end
+    endcase
+    runner = new();
+    case (test)
+      "random": runner.test_random();
+      "stream": runner.test_stream();
+      "peak":   runner.test_peak();
+      "virus":  runner.test_virus();
+      "miss":   runner.test_miss();
+      "depth":  runner.test_depth();
+      "ring":   runner.test_ring();
+      "reset":  runner.test_reset();
+      default:  ;
+    endcase
+    runner.drain();
+    finish_run();
+  end
+
+endmodule
