@@ -43,3 +43,38 @@ model = ["tb/macros/fakeram_32x46.sv"]
 [[macro]]
 name  = "fakeram7_2048x39"
 model = ["tb/macros/fakeram7_2048x39.sv"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the partition
+# ----------------------------------------------------------------------------
+
+# The bank sits behind the top's link registers, so its core ports keep 300 ps
+# outside and 700 ps inside (specification, bank port budgets).
+[[timing.port]]
+name      = ["ring_*", "bank_id*"]
+modes     = ["func", "shift", "bist"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+modes     = ["func", "shift", "bist"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name     = ["*"]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 5.0
