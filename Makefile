@@ -202,7 +202,29 @@ bank-cts bank-route bank-final top-cts top-route top-final:
 
 ci-flow: bank-check
 
-ci: ci-flow
+# Sign-off groups that need only the sources, each level in its own folder
+SIGNOFF      ?= signoff
+SIGNOFF_ONLY ?= lock,design,bench,mutants
+SIGNOFF_CI   := $(BUILD)/signoff-ci
+
+.PHONY: ci-tests ci-signoff ci-early
+
+ci-tests: model-test lane macro-models
+
+ci-signoff:
+	$(SIGNOFF) run signoff/stc_bank.toml --only $(SIGNOFF_ONLY) -j $(NUM_THREADS) --out $(SIGNOFF_CI)/stc_bank
+	$(SIGNOFF) run signoff/stc_top.toml --only $(SIGNOFF_ONLY) -j $(NUM_THREADS) --out $(SIGNOFF_CI)/stc_top
+
+# The bank is judged on its placed database, the top on its netlist
+ci-early: bank-place top-synth
+	$(SIGNOFF) run signoff/stc_bank.toml --early $(BANK_DIR)/7_place.odb --out $(SIGNOFF_CI)/stc_bank.early
+	$(SIGNOFF) run signoff/stc_top.toml --early $(TOP_DIR)/1_synth.v --out $(SIGNOFF_CI)/stc_top.early
+
+ci: ci-tests ci-signoff ci-flow ci-early
+
+include model/Makefile.inc
+include tests/lane/Makefile.inc
+include tests/macros/Makefile.inc
 
 clean-bank:
 	rm -rf $(BANK_DIR)

@@ -44,6 +44,6 @@ model = ["tb/macros/fakeram_32x46.sv"]
 
 [[macro]]
 name = "stc_bank"
-lef  = "build/stc_bank/views/stc_bank.lef"
+lef  = "build/stc_bank/stc_bank.lef"
 gds  = "build/stc_bank/6_final.gds"
-lib  = { slow = "build/stc_bank/views/stc_bank_slow.lib", fast = "build/stc_bank/views/stc_bank_fast.lib", typical = "build/stc_bank/views/stc_bank_typical.lib" }
+lib  = { slow = "build/stc_bank/stc_bank_slow.lib", fast = "build/stc_bank/stc_bank_fast.lib", typical = "build/stc_bank/stc_bank_typical.lib" }
