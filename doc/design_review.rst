@@ -14,23 +14,29 @@ it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding is listed below with its failing case, severity, fix
 and the test or run that covers it. Section numbers refer to the Segamat-STC
-specification. No test or run in this document has been run yet, so every
-one is marked planned.
+specification. The two Murphi models have been run without error
+(section 13.2), the hit latency has been measured by the bench (section 7.1),
+and the first bank synthesis has been made at both ``LANES`` values
+(section 8.1). These are marked run. Every other test or run is marked
+planned until its result is recorded here.
 
 ==== ======== ================================ ================================ ======================
 No.  Severity Failing case                     Fix                              Covered by
 ==== ======== ================================ ================================ ======================
 R1   serious  A block reads its set in A while Every tag write takes the tag    Murphi pipeline model,
-              the block in B marks a clean     port for one cycle, and the      ``test=miss``, planned
-              line dirty or a fill rewrites    block in A reads its set again
-              the set. It then evicts a dirty  (5.2).
-              line as clean or hits a way that
-              now holds another tile.
+              the block in B marks a clean     port for one cycle. The dirty    run; ``test=miss``,
+              line dirty or a fill rewrites    bit is written in the cycle      planned
+              the set. It then evicts a dirty  after its block leaves B, and
+              line as clean or hits a way that the block that read the set in
+              now holds another tile.          that cycle takes the written
+                                               word by a bypass. After a fill
+                                               the missed block reads its set
+                                               again (5.2).
 R2   serious  A hit behind the other port's    Latency is defined for a hit     hit latency figure in
               reads or a miss in its bank      with no older block in its bank  ``test=random`` and
-              returns in 14 to 27 cycles, so   and none outstanding on its      ``test=virus``, planned
-              no 12-cycle bound holds for      port (7.1). The 12-cycle limit
-              every hit.                       stays.
+              returns in 14 to 27 cycles, so   and none outstanding on its      ``test=virus``, run,
+              no 12-cycle bound holds for      port (7.1). The 12-cycle limit   10 cycles, 11 at most
+              every hit.                       stays.                           (7.1)
 R3   serious  The kit's tag and table models   The project's own behavioural    macro model test,
               OR each write into the old word, model of each macro is used in   gate-level BIST,
               and the 128x64 model has no      every simulation (4.1).          planned
@@ -54,8 +60,8 @@ R7   serious  Nothing writes the table after   The table is swept after every   
               reads unknown flags and can      closed until the sweep ends      planned
               drive ``axi_arvalid`` unknown.   (3.2, 4.4).
 R8   serious  A dirty victim held by           The lookup leaves only after     Murphi message model,
-              ``axi_awready`` low is still in  both eviction beats are taken,   ``test=miss``, planned
-              the bank when a later miss on    on the same in-order link as the
+              ``axi_awready`` low is still in  both eviction beats are taken,   run; ``test=miss``,
+              the bank when a later miss on    on the same in-order link as the planned
               its tile reads the old L2 copy.  eviction update (5.3).
 R9   serious  The 4 ns scan port budgets leave Each chain's ends are gated by   sign-off timing in
               about -3 ns of slack in ``func`` ``test_mode``, so case analysis  ``func`` and ``bist``,
@@ -83,8 +89,10 @@ paths, the port budgets at each edge, the IR split and the bump count.
 2 Second review
 ===============
 
-A second review of the plan raised the five cases below. Their rules are in
-the Segamat-STC specification, section 12.
+A second review of the plan raised S1 to S5, whose rules are in the
+Segamat-STC specification, section 12. The Murphi models then found P2, P3,
+P6 and M5 in the plan's rules for the bank (section 13.2), and the first
+synthesis raised L1. All are listed below.
 
 ==== ======== ================================ ================================ ======================
 No.  Severity Failing case                     Fix or reason                    Covered by
@@ -115,4 +123,31 @@ S4   serious  Nothing writes the depth-clear   The depth port writes a state,   
 S5   serious  Blocking misses cannot sustain   Open. The bank keeps its         AXI rate printed by
               the AXI rate that the virus run  blocking miss this round, and    ``test=virus``,
               needs.                           the rate is measured (12.5).     planned
+P2   serious  Three writing blocks pass E back B holds for as long as E holds   Murphi pipeline model,
+              to back while the block in B     a block that writes, up to three run; ``test=stream``,
+              must read its line. Held for one cycles, and reads in the first   planned
+              cycle, its read meets the next   cycle in which E does not write
+              write from E on the one plane    (5.2).
+              port.
+P3   serious  A block forwarded from F, behind F copies every block that was    Murphi pipeline model,
+              a block on its tile that does    in E, whether or not it wrote    run; ``test=stream``,
+              not write, takes a line that F   (5.1).                           planned
+              never held.
+P6   serious  The missed block keeps the tag   The missed block stays in B, no  Murphi pipeline model,
+              word it compared before the fill set is read in A during the      run; ``test=miss``,
+              and misses again without end, or miss, and the block reads its    planned
+              it reads its set in the cycle of set again in the cycle after the
+              the fill's tag write and fills   fill (5.2).
+              its tile a second time.
+M5   serious  A table answer that travels      ``stc_utt`` sends the answer on  Murphi message model,
+              apart from the fill reaches the  the edge on which it queues the  run; ``test=miss`` at
+              bank after the first fill beat,  read, at least four cycles ahead the L2 model's
+              which the bank does not expect.  of the first beat (5.3).         shortest read latency,
+                                                                                planned
+L1   minor    The plan sets ``LANES`` at the   Open. The RTL stays at 16 lanes  synthesis at both
+              first synthesis to bring the     until the choice is settled. At  ``LANES`` values, run;
+              bank nearest 24,000 instances.   8 lanes a stream on one tile     ``test=stream`` at the
+              Synthesis gives 25,691 at 16     runs at half a block per cycle   chosen ``LANES``,
+              lanes and 24,161 at 8, but the   (1.2, 7.2, 8.1).                 planned
+              RTL is built at 16.
 ==== ======== ================================ ================================ ======================

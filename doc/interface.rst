@@ -264,16 +264,19 @@ header ``{write, node[2:0], address[3:0]}``, and the second and third bytes
 are data bits 15:8 and 7:0.
 
 The ring passes node 0 (the top), then nodes 1 to 4 (banks 0 to 3), and
-leaves at ``ring_out``. Each node delays the stream by a fixed number of
-cycles and passes every packet on. A node named in a header acts on the
+leaves at ``ring_out``. Each node delays the stream by one ``ring_clk`` cycle
+and passes every packet on. A node named in a header acts on the
 packet: for a write it stores the data and passes the packet unchanged, and
 for a read it replaces the two data bytes with the register's value. A
 packet to node 5, 6 or 7 returns unchanged. A write to a read-only register,
 or to an address that is not listed, changes nothing. A read of an address
 that is not listed returns 0.
 
-Bytes that arrive while the ring reset is asserted are dropped, and
-``ring_out_valid`` is low during the ring reset.
+The ring reset is synchronized before it acts. ``ring_out_valid`` is low
+from the fifth ``ring_clk`` edge after ``ring_rst_n`` falls until the reset
+has ended. Bytes that arrive in that time, or in the first four cycles after
+``ring_rst_n`` rises, may be dropped, and every byte from the fifth cycle on
+is taken.
 
 7.3 Registers of node 0
 -----------------------
@@ -298,15 +301,17 @@ Address Name             Access Fields
 
 The core takes a copy of registers 0 to 4 after every write to any of them,
 and once after each core reset, before its ports open. A request accepted
-before a write has completed uses the old or the new configuration, and
-software changes the configuration only while the request ports are idle
-and after a flush.
+before a write has completed uses the old or the new configuration, so
+software changes the configuration only while the request ports are idle,
+``STATUS.open`` is 1 and ``STATUS.busy`` is 0, and after a flush. After a
+ring reset, the next write to any of registers 0 to 4 copies all five,
+reset values included.
 
 7.4 Commands
 ------------
 
-Writing ``COMMAND`` with exactly one bit set starts that command, if no
-command is pending. Any other write is ignored. While a command runs, the
+Writing ``COMMAND`` with exactly one bit set starts that command while
+``STATUS.busy`` is 0. Any other write is ignored. While a command runs, the
 request ports and the depth port are not ready. Blocks accepted before the
 command are completed first, and their responses are sent.
 
@@ -447,8 +452,7 @@ Port                        Dir   Description
 ``fill_data[255:0]``        in    fill data, shared by all banks
 ``evict_valid``             out   an eviction beat is offered
 ``evict_ready``             in    the eviction beat is taken
-``evict_data[255:0]``       out   eviction data, 0 while ``evict_valid`` is
-                                  low
+``evict_data[255:0]``       out   eviction data
 ``ctl_flush``               in    one-cycle pulse: write back and invalidate
 ``ctl_clear``               in    one-cycle pulse: invalidate
 ``ctl_bist``                in    one-cycle pulse: BIST, then invalidate

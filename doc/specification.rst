@@ -40,9 +40,11 @@ crossbar, return, table, AXI, command and ring logic and the two table
 macros. The partition ``stc_bank`` is hardened once and placed four times,
 as ``u_bank0`` to ``u_bank3`` from west to east. The planning estimates are
 24,000 instances for a bank and 14,000 for the top's own logic, with 38
-macros in all. The package constant ``LANES`` sets the bank's pixel lanes. It
-is 16 as planned and may be set from 8 to 16 at the first synthesis to bring
-the bank nearest its estimate.
+macros in all. The package constant ``LANES`` sets the bank's pixel lanes. The
+plan allows 8 to 16, chosen at the first synthesis to bring the bank nearest
+its estimate. The RTL is built with 16 lanes, and the first synthesis gives
+25,691 bank instances at 16 lanes and 24,161 at 8 (section 8.1), so the
+choice is still open (Segamat-STC design review, L1).
 
 1.3 Units
 ---------
@@ -69,7 +71,8 @@ Module               Level  Function
 ``stc_ring_regs``    top    registers of node 0, ring side of the command
                             handshake
 ``stc_bist``         both   March C- engine over the level's SRAMs
-``stc_bank_fifo``    bank   input FIFO of stage I with its credit pulses
+``stc_bank_fifo``    bank   input FIFO, holding each block until it leaves
+                            stage B
 ``stc_bank_tag``     bank   tag lookup, victim pointers, tag sweep
 ``stc_bank_fwd``     bank   in-flight line tracking and forward select
 ``stc_pixel_lane``   bank   per-pixel test, stencil operation, write-mask
@@ -179,13 +182,15 @@ distribution register. The register's output is the reset of every top unit
 and drives each bank's ``rst_n`` port, which the bank uses directly, so every
 register of the core is cleared on the same edge. The raw ``ring_rst_n`` is
 treated the same way on ``ring_clk`` and reaches the top's ring node and each
-bank's ``ring_rst_n`` port. Every flip-flop has a synchronous reset. Every
-control register is reset. Wide data registers are not, where a reset valid
-bit guards them. The enable register of every clock gate resets to 1, so that
-the registers behind the gate see the reset on the next edge. Equal depth
-matters because the crossbar's credits and the bank input FIFOs must be
-cleared on the same edge. If the flow copies the distribution register for
-each region, every copy is loaded from the one synchronizer.
+bank's ``ring_rst_n`` port. Every reset is synchronous. Every control
+register is reset. Wide data registers are not, where a reset valid bit
+guards them, and no register behind a clock gate has a reset. Every gate's
+enable is decoded from reset control state and from the valid inputs of the
+level (``in_valid`` and ``fill_valid`` in a bank), so no gate needs a cycle of
+its own to clear. Equal depth matters because the crossbar's credits and the
+bank input FIFOs must be cleared on the same edge. If the flow copies the
+distribution register for each region, every copy is loaded from the one
+synchronizer.
 
 3.2 Core reset alone
 --------------------
@@ -253,8 +258,9 @@ the logic behind it is in reset.
 -------------------
 
 Each reset must be held long enough to be captured, pass the synchronizer
-and the distribution register, and clear every register, clock gate and
-handshake behind it. The steps for ``rst_n`` are listed below.
+and the distribution register, and clear every register and handshake behind
+it. The steps for ``rst_n`` are listed below. Because no gated register has a
+reset (section 3.1), the clock gates add no step.
 
 ======================================================= ============
 Step                                                    ``clk``
@@ -263,14 +269,14 @@ Step                                                    ``clk``
 capture of the asynchronous assertion                   1
 synchronizer                                            2
 distribution register                                   1
-clock-gate enables opened, then gated registers cleared 2
-minimum length of ``rst_n``                             6
+every register cleared on the next edge                 1
+minimum length of ``rst_n``                             5
 ======================================================= ============
 
 ``rst_n`` must still be low when the last step ends, because the L2 side of
 the AXI link is reset by the same pin and must not leave reset before the
-port's valid outputs have fallen. The minimum is therefore 6 ``clk`` cycles,
-which is 6 ns with ``clk`` at 1.0 GHz and 60 ns with ``clk`` at 100 MHz. No
+port's valid outputs have fallen. The minimum is therefore 5 ``clk`` cycles,
+which is 5 ns with ``clk`` at 1.0 GHz and 50 ns with ``clk`` at 100 MHz. No
 ``ring_clk`` length is needed. While a command is requested, the acknowledge
 that the core reset sets stays high until the ring has seen it and dropped
 the request, so the ring always sees it. With no request high, the ring need
@@ -291,7 +297,7 @@ stages, last-seen register), and the core's flag holds for at least one
 Requirement                                          ``clk`` at ``clk`` at
                                                      1.0 GHz    100 MHz
 ==================================================== ========== ==========
-ring registers cleared, 6 ``ring_clk`` cycles        60 ns      60 ns
+ring registers cleared, 5 ``ring_clk`` cycles        50 ns      50 ns
 toggle followed, 5 ``ring_clk`` + 3 ``clk`` cycles   53 ns      80 ns
 minimum length of ``ring_rst_n``                     80 ns      80 ns
 ==================================================== ========== ==========
@@ -373,9 +379,11 @@ table writes both macros in parallel, one word each per cycle.
 ================ ================================ ===========================
 Pass             When and length                  Writes
 ================ ================================ ===========================
-tag sweep        after a core reset and at the    every tag word 0
-                 end of flush, clear and BIST,
-                 32 cycles
+tag sweep        after a core reset, for clear    every tag word 0
+                 and at the end of BIST, 32
+                 cycles
+bank flush walk  flush, 11 cycles a set and the   every dirty line evicted,
+                 evictions, 352 cycles with none  then the set's tag word 0
 table sweep      after a core reset and at the    every table word 0
                  end of BIST, 2,048 cycles
 table clear walk clear, 2,048 cycles              every flag 1, every value
@@ -396,24 +404,46 @@ at least 32,768 cycles for its W beats.
 5.1 Stages
 ----------
 
-A block passes the stages below.
+A block passes the stages below. The input FIFO keeps a block's entry until
+the block leaves B, so its 8 entries, and the crossbar's 8 credits, cover
+stages I to B.
 
 ===== ========================================================================
 Stage Work
 ===== ========================================================================
 I     bank input FIFO of 8 entries, credited by the crossbar
-A     tag SRAM read at the set index
-B     way compare, hit or miss, line index, in-flight compare against C and
-      D, plane read unless the line is in flight, dirty-bit tag write
-C     plane read data registered
-D     forward mux, quadrant extract, ``LANES`` test-and-operate lanes, merge,
-      pass mask registered
-E     planes written under the write mask, pass mask to the output register
-F     copy of the line written in the previous cycle
+A     tag SRAM read at the set of the oldest block not yet looked up
+B     own copy of the block and its tag word, way compare, hit or miss, line
+      index, in-flight compare against C and D, plane read unless the line is
+      in flight or E writes
+C     plane read data registered as a whole line and as the block's quadrant,
+      quadrant of the line in E registered for a forward from F
+D     forward mux, ``LANES`` test-and-operate lanes, merge, quadrant of the
+      merged line registered for the block in C
+E     line, pass mask and ``out_*`` registers, planes written under the
+      write mask
+F     copy of every line that was in E
 ===== ========================================================================
 
 A block writes plane ``k`` when ``wmask[k]`` is 1 and any of its pixels is
 covered. Such a block sets the dirty bit of a clean line.
+
+The lanes never take a quadrant select in the loop through E. They read the
+quadrant of the block in D from three registers loaded one cycle earlier:
+the block's own read data, the quadrant of the line then in E (for a forward
+from F), and the quadrant of the merged line of the block then in D (for a
+forward from E). When the two blocks are on one quadrant, the lane results
+of the older block go into that last register directly, ahead of the merge.
+The forward mux makes the same choice for the whole line, which is merged
+with the lane results and written in E.
+
+The plane read is issued in B before the hit is known, and its data is
+dropped after a miss. The plane write enables and the fill data selects are
+registered, one per plane. ``out_valid`` and ``out_data`` are driven from the
+stage E registers, so a block leaves the bank on ``out_valid`` 5 cycles after
+it arrives on ``in_valid`` with 16 lanes, and 6 cycles with 8 lanes, when it
+meets no stall. ``in_credit`` is a register, and pulses in the cycle after a
+block leaves B.
 
 5.2 Hazards, forwarding and stalls
 ----------------------------------
@@ -431,20 +461,49 @@ block on a line in flight    No plane read is issued. In B the block's tile is
                              line in E if the block that was in C matched,
                              else the line in F if the block that was in D
                              matched, else the block's own read data.
-read meets a write in E      The write has priority because both are latched
-                             on one edge. Stages I to B hold one cycle, B
-                             compares again and reads in the next cycle, and
-                             sees the written data.
-tag write                    A dirty-bit write from B or a fill's tag write
-                             takes the tag port for one cycle. The block then
-                             in A reads its set again, and I and A hold.
-miss in B                    Stages I to B stall, C to F drain, and the
-                             sequence of section 5.3 runs. The block then
-                             restarts from A.
+read meets a write in E      The write has priority, and no read is issued.
+                             B holds for as long as E holds a block that
+                             writes, which is up to three cycles behind
+                             blocks that write back to back. B compares again
+                             in every cycle, reads in the first cycle in which
+                             E does not write, and sees the written data.
+plane read in B              Issued in every cycle in which B holds a block
+                             whose line is not in flight and E does not write.
+                             Only a block that leaves B in that cycle uses the
+                             data.
+dirty bit                    The first write to a clean line writes the tag
+                             word that its block compared, with the dirty bit
+                             set, in the cycle after the block leaves B. The
+                             write takes the tag port for that cycle, so no
+                             set is read in A.
+tag word bypass              A block that read its set in the cycle in which
+                             a dirty-bit writer left B takes the written word
+                             instead of its read data, if the set is the
+                             same. The outcome equals a read of the set after
+                             the write.
+miss in B                    The block stays in B and keeps its FIFO entry,
+                             no set is read in A, C to E drain, and the
+                             sequence of section 5.3 runs with the victim and
+                             tag word that the block compared.
+fill                         The planes and the tag word are written in one
+                             cycle. In the next cycle the missed block reads
+                             its set again in A, and the blocks behind it
+                             follow in order.
 stages C to F                never stall
-``LANES`` below 16           D takes two cycles, and B passes a block to C at
-                             most every other cycle.
+``LANES`` below 16           D takes two cycles, and B passes a block to C
+                             only while C is empty. A line is then in flight
+                             while a block on it is in D. The block in its
+                             first pass of D is the one found in E two cycles
+                             later, and the block in its second pass the one
+                             found in F.
 ============================ =================================================
+
+The dirty bit is written one cycle after its block leaves B, and not from B,
+so that every input of the tag SRAM is driven from registers. Written from
+B, behind the way compare, its data pins missed timing by 81 ps in a trial
+placement. It still costs the one tag cycle of the plan's rule, and the
+bypass gives the block behind it the word that a read after the write would
+give.
 
 5.3 Miss, eviction and fill
 ---------------------------
@@ -452,7 +511,7 @@ stages C to F                never stall
 The miss is blocking. The victim is the way named by the set's pointer, and
 the pointer advances on each fill. The sequence is as follows.
 
-1. Stages C to F drain.
+1. Stages C to E drain. F holds only a copy and needs no drain.
 2. If the victim is valid and dirty, its eight planes are read into the
    512-bit eviction buffer. If all 64 pixels are equal, the bank sends an
    evict-uniform request with the tile and value and writes nothing to the
@@ -462,13 +521,20 @@ the pointer advances on each fill. The sequence is as follows.
 4. A uniform answer gives the value in every pixel. Any other answer is
    followed by exactly two fill beats, which the bank takes.
 5. The eight planes and the tag word (valid, clean, pointer advanced) are
-   written.
+   written in one cycle, and the missed block reads its set again in the
+   next (section 5.2).
 
 A bank's table requests leave in the order above, and ``stc_utt`` serves each
 bank's link in order. Because the lookup leaves only after both eviction
 beats have been taken, a miss on a tile that the bank has just evicted always
 finds the write queued at ``stc_axi``, whose read-after-write hold (section
 6.6) returns the data as evicted.
+
+The bank takes fill beats only after it has taken the table answer, so the
+answer must reach it first. ``stc_utt`` sends the answer on the edge on which
+it queues the read at ``stc_axi``, and the first beat of that read reaches the
+bank no earlier than four cycles after the answer, because the read address
+is registered and the L2 answers only after its handshake.
 
 5.4 Bank commands
 -----------------
@@ -479,9 +545,10 @@ with one ``ctl_done`` pulse.
 =============== ==============================================================
 Command         Work in the bank
 =============== ==============================================================
-``ctl_flush``   Every valid dirty line of the 128 is evicted by step 2 of
-                section 5.3, then the tag sweep runs. ``ctl_done`` follows
-                the last table request and eviction beat taken.
+``ctl_flush``   The sets are walked in order. Every valid dirty way of a set
+                is evicted by step 2 of section 5.3, and the set's tag word is
+                then cleared, so each set is invalid as soon as the walk has
+                passed it. ``ctl_done`` follows the clear of the last set.
 ``ctl_clear``   the tag sweep, so every line is invalid without write-back
 ``ctl_bist``    March C- over the bank's nine macros (section 11.2), then the
                 tag sweep. ``bist_fail`` holds the result until the next
@@ -545,23 +612,27 @@ port are outstanding.
 The crossbar sends each block to bank ``tile[1:0]`` from a registered output,
 takes the two ports in round-robin order when both want one bank, and holds
 one credit for each entry of every bank's input FIFO. A port whose head block
-has no credit waits, and the other port goes on. The credit loop is listed
-below.
+has no credit waits, and the other port goes on. A credit is spent when a
+block is launched and returns when the block leaves stage B, since the FIFO
+keeps its entry until then. The credit loop is listed below, counted from a
+launch to the next launch on the same credit.
 
 ================================================================= ==========
 Step                                                              Cycles
 ================================================================= ==========
-crossbar output register to the slice or pad register             1
-slice or pad register to the bank input FIFO                      1
-entry leaves the FIFO for A, ``in_credit`` registered             1
-``in_credit`` through the slice or pad register                   1
-credit counter updated in the crossbar                            1
-next block launched on that credit                                1
-round trip                                                        6
+crossbar output register                                          1
+slice or pad register                                             1
+bank input FIFO written                                           1
+stage A, tag read                                                 1
+stage B, block leaves, ``in_credit`` registered                   1
+credit return register in the crossbar                            1
+credit counter updated                                            1
+round trip                                                        7
 ================================================================= ==========
 
-The 8-entry FIFO exceeds the 6-cycle round trip, so the credits never limit
-a bank that takes one block per cycle.
+``in_credit`` runs straight to the crossbar without a slice. The 8 credits
+exceed the 7-cycle round trip, so they never limit a bank that takes one
+block per cycle.
 
 6.3 Spine slices
 ----------------
@@ -571,9 +642,11 @@ at the channel between banks 1 and 2 for banks 2 and 3, and the same module
 as a pad register above banks 0 and 1, so every bank sees two cycles each
 way. The table, fill and eviction links of banks 0 and 1 may take a slice at
 the same channel, and each receiving queue then covers its own round trip.
-The eviction data of the four banks are ORed along the spine into one
-256-bit bus, which is valid because a bank drives 0 while ``evict_valid`` is
-low. The fill data are one 256-bit bus to all banks.
+The eviction data of the four banks run along the spine to ``stc_axi``,
+which takes the bus of the bank that holds its registered grant
+(``evict_ready``). An OR of the buses would not serve, because several banks
+can offer eviction beats at once, in a flush of all banks or with misses in
+several banks. The fill data are one 256-bit bus to all banks.
 
 6.4 Reorder buffers
 -------------------
@@ -587,14 +660,14 @@ is derived below for a port that takes one block per cycle without misses.
 ================================================================= ==========
 Step                                                              Cycles
 ================================================================= ==========
-unloaded hit, acceptance to ``rspN_valid`` (section 7.1)          11
+unloaded hit, acceptance to ``rspN_valid`` (section 7.1)          10
 wait behind a full bank FIFO, 8 blocks at one every two cycles    16
 entry freed and counted by the ingress                            1
-longest time a block is outstanding                               28
+longest time a block is outstanding                               27
 ================================================================= ==========
 
-A port therefore has at most 28 blocks outstanding, and the 32 entries of
-the 5-bit sequence number leave 4 spare. With ``rspN_ready`` low, a port stops
+A port therefore has at most 27 blocks outstanding, and the 32 entries of
+the 5-bit sequence number leave 5 spare. With ``rspN_ready`` low, a port stops
 at 32 and never stops the other port.
 
 6.5 Table unit
@@ -726,8 +799,11 @@ one ``ring_clk`` cycle, so a byte leaves ``ring_out`` five cycles after it
 enters ``ring_in``. The top node holds registers 0 to 6 and the request side
 of the command handshake, and changes its configuration toggle after each
 write to registers 0 to 4. A bank node holds ``BANK_ID`` and
-``BIST_STATUS``, which shows the bank's result of its last BIST since the
-last core reset. Registers 0 to 4 are written only while ``STATUS.open`` is
+``BIST_STATUS``, which holds the result of the bank's last BIST from the end
+of that BIST until the next one starts or a core reset. After a ring reset
+the node takes the result again within four ``ring_clk`` cycles, because the
+result is a level held in the core domain and qualified by a synchronized
+valid bit. Registers 0 to 4 are written only while ``STATUS.open`` is
 1, ``STATUS.busy`` is 0 and the request ports are idle, so that every copy
 the core takes is of stable registers.
 
@@ -742,21 +818,28 @@ finds no older block of either port in its bank and none outstanding on its
 own port, with ``rspN_ready`` high. A hit behind other blocks waits for them
 as well, because a bank serves both ports through one SRAM port and returns
 follow request order. The budget is listed below against the 12 cycles
-allowed.
+allowed. The bank has no output register of its own, because ``out_*`` is
+driven from the stage E registers.
 
 ================================================================= ==========
 Step                                                              Cycles
 ================================================================= ==========
-ingress and crossbar registers                                    2
-slice or pad register, then the bank input                        2
-bank stages A to D                                                4
-bank output register, then the slice or pad register              2
-reorder buffer to ``rspN_valid``                                  1
-total                                                             11
+ingress skid buffer register                                      1
+crossbar output register                                          1
+slice or pad register                                             1
+bank, ``in_valid`` to ``out_valid`` (section 5.1)                 5
+return slice or pad register                                      1
+reorder buffer output register, ``rspN_valid``                    1
+total, with 16 lanes                                              10
+total, with 8 lanes                                               11
 ================================================================= ==========
 
 The testbench records the latency of every hit in that class and reports the
-maximum as ``bench_hit_latency_max_cycles``, which must not exceed 12.
+maximum as ``bench_hit_latency_max_cycles``, which must not exceed 12. The
+bench check ``signoff run signoff/stc_top.toml --only lock,design,bench`` on
+the RTL at 16 lanes reported 10 cycles, the figure of ``test=virus``, and
+11 cycles at most over all its runs, in ``test=stream`` for hits in banks 1
+and 2. The cause of the 11-cycle hits has not been analysed.
 
 7.2 Throughput
 --------------
@@ -767,7 +850,8 @@ The rates below follow from section 5.2, in blocks per cycle.
 Case                                            ``LANES`` = 16  ``LANES`` = 8
 =============================================== =============== ============
 one bank, lines in flight                       1               0.5
-one bank, lines that must be read               0.5             0.4
+one bank, lines that must be read, writing      0.5             0.4
+one bank, lines that must be read, no writes    1               0.5
 stream on one tile                              1               0.5
 peak, each port on two banks, one tile each     2               2
 =============================================== =============== ============
@@ -781,13 +865,13 @@ Peak is two blocks, 32 pixels, per cycle. The peak run must reach at least
 8.1 Bank outline
 ----------------
 
-The bank is sized from its placed area at the 53% utilization of the
+The bank is sized from its synthesized area at the 53% utilization of the
 specification, where utilization is standard cells and taps plus macros over
-the core. The figures below are the planning estimates, to be replaced by
-the first synthesis and corrected from the first routed bank.
+the core, measured on the routed partition. Before the first synthesis the
+plan estimated the outline as below.
 
 =============================================== ================
-Item                                            Area (um2)
+Item                                            Estimate (um2)
 =============================================== ================
 standard cells at synthesis                     3,500
 scan flops, 5,000 x 0.073                       365
@@ -799,15 +883,67 @@ core at 53%                                     12,945
 chosen core, 130 x 100 um                       13,000 (52.8%)
 =============================================== ================
 
-The height is set by a column of four plane macros, 4 x 21.6 um with three
-2 um gaps, which is 92.4 um, and 3.8 um of rows at each end. The width
-follows as 13,000 / 100 = 130 um. The eight plane macros stand in two
-columns along the west and east edges. The west column is mirrored (MY) so
-that both columns' pins face the datapath between them. The tag macro sits
-near the north edge. Stages C to F fill the centre, with the lanes between
-the two columns, because every pixel takes four bits from each column. All
-bank ports are on M5 on the north edge, with ``clk`` at its centre, except
-the ring, which enters on the west edge and leaves on the east on M4.
+The floorplan script now derives the outline from the synthesized netlist.
+The figures below are those of the first synthesis at 16 lanes
+(``make bank-floorplan``, report ``floorplan.txt``), which has 25,691
+instances, 9 of them macros, and 3,448 flip-flops. The scan swap adds
+0.0729 um2 a flip-flop, hold and clock buffers add 1% of the synthesized
+cells, and the taps are counted from the rows and the 25 um tap distance.
+
+=============================================== ================
+Item                                            Area (um2)
+=============================================== ================
+standard cells at synthesis                     3,103.6
+hold and clock buffers, 1%                      31.0
+scan flops, 3,448 x 0.0729                      251.4
+taps and end caps, 7 in each of 370 rows        75.5
+plane macros, 8 x 361.2                         2,889.2
+tag macro                                       68.1
+placed area                                     6,418.8
+core at 53%                                     12,110.9
+chosen core, 122.04 x 99.90 um                  12,191.8 (52.6%)
+=============================================== ================
+
+The height is set by a column of four abutted plane macros, 4 x 21.6 =
+86.4 um, and a 13.5 um strip along the north edge for the tag SRAM and the
+port registers, which is 99.90 um or 370 rows. The width follows as
+12,110.9 / 99.90 = 121.2 um, rounded up to 20 sites, which is 122.04 um.
+With a margin of 1.08 um on every side the bank is 124.20 um by 102.06 um.
+
+The first placement of the bank (``make bank-report``, report
+``summary.txt``) gave the figures below, at the slow corner in ``func`` with
+ideal clocks. The slack figures rest on the kit's SRAM timing models, which
+have one corner, and are estimates until the clock tree is built.
+
+=============================================== ================
+Item                                            Placed
+=============================================== ================
+instances                                       26,703
+standard cells, of which 3,448 flip-flops and   25,284
+1,887 buffers
+taps and end caps                               1,410
+macros                                          9
+standard-cell area                              3,336.1 um2
+utilization                                     52.0%
+worst setup slack                               +69.4 ps
+total negative slack                            0
+worst hold slack                                +37.8 ps
+SLVT share of the standard cells                30.9%
+=============================================== ================
+
+The placed bank fills 52.0% of its core, which leaves about 1% of the 53%
+for the clock tree and the hold buffers of the routed bank. At 8 lanes the
+first synthesis gives 24,161 instances, 3,008.3 um2 of standard cells and
+4,065 flip-flops, since the second pass holds a 512-bit line register. The
+bank is built at 16 lanes (section 1.2).
+
+The eight plane macros stand in two columns along the west and east edges.
+The west column is mirrored (MY) so that both columns' pins face the
+datapath between them. The tag macro sits in the north strip. Stages C to F
+fill the centre, with the lanes between the two columns, because every pixel
+takes four bits from each column. All bank ports are on M5 on the north edge,
+with ``clk`` at its centre, except the ring, which enters on the west edge
+and leaves on the east on M4.
 
 8.2 Top outline
 ---------------
@@ -815,7 +951,11 @@ the ring, which enters on the west edge and leaves on the east on M4.
 The top is about 6:1, 770 um by 128 um. The four banks sit in a row along
 the south edge, with 12 um channels, and the spine runs along the north edge
 above them. The height is 2 um below the banks, 100 um of bank, 2 um above
-them and the 24 um spine (section 8.3). The width is made up as below.
+them and the 24 um spine (section 8.3). The width is made up as below, with
+the plan's bank width of 130 um. The top floorplan script takes the width of
+each bank from the bank's abstract, 124.20 um (section 8.1), and channels of
+10.8 um, so the outline that it builds is shorter (751.68 um by 128.25 um in
+its first run, ``make top-floorplan``).
 
 ============= ============ ===================================================
 Region        Width (um)   Contents
@@ -1003,8 +1143,8 @@ interface are kept within 30 ps of that interface's mean arrival. SRAM clock
 pins hang on the register tree of their level, not on a separate macro tree.
 ``ring_clk`` enters on the west edge and has its own small tree to the five
 ring nodes. Clock gates come from the RTL's wrapper, one per pipeline stage
-register group and per buffer, with registered enables, and all are open
-while ``scan_en`` is 1.
+register group and per buffer, with enables decoded from registered control
+state and incoming valid signals, and all are open while ``scan_en`` is 1.
 
 11 Test
 =======
@@ -1028,10 +1168,11 @@ Chains               Level  Clock        Capacity (flops)
 12+5k                bank k ``ring_clk`` 1,200
 ==================== ====== ============ ===============
 
-The plan's estimate of about 5,000 flip-flops in a bank exceeds the 4,800
-that its four ``clk`` chains hold. If the first synthesis gives more than
-4,800, each bank needs a fifth ``clk`` chain, which changes the scan ports of
-both levels. A scan shift simulation through every chain is planned.
+The plan estimated about 5,000 flip-flops in a bank, more than the 4,800
+that its four ``clk`` chains hold. The first synthesis at 16 lanes gives
+3,448, which the bank's stitch places in four ``clk`` chains of 845 to 847
+flops, and its ``ring_clk`` chain holds 62. A scan shift simulation through
+every chain is planned.
 
 11.2 BIST
 ---------
@@ -1041,9 +1182,12 @@ Each level's ``stc_bist`` runs March C- over all its macros in parallel at
 drives the select register, address, enables, pattern bit and compare
 strobe of every wrapper. Each wrapper repeats the pattern bit over its width,
 disables addresses beyond its own depth, and returns a fail bit one cycle
-after a read. The engine keeps a sticky fail bit per macro and a done flag.
-The passes take 10 x 128 = 1,280 cycles in a bank and 10 x 2,048 = 20,480 at
-the top, so a BIST command lasts about 22,600 cycles with the table sweep.
+after a read. The engine keeps a fail bit per macro until its next start
+and gives one done pulse. From the start pulse to the done pulse it takes
+10 x 2^ADDR_BITS + 3 cycles, because the last compare lands two cycles after
+the last read and the done pulse is registered. That is 1,283 cycles in a
+bank (``ADDR_BITS`` = 7) and 20,483 at the top (``ADDR_BITS`` = 11), so a
+BIST command lasts about 22,600 cycles with the table sweep.
 BIST is started and read through the ring and must pass on the final
 netlist.
 
@@ -1095,10 +1239,15 @@ AXI rate that it reaches, and the item stays open.
 13 Verification plan
 ====================
 
-The checks below are planned, and none has been run yet. Bench runs are
-selected by the plusarg ``test``. Every run checks each pass mask, depth
+13.1 Checks
+-----------
+
+The checks below make up the verification plan. Bench runs are selected by
+the plusarg ``test`` and are run by the sign-off command's bench check, whose
+figures are quoted where they are used (section 7.1). The Murphi models have
+been run (section 13.2). Every bench run checks each pass mask, depth
 response and L2 write against the testbench's reference model, and each
-counterexample of a model becomes a bench case.
+counterexample of a model becomes a bench case, listed against its finding.
 
 ========================== ================================================ =========
 Run or model               Content                                          Covers
@@ -1106,17 +1255,24 @@ Run or model               Content                                          Cove
 ``test=random``            random mixed traffic on both ports, all          R1, R2
                            functions and operations, misses, depth
                            requests, hit latency of every hit in the class
-``test=stream``            one tile in bank 3 at one block per cycle,       R5
-                           increment-wrap over overlapping quadrants
+``test=stream``            one tile in bank 3 at one block per cycle,       R5, P2,
+                           increment-wrap over overlapping quadrants, a     P3
+                           block that must read its line behind three
+                           writing blocks, a block forwarded from F behind
+                           a block that does not write
 ``test=peak``              each port over two banks with one tile in each   R12
 ``test=virus``             full-coverage blocks on both ports every cycle   R2, S5
                            in all banks, increment-wrap and invert
                            alternating, AXI at full rate, activity for
                            power, AXI rate printed
-``test=miss``              misses, evictions and uniform tiles with AW      R1, R8
-                           back-pressure, an evicted tile requested again,
+``test=miss``              misses, evictions and uniform tiles with AW      R1, R8,
+                           back-pressure, an evicted tile requested again,  P6, M5
                            a write to a clean line then a miss in its set,
-                           a miss then a block on the victim's tile
+                           two writes to clean lines of one set back to
+                           back then a miss that evicts the first, a miss
+                           then blocks in its set and on the victim's
+                           tile, fills at the L2 model's shortest read
+                           latency
 ``test=depth``             depth reads and writes with eviction updates on  S4
                            the same words, after clear and reset
 ``test=ring``              configuration writes, flush with a base change,  R10, S1,
@@ -1136,21 +1292,73 @@ lane four-state check      ``stc_pixel_lane`` in Icarus with the inputs of  lane
                            section 5.5 driven unknown                       function
 reset four-state check     the top in Icarus, no control output unknown     R7
                            after reset
-Murphi message model       one bank link, ``stc_utt``, ``stc_axi`` and the  R8
-                           L2, at the smallest size where requests collide
-Murphi pipeline model      stages I to F cycle by cycle with the tag table  R1
-                           and only the stalls and forwards of section 5.2
+Murphi message model       two bank links, ``stc_utt``, ``stc_axi`` and     R8, M5
+                           the L2, at the smallest size where requests
+                           collide
+Murphi pipeline model      stages I to F cycle by cycle with the tag table  R1, P2,
+                           and only the stalls and bypasses of section 5.2  P3, P6
 gate-level BIST            ``test=ring`` BIST on the final netlist          R3
 flow runs                  global route of the top, floorplan check,        R4, R6,
-                           routed bank utilization, timing in ``func`` and  R9
-                           ``bist`` at both corners
+                           routed bank utilization, timing in ``func`` and  R9, L1
+                           ``bist`` at both corners, synthesis at both
+                           ``LANES`` values
 ========================== ================================================ =========
 
+13.2 Models
+-----------
+
 Both models are kept at the smallest size at which requests collide, with
-tiles that share one set. The message model chooses AW, W and AR
-back-pressure freely and treats a message that a state does not expect as an
-error. The pipeline model holds every table of the bank's pipeline and only
-the stalls and bypasses of section 5.2. Both check ownership, data, order and
-deadlock. Their sizes, what they find, what their writer had to decide and
-what a model cut to five minutes leaves out will be added here once they
-have run.
+tiles that share one set, and both check ownership, data, order and
+deadlock. The message model chooses AW, W and AR back-pressure freely and
+treats a message that a state does not expect as an error. The pipeline
+model follows the RTL's rules of section 5.2 cycle by cycle: the deferred
+dirty bit with its bypass, the read that holds while E writes, the copy of
+every block in F, and the missed block that stays in B and reads its set
+again after the fill. ``make model`` ran both as below, on four threads, and
+neither found an error.
+
+================= ============ ============= ========
+Model             States       Rules fired   Time
+================= ============ ============= ========
+``stc_messages``  13,987,729   53,140,595    103 s
+``stc_pipeline``  2,808,200    10,716,710    86 s
+================= ============ ============= ========
+
+Each rule of the plan that the models found wrong was checked by running the
+model with that rule in place of the one now specified. The rules and the
+errors that the models then report are listed below. Every fix is in the
+RTL.
+
+===== ============================================ ===========================
+No.   Rule of the plan                             Error in the model
+===== ============================================ ===========================
+P2    a read that meets a write in E holds one     a plane read and a write
+      cycle                                        from E in one cycle
+P3    F copies only blocks that write              a block forwarded from F
+                                                   takes a line that F does
+                                                   not hold
+P6    the missed block keeps the tag word it       it misses again without
+      compared before the fill                     end, and the bank never
+                                                   drains
+P6    the missed block reads its set in the cycle  the tile is filled twice,
+      of the fill's tag write                      and an idle bank loses data
+M5    the table answer travels apart from the      a fill beat that the bank
+      fill and may arrive after its first beat     does not expect
+===== ============================================ ===========================
+
+The deferred dirty bit was run without its bypass as well. The block that
+read its set in the cycle in which the writer left B then writes its own
+dirty bit from the old word, clears the writer's, and the line is later
+evicted as clean, so an idle bank loses data.
+
+To stay under five minutes the pipeline model holds one set of two ways,
+three tiles, values counted modulo 3 in a line of one pixel, and a bank input
+FIFO of two entries, the block in B and one behind it. With three entries it
+reached 21.5 million states and its drain proof did not end within five
+minutes. A credit returns in the cycle in which its block leaves B, which
+allows every arrival that the RTL's longer credit loop allows. The model
+leaves out the two-cycle stage D of ``LANES`` below 16, quadrants, merges and
+pass masks, the bank commands, and the messages of the miss path, which the
+message model and the transaction-level reference model cover. The
+reference models, their counterexamples and their runs are described in the
+Segamat-STC reference models, sections 2 to 5.

@@ -6,7 +6,7 @@ const
   TILES      : 3;
   WAYS       : 2;
   VALUES     : 3;
-  FIFO_DEPTH : 1;
+  FIFO_DEPTH : 2;
 
 type
   tile_t   : scalarset(TILES);
@@ -16,7 +16,7 @@ type
   slot_t   : 0..FIFO_DEPTH-1;
   line_t   : value_t;
   source_t : enum { OWN_READ, FROM_E, FROM_F };
-  miss_t   : enum { MISS_IDLE, MISS_DRAIN, MISS_FILL_WAIT, MISS_FILL_WRITE, MISS_REREAD };
+  miss_t   : enum { MISS_IDLE, MISS_DRAIN, MISS_FILL_WAIT, MISS_FILL_WRITE };
 
   block_t : record
     tile   : tile_t;
@@ -36,18 +36,18 @@ type
   end;
 
 var
-  -- Stage I
+  -- Stage I, entries not yet looked up
   fifo       : array [slot_t] of block_t;
   fifo_count : count_t;
 
-  -- Stage A
-  a_valid : boolean;
-  a_block : block_t;
-
-  -- Stage B, with the tag word read in A
+  -- Stage B copy of the block and its tag word
   b_valid : boolean;
   b_block : block_t;
   b_word  : tag_word_t;
+
+  -- Deferred dirty bit
+  pending_valid : boolean;
+  pending_word  : tag_word_t;
 
   -- Stage C
   c_valid  : boolean;
@@ -90,9 +90,17 @@ var
 -- Helpers
 -- ----------------------------------------------------------------------------
 
+function occupancy() : count_t;
+begin
+  if b_valid then
+    return fifo_count + 1;
+  end;
+  return fifo_count;
+end;
+
 function pipeline_empty() : boolean;
 begin
-  return fifo_count = 0 & !a_valid & !b_valid & !c_valid & !d_valid & !e_valid
+  return fifo_count = 0 & !b_valid & !pending_valid & !c_valid & !d_valid & !e_valid
          & miss = MISS_IDLE;
 end;
 
@@ -141,23 +149,24 @@ procedure cycle(fill_ready : boolean);
 var
   e_write      : boolean;
   d_line       : line_t;
+  b_hit        : boolean;
   b_advance    : boolean;
   b_way        : way_t;
   b_read       : boolean;
   b_source     : source_t;
-  b_tag_write  : boolean;
   b_read_data  : line_t;
+  dirty_needed : boolean;
   match_c      : boolean;
   match_d      : boolean;
-  tag_busy     : boolean;
-  a_advance    : boolean;
-  pop          : boolean;
+  in_flight    : boolean;
+  lookup       : boolean;
+  release      : boolean;
+  evict_read   : boolean;
+  fill_write   : boolean;
+  plane_uses   : 0..4;
   miss_next    : miss_t;
   tag_read     : tag_word_t;
 begin
-  -- The tag word as read in this cycle, ahead of this cycle's tag write
-  tag_read := tag_sram;
-
   -- Stage E writes the planes
   e_write := e_valid & e_block.writes;
 
@@ -175,23 +184,35 @@ begin
     end;
   end;
 
-  -- Stage B compare, forward select and read
+  -- A block in B while a dirty bit is pending read its set in the cycle
+  -- the writer left B, so it takes the written word instead of the read
+  if b_valid & pending_valid then
+    b_word := pending_word;
+  end;
+
+  -- Stage B compare, forward select and read. The read is issued before
+  -- the hit is known, and its data is dropped after a miss.
+  b_hit := false;
   b_advance := false;
   b_read := false;
-  b_tag_write := false;
+  dirty_needed := false;
+  in_flight := false;
   undefine b_way;
   undefine b_source;
   undefine b_read_data;
   miss_next := miss;
   if b_valid & miss = MISS_IDLE then
-    if !hit_way_exists(b_word, b_block.tile) then
+    match_c := c_valid & c_block.tile = b_block.tile;
+    match_d := d_valid & d_block.tile = b_block.tile;
+    in_flight := match_c | match_d;
+    b_read := !in_flight & !e_write;
+    b_hit := hit_way_exists(b_word, b_block.tile);
+    if !b_hit then
       miss_next := MISS_DRAIN;
       victim := b_word.pointer;
     else
       b_way := hit_way(b_word, b_block.tile);
-      match_c := c_valid & c_block.tile = b_block.tile;
-      match_d := d_valid & d_block.tile = b_block.tile;
-      if match_c | match_d | !e_write then
+      if in_flight | !e_write then
         b_advance := true;
         if match_c then
           b_source := FROM_E;
@@ -199,23 +220,26 @@ begin
           b_source := FROM_F;
         else
           b_source := OWN_READ;
-          b_read := true;
           b_read_data := plane_sram[b_way];
         end;
-        b_tag_write := b_block.writes & !b_word.way[b_way].dirty;
+        dirty_needed := b_block.writes & !b_word.way[b_way].dirty;
       end;
     end;
   end;
 
-  -- Miss control
+  -- Miss control, with the victim and the tag word taken from B
+  evict_read := false;
+  fill_write := false;
+  release := false;
   switch miss
     case MISS_DRAIN:
       if !c_valid & !d_valid & !e_valid then
-        if tag_sram.way[victim].valid then
-          if tag_sram.way[victim].dirty then
-            backing[tag_sram.way[victim].tile] := plane_sram[victim];
+        if b_word.way[victim].valid then
+          if b_word.way[victim].dirty then
+            evict_read := true;
+            backing[b_word.way[victim].tile] := plane_sram[victim];
           else
-            assert plane_sram[victim] = backing[tag_sram.way[victim].tile] "clean victim differs from the L2";
+            assert plane_sram[victim] = backing[b_word.way[victim].tile] "clean victim differs from the L2";
           end;
         end;
         miss_next := MISS_FILL_WAIT;
@@ -225,17 +249,24 @@ begin
         miss_next := MISS_FILL_WRITE;
       end;
     case MISS_FILL_WRITE:
-      miss_next := MISS_REREAD;
-    case MISS_REREAD:
+      fill_write := true;
+      release := true;
       miss_next := MISS_IDLE;
   else
   end;
 
-  -- Tag port, then stage A
-  tag_busy := b_tag_write | miss = MISS_FILL_WRITE | miss = MISS_REREAD;
-  a_advance := a_valid & !tag_busy & miss = MISS_IDLE & miss_next = MISS_IDLE
-               & (!b_valid | b_advance);
-  pop := fifo_count > 0 & (!a_valid | a_advance) & miss = MISS_IDLE & miss_next = MISS_IDLE;
+  -- Tag port, fill first, then dirty bit, then A
+  assert !(fill_write & pending_valid) "fill and dirty bit write the tag port in one cycle";
+  lookup := fifo_count > 0 & miss = MISS_IDLE & !pending_valid & (!b_valid | b_advance);
+  tag_read := tag_sram;
+
+  -- One plane port
+  plane_uses := 0;
+  if b_read then plane_uses := plane_uses + 1; end;
+  if e_write then plane_uses := plane_uses + 1; end;
+  if evict_read then plane_uses := plane_uses + 1; end;
+  if fill_write then plane_uses := plane_uses + 1; end;
+  assert plane_uses <= 1 "two plane accesses in one cycle";
 
   -- Stage F copies every line that was in E
   f_valid := e_valid;
@@ -248,7 +279,6 @@ begin
   end;
 
   -- Plane write from E
-  assert !(b_read & e_write) "plane read and write in one cycle";
   if e_write then
     plane_sram[e_way] := e_line;
   end;
@@ -289,7 +319,7 @@ begin
     c_block := b_block;
     c_way := b_way;
     c_source := b_source;
-    if b_read then
+    if b_source = OWN_READ then
       c_data := b_read_data;
     else
       undefine c_data;
@@ -301,50 +331,57 @@ begin
     undefine c_data;
   end;
 
-  -- Tag writes: dirty bit from B as a read-modify-write of its word, or the fill
-  if b_tag_write then
-    tag_sram := b_word;
-    tag_sram.way[b_way].dirty := true;
+  -- Tag writes
+  if pending_valid then
+    tag_sram := pending_word;
   end;
-  if miss = MISS_FILL_WRITE then
+  if fill_write then
     plane_sram[victim] := backing[b_block.tile];
+    tag_sram := b_word;
     tag_sram.way[victim].valid := true;
     tag_sram.way[victim].tile := b_block.tile;
     tag_sram.way[victim].dirty := false;
     tag_sram.pointer := (victim + 1) % WAYS;
   end;
 
-  -- The missed block reads its set again after the fill
-  if miss = MISS_REREAD then
-    b_word := tag_sram;
+  pending_valid := dirty_needed;
+  if dirty_needed then
+    pending_word := b_word;
+    pending_word.way[b_way].dirty := true;
+  else
+    undefine pending_word;
   end;
 
-  -- A to B
-  if a_advance then
-    b_valid := true;
-    b_block := a_block;
-    b_word := tag_read;
-  elsif b_advance then
+  -- The missed block goes back to the head of the FIFO after the fill
+  if release then
+    for k : slot_t do
+      if FIFO_DEPTH - 1 - k < fifo_count + 1 & FIFO_DEPTH - 1 - k > 0 then
+        fifo[FIFO_DEPTH - 1 - k] := fifo[FIFO_DEPTH - 2 - k];
+      end;
+    end;
+    fifo[0] := b_block;
+    fifo_count := fifo_count + 1;
     b_valid := false;
     undefine b_block;
     undefine b_word;
   end;
 
-  -- I to A
-  if pop then
-    a_valid := true;
-    a_block := fifo[0];
+  -- A to B
+  if lookup then
+    b_valid := true;
+    b_block := fifo[0];
+    b_word := tag_read;
     for k : slot_t do
-      if k = FIFO_DEPTH - 1 then
-        undefine fifo[k];
-      else
+      if k + 1 < fifo_count then
         fifo[k] := fifo[k + 1];
       end;
     end;
+    undefine fifo[fifo_count - 1];
     fifo_count := fifo_count - 1;
-  elsif a_advance then
-    a_valid := false;
-    undefine a_block;
+  elsif b_advance then
+    b_valid := false;
+    undefine b_block;
+    undefine b_word;
   end;
 
   if miss_next = MISS_IDLE then
@@ -380,9 +417,10 @@ ruleset fill_ready : boolean do
     cycle(fill_ready);
   end;
 
+  -- An entry is freed only when its block leaves B, so I and B share them
   ruleset tile : tile_t; writes : boolean do
     rule "cycle with a block"
-      fifo_count < FIFO_DEPTH & (fill_ready -> miss = MISS_FILL_WAIT)
+      occupancy() < FIFO_DEPTH & (fill_ready -> miss = MISS_FILL_WAIT)
     ==>
     begin
       cycle(fill_ready);
@@ -395,11 +433,11 @@ startstate
 begin
   undefine fifo;
   fifo_count := 0;
-  a_valid := false;
-  undefine a_block;
   b_valid := false;
   undefine b_block;
   undefine b_word;
+  pending_valid := false;
+  undefine pending_word;
   c_valid := false;
   undefine c_block;
   undefine c_way;
