@@ -142,12 +142,19 @@ module stc_bank_miss (
   // Fill tag word
   // --------------------------------------------------------------------------
 
+  // Each way is written at constant bit positions. Yosys turns a write to a
+  // part-select with a variable base into a select at a negative offset,
+  // which Verilator reads wrongly in the Verilog that Yosys writes.
   always_comb begin
     fill_word = word;
-    fill_word[WAY_BITS*victim_line[1:0] +: 7]        = miss_tile[11:5];
-    fill_word[WAY_BITS*victim_line[1:0] + VALID_BIT] = 1'b1;
-    fill_word[WAY_BITS*victim_line[1:0] + DIRTY_BIT] = 1'b0;
-    fill_word[POINTER_LSB +: 2]                      = victim_line[1:0] + 2'd1;
+    for (int w = 0; w < 4; w++) begin
+      if (victim_line[1:0] == 2'(w)) begin
+        fill_word[WAY_BITS*w +: 7]        = miss_tile[11:5];
+        fill_word[WAY_BITS*w + VALID_BIT] = 1'b1;
+        fill_word[WAY_BITS*w + DIRTY_BIT] = 1'b0;
+      end
+    end
+    fill_word[POINTER_LSB +: 2] = victim_line[1:0] + 2'd1;
   end
 
   // --------------------------------------------------------------------------
