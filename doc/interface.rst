@@ -333,7 +333,13 @@ BIST        March C- on all 38 SRAMs, then the sweeps of a core reset, so
 A command that has started always runs to its end, even if the ring reset is
 asserted meanwhile. A core reset ends a running command. A command still
 requested when a core reset ends is acknowledged without being run, and
-``STATUS.aborted`` is set. A flush is required before the base address
+``STATUS.aborted`` is set. Taken against the ``ring_clk`` edge on which
+node 0 stores the ``COMMAND`` write, a write stored while ``rst_n`` is low
+never runs, and is either ignored or acknowledged with ``STATUS.aborted``
+set. A write stored 35 ns or more after ``rst_n`` rises is a new command,
+which runs once the sweeps of the reset have ended. In the 35 ns between,
+the write can be ignored, aborted or run, and ``COMMAND`` reads the code
+afterwards only if the command will run. A flush is required before the base address
 changes and before BIST, if the data in the cache is to be kept.
 
 7.5 ``STATUS`` fields

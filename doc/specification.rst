@@ -1223,6 +1223,25 @@ core reset is therefore acknowledged without being run, and
 ``STATUS.aborted`` is set. The core takes a new command only after it has
 seen the request low, and only once its sweeps have ended.
 
+The outcome of a ``COMMAND`` write is set by the ``ring_clk`` edge Tw on
+which node 0 stores it, against the fall F and rise R of ``rst_n``, as listed
+below. The window of 35 ns is 5 ``clk`` cycles for the reset to reach the
+acknowledge and 3 ``ring_clk`` cycles for the acknowledge to reach the ring.
+
+============================== ==============================================
+Tw                             Outcome
+============================== ==============================================
+before F                       runs, or is ended by the reset and reported
+                               aborted
+from F to R                    never runs: ignored while busy reads 1, else
+                               acknowledged and reported aborted
+from R to R + 35 ns            ignored, aborted or run
+R + 35 ns or later             a new command, run after the sweeps end
+============================== ==============================================
+
+The ``reset`` run of the testbench sweeps the write over these windows and
+checks each outcome.
+
 12.4 Depth-clear state (S4)
 ---------------------------
 

@@ -6,7 +6,7 @@ module stc_axi
   import stc_pkg::*;
 (
   input  logic                          clk,
-  input  logic                          rst_n,
+  input  logic                          reset_sync_n,
   input  logic                          scan_en,
   input  logic                          link_up,
   input  logic [33:0]                   base,
@@ -61,11 +61,27 @@ module stc_axi
   localparam int ADDR_BITS   = AXI_ADDR_MSB - AXI_ADDR_LSB + 1;
   localparam int BEAT_BITS   = AXI_DATA_BITS + 1;
 
+  // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+
+  // The unit's copy of the distribution register. The AXI valid and ready
+  // registers also clear from the synchronizer one cycle ahead, so that the
+  // port is idle in the cycle in which the unit is reset.
+  logic rst_n;
+  logic port_clear;
+
+  always_ff @(posedge clk) begin
+    rst_n <= reset_sync_n;
+  end
+
+  assign port_clear = !rst_n | !reset_sync_n;
+
   logic                 bready_q;
   logic                 rready_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (port_clear) begin
       bready_q <= 1'b0;
       rready_q <= 1'b0;
     end else begin
@@ -88,12 +104,12 @@ module stc_axi
   logic [13:0]          wq_tile    [WRITES];
   logic                 wq_uniform [WRITES];
   logic [7:0]           wq_value   [WRITES];
-  logic [WPTR_BITS:0]   wq_used;
+  logic [WPTR_BITS:0]   wq_push_next;
+  logic [WPTR_BITS:0]   write_free_q;
   logic                 b_event_q;
   logic [1:0]           b_resp_q;
 
-  assign wq_used    = wq_push_q - wq_b_q;
-  assign write_free = 4'(WRITES) - wq_used;
+  assign wq_push_next = wq_push_q + {{WPTR_BITS{1'b0}}, write_push};
 
   for (genvar entry = 0; entry < WRITES; entry++) begin : g_write_entry
     logic        entry_clk;
@@ -145,10 +161,13 @@ module stc_axi
   logic                 aw_load;
   logic                 aw_clk;
 
-  assign aw_load = (!awvalid_q | axi_awready) & (wq_aw_q != wq_push_q);
+  // The address register loads only while empty, so awready reaches nothing
+  // but the valid bit. One address every two cycles keeps up with the two
+  // data beats of every burst.
+  assign aw_load = !awvalid_q & (wq_aw_q != wq_push_q);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (port_clear) begin
       awvalid_q <= 1'b0;
     end else begin
       awvalid_q <= aw_load | (awvalid_q & !axi_awready);
@@ -171,33 +190,48 @@ module stc_axi
   // --------------------------------------------------------------------------
 
   logic                     w_entry;
+  logic                     w_entry_after;
   logic [WPTR_BITS-1:0]     w_index;
+  logic [WPTR_BITS-1:0]     w_index_after;
   logic                     w_beat_q;
   logic [3:0]               evict_ready_q;
+  logic [3:0]               grant_now;
+  logic [3:0]               grant_after;
+  logic [3:0]               ready_if_beat;
+  logic [3:0]               ready_if_none;
+  logic                     uniform_q;
+  logic                     uniform_now;
+  logic                     uniform_after;
+  logic                     w_full;
   logic                     uniform_beat;
   logic                     bank_beat;
   logic                     beat_in;
+  logic                     w_advance;
   logic [AXI_DATA_BITS-1:0] evict_bus;
   logic [BEAT_BITS-1:0]     beat;
-  logic [WPTR_BITS:0]       wq_w_next;
-  logic                     w_entry_next;
-  logic [WPTR_BITS-1:0]     w_index_next;
 
+  logic                     w_in_valid_q;
   logic                     w_head_valid_q;
-  logic                     w_tail_valid_q;
+  logic                     w_spare_valid_q;
+  logic [BEAT_BITS-1:0]     w_in_q;
   logic [BEAT_BITS-1:0]     w_head_q;
-  logic [BEAT_BITS-1:0]     w_tail_q;
+  logic [BEAT_BITS-1:0]     w_spare_q;
   logic                     w_pop;
-  logic                     w_head_take_tail;
-  logic                     w_head_take_input;
-  logic                     w_tail_take_input;
+  logic                     w_head_free;
+  logic                     w_head_load;
+  logic                     w_spare_load;
+  logic                     w_in_hold;
+  logic                     w_in_valid_next;
   logic                     w_head_valid_next;
-  logic                     w_tail_valid_next;
+  logic                     w_spare_valid_next;
+  logic                     w_in_clk;
   logic                     w_head_clk;
-  logic                     w_tail_clk;
+  logic                     w_spare_clk;
 
-  assign w_entry = wq_w_q != wq_push_q;
-  assign w_index = wq_w_q[WPTR_BITS-1:0];
+  assign w_entry       = wq_w_q != wq_push_q;
+  assign w_entry_after = (wq_w_q + 1'b1) != wq_push_q;
+  assign w_index       = wq_w_q[WPTR_BITS-1:0];
+  assign w_index_after = w_index + 1'b1;
 
   // Banks can offer beats at the same time, in a flush or on misses in
   // several banks, so the bus is selected by the registered grant.
@@ -208,82 +242,131 @@ module stc_axi
     end
   end
 
-  assign uniform_beat = w_entry & wq_uniform[w_index] & !(w_head_valid_q & w_tail_valid_q);
+  // A uniform line's value joins the bus as a fifth source, selected by its
+  // own register, so that the bank buses pass one AND-OR level only.
+  assign w_full       = w_in_valid_q & w_head_valid_q & w_spare_valid_q;
+  assign uniform_beat = uniform_q & !w_full;
   assign bank_beat    = |(evict_valid & evict_ready_q);
   assign beat_in      = uniform_beat | bank_beat;
-  assign beat         = {w_beat_q, wq_uniform[w_index] ? {32{wq_value[w_index]}} : evict_bus};
+  assign w_advance    = beat_in & w_beat_q;
+  assign beat         = {w_beat_q, evict_bus | ({AXI_DATA_BITS{uniform_q}} & {32{wq_value[w_index]}})};
 
-  assign wq_w_next    = wq_w_q + {{WPTR_BITS{1'b0}}, beat_in & w_beat_q};
-  assign w_entry_next = wq_w_next != wq_push_q;
-  assign w_index_next = wq_w_next[WPTR_BITS-1:0];
+  // Grants for the entry at the W pointer and for the one after it, which
+  // the second beat of an entry moves to
+  for (genvar bank = 0; bank < 4; bank++) begin : g_grant
+    assign grant_now[bank]   = w_entry & !wq_uniform[w_index]
+                             & (wq_tile[w_index][1:0] == 2'(bank));
+    assign grant_after[bank] = w_entry_after & !wq_uniform[w_index_after]
+                             & (wq_tile[w_index_after][1:0] == 2'(bank));
+  end
 
-  // Two-entry buffer in front of the W channel
-  assign w_pop             = w_head_valid_q & axi_wready;
-  assign w_head_take_tail  = (w_pop | !w_head_valid_q) & w_tail_valid_q;
-  assign w_head_take_input = (w_pop | !w_head_valid_q) & !w_tail_valid_q & beat_in;
-  assign w_tail_take_input = beat_in & !w_head_take_input;
-  assign w_head_valid_next = w_head_take_tail | w_head_take_input | (w_head_valid_q & !w_pop);
-  assign w_tail_valid_next = w_tail_take_input | (w_tail_valid_q & !w_head_take_tail);
+  assign uniform_now   = w_entry & wq_uniform[w_index];
+  assign uniform_after = w_entry_after & wq_uniform[w_index_after];
+
+  // Three-entry buffer in front of the W channel
+  // Every beat enters the input register, where the eviction buses meet. It
+  // moves on to the head, which is the output register, or to the spare. Each
+  // register's data select comes from a valid bit, so wready reaches only the
+  // enables and the valid bits. A beat is taken only while one of the three
+  // places is free after the cycle, which lets beats pass at full rate.
+  assign w_pop              = w_head_valid_q & axi_wready;
+  assign w_head_free        = w_pop | !w_head_valid_q;
+  assign w_head_load        = w_head_free & (w_spare_valid_q | w_in_valid_q);
+  assign w_spare_load       = w_in_valid_q & (w_spare_valid_q == w_head_free);
+  assign w_in_hold          = w_in_valid_q & w_spare_valid_q & !w_head_free;
+  assign w_in_valid_next    = beat_in | w_in_hold;
+  assign w_head_valid_next  = w_head_load | (w_head_valid_q & !w_pop);
+  assign w_spare_valid_next = w_spare_load | (w_spare_valid_q & !w_head_free);
+
+  // Both outcomes of the grant are formed ahead of the beat, so that a bank's
+  // evict_valid meets only the final select of the grant registers.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_ready
+    assign ready_if_beat[bank] = (w_beat_q ? grant_after[bank] : grant_now[bank])
+                               & !(w_head_valid_next & w_spare_valid_next);
+    assign ready_if_none[bank] = grant_now[bank]
+                               & !(w_in_hold & w_head_valid_next & w_spare_valid_next);
+  end
 
   // Eviction ready is registered, so it is derived from the next state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      w_beat_q       <= 1'b0;
-      wq_w_q         <= '0;
-      evict_ready_q  <= '0;
-      w_head_valid_q <= 1'b0;
-      w_tail_valid_q <= 1'b0;
+      w_beat_q        <= 1'b0;
+      wq_w_q          <= '0;
+      evict_ready_q   <= '0;
+      uniform_q       <= 1'b0;
+      w_in_valid_q    <= 1'b0;
+      w_spare_valid_q <= 1'b0;
     end else begin
       if (beat_in) begin
         w_beat_q <= !w_beat_q;
       end
-      wq_w_q <= wq_w_next;
-      for (int bank = 0; bank < 4; bank++) begin
-        evict_ready_q[bank] <= w_entry_next & !wq_uniform[w_index_next]
-                             & (wq_tile[w_index_next][1:0] == 2'(bank))
-                             & !(w_head_valid_next & w_tail_valid_next);
+      if (w_advance) begin
+        wq_w_q <= wq_w_q + 1'b1;
       end
-      w_head_valid_q <= w_head_valid_next;
-      w_tail_valid_q <= w_tail_valid_next;
+      evict_ready_q   <= beat_in ? ready_if_beat : ready_if_none;
+      uniform_q       <= w_advance ? uniform_after : uniform_now;
+      w_in_valid_q    <= w_in_valid_next;
+      w_spare_valid_q <= w_spare_valid_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_clear) begin
+      w_head_valid_q <= 1'b0;
+    end else begin
+      w_head_valid_q <= w_head_valid_next;
+    end
+  end
+
+  stc_clock_gate u_w_in_gate (
+    .clk       (clk),
+    .enable    (beat_in),
+    .scan_en   (scan_en),
+    .gated_clk (w_in_clk)
+  );
+
+  always_ff @(posedge w_in_clk) begin
+    w_in_q <= beat;
   end
 
   stc_clock_gate u_w_head_gate (
     .clk       (clk),
-    .enable    (w_head_take_tail | w_head_take_input),
+    .enable    (w_head_load),
     .scan_en   (scan_en),
     .gated_clk (w_head_clk)
   );
 
   always_ff @(posedge w_head_clk) begin
-    w_head_q <= w_head_take_tail ? w_tail_q : beat;
+    w_head_q <= w_spare_valid_q ? w_spare_q : w_in_q;
   end
 
-  stc_clock_gate u_w_tail_gate (
+  stc_clock_gate u_w_spare_gate (
     .clk       (clk),
-    .enable    (w_tail_take_input),
+    .enable    (w_spare_load),
     .scan_en   (scan_en),
-    .gated_clk (w_tail_clk)
+    .gated_clk (w_spare_clk)
   );
 
-  always_ff @(posedge w_tail_clk) begin
-    w_tail_q <= beat;
+  always_ff @(posedge w_spare_clk) begin
+    w_spare_q <= w_in_q;
   end
 
   // --------------------------------------------------------------------------
   // Write queue pointers
   // --------------------------------------------------------------------------
 
+  // The free count is registered from the next push pointer, so every push
+  // counts at once. A response frees its entry one cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wq_push_q  <= '0;
-      wq_aw_q    <= '0;
-      wq_b_q     <= '0;
-      wq_valid_q <= '0;
+      wq_push_q    <= '0;
+      wq_aw_q      <= '0;
+      wq_b_q       <= '0;
+      wq_valid_q   <= '0;
+      write_free_q <= 4'(WRITES);
     end else begin
-      if (write_push) begin
-        wq_push_q <= wq_push_q + 1'b1;
-      end
+      wq_push_q    <= wq_push_next;
+      write_free_q <= 4'(WRITES) - (wq_push_next - wq_b_q);
       if (aw_load) begin
         wq_aw_q <= wq_aw_q + 1'b1;
       end
@@ -305,8 +388,10 @@ module stc_axi
   // --------------------------------------------------------------------------
 
   logic [RPTR_BITS:0]   rq_push_q;
+  logic [RPTR_BITS:0]   rq_push_next;
   logic [RPTR_BITS:0]   rq_ar_q;
   logic [RPTR_BITS:0]   rq_r_q;
+  logic [RPTR_BITS:0]   read_free_q;
   logic [13:0]          rq_tile [READS];
   logic [13:0]          ar_tile;
   logic [WRITES-1:0]    raw_match;
@@ -315,7 +400,7 @@ module stc_axi
   logic                 ar_load;
   logic                 ar_clk;
 
-  assign read_free = 3'(READS) - (rq_push_q - rq_r_q);
+  assign rq_push_next = rq_push_q + {{RPTR_BITS{1'b0}}, read_push};
 
   for (genvar entry = 0; entry < READS; entry++) begin : g_read_entry
     logic        entry_clk;
@@ -345,10 +430,11 @@ module stc_axi
     assign raw_match[entry] = wq_valid_q[entry] & (wq_tile[entry] == ar_tile);
   end
 
-  assign ar_load = (!arvalid_q | axi_arready) & (rq_ar_q != rq_push_q) & !(|raw_match);
+  // Loaded only while empty, as the write address
+  assign ar_load = !arvalid_q & (rq_ar_q != rq_push_q) & !(|raw_match);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (port_clear) begin
       arvalid_q <= 1'b0;
     end else begin
       arvalid_q <= ar_load | (arvalid_q & !axi_arready);
@@ -380,17 +466,19 @@ module stc_axi
   assign r_capture = axi_rvalid & rready_q;
   assign r_bank    = rq_tile[rq_r_q[RPTR_BITS-1:0]][1:0];
 
+  // Free count as for writes. A finished read frees its entry one cycle
+  // after its last beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rq_push_q    <= '0;
       rq_ar_q      <= '0;
       rq_r_q       <= '0;
+      read_free_q  <= 3'(READS);
       fill_valid_q <= '0;
       r_error_q    <= 1'b0;
     end else begin
-      if (read_push) begin
-        rq_push_q <= rq_push_q + 1'b1;
-      end
+      rq_push_q   <= rq_push_next;
+      read_free_q <= 3'(READS) - (rq_push_next - rq_r_q);
       if (ar_load) begin
         rq_ar_q <= rq_ar_q + 1'b1;
       end
@@ -419,6 +507,8 @@ module stc_axi
   // Outputs
   // --------------------------------------------------------------------------
 
+  assign write_free  = write_free_q;
+  assign read_free   = read_free_q;
   assign evict_ready = evict_ready_q;
   assign fill_valid  = fill_valid_q;
   assign fill_data   = fill_data_q;

@@ -4,7 +4,7 @@
 
 module stc_ctrl (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        reset_sync_n,
 
   // Ring domain, synchronized or qualified here
   input  logic        ring_reset_n,
@@ -108,6 +108,12 @@ module stc_ctrl (
   logic [33:0] base_q;
   logic [1:0]  stencil_enable_q;
   logic [10:0] clear_value_q;
+  logic        rst_n;
+
+  // Local copy of the distribution register
+  always_ff @(posedge clk) begin
+    rst_n <= reset_sync_n;
+  end
 
   // --------------------------------------------------------------------------
   // Synchronizers from the ring domain

@@ -6,7 +6,7 @@ module stc_ingress
   import stc_pkg::*;
 (
   input  logic                                   clk,
-  input  logic                                   rst_n,
+  input  logic                                   reset_sync_n,
   input  logic                                   scan_en,
   input  logic                                   open,
   input  logic [1:0]                             stencil_enable,
@@ -35,6 +35,22 @@ module stc_ingress
 
   logic [1:0] port_idle;
 
+  // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+
+  // The unit's copy of the distribution register. The ready registers also
+  // clear from the synchronizer one cycle ahead, so that no request is taken
+  // in the cycle in which the unit is reset.
+  logic rst_n;
+  logic port_clear;
+
+  always_ff @(posedge clk) begin
+    rst_n <= reset_sync_n;
+  end
+
+  assign port_clear = !rst_n | !reset_sync_n;
+
   for (genvar port = 0; port < 2; port++) begin : g_port
 
     logic                  ready_q;
@@ -61,11 +77,30 @@ module stc_ingress
     logic [7:0]            tag_value_q;
 
     logic                  face_disabled;
-    logic [ENTRY_BITS-1:0] block_entry;
+    logic [FIELD_BITS-1:0] request;
     logic [2:0]            unused_reserved;
 
     assign accept     = req_valid[port] & ready_q;
-    assign push_entry = {seq_q, req_data[port][FIELD_BITS-1:0]};
+    assign push_entry = {seq_q, request};
+
+    // ------------------------------------------------------------------------
+    // Face rewrite
+    // ------------------------------------------------------------------------
+
+    // A block whose face has its test disabled passes every covered pixel
+    // and keeps the stored value, so it becomes ALWAYS with KEEP operations.
+    // The rewrite is applied as the block enters the buffer.
+    assign face_disabled = req_data[port][REQ_FACE] ? !stencil_enable[1] : !stencil_enable[0];
+
+    always_comb begin
+      request = req_data[port][FIELD_BITS-1:0];
+      if (face_disabled) begin
+        request[REQ_FUNC_LSB +: 3]     = FUNC_ALWAYS;
+        request[REQ_SFAIL_LSB +: 3]    = OP_KEEP;
+        request[REQ_ZFAIL_LSB +: 3]    = OP_KEEP;
+        request[REQ_ZPASS_OP_LSB +: 3] = OP_KEEP;
+      end
+    end
 
     // ------------------------------------------------------------------------
     // Skid buffer
@@ -82,18 +117,26 @@ module stc_ingress
 
     // Ready is registered, so it is computed from the next buffer state
     always_ff @(posedge clk) begin
+      if (port_clear) begin
+        ready_q <= 1'b0;
+      end else begin
+        ready_q <= open & !(head_valid_next & tail_valid_next)
+                        & (outstanding_next < (SEQ_BITS+1)'(ROB_DEPTH));
+      end
+    end
+
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
-        ready_q       <= 1'b0;
         head_valid_q  <= 1'b0;
         tail_valid_q  <= 1'b0;
         seq_q         <= '0;
         outstanding_q <= '0;
       end else begin
-        ready_q       <= open & !(head_valid_next & tail_valid_next)
-                              & (outstanding_next < (SEQ_BITS+1)'(ROB_DEPTH));
         head_valid_q  <= head_valid_next;
         tail_valid_q  <= tail_valid_next;
-        seq_q         <= seq_q + {{(SEQ_BITS-1){1'b0}}, accept};
+        if (accept) begin
+          seq_q <= seq_q + 1'b1;
+        end
         outstanding_q <= outstanding_next;
       end
     end
@@ -105,8 +148,10 @@ module stc_ingress
       .gated_clk (head_clk)
     );
 
+    // The head takes the tail whenever it holds a block, so the crossbar's
+    // grant reaches only the enables and not the data selects.
     always_ff @(posedge head_clk) begin
-      head_q <= head_take_tail ? tail_q : push_entry;
+      head_q <= tail_valid_q ? tail_q : push_entry;
     end
 
     stc_clock_gate u_tail_gate (
@@ -118,24 +163,6 @@ module stc_ingress
 
     always_ff @(posedge tail_clk) begin
       tail_q <= push_entry;
-    end
-
-    // ------------------------------------------------------------------------
-    // Face rewrite
-    // ------------------------------------------------------------------------
-
-    // A block whose face has its test disabled passes every covered pixel
-    // and keeps the stored value, so it becomes ALWAYS with KEEP operations.
-    assign face_disabled = head_q[REQ_FACE] ? !stencil_enable[1] : !stencil_enable[0];
-
-    always_comb begin
-      block_entry = head_q;
-      if (face_disabled) begin
-        block_entry[REQ_FUNC_LSB +: 3]     = FUNC_ALWAYS;
-        block_entry[REQ_SFAIL_LSB +: 3]    = OP_KEEP;
-        block_entry[REQ_ZFAIL_LSB +: 3]    = OP_KEEP;
-        block_entry[REQ_ZPASS_OP_LSB +: 3] = OP_KEEP;
-      end
     end
 
     // ------------------------------------------------------------------------
@@ -162,7 +189,7 @@ module stc_ingress
     // Outputs
     assign req_ready[port]   = ready_q;
     assign block_valid[port] = head_valid_q;
-    assign block_data[port]  = block_entry;
+    assign block_data[port]  = head_q;
     assign tag_write[port]   = tag_write_q;
     assign tag_seq[port]     = tag_seq_q;
     assign tag_value[port]   = tag_value_q;

@@ -6,7 +6,7 @@ module stc_return
   import stc_pkg::*;
 (
   input  logic                          clk,
-  input  logic                          rst_n,
+  input  logic                          reset_sync_n,
   input  logic                          scan_en,
 
   // Tags from the ingress
@@ -33,6 +33,22 @@ module stc_return
   logic [SEQ_BITS-1:0]       bank_seq  [4];
   logic [PASS_BITS-1:0]      bank_pass [4];
 
+  // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+
+  // The unit's copy of the distribution register. The response valid
+  // registers also clear from the synchronizer one cycle ahead, so that no
+  // response is offered in the cycle in which the unit is reset.
+  logic rst_n;
+  logic port_clear;
+
+  always_ff @(posedge clk) begin
+    rst_n <= reset_sync_n;
+  end
+
+  assign port_clear = !rst_n | !reset_sync_n;
+
   for (genvar bank = 0; bank < 4; bank++) begin : g_field
     assign bank_port[bank] = bank_data[bank][PORT_BIT];
     assign bank_seq[bank]  = bank_data[bank][SEQ_LSB +: SEQ_BITS];
@@ -47,8 +63,19 @@ module stc_return
     logic [ROB_DEPTH-1:0]      done_q;
     logic [SEQ_BITS-1:0]       head_q;
     logic                      out_valid_q;
+    logic                      spare_valid_q;
     logic [RSP_BITS-1:0]       out_data_q;
+    logic [RSP_BITS-1:0]       spare_data_q;
+    logic                      pop_q;
+    logic                      pop;
     logic                      out_free;
+    logic                      out_load;
+    logic                      spare_load;
+    logic                      out_valid_next;
+    logic                      spare_valid_next;
+    logic                      out_clk;
+    logic                      spare_clk;
+    logic [RSP_BITS-1:0]       head_entry;
     logic                      head_ready;
     logic                      load;
     logic [PASS_BITS-1:0]      head_pass;
@@ -133,18 +160,19 @@ module stc_return
     // In-order output
     // ------------------------------------------------------------------------
 
-    assign out_free   = !out_valid_q | rsp_ready[port];
+    // The head entry leaves the buffer whenever the spare register is free,
+    // so rsp_ready reaches only the output enables and valid bits. A return
+    // for the head entry goes straight to the output.
     assign head_ready = done_q[head_q] | (|at_head);
-    assign load       = out_free & head_ready;
+    assign load       = head_ready & !spare_valid_q;
     assign head_pass  = done_q[head_q] ? pass_mem[head_q] : head_pass_in;
     assign head_tag   = tag_mem[head_q];
+    assign head_entry = {head_tag, head_pass};
 
-    // A return for the head entry goes straight to the output register
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        done_q      <= '0;
-        head_q      <= '0;
-        out_valid_q <= 1'b0;
+        done_q <= '0;
+        head_q <= '0;
       end else begin
         for (int entry = 0; entry < ROB_DEPTH; entry++) begin
           if (load && head_q == SEQ_BITS'(entry)) begin
@@ -156,19 +184,61 @@ module stc_return
         if (load) begin
           head_q <= head_q + 1'b1;
         end
-        out_valid_q <= load | (out_valid_q & !rsp_ready[port]);
+      end
+    end
+
+    // Output register and spare
+    assign pop              = out_valid_q & rsp_ready[port];
+    assign out_free         = pop | !out_valid_q;
+    assign out_load         = out_free & (spare_valid_q | load);
+    assign spare_load       = load & !out_free;
+    assign out_valid_next   = out_load | (out_valid_q & !pop);
+    assign spare_valid_next = spare_load | (spare_valid_q & !out_free);
+
+    always_ff @(posedge clk) begin
+      if (port_clear) begin
+        out_valid_q <= 1'b0;
+      end else begin
+        out_valid_q <= out_valid_next;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (load) begin
-        out_data_q <= {head_tag, head_pass};
+      if (!rst_n) begin
+        spare_valid_q <= 1'b0;
+        pop_q         <= 1'b0;
+      end else begin
+        spare_valid_q <= spare_valid_next;
+        pop_q         <= pop;
       end
     end
 
+    stc_clock_gate u_out_gate (
+      .clk       (clk),
+      .enable    (out_load),
+      .scan_en   (scan_en),
+      .gated_clk (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      out_data_q <= spare_valid_q ? spare_data_q : head_entry;
+    end
+
+    stc_clock_gate u_spare_gate (
+      .clk       (clk),
+      .enable    (spare_load),
+      .scan_en   (scan_en),
+      .gated_clk (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare_data_q <= head_entry;
+    end
+
+    // The ingress counts a response one cycle after it is taken
     assign rsp_valid[port]    = out_valid_q;
     assign rsp_data[port]     = out_data_q;
-    assign response_pop[port] = out_valid_q & rsp_ready[port];
+    assign response_pop[port] = pop_q;
 
   end
 

@@ -86,6 +86,9 @@ module stc_top
     .q     (core_reset_sync_n)
   );
 
+  // The banks, slices and table BIST take this distribution register. Each
+  // top unit holds its own copy, loaded from the same synchronizer, so that
+  // every part of the core leaves reset on the same edge.
   always_ff @(posedge clk) begin
     core_rst_n <= core_reset_sync_n;
   end
@@ -104,17 +107,6 @@ module stc_top
   // --------------------------------------------------------------------------
   // Internal nets
   // --------------------------------------------------------------------------
-
-  // Port handshakes before the reset gate
-  logic [1:0]                      ingress_ready;
-  logic [1:0]                      return_rsp_valid;
-  logic                            utt_dep_req_ready;
-  logic                            utt_dep_rsp_valid;
-  logic                            link_awvalid;
-  logic                            link_wvalid;
-  logic                            link_bready;
-  logic                            link_arvalid;
-  logic                            link_rready;
 
   // Ingress and crossbar
   logic [1:0]                      block_valid;
@@ -141,8 +133,13 @@ module stc_top
   logic [3:0][TBL_REQ_BITS-1:0]    tbl_req_data;
   logic [3:0]                      tbl_rsp_valid;
   logic [TBL_RSP_BITS-1:0]         tbl_rsp_data;
+  logic [3:0]                      axi_fill_valid;
+  logic [AXI_DATA_BITS-1:0]        axi_fill_data;
   logic [3:0]                      fill_valid;
-  logic [AXI_DATA_BITS-1:0]        fill_data;
+  logic [3:0][AXI_DATA_BITS-1:0]   fill_data;
+  logic [3:0]                      axi_evict_valid;
+  logic [3:0]                      axi_evict_ready;
+  logic [3:0][AXI_DATA_BITS-1:0]   axi_evict_data;
   logic [3:0]                      evict_valid;
   logic [3:0]                      evict_ready;
   logic [3:0][AXI_DATA_BITS-1:0]   evict_data;
@@ -217,12 +214,12 @@ module stc_top
 
   stc_ingress u_ingress (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .reset_sync_n   (core_reset_sync_n),
     .scan_en        (scan_en),
     .open           (open),
     .stencil_enable (stencil_enable),
     .req_valid      ({req1_valid, req0_valid}),
-    .req_ready      (ingress_ready),
+    .req_ready      ({req1_ready, req0_ready}),
     .req_data       ({req1_data, req0_data}),
     .block_valid    (block_valid),
     .block_data     (block_data),
@@ -235,15 +232,15 @@ module stc_top
   );
 
   stc_xbar u_xbar (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .block_valid (block_valid),
-    .block_data  (block_data),
-    .block_pop   (block_pop),
-    .bank_credit (bank_in_credit),
-    .bank_valid  (xbar_valid),
-    .bank_data   (xbar_data)
+    .clk          (clk),
+    .reset_sync_n (core_reset_sync_n),
+    .scan_en      (scan_en),
+    .block_valid  (block_valid),
+    .block_data   (block_data),
+    .block_pop    (block_pop),
+    .bank_credit  (bank_in_credit),
+    .bank_valid   (xbar_valid),
+    .bank_data    (xbar_data)
   );
 
   // Every request and return link has one register, at the channel between
@@ -279,14 +276,14 @@ module stc_top
 
   stc_return u_return (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .reset_sync_n (core_reset_sync_n),
     .scan_en      (scan_en),
     .tag_write    (tag_write),
     .tag_seq      (tag_seq),
     .tag_value    (tag_value),
     .bank_valid   (return_valid),
     .bank_data    (return_data),
-    .rsp_valid    (return_rsp_valid),
+    .rsp_valid    ({rsp1_valid, rsp0_valid}),
     .rsp_ready    ({rsp1_ready, rsp0_ready}),
     .rsp_data     ({rsp1_data, rsp0_data}),
     .response_pop (response_pop)
@@ -298,7 +295,7 @@ module stc_top
 
   stc_utt u_utt (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .reset_sync_n  (core_reset_sync_n),
     .scan_en       (scan_en),
     .open          (open),
     .walk_sweep    (walk_sweep),
@@ -314,9 +311,9 @@ module stc_top
     .tbl_rsp_valid (tbl_rsp_valid),
     .tbl_rsp_data  (tbl_rsp_data),
     .dep_req_valid (dep_req_valid),
-    .dep_req_ready (utt_dep_req_ready),
+    .dep_req_ready (dep_req_ready),
     .dep_req_data  (dep_req_data),
-    .dep_rsp_valid (utt_dep_rsp_valid),
+    .dep_rsp_valid (dep_rsp_valid),
     .dep_rsp_ready (dep_rsp_ready),
     .dep_rsp_data  (dep_rsp_data),
     .write_push    (write_push),
@@ -339,7 +336,7 @@ module stc_top
 
   stc_axi u_axi (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .reset_sync_n  (core_reset_sync_n),
     .scan_en       (scan_en),
     .link_up       (link_up),
     .base          (base),
@@ -351,26 +348,26 @@ module stc_top
     .read_push     (read_push),
     .read_tile     (read_tile),
     .read_free     (read_free),
-    .evict_valid   (evict_valid),
-    .evict_ready   (evict_ready),
-    .evict_data    (evict_data),
-    .fill_valid    (fill_valid),
-    .fill_data     (fill_data),
-    .axi_awvalid   (link_awvalid),
+    .evict_valid   (axi_evict_valid),
+    .evict_ready   (axi_evict_ready),
+    .evict_data    (axi_evict_data),
+    .fill_valid    (axi_fill_valid),
+    .fill_data     (axi_fill_data),
+    .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
     .axi_awaddr    (axi_awaddr),
-    .axi_wvalid    (link_wvalid),
+    .axi_wvalid    (axi_wvalid),
     .axi_wready    (axi_wready),
     .axi_wdata     (axi_wdata),
     .axi_wlast     (axi_wlast),
     .axi_bvalid    (axi_bvalid),
-    .axi_bready    (link_bready),
+    .axi_bready    (axi_bready),
     .axi_bresp     (axi_bresp),
-    .axi_arvalid   (link_arvalid),
+    .axi_arvalid   (axi_arvalid),
     .axi_arready   (axi_arready),
     .axi_araddr    (axi_araddr),
     .axi_rvalid    (axi_rvalid),
-    .axi_rready    (link_rready),
+    .axi_rready    (axi_rready),
     .axi_rdata     (axi_rdata),
     .axi_rlast     (axi_rlast),
     .axi_rresp     (axi_rresp),
@@ -399,22 +396,112 @@ module stc_top
   );
 
   // --------------------------------------------------------------------------
-  // Port handshakes
+  // Fill and eviction links
   // --------------------------------------------------------------------------
 
-  // The handshake registers clear one cycle after the synchronized reset
-  // reaches them, so the reset closes every port in that first cycle too.
-  assign req0_ready    = ingress_ready[0] & core_rst_n;
-  assign req1_ready    = ingress_ready[1] & core_rst_n;
-  assign rsp0_valid    = return_rsp_valid[0] & core_rst_n;
-  assign rsp1_valid    = return_rsp_valid[1] & core_rst_n;
-  assign dep_req_ready = utt_dep_req_ready & core_rst_n;
-  assign dep_rsp_valid = utt_dep_rsp_valid & core_rst_n;
-  assign axi_awvalid   = link_awvalid & core_rst_n;
-  assign axi_wvalid    = link_wvalid & core_rst_n;
-  assign axi_bready    = link_bready & core_rst_n;
-  assign axi_arvalid   = link_arvalid & core_rst_n;
-  assign axi_rready    = link_rready & core_rst_n;
+  // Banks 0 and 1 take the fill bus through one slice at the channel between
+  // banks 1 and 2, one cycle after banks 2 and 3. The bank numbers of the
+  // beat travel with the data.
+  logic                     west_fill_valid;
+  logic [1:0]               west_fill_bank;
+  logic [AXI_DATA_BITS-1:0] west_fill_data;
+
+  stc_spine_slice #(
+    .WIDTH (AXI_DATA_BITS + 2)
+  ) u_fill_slice (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (axi_fill_valid[0] | axi_fill_valid[1]),
+    .in_data   ({axi_fill_valid[1:0], axi_fill_data}),
+    .out_valid (west_fill_valid),
+    .out_data  ({west_fill_bank, west_fill_data})
+  );
+
+  assign fill_valid[0] = west_fill_valid & west_fill_bank[0];
+  assign fill_valid[1] = west_fill_valid & west_fill_bank[1];
+  assign fill_valid[2] = axi_fill_valid[2];
+  assign fill_valid[3] = axi_fill_valid[3];
+  assign fill_data[0]  = west_fill_data;
+  assign fill_data[1]  = west_fill_data;
+  assign fill_data[2]  = axi_fill_data;
+  assign fill_data[3]  = axi_fill_data;
+
+  // The eviction links of banks 0 and 1 pass a two-entry slice at the same
+  // channel. The slice takes both beats of an eviction at once and offers
+  // them to stc_axi, whose registered grant pops them. The bank's own ready
+  // is the slice's registered free space.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_evict_slice
+
+    logic                     ready_q;
+    logic                     accept;
+    logic                     pop;
+    logic                     head_valid_q;
+    logic                     tail_valid_q;
+    logic [AXI_DATA_BITS-1:0] head_q;
+    logic [AXI_DATA_BITS-1:0] tail_q;
+    logic                     head_free;
+    logic                     head_load;
+    logic                     tail_load;
+    logic                     head_valid_next;
+    logic                     tail_valid_next;
+    logic                     head_clk;
+    logic                     tail_clk;
+
+    assign accept          = evict_valid[bank] & ready_q;
+    assign pop             = head_valid_q & axi_evict_ready[bank];
+    assign head_free       = pop | !head_valid_q;
+    assign head_load       = head_free & (tail_valid_q | accept);
+    assign tail_load       = accept & !(head_free & !tail_valid_q);
+    assign head_valid_next = head_load | (head_valid_q & !pop);
+    assign tail_valid_next = tail_load | (tail_valid_q & !head_free);
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        ready_q      <= 1'b0;
+        head_valid_q <= 1'b0;
+        tail_valid_q <= 1'b0;
+      end else begin
+        ready_q      <= !(head_valid_next & tail_valid_next);
+        head_valid_q <= head_valid_next;
+        tail_valid_q <= tail_valid_next;
+      end
+    end
+
+    stc_clock_gate u_head_gate (
+      .clk       (clk),
+      .enable    (head_load),
+      .scan_en   (scan_en),
+      .gated_clk (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_q <= tail_valid_q ? tail_q : evict_data[bank];
+    end
+
+    stc_clock_gate u_tail_gate (
+      .clk       (clk),
+      .enable    (tail_load),
+      .scan_en   (scan_en),
+      .gated_clk (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      tail_q <= evict_data[bank];
+    end
+
+    assign evict_ready[bank]     = ready_q;
+    assign axi_evict_valid[bank] = head_valid_q;
+    assign axi_evict_data[bank]  = head_q;
+
+  end
+
+  // Banks 2 and 3 lie near stc_axi and connect straight to it
+  for (genvar bank = 2; bank < 4; bank++) begin : g_evict_direct
+    assign axi_evict_valid[bank] = evict_valid[bank];
+    assign axi_evict_data[bank]  = evict_data[bank];
+    assign evict_ready[bank]     = axi_evict_ready[bank];
+  end
 
   // --------------------------------------------------------------------------
   // Control and ring
@@ -422,7 +509,7 @@ module stc_top
 
   stc_ctrl u_ctrl (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .reset_sync_n        (core_reset_sync_n),
     .ring_reset_n        (ring_core_rst_n),
     .ring_base           (ring_base),
     .ring_stencil_enable (ring_stencil_enable),
@@ -507,6 +594,16 @@ module stc_top
   // each input and its gate.
   assign scan_out[TOP_SCAN_CHAINS-1:0] = scan_in[TOP_SCAN_CHAINS-1:0] & {TOP_SCAN_CHAINS{test_mode}};
 
+  // Bank chains are gated here too, because a bank's timing model does not
+  // carry its own gates, so case analysis on test_mode removes these paths.
+  localparam int BANK_CHAIN_BITS = 4 * BANK_SCAN_CHAINS;
+
+  logic [BANK_CHAIN_BITS-1:0] bank_scan_in;
+  logic [BANK_CHAIN_BITS-1:0] bank_scan_out;
+
+  assign bank_scan_in = scan_in[ALL_SCAN_CHAINS-1:TOP_SCAN_CHAINS] & {BANK_CHAIN_BITS{test_mode}};
+  assign scan_out[ALL_SCAN_CHAINS-1:TOP_SCAN_CHAINS] = bank_scan_out & {BANK_CHAIN_BITS{test_mode}};
+
   // --------------------------------------------------------------------------
   // Banks
   // --------------------------------------------------------------------------
@@ -528,7 +625,7 @@ module stc_top
     .tbl_rsp_valid  (tbl_rsp_valid[0]),
     .tbl_rsp_data   (tbl_rsp_data),
     .fill_valid     (fill_valid[0]),
-    .fill_data      (fill_data),
+    .fill_data      (fill_data[0]),
     .evict_valid    (evict_valid[0]),
     .evict_ready    (evict_ready[0]),
     .evict_data     (evict_data[0]),
@@ -543,8 +640,8 @@ module stc_top
     .ring_out_data  (ring_data[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[TOP_SCAN_CHAINS + 0 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
-    .scan_out       (scan_out[TOP_SCAN_CHAINS + 0 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
+    .scan_in        (bank_scan_in[0 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
+    .scan_out       (bank_scan_out[0 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
   );
 
   stc_bank u_bank1 (
@@ -564,7 +661,7 @@ module stc_top
     .tbl_rsp_valid  (tbl_rsp_valid[1]),
     .tbl_rsp_data   (tbl_rsp_data),
     .fill_valid     (fill_valid[1]),
-    .fill_data      (fill_data),
+    .fill_data      (fill_data[1]),
     .evict_valid    (evict_valid[1]),
     .evict_ready    (evict_ready[1]),
     .evict_data     (evict_data[1]),
@@ -579,8 +676,8 @@ module stc_top
     .ring_out_data  (ring_data[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[TOP_SCAN_CHAINS + 1 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
-    .scan_out       (scan_out[TOP_SCAN_CHAINS + 1 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
+    .scan_in        (bank_scan_in[1 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
+    .scan_out       (bank_scan_out[1 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
   );
 
   stc_bank u_bank2 (
@@ -600,7 +697,7 @@ module stc_top
     .tbl_rsp_valid  (tbl_rsp_valid[2]),
     .tbl_rsp_data   (tbl_rsp_data),
     .fill_valid     (fill_valid[2]),
-    .fill_data      (fill_data),
+    .fill_data      (fill_data[2]),
     .evict_valid    (evict_valid[2]),
     .evict_ready    (evict_ready[2]),
     .evict_data     (evict_data[2]),
@@ -615,8 +712,8 @@ module stc_top
     .ring_out_data  (ring_data[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[TOP_SCAN_CHAINS + 2 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
-    .scan_out       (scan_out[TOP_SCAN_CHAINS + 2 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
+    .scan_in        (bank_scan_in[2 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
+    .scan_out       (bank_scan_out[2 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
   );
 
   stc_bank u_bank3 (
@@ -636,7 +733,7 @@ module stc_top
     .tbl_rsp_valid  (tbl_rsp_valid[3]),
     .tbl_rsp_data   (tbl_rsp_data),
     .fill_valid     (fill_valid[3]),
-    .fill_data      (fill_data),
+    .fill_data      (fill_data[3]),
     .evict_valid    (evict_valid[3]),
     .evict_ready    (evict_ready[3]),
     .evict_data     (evict_data[3]),
@@ -651,8 +748,8 @@ module stc_top
     .ring_out_data  (ring_data[4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[TOP_SCAN_CHAINS + 3 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
-    .scan_out       (scan_out[TOP_SCAN_CHAINS + 3 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
+    .scan_in        (bank_scan_in[3 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
+    .scan_out       (bank_scan_out[3 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
   );
 
 endmodule

@@ -6,7 +6,7 @@ module stc_utt
   import stc_pkg::*;
 (
   input  logic                         clk,
-  input  logic                         rst_n,
+  input  logic                         reset_sync_n,
   input  logic                         scan_en,
   input  logic                         open,
 
@@ -84,6 +84,22 @@ module stc_utt
   } walk_state_t;
 
   // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+
+  // The unit's copy of the distribution register. The depth port's ready and
+  // valid registers also clear from the synchronizer one cycle ahead, so that
+  // the port is closed in the cycle in which the unit is reset.
+  logic rst_n;
+  logic port_clear;
+
+  always_ff @(posedge clk) begin
+    rst_n <= reset_sync_n;
+  end
+
+  assign port_clear = !rst_n | !reset_sync_n;
+
+  // --------------------------------------------------------------------------
   // Input buffers
   // --------------------------------------------------------------------------
 
@@ -98,6 +114,7 @@ module stc_utt
     logic            in_valid;
     logic [BITS-1:0] in_data;
     logic            allowed;
+    logic            ready_clear;
     logic            ready_q;
     logic            accept;
     logic            head_valid_q;
@@ -116,6 +133,7 @@ module stc_utt
       assign in_valid      = dep_req_valid;
       assign in_data       = dep_req_data;
       assign allowed       = open;
+      assign ready_clear   = port_clear;
       assign dep_req_ready = ready_q;
 
       // Depth request: [15] write, [14:12] state, [11:0] group
@@ -127,6 +145,7 @@ module stc_utt
       assign in_valid              = tbl_req_valid[source];
       assign in_data               = tbl_req_data[source];
       assign allowed               = 1'b1;
+      assign ready_clear           = !rst_n;
       assign tbl_req_ready[source] = ready_q;
 
       // Table request: {op[1:0], value[7:0], tile[13:2]}
@@ -144,12 +163,18 @@ module stc_utt
     assign tail_valid_next = tail_take_input | (tail_valid_q & !head_take_tail);
 
     always_ff @(posedge clk) begin
+      if (ready_clear) begin
+        ready_q <= 1'b0;
+      end else begin
+        ready_q <= allowed & !(head_valid_next & tail_valid_next);
+      end
+    end
+
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
-        ready_q      <= 1'b0;
         head_valid_q <= 1'b0;
         tail_valid_q <= 1'b0;
       end else begin
-        ready_q      <= allowed & !(head_valid_next & tail_valid_next);
         head_valid_q <= head_valid_next;
         tail_valid_q <= tail_valid_next;
       end
@@ -162,8 +187,10 @@ module stc_utt
       .gated_clk (head_clk)
     );
 
+    // The head takes the tail whenever it holds a request, so the issue
+    // grant reaches only the enables and not the data selects.
     always_ff @(posedge head_clk) begin
-      head_q <= head_take_tail ? tail_q : in_data;
+      head_q <= tail_valid_q ? tail_q : in_data;
     end
 
     stc_clock_gate u_tail_gate (
@@ -292,8 +319,8 @@ module stc_utt
   // --------------------------------------------------------------------------
 
   logic [1:0]            macro_busy;
-  logic [1:0]            pending_reads;
-  logic [1:0]            pending_writes;
+  logic [2:0]            reads_ahead;
+  logic [3:0]            writes_ahead;
   logic                  read_room;
   logic                  write_room;
   logic                  depth_free;
@@ -322,15 +349,28 @@ module stc_utt
                              | (s2_valid_q & (s2_op_q.group[0] == macro));
   end
 
-  // Queue space is reserved at issue for every operation that may push
-  assign pending_reads  = 2'(s1_valid_q & may_read(s1_op_q.kind))
-                        + 2'(s2_valid_q & may_read(s2_op_q.kind))
-                        + 2'(read_push_q);
-  assign pending_writes = 2'(s1_valid_q & may_write(s1_op_q.kind))
-                        + 2'(s2_valid_q & may_write(s2_op_q.kind))
-                        + 2'(write_push_q);
-  assign read_room  = read_free  > {1'b0, pending_reads};
-  assign write_room = write_free > {2'b0, pending_writes};
+  // Queue space is reserved at issue for every operation that may push.
+  // The room flags are registered for the next cycle, which keeps the issue
+  // select short. They count this cycle's issue, the operations of stages 1
+  // and 2 and the push in flight, which the free count does not hold yet.
+  assign reads_ahead  = 3'd1 + 3'(issue & may_read(issue_op.kind))
+                             + 3'(s1_valid_q & may_read(s1_op_q.kind))
+                             + 3'(s2_valid_q & may_read(s2_op_q.kind))
+                             + 3'(read_push_q);
+  assign writes_ahead = 4'd1 + 4'(issue & may_write(issue_op.kind))
+                             + 4'(s1_valid_q & may_write(s1_op_q.kind))
+                             + 4'(s2_valid_q & may_write(s2_op_q.kind))
+                             + 4'(write_push_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_room  <= 1'b0;
+      write_room <= 1'b0;
+    end else begin
+      read_room  <= read_free  >= reads_ahead;
+      write_room <= write_free >= writes_ahead;
+    end
+  end
 
   // One depth operation at a time, and only with the response register free
   assign depth_free = !(s1_valid_q & is_depth(s1_op_q.kind)) & !(s2_valid_q & is_depth(s2_op_q.kind))
@@ -450,12 +490,23 @@ module stc_utt
       KIND_LOOKUP: begin
         tile_read = !old_uniform;
       end
+      // Each field is written at constant bit positions, because Yosys
+      // writes a variable-base part-select back as a select at a negative
+      // offset, which Verilator reads wrongly.
       KIND_EVICT_UNIFORM: begin
-        new_word[FIELD_BITS * s2_op_q.field +: FIELD_BITS] = {1'b1, s2_op_q.value};
+        for (int field = 0; field < 4; field++) begin
+          if (s2_op_q.field == 2'(field)) begin
+            new_word[FIELD_BITS * field +: FIELD_BITS] = {1'b1, s2_op_q.value};
+          end
+        end
         word_write = 1'b1;
       end
       KIND_EVICT_LINE: begin
-        new_word[FIELD_BITS * s2_op_q.field + 8] = 1'b0;
+        for (int field = 0; field < 4; field++) begin
+          if (s2_op_q.field == 2'(field)) begin
+            new_word[FIELD_BITS * field + 8] = 1'b0;
+          end
+        end
         word_write = 1'b1;
         line_write = 1'b1;
       end
@@ -485,7 +536,6 @@ module stc_utt
     if (!rst_n) begin
       s3_write_q      <= 1'b0;
       tbl_rsp_valid_q <= '0;
-      dep_rsp_valid_q <= 1'b0;
       write_push_q    <= 1'b0;
       read_push_q     <= 1'b0;
     end else begin
@@ -495,11 +545,16 @@ module stc_utt
       for (int bank = 0; bank < 4; bank++) begin
         tbl_rsp_valid_q[bank] <= s2_valid_q & (s2_op_q.kind == KIND_LOOKUP) & (s2_op_q.field == 2'(bank));
       end
-      if (s2_valid_q && depth_response) begin
-        dep_rsp_valid_q <= 1'b1;
-      end else if (dep_rsp_ready) begin
-        dep_rsp_valid_q <= 1'b0;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_clear) begin
+      dep_rsp_valid_q <= 1'b0;
+    end else if (s2_valid_q && depth_response) begin
+      dep_rsp_valid_q <= 1'b1;
+    end else if (dep_rsp_ready) begin
+      dep_rsp_valid_q <= 1'b0;
     end
   end
 

@@ -6,7 +6,7 @@ module stc_xbar
   import stc_pkg::*;
 (
   input  logic                                   clk,
-  input  logic                                   rst_n,
+  input  logic                                   reset_sync_n,
   input  logic                                   scan_en,
 
   // Blocks from the ingress
@@ -24,6 +24,12 @@ module stc_xbar
   localparam int FIELD_BITS  = REQ_TAG_LSB;
 
   logic [1:0][3:0] grant;
+  logic            rst_n;
+
+  // Local copy of the distribution register
+  always_ff @(posedge clk) begin
+    rst_n <= reset_sync_n;
+  end
 
   for (genvar port = 0; port < 2; port++) begin : g_pop
     assign block_pop[port] = |grant[port];

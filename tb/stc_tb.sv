@@ -1837,14 +1837,18 @@ module stc_tb;
         traffic(50, 50);
         drain();
         wait_not_busy("handshake sweep");
+        // A write stored while rst_n is low never runs, so the reset is held
+        // until node 0 has stored it
         if (offsets[k] < 0) begin
           core_reset_assert();
           clk_wait(-offsets[k]);
           ring_send(1'b1, 0, 5, CLEAR, id);
-          if (-offsets[k] < CORE_RESET_MIN) begin
-            clk_wait(CORE_RESET_MIN + offsets[k]);
-          end
+          ring_wait(id, status);
           core_reset_release();
+          ring_read(0, 5, status);
+          if (status != 16'd0) begin
+            fail($sformatf("COMMAND reads %04h after a write during a core reset", status));
+          end
         end else begin
           ring_send(1'b1, 0, 5, CLEAR, id);
           while (ring_expect_queue.size() == 0) begin
@@ -1852,18 +1856,35 @@ module stc_tb;
           end
           clk_wait(offsets[k]);
           core_reset();
+          ring_wait(id, status);
+          // A write stored close after the reset may still be pending, and then runs
+          clk_wait(40);
+          ring_read(0, 5, status);
+          if (status == CLEAR) begin
+            command_start(CLEAR);
+          end else if (status != 16'd0) begin
+            fail($sformatf("COMMAND reads %04h after a core reset", status));
+          end
         end
-        ring_wait(id, status);
         wait_open("handshake sweep");
-        wait_not_busy("handshake sweep");
-        read_status(status);
+        command_poll("handshake sweep", status);
         aborted += status[2];
-        ring_read(0, 5, status);
-        if (status != 16'd0) begin
-          fail($sformatf("COMMAND reads %04h after a core reset", status));
-        end
+        note($sformatf("handshake sweep: STATUS %04h, %0d commands run", status, command_runs));
         value_probe(k % 2);
       end
+
+      // A write stored well after the reset ends is a new command and runs
+      core_reset();
+      clk_wait(40);
+      wait_not_busy("write after a core reset");
+      command_start(CLEAR);
+      ring_write(0, 5, CLEAR);
+      wait_open("write after a core reset");
+      command_poll("write after a core reset", status);
+      if (status[2]) begin
+        fail($sformatf("STATUS %04h: a command written after a core reset was aborted", status));
+      end
+      value_probe(0);
       note($sformatf("command handshake sweep: %0d of %0d commands recorded as aborted", aborted,
                      offsets.size()));
       if (aborted == 0) begin
