@@ -55,11 +55,11 @@ be asserted and released at any time, because each is synchronized inside.
 The L2 port is reset with the core. ``rst_n`` is the reset of the AXI link,
 and the L2 side of the link must be reset by the same ``rst_n``, not by a
 reset of its own. A core reset abandons every burst in progress on both
-sides. The design's AXI outputs reach their reset values within 6 ``clk``
+sides. The design's AXI outputs reach their reset values within 5 ``clk``
 cycles after ``rst_n`` falls, while the L2 is already in reset.
 
 The minimum lengths are given in the Segamat-STC specification, section 3.5.
-They are 6 ``clk`` cycles (6 ns) for ``rst_n`` and 80 ns for ``ring_rst_n``.
+They are 5 ``clk`` cycles (5 ns) for ``rst_n`` and 80 ns for ``ring_rst_n``.
 The L2's own minimum reset length applies to ``rst_n`` as well. The request
 and depth ports open no later than 2,080 ``clk`` cycles after ``rst_n`` rises,
 which ``STATUS.open`` shows. The ring takes bytes from the fifth ``ring_clk``

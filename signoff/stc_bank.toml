@@ -27,6 +27,18 @@ name = "bist"
 sdc  = ["constraints/stc_bank/bist.sdc"]
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The RTL declares the scan ports with empty chains; the flow swaps the flops
+# and stitches the chains after synthesis.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
