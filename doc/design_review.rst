@@ -16,8 +16,8 @@ hazards. Each finding is listed below with its failing case, severity, fix
 and the test or run that covers it. Section numbers refer to the Segamat-STC
 specification. The two Murphi models have been run without error
 (section 13.2), the hit latency has been measured by the bench (section 7.1),
-and the first bank synthesis has been made at both ``LANES`` values
-(section 8.1). These are marked run. Every other test or run is marked
+and the bank has been synthesized at both ``LANES`` values (sections 1.2
+and 8.1). These are marked run. Every other test or run is marked
 planned until its result is recorded here.
 
 ==== ======== ================================ ================================ ======================
@@ -65,8 +65,11 @@ R8   serious  A dirty victim held by           The lookup leaves only after     
               its tile reads the old L2 copy.  eviction update (5.3).
 R9   serious  The 4 ns scan port budgets leave Each chain's ends are gated by   sign-off timing in
               about -3 ns of slack in ``func`` ``test_mode``, so case analysis  ``func`` and ``bist``,
-              and ``bist`` at a 1 ns clock.    removes them outside ``shift``   planned
-                                               (2.2).
+              and ``bist`` at a 1 ns clock.    removes them outside ``shift``.  planned
+                                               The top gates the bank chains 8
+                                               to 27 at its own ports too,
+                                               because the bank's timing model
+                                               carries no gate (2.2).
 R10  serious  With a toggle handshake, the     The core takes the toggle as     ``test=reset``,
               configuration after a reset of   seen after its reset, a ring     ``test=ring``, planned
               one side depends on the parity   reset makes no edge, and
@@ -91,8 +94,8 @@ paths, the port budgets at each edge, the IR split and the bump count.
 
 A second review of the plan raised S1 to S5, whose rules are in the
 Segamat-STC specification, section 12. The Murphi models then found P2, P3,
-P6 and M5 in the plan's rules for the bank (section 13.2), and the first
-synthesis raised L1. All are listed below.
+P6 and M5 in the plan's rules for the bank (section 13.2), and L1 notes the
+choice of ``LANES`` at the first synthesis. All are listed below.
 
 ==== ======== ================================ ================================ ======================
 No.  Severity Failing case                     Fix or reason                    Covered by
@@ -144,10 +147,11 @@ M5   serious  A table answer that travels      ``stc_utt`` sends the answer on  
               bank after the first fill beat,  read, at least four cycles ahead the L2 model's
               which the bank does not expect.  of the first beat (5.3).         shortest read latency,
                                                                                 planned
-L1   minor    The plan sets ``LANES`` at the   Open. The RTL stays at 16 lanes  synthesis at both
-              first synthesis to bring the     until the choice is settled. At  ``LANES`` values, run;
-              bank nearest 24,000 instances.   8 lanes a stream on one tile     ``test=stream`` at the
-              Synthesis gives 25,691 at 16     runs at half a block per cycle   chosen ``LANES``,
-              lanes and 24,161 at 8, but the   (1.2, 7.2, 8.1).                 planned
-              RTL is built at 16.
+L1   minor    The plan sets ``LANES`` at the   No change. The choice stands as  synthesis at both
+              first synthesis to bring the     made at the first synthesis, and ``LANES`` values, run
+              bank nearest 24,000 instances.   the current counts are noted
+              That synthesis gave 24,006 at 16 (1.2, 8.1).
+              lanes and 22,357 at 8, so 16
+              lanes were chosen. The current
+              RTL gives 26,270 and 24,740.
 ==== ======== ================================ ================================ ======================

@@ -55,8 +55,9 @@ be asserted and released at any time, because each is synchronized inside.
 The L2 port is reset with the core. ``rst_n`` is the reset of the AXI link,
 and the L2 side of the link must be reset by the same ``rst_n``, not by a
 reset of its own. A core reset abandons every burst in progress on both
-sides. The design's AXI outputs reach their reset values within 5 ``clk``
-cycles after ``rst_n`` falls, while the L2 is already in reset.
+sides. The design's AXI valid and ready outputs reach their reset values
+within 4 ``clk`` cycles after ``rst_n`` falls, while the L2 is already in
+reset, and every output of the port is driven straight from a flip-flop.
 
 The minimum lengths are given in the Segamat-STC specification, section 3.5.
 They are 5 ``clk`` cycles (5 ns) for ``rst_n`` and 80 ns for ``ring_rst_n``.
