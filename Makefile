@@ -20,6 +20,7 @@ RTL_FILES     := $(PKG) $(filter-out rtl/stc_pkg.sv,$(sort $(wildcard rtl/*.sv))
 BANK_RTL      := $(PKG) $(sort $(wildcard rtl/stc_bank*.sv)) rtl/stc_pixel_lane.sv rtl/stc_ring_node.sv \
                  rtl/stc_bist.sv rtl/stc_sram_plane.sv rtl/stc_sram_tag.sv rtl/stc_clock_gate.sv rtl/stc_sync.sv
 COMMON_TCL    := flow/platform.tcl flow/load.tcl
+ELECTRICAL    := flow/electrical.tcl
 RUN           := $(PYTHON) flow/run_stage.py
 OPENROAD_RUN  := $(OPENROAD) -no_splash -exit
 PICTURE_RUN   := timeout 300 $(OPENROAD) -gui -no_splash
@@ -102,11 +103,11 @@ bank-pdn: bank-pins
 	  $(BANK_DIR)/6_pdn.odb,$(BANK_ENV) $(OPENROAD_RUN) flow/bank/pdn.tcl)
 
 bank-place: bank-pdn
-	$(call stage,$(BANK_DIR),bank-place,flow/place.tcl $(COMMON_TCL) $(BANK_SDC) $(BANK_DIR)/6_pdn.odb,\
+	$(call stage,$(BANK_DIR),bank-place,flow/place.tcl $(ELECTRICAL) $(COMMON_TCL) $(BANK_SDC) $(BANK_DIR)/6_pdn.odb,\
 	  $(BANK_DIR)/7_place.odb,$(BANK_ENV) PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD_RUN) flow/place.tcl)
 
 bank-report: bank-place
-	$(call stage,$(BANK_DIR),bank-report,flow/report.tcl $(COMMON_TCL) $(BANK_SDC) $(BANK_DIR)/7_place.odb,\
+	$(call stage,$(BANK_DIR),bank-report,flow/report.tcl $(ELECTRICAL) $(COMMON_TCL) $(BANK_SDC) $(BANK_DIR)/7_place.odb,\
 	  $(BANK_DIR)/reports/timing.txt,$(BANK_ENV) $(OPENROAD_RUN) flow/report.tcl)
 	$(call stage,$(BANK_DIR),bank-picture,flow/picture.tcl $(BANK_DIR)/7_place.odb,\
 	  $(BANK_DIR)/reports/placement.png,$(BANK_ENV) $(PICTURE_RUN) flow/picture.tcl)
@@ -126,7 +127,7 @@ bank-abstract: bank-place
 
 # $(call checks,LEVEL_DIR,PREFIX,SDC,ENV)
 define checks
-	$(foreach mode,func shift bist,$(call stage,$(1),$(2)-check-$(mode),flow/ci_checks.tcl $(COMMON_TCL) $(3) \
+	$(foreach mode,func shift bist,$(call stage,$(1),$(2)-check-$(mode),flow/ci_checks.tcl $(ELECTRICAL) $(COMMON_TCL) $(3) \
 	  $(1)/7_place.odb,,$(4) CHECK_MODE=$(mode) $(OPENROAD_RUN) flow/ci_checks.tcl)
 	)
 	$(call stage,$(1),$(2)-check-floorplan,flow/check_floorplan.py $(1)/7_place.odb,,\
@@ -173,11 +174,11 @@ top-pdn: top-pins
 	  $(TOP_DIR)/6_pdn.odb,$(TOP_ENV) $(OPENROAD_RUN) flow/top/pdn.tcl)
 
 top-place: top-pdn
-	$(call stage,$(TOP_DIR),top-place,flow/place.tcl $(COMMON_TCL) $(TOP_SDC) $(TOP_DIR)/6_pdn.odb $(BANK_VIEWS),\
+	$(call stage,$(TOP_DIR),top-place,flow/place.tcl $(ELECTRICAL) $(COMMON_TCL) $(TOP_SDC) $(TOP_DIR)/6_pdn.odb $(BANK_VIEWS),\
 	  $(TOP_DIR)/7_place.odb,$(TOP_ENV) PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD_RUN) flow/place.tcl)
 
 top-report: top-place
-	$(call stage,$(TOP_DIR),top-report,flow/report.tcl $(COMMON_TCL) $(TOP_SDC) $(TOP_DIR)/7_place.odb \
+	$(call stage,$(TOP_DIR),top-report,flow/report.tcl $(ELECTRICAL) $(COMMON_TCL) $(TOP_SDC) $(TOP_DIR)/7_place.odb \
 	  $(BANK_VIEWS),$(TOP_DIR)/reports/timing.txt,$(TOP_ENV) $(OPENROAD_RUN) flow/report.tcl)
 	$(call stage,$(TOP_DIR),top-picture,flow/picture.tcl $(TOP_DIR)/7_place.odb,\
 	  $(TOP_DIR)/reports/placement.png,$(TOP_ENV) $(PICTURE_RUN) flow/picture.tcl)

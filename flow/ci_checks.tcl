@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/electrical.tcl
 
 set check_mode $::env(CHECK_MODE)
 set failures {}
@@ -168,6 +169,17 @@ if {$check_mode eq "func"} {
       lappend failures "check_power_grid $net: $message"
     }
   }
+
+  # Electrical limits
+  # Nothing may be left over a max slew, capacitance or fanout limit once
+  # placement has repaired the design.
+  set electrical [electrical_violations $out_dir/reports/electrical_check.txt]
+  dict for {kind count} $electrical {
+    if {$count} {
+      lappend failures "$count pins over their max $kind limit (reports/electrical_check.txt)"
+    }
+  }
+  puts "electrical violations by kind: $electrical"
 }
 
 if {[llength $failures]} {

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/electrical.tcl
 
 load_checkpoint 7_place
 estimate_parasitics -placement
@@ -15,7 +16,9 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
   -fields {slew capacitance fanout input_pin net} -digits 1 > $reports/timing_hold.txt
 report_checks -path_delay max -group_path_count 200 -format end > $reports/timing_endpoints.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/timing_groups.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+
+# Electrical limits
+set electrical [electrical_violations $reports/electrical.txt]
 
 # Cell counts
 set core [[block] getCoreArea]
@@ -62,6 +65,9 @@ puts $summary [format "%-28s %s"    "stage"               "placed, ideal clocks,
 puts $summary [format "%-28s %.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "%-28s %.1f ps" "total negative slack" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary [format "%-28s %.1f ps" "worst hold slack"  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $summary [format "%-28s %d"    "max slew violations" [dict get $electrical slew]]
+puts $summary [format "%-28s %d"    "max capacitance violations" [dict get $electrical capacitance]]
+puts $summary [format "%-28s %d"    "max fanout violations" [dict get $electrical fanout]]
 puts $summary [format "%-28s %d"    "instances"           $count(instances)]
 puts $summary [format "%-28s %d"    "standard cells"      $logic_cells]
 puts $summary [format "%-28s %d"    "flip-flops"          $count(flops)]

@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Sourced by place.tcl after global placement. Each chain holds the flip-flops
-# of one clock, in a serpentine over bands of the core, and runs between the
-# test_mode gate of its input and a new gate at its output.
+# of one clock, in a serpentine over bands of the core, and runs between a
+# new test_mode gate at its input and the RTL's gate at its output.
 
 set band_height 5.4
 set chain_limit 1200
@@ -82,7 +82,7 @@ foreach bterm [[block] getBTerms] {
     dict set inputs [source_port [[$gate findITerm $pin] getNet]] $pin
   }
   if {[dict exists $inputs test_mode] && [dict exists $inputs "scan_in\[$index\]"]} {
-    dict set own_chains $index [list $gate [[$gate findITerm [dict get $inputs test_mode]] getNet]]
+    dict set own_chains $index [list $gate [dict get $inputs test_mode] [dict get $inputs "scan_in\[$index\]"]]
   }
 }
 set chain_numbers [lsort -integer [dict keys $own_chains]]
@@ -199,38 +199,42 @@ set report [open $out_dir/reports/scan_chains.txt w]
 puts $report [format "%-6s %-9s %6s  %s" chain clock flops "first ... last"]
 dict for {number entry} $assignment {
   lassign $entry clock chain
-  lassign [dict get $own_chains $number] input_gate test_net
+  lassign [dict get $own_chains $number] output_gate test_pin scan_pin
   if {[llength $chain] == 0} {
     error "scan chain $number on $clock is empty"
   }
   if {[llength $chain] > $chain_limit} {
     error "scan chain $number holds [llength $chain] flip-flops, over $chain_limit"
   }
+  set first [lindex $chain 0]
+  set last  [lindex $chain end]
 
-  # The input gate now feeds the first flip-flop; its old net takes the new
-  # output gate.
-  set output_net [[$input_gate findITerm Y] getNet]
-  set gated_net  [odb::dbNet_create [block] scan_in_gated_$number]
-  [$input_gate findITerm Y] disconnect
+  # The RTL's gate stays at the chain's output, and a new gate beside the
+  # first flip-flop takes the input. repair_design keeps the drivers that it
+  # found in global placement and never repairs one added here, so the new
+  # gate drives only the flip-flop next to it and every long wire keeps a
+  # driver that the repair knows.
+  set scan_iterm  [$output_gate findITerm $scan_pin]
+  set input_gate  [odb::dbInst_create [block] $gate_master scan_in_gate_$number]
+  set gated_net   [odb::dbNet_create [block] scan_in_gated_$number]
+  [$input_gate findITerm A] connect [[$output_gate findITerm $test_pin] getNet]
+  [$input_gate findITerm B] connect [$scan_iterm getNet]
   [$input_gate findITerm Y] connect $gated_net
-  [[lindex $chain 0] findITerm SI] connect $gated_net
+  [$first findITerm SI] connect $gated_net
+  lassign [$first getLocation] x y
+  $input_gate setLocation $x $y
+  $input_gate setPlacementStatus PLACED
 
   for {set i 1} {$i < [llength $chain]} {incr i} {
     set previous [[[lindex $chain [expr {$i - 1}]] findITerm QN] getNet]
     [[lindex $chain $i] findITerm SI] connect $previous
   }
 
-  set last [lindex $chain end]
-  set output_gate [odb::dbInst_create [block] $gate_master scan_out_gate_$number]
-  [$output_gate findITerm A] connect $test_net
-  [$output_gate findITerm B] connect [[$last findITerm QN] getNet]
-  [$output_gate findITerm Y] connect $output_net
-  lassign [$last getLocation] x y
-  $output_gate setLocation $x $y
-  $output_gate setPlacementStatus PLACED
+  $scan_iterm disconnect
+  $scan_iterm connect [[$last findITerm QN] getNet]
 
   puts $report [format "%-6d %-9s %6d  %s ... %s" $number $clock [llength $chain] \
-    [[lindex $chain 0] getName] [$last getName]]
+    [$first getName] [$last getName]]
 }
 close $report
 puts [exec cat $out_dir/reports/scan_chains.txt]

@@ -34,6 +34,10 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The bank's timing model gives its pins no slew limit, so the kit's 320 ps is
+# set for the whole design, which holds the spine wires into the banks to it.
+set_max_transition 320 [current_design]
+
 # ----------------------------------------------------------------------------
 # Port groups
 # ----------------------------------------------------------------------------

@@ -1,0 +1,10 @@
+run,date,commit,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,utilization_pct,note
+2026-12-25-bank-place-1,2026-12-25,uncommitted tree,stc_bank,placed,0.9,,,,,,,,first placement with scan flops; log and reports overwritten by later runs
+2026-12-25-top-place-1,2026-12-25 07:22,91f5f8a (uncommitted tree),stc_top,placed,-183.6,-29795.6,28.3,,,3835.8,30964,65.1,core_rst_n to the AXI outputs; top-check failed on unconstrained scan outputs and reset inputs and on PSM-0025
+2026-12-25-bank-place-2,2026-12-25 07:30,d69d49a (uncommitted tree),stc_bank,placed,69.4,0.0,37.8,0.0999,,3336.1,26703,52.0,stage D from pre-cut quadrant registers and tag SRAM inputs from registers; 3470 slew and 1 capacitance violations on scan_en not judged by the flow
+2026-12-25-top-place-2,2026-12-25 07:37,d69d49a (uncommitted tree),stc_top,placed,-3710.1,-172013.7,30.5,0.0998,,3854.9,30888,65.1,bank scan chains not gated by test_mode at the top's ports; -193.0 ps and -34510 ps TNS without scan paths
+2026-12-25-bank-place-3,2026-12-25 08:40,402eb56 (uncommitted tree),stc_bank,placed,36.6,0.0,37.4,0.0984,,3453.6,26893,52.0,scan_en and test_mode freed for repair_design; no electrical violation; eviction bus from flops
+2026-12-25-top-place-3,2026-12-25 08:47,172cd26 (uncommitted tree),stc_top,placed,3.8,0.0,28.6,0.0984,,4426.8,35076,65.9,bank chains gated at the top; top-check failed on 17 slew and 3 capacitance violations
+2026-12-25-bank-place-3-base,2026-12-25 08:48,402eb56 (uncommitted tree),stc_bank,placed,36.5,0.0,37.4,0.0984,,3428.7,26833,51.8,same netlist with the placement script before the fix; 3726 slew and 1 capacitance violations
+2026-12-25-bank-place-4,2026-12-25 09:10,9d12736 (uncommitted tree),stc_bank,placed,64.9,0.0,37.4,0.0996,,3456.4,26910,52.0,every port buffered; ties per load; new chain gate at the input; no electrical violation
+2026-12-25-top-place-4,2026-12-25 09:15,9d12736 (uncommitted tree),stc_top,placed,3.4,0.0,28.0,0.0999,,4517.0,35683,66.0,design slew limit of 320 ps; every port buffered; ties per load; no electrical violation; all top checks pass
