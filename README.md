@@ -1,0 +1,74 @@
+# Segamat-STC
+
+Segamat-STC is the stencil bit-plane cache partition of a desktop GPU's
+render backend, one per render-backend slice. It takes 4x4-pixel blocks on
+two 96-bit request ports, tests and updates their stencil values in four
+hardened bank partitions (`stc_bank`, eight 128x64 plane SRAMs and one 32x46
+tag SRAM each), and returns a 16-bit pass mask per block in request order. The
+top level `stc_top` holds the ingress, crossbar, reorder buffers, the
+uniform-tile table in two 2048x39 SRAMs, the AXI4 port to the L2 and the
+configuration ring. It is built in ASAP7 for 1.0 GHz at the SS corner.
+
+![Placed bank partition](runs/stc_bank-place.png)
+
+## Status
+
+The design is **not signed off**. This revision carries the RTL, bench,
+models, constraints and the flow through global placement of both levels.
+Clock tree, routing, GDS and the whole `signoff run` are not done yet, and the
+RTL is not frozen.
+
+The targets against the measured figures are listed below.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| peak throughput | at least 1.98 blocks per cycle | 2.0 | bench `test=peak`, `signoff run signoff/stc_top.toml --only lock,design,bench` |
+| hit latency | at most 12 cycles | 10 | bench `test=virus` (11 at most over all runs) |
+| stream on one tile | 1 block per cycle | 1.0 | bench `test=stream` |
+| virus AXI rate | full rate | 0.162 beats per cycle | bench `test=virus`; open, blocking misses (review S5) |
+| bank placed WNS, SS, scan flops, 5% OCV, 30 ps | no worse than -50 ps | BANK_WNS | `make bank-report` |
+| top placed WNS, own paths | no worse than -50 ps | TOP_WNS | `make top-report` |
+| bank instances | about 24,000 | BANK_INST placed | `make bank-report` |
+| bank utilization | 53% | BANK_UTIL placed | `make bank-report` (routed figure pending) |
+| SLVT share | at most 35% | BANK_SLVT bank, TOP_SLVT top | placement reports |
+| channels between banks | at most 12 um | 12 um | `flow/top/floorplan.tcl` |
+| static IR drop | 3% at 1.25 x virus power | not run | pending |
+
+The figures come from commit FIGURE_COMMIT. The run records are in `runs/`.
+
+## Test command
+
+    make ci
+
+It runs the Python model tests, the four-state lane check, the SRAM model
+check, `signoff run --only lock,design,bench,mutants` on both levels, the
+flow through global placement of `stc_bank` with its constraint, macro,
+supply, electrical and floorplan checks, and `signoff run --early` on the
+placed bank and on the top's netlist. `.ci/run` installs what it uses and
+calls it.
+
+## Tools
+
+The project needs the `signoff` command of this machine, which is its
+sign-off: only `SIGNOFF PASS` is signed off. It also needs Yosys (with
+`read_slang`), OpenROAD, Verilator, Icarus Verilog, Python 3 with pytest,
+the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`
+(used in place), and, for `make model`, the Debian package `rumur`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top-level testbench, SRAM behavioural models, clock-gate model |
+| `model/` | Python reference model and Murphi models (`make model`) |
+| `tests/` | lane four-state check, SRAM model check, case data in `tests/cases/` |
+| `constraints/` | SDC per level and mode (`func`, `shift`, `bist`) |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `signoff/` | sign-off configurations, the specification's limits, open items |
+| `doc/` | specification, interface description, integration notes, review table |
+| `runs/` | run table, run records and layout pictures |
+
+## Open items
+
+OPEN_ITEMS
