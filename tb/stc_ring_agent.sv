@@ -34,6 +34,13 @@ module stc_ring_agent (
     logic [15:0] data;
     int          latency;
     data = {received[1], received[2]};
+
+    // An optional packet that has not come back at the ring's fixed latency
+    // was dropped by the ring reset
+    while (ring_expect_queue.size() > 0 && ring_expect_queue[0].optional && ring_latency >= 0 &&
+           ring_cycle - ring_expect_queue[0].sent_cycle != ring_latency) begin
+      void'(ring_expect_queue.pop_front());
+    end
     if (ring_expect_queue.size() == 0) begin
       fail($sformatf("ring packet %02h %04h with none outstanding", received[0], data));
       return;
@@ -53,7 +60,10 @@ module stc_ring_agent (
       fail($sformatf("ring packet %02h returned data %04h, expected %04h", p.header, data,
                      p.expected));
     end
-    ring_results[p.id] = data;
+    if (!p.optional) begin
+      ring_results[p.id]   = data;
+      ring_result_ns[p.id] = p.sent_ns;
+    end
   endfunction
 
   always @(posedge ring_clk) begin
@@ -89,14 +99,20 @@ module stc_ring_agent (
   always @(negedge ring_clk) begin
     ring_cycle++;
     if (send_byte == 0) begin
-      if (ring_inject_queue.size() > 0) begin
+      if (ring_inject_queue.size() > 0 && ring_cycle >= ring_inject_queue[0].send_at) begin
         sending      = ring_inject_queue.pop_front();
         send_counted = 1'b0;
         send_byte    = 1;
+        if (sending.optional) begin
+          sending.sent_cycle = ring_cycle;
+          sending.sent_ns    = $realtime;
+          ring_expect_queue.push_back(sending);
+        end
       end else if (!ring_hold && ring_cycle >= ring_open_cycle && idle_cycles >= ring_gap &&
                    ring_send_queue.size() > 0) begin
         sending            = ring_send_queue.pop_front();
         sending.sent_cycle = ring_cycle;
+        sending.sent_ns    = $realtime;
         ring_expect(sending.header, sending.data, sending.expected, sending.expected_known);
         ring_model_write(sending.header, sending.data);
         ring_expect_queue.push_back(sending);

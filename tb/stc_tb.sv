@@ -18,7 +18,7 @@ module stc_tb;
   localparam real RING_HALF_NS     = 5.019;
   localparam real RING_START_NS    = 1.7;
 
-  localparam int  CORE_RESET_MIN   = 6;
+  localparam int  CORE_RESET_MIN   = 5;
   localparam int  RING_RESET_MIN   = 8;
   localparam int  CORE_QUIET       = 6;
   localparam int  RING_QUIET       = 5;
@@ -355,8 +355,11 @@ module stc_tb;
     endtask
 
     // A packet sent in the first cycle after the reset ends is dropped, so it
-    // goes out without an expected answer
-    task ring_reset_release();
+    // goes out without an expected answer. With probe set, a read of bank 0's
+    // BIST_STATUS goes out instead in the fourth cycle, the first in which a
+    // byte may be taken. It may be dropped, but if it returns it must read 0,
+    // because no BIST result stands after a core reset until a BIST ends.
+    task ring_reset_release(bit probe = 1'b0);
       packet_t p;
       @(posedge ring_clk);
       #2.0;
@@ -367,16 +370,23 @@ module stc_tb;
       p.id            = 0;
       p.header        = 8'h11;
       p.data          = 16'h0000;
+      if (probe) begin
+        p.header         = 8'h10;
+        p.expected       = 16'h0000;
+        p.expected_known = 1'b1;
+        p.optional       = 1'b1;
+        p.send_at        = ring_cycle + RING_DEAF;
+      end
       ring_inject_queue.push_back(p);
       ring_hold       = 1'b0;
     endtask
 
-    task ring_reset(int length = RING_RESET_MIN);
+    task ring_reset(int length = RING_RESET_MIN, bit probe = 1'b0);
       ring_reset_assert();
       repeat (length - 1) begin
         @(posedge ring_clk);
       end
-      ring_reset_release();
+      ring_reset_release(probe);
     endtask
 
     // ==========================================================================
@@ -457,6 +467,21 @@ module stc_tb;
       end
       result = ring_results[id];
       ring_results.delete(id);
+      ring_result_ns.delete(id);
+    endtask
+
+    // Also gives the time at which the packet's header went out
+    task ring_wait_sent(int id, output logic [15:0] result, output real sent_ns);
+      longint start;
+      start   = ring_cycle;
+      sent_ns = 0.0;
+      while (!ring_result_ns.exists(id) && ring_cycle - start <= RING_TIMEOUT) begin
+        @(posedge ring_clk);
+      end
+      if (ring_result_ns.exists(id)) begin
+        sent_ns = ring_result_ns[id];
+      end
+      ring_wait(id, result);
     endtask
 
     task ring_write(int node, int address, logic [15:0] data);
@@ -1533,6 +1558,122 @@ module stc_tb;
       end
     endtask
 
+    // BIST_STATUS of the given bank nodes read back to back while a BIST runs.
+    // A bank's BIST ends 1,283 cycles after its start, which follows the
+    // COMMAND write, so no read taken earlier may show done, whether from this
+    // BIST or the one before. The window opens 300 ns after the write, because
+    // with idle ports the command starts well within that time.
+    localparam int  BIST_BANK_CYCLES = 1283;
+    localparam real BIST_START_NS    = 300.0;
+    localparam int  BIST_READS       = 40;
+
+    task bist_watched(string what, int nodes [$], bit more_writes);
+      logic [15:0] status;
+      logic [15:0] data;
+      int          write_id;
+      int          id;
+      int          ignored [$];
+      int          reads [$];
+      real         sent_ns;
+      real         written_ns;
+      real         after_ns;
+      real         done_ns [int];
+      int          node;
+      int          in_window;
+      wait_not_busy(what);
+      command_start(BIST);
+      ring_send(1'b1, 0, 5, BIST, write_id);
+      if (more_writes) begin
+        ring_send(1'b1, 0, 5, CLEAR, id);
+        ignored.push_back(id);
+        ring_send(1'b1, 0, 5, 16'h0003, id);
+        ignored.push_back(id);
+      end
+      for (int k = 0; k < BIST_READS; k++) begin
+        ring_send(1'b0, nodes[k % nodes.size()], 0, 16'h0000, id);
+        reads.push_back(id);
+      end
+
+      // Node 0 takes a header half a cycle after it goes out and the write
+      // with its last byte, and node N reads its register with the first data
+      // byte, N + 1 cycles after node 0 took the header
+      ring_wait_sent(write_id, data, sent_ns);
+      written_ns = sent_ns + 5.0 * RING_HALF_NS;
+      foreach (ignored[k]) begin
+        ring_wait(ignored[k], data);
+      end
+      in_window = 0;
+      foreach (reads[k]) begin
+        node = nodes[k % nodes.size()];
+        ring_wait_sent(reads[k], data, sent_ns);
+        after_ns = sent_ns + (2.0 * node + 3.0) * RING_HALF_NS - written_ns;
+        if (after_ns > BIST_START_NS && after_ns < BIST_BANK_CYCLES * period_ns) begin
+          in_window++;
+          if (data[0]) begin
+            fail($sformatf("%s: bank %0d BIST_STATUS %04h %0.1f ns after the command write", what,
+                           node - 1, data, after_ns));
+          end
+        end
+        if (data[0] && !done_ns.exists(node)) begin
+          done_ns[node] = after_ns;
+        end
+      end
+      if (in_window < BIST_READS / 2) begin
+        fail($sformatf("%s: %0d BIST_STATUS reads fell while the BIST ran", what, in_window));
+      end
+      foreach (done_ns[n]) begin
+        note($sformatf("%s: bank %0d BIST_STATUS shows done %0.1f ns after the command write", what,
+                       n - 1, done_ns[n]));
+      end
+
+      command_poll(what, status);
+      if (!status[3] || status[4] || status[10:6] != 5'd0) begin
+        fail($sformatf("STATUS %04h after %s, expected done and no fault", status, what));
+      end
+      for (int n = 1; n <= 4; n++) begin
+        ring_read(n, 0, data);
+        if (data[1:0] != 2'b01 || data[10:2] != 9'd0) begin
+          fail($sformatf("bank %0d BIST_STATUS %04h after %s", n - 1, data, what));
+        end
+      end
+    endtask
+
+    // A clear written while misses wait in one bank behind slow L2 reads. The
+    // blocks accepted before it are answered from the old contents, and only
+    // then are the lines and the table cleared.
+    task clear_in_flight(int bank);
+      logic [15:0] status;
+      line_t       now;
+      int          tile;
+      int unsigned latency_min;
+      int unsigned latency_max;
+      drain();
+      wait_not_busy("clear in flight");
+      latency_min         = l2_read_latency_min;
+      latency_max         = l2_read_latency_max;
+      l2_read_latency_min = 300;
+      l2_read_latency_max = 300;
+      for (int k = 0; k < 4; k++) begin
+        for (int port = 0; port < 2; port++) begin
+          tile = tile_at((bank + port) % 4, 8 + k, 80 + k);
+          now  = surface_read(tile);
+          send(port, make_block(tile, k, 16'hFFFF, FUNC_EQUAL, OP_KEEP, OP_KEEP, OP_INCR_WRAP,
+                                now[8*pixel_index(k, 0) +: 8], 8'hFF));
+        end
+      end
+      while (send_queue[0].size() != 0 || send_queue[1].size() != 0) begin
+        @(posedge clk);
+      end
+      command_start(CLEAR);
+      ring_write(0, 5, CLEAR);
+      if (outstanding(0) == 0 || outstanding(1) == 0) begin
+        fail("clear in flight: the blocks returned before the clear was written");
+      end
+      command_poll("clear in flight", status);
+      l2_read_latency_min = latency_min;
+      l2_read_latency_max = latency_max;
+    endtask
+
     task test_ring();
       logic [15:0] status;
       logic [15:0] data;
@@ -1580,6 +1721,7 @@ module stc_tb;
       value_probe(0);
       flush();
       set_surface(SURFACE_BASE);
+      clear_in_flight(2);
 
       // Clear with traffic offered throughout, then the cleared values
       mixed_phase(200, 50);
@@ -1597,25 +1739,17 @@ module stc_tb;
       drain();
 
       // BIST with a second command written while it runs, then traffic sees
-      // invalid lines and non-uniform tiles (S2)
-      wait_not_busy("BIST");
-      command_start(BIST);
-      ring_write(0, 5, BIST);
-      ring_write(0, 5, CLEAR);
-      ring_write(0, 5, 16'h0003);
-      command_poll("BIST", status);
-      if (!status[3] || status[4] || status[10:6] != 5'd0) begin
-        fail($sformatf("STATUS %04h after BIST, expected done and no fault", status));
-      end
-      for (int node = 1; node <= 4; node++) begin
-        ring_read(node, 0, data);
-        if (data[1:0] != 2'b01 || data[10:2] != 9'd0) begin
-          fail($sformatf("bank %0d BIST_STATUS %04h after BIST", node - 1, data));
-        end
-      end
+      // invalid lines and non-uniform tiles (S2). Bank 0 alone is read, so
+      // that its BIST_STATUS is taken once every packet, about every 40 ns.
+      bist_watched("BIST", '{1}, 1'b1);
       value_probe(1);
       mixed_phase(300, 50);
       depth_random(64, GROUPS);
+      drain();
+
+      // A second BIST, during which the first one's result must not show
+      bist_watched("second BIST", '{1, 2, 3, 4}, 1'b0);
+      mixed_phase(100, 50);
       drain();
 
       // A write with a bad response sets STATUS.axi_error; the next command clears it
@@ -1714,8 +1848,9 @@ module stc_tb;
           ring_send(1'b0, 1 + i, 1, 16'h0000, id);
         end
         clk_wait(below(40));
-        ring_reset();
+        ring_reset(RING_RESET_MIN, 1'b1);
         ring_results.delete();
+        ring_result_ns.delete();
         register_sweep();
         drain();
         face_probe(hot_tiles[k]);
@@ -1955,7 +2090,7 @@ module stc_tb;
       "virus":  watchdog_limit = 150000;
       "miss":   watchdog_limit = 300000;
       "depth":  watchdog_limit = 150000;
-      "ring":   watchdog_limit = 300000;
+      "ring":   watchdog_limit = 400000;
       "reset":  watchdog_limit = 400000;
       default: begin
         fail($sformatf("unknown run %s", test));

@@ -81,6 +81,9 @@ package stc_tb_pkg;
     logic [15:0] expected;
     bit          expected_known;
     longint      sent_cycle;
+    real         sent_ns;
+    bit          optional;
+    longint      send_at;
   } packet_t;
 
   typedef struct {
@@ -1028,6 +1031,7 @@ package stc_tb_pkg;
   int unsigned ring_gap         = 1;
   packet_t     ring_expect_queue [$];
   logic [15:0] ring_results [int];
+  real         ring_result_ns [int];
   int unsigned ring_next_id     = 1;
   bit          ring_hold        = 1'b1;
   longint      ring_open_cycle  = 64'h7FFF_FFFF_FFFF;

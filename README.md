@@ -26,15 +26,15 @@ The targets against the measured figures are listed below.
 | hit latency | at most 12 cycles | 10 | bench `test=virus` (11 at most over all runs) |
 | stream on one tile | 1 block per cycle | 1.0 | bench `test=stream` |
 | virus AXI rate | full rate | 0.162 beats per cycle | bench `test=virus`; open, blocking misses (review S5) |
-| bank placed WNS, SS, scan flops, 5% OCV, 30 ps | no worse than -50 ps | BANK_WNS | `make bank-report` |
-| top placed WNS, own paths | no worse than -50 ps | TOP_WNS | `make top-report` |
-| bank instances | about 24,000 | BANK_INST placed | `make bank-report` |
-| bank utilization | 53% | BANK_UTIL placed | `make bank-report` (routed figure pending) |
-| SLVT share | at most 35% | BANK_SLVT bank, TOP_SLVT top | placement reports |
+| bank placed WNS, SS, scan flops, 5% OCV, 30 ps | no worse than -50 ps | +64.9 ps, TNS 0 | `make bank-report`, run `2026-12-25-bank-place-4` |
+| top placed WNS, own paths | no worse than -50 ps | +3.4 ps, TNS 0 | `make top-report` |
+| bank instances | about 24,000 | 26,910 placed | `make bank-report` |
+| bank utilization | 53% | 52.0% placed | `make bank-report` (routed figure pending) |
+| SLVT share | at most 35% | 32.2% bank, 15.7% top | placement reports |
 | channels between banks | at most 12 um | 12 um | `flow/top/floorplan.tcl` |
 | static IR drop | 3% at 1.25 x virus power | not run | pending |
 
-The figures come from commit FIGURE_COMMIT. The run records are in `runs/`.
+The figures come from commit e06198b (placement, runs `2026-12-25-bank-place-4` and `2026-12-25-top-place-4`) and 89377e9 (bench). The run records are in `runs/`.
 
 ## Test command
 
@@ -71,4 +71,18 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`
 
 ## Open items
 
-OPEN_ITEMS
+The items below are open, and those that sign-off judges stand in
+`signoff/pending`.
+
+- Clock trees, routing, GDS, hand-off views from the routed bank, power and
+  IR drop, and a whole `signoff run` of each level have not been done. The
+  placed figures above use ideal clocks and a typical-only SRAM view, and
+  the top is timed through a bank model written from the placed bank, so
+  they are estimates.
+- Mutants: the bench does not yet catch enough of the drawn mutants on
+  either level (`signoff/pending`).
+- The bank keeps a blocking miss, so the virus run reaches 0.767 blocks and
+  0.162 AXI beats per cycle rather than full AXI rate (review S5).
+- Coverage (90% of lines and branches) passes but joins CI only at RTL
+  freeze.
+- The RTL is not frozen.
