@@ -17,15 +17,18 @@ and the test or run that covers it. Section numbers refer to the Segamat-STC
 specification. The two Murphi models have been run without error
 (section 13.2), the hit latency has been measured by the bench (section 7.1),
 and the bank has been synthesized at both ``LANES`` values (sections 1.2
-and 8.1). These are marked run. Every other test or run is marked
-planned until its result is recorded here.
+and 8.1). These are marked run. The eight bench runs pass on both levels at
+commit d8fc197, in ``signoff run --only lock,design,bench``, and the cases
+they hold are listed in the testbench's description. A bench run named
+below is marked run where it holds the case. Every other test or run is
+marked planned until its result is recorded here.
 
 ==== ======== ================================ ================================ ======================
 No.  Severity Failing case                     Fix                              Covered by
 ==== ======== ================================ ================================ ======================
 R1   serious  A block reads its set in A while Every tag write takes the tag    Murphi pipeline model,
               the block in B marks a clean     port for one cycle. The dirty    run; ``test=miss``,
-              line dirty or a fill rewrites    bit is written in the cycle      planned
+              line dirty or a fill rewrites    bit is written in the cycle      run
               the set. It then evicts a dirty  after its block leaves B, and
               line as clean or hits a way that the block that read the set in
               now holds another tile.          that cycle takes the written
@@ -48,7 +51,7 @@ R4   serious  With the table macros in a       The table macros move to the     
               and slices fall under macros.    macro (8.2, 8.3).
 R5   serious  A slice at every bank boundary   One slice per request and return ``test=stream`` in bank
               gives bank 3 a 15 to 17 cycle    link, at the channel between     3, hit latency per
-              hit and a 10-cycle credit loop,  banks 1 and 2, and pad registers bank, planned
+              hit and a 10-cycle credit loop,  banks 1 and 2, and pad registers bank, run
               so one tile streams at 0.8       for banks 0 and 1 (6.3).
               blocks per cycle.
 R6   serious  Sized from synthesis alone, the  The outline adds scan flops and  routed bank
@@ -61,7 +64,7 @@ R7   serious  Nothing writes the table after   The table is swept after every   
               drive ``axi_arvalid`` unknown.   (3.2, 4.4).
 R8   serious  A dirty victim held by           The lookup leaves only after     Murphi message model,
               ``axi_awready`` low is still in  both eviction beats are taken,   run; ``test=miss``,
-              the bank when a later miss on    on the same in-order link as the planned
+              the bank when a later miss on    on the same in-order link as the run
               its tile reads the old L2 copy.  eviction update (5.3).
 R9   serious  The 4 ns scan port budgets leave Each chain's ends are gated by   sign-off timing in
               about -3 ns of slack in ``func`` ``test_mode``, so case analysis  ``func`` and ``bist``,
@@ -71,17 +74,17 @@ R9   serious  The 4 ns scan port budgets leave Each chain's ends are gated by   
                                                because the bank's timing model
                                                carries no gate (2.2).
 R10  serious  With a toggle handshake, the     The core takes the toggle as     ``test=reset``,
-              configuration after a reset of   seen after its reset, a ring     ``test=ring``, planned
+              configuration after a reset of   seen after its reset, a ring     ``test=ring``, run
               one side depends on the parity   reset makes no edge, and
               of earlier writes, and a clear   commands cross as request and
               or BIST can repeat.              acknowledge (3.2, 3.3, 6.7).
 R11  serious  A core reset in mid-burst drops  ``rst_n`` is also the AXI link's ``test=reset`` with the
               ``axi_wvalid`` early and orphans reset, so the L2 port is reset   L2 model reset by
-              reads, so later beats and fills  with the core (3.2).             ``rst_n``, planned
+              reads, so later beats and fills  with the core (3.2).             ``rst_n``, run
               go to the wrong line.
 R12  minor    At 8 lanes a peak run with one   The rate is stated, and the peak ``test=peak`` at the
               bank per port reaches 1.0 blocks run spreads each port over two   chosen ``LANES``,
-              per cycle, not 1.98.             banks (7.2).                     planned
+              per cycle, not 1.98.             banks (7.2).                     run
 ==== ======== ================================ ================================ ======================
 
 The review found sound the tag and table word widths, the macro sizes and
@@ -100,45 +103,45 @@ choice of ``LANES`` at the first synthesis. All are listed below.
 ==== ======== ================================ ================================ ======================
 No.  Severity Failing case                     Fix or reason                    Covered by
 ==== ======== ================================ ================================ ======================
-S1   serious  A flush leaves uniform tiles     Flush writes every uniform tile  ``test=ring``, planned
+S1   serious  A flush leaves uniform tiles     Flush writes every uniform tile  ``test=ring``, run
               only in the table, so after a    to the L2 as a full line, clears
               surface change they return the   its flag, invalidates every line
               old surface's data.              and ends after the last write
                                                response. A flush is required
                                                before the base changes (12.1).
-S2   serious  A ring reset during BIST leaves  Every command drains and closes  ``test=ring``, planned
+S2   serious  A ring reset during BIST leaves  Every command drains and closes  ``test=ring``, run
               March patterns that read as      the request and depth ports,
               valid tags and table entries,    BIST ends with the reset sweeps,
               and BIST did not drain the       and a started command always
               ports.                           finishes (12.2).
-S3   serious  A core reset during a ring       The acknowledge resets to 1, so  ``test=reset``, planned
+S3   serious  A core reset during a ring       The acknowledge resets to 1, so  ``test=reset``, run
               command repeats the command or   a request still high is
               hangs the handshake.             acknowledged without running and
                                                reported in ``STATUS.aborted``.
                                                A new command is taken only
                                                after the request is seen low
                                                (12.3).
-S4   serious  Nothing writes the depth-clear   The depth port writes a state,   ``test=depth``, planned
+S4   serious  Nothing writes the depth-clear   The depth port writes a state,   ``test=depth``, run
               state.                           a clear sets
                                                ``CLEAR_VALUE.depth``, a reset
                                                sets 0, and the codes are the
                                                depth unit's (12.4).
 S5   serious  Blocking misses cannot sustain   Open. The bank keeps its         AXI rate printed by
               the AXI rate that the virus run  blocking miss this round, and    ``test=virus``,
-              needs.                           the rate is measured (12.5).     planned
+              needs.                           the rate is measured (12.5).     run
 P2   serious  Three writing blocks pass E back B holds for as long as E holds   Murphi pipeline model,
               to back while the block in B     a block that writes, up to three run; ``test=stream``,
-              must read its line. Held for one cycles, and reads in the first   planned
+              must read its line. Held for one cycles, and reads in the first   run
               cycle, its read meets the next   cycle in which E does not write
               write from E on the one plane    (5.2).
               port.
 P3   serious  A block forwarded from F, behind F copies every block that was    Murphi pipeline model,
               a block on its tile that does    in E, whether or not it wrote    run; ``test=stream``,
-              not write, takes a line that F   (5.1).                           planned
+              not write, takes a line that F   (5.1).                           run
               never held.
 P6   serious  The missed block keeps the tag   The missed block stays in B, no  Murphi pipeline model,
               word it compared before the fill set is read in A during the      run; ``test=miss``,
-              and misses again without end, or miss, and the block reads its    planned
+              and misses again without end, or miss, and the block reads its    run
               it reads its set in the cycle of set again in the cycle after the
               the fill's tag write and fills   fill (5.2).
               its tile a second time.

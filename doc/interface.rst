@@ -51,13 +51,13 @@ also the reset of the AXI link and of the L2 side of it.
 
 The two request ports are identical. Port ``N`` is 0 or 1.
 
-================== ===== ====================================================
-Port               Dir   Description
-================== ===== ====================================================
-``reqN_valid``     in    a block is offered
-``reqN_ready``     out   the block is accepted in this cycle
-``reqN_data[95:0]`` in   the block, packed as in section 3.2
-================== ===== ====================================================
+=================== ===== ===================================================
+Port                Dir   Description
+=================== ===== ===================================================
+``reqN_valid``      in    a block is offered
+``reqN_ready``      out   the block is accepted in this cycle
+``reqN_data[95:0]`` in    the block, packed as in section 3.2
+=================== ===== ===================================================
 
 3.2 Block packing
 -----------------
