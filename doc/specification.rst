@@ -970,25 +970,28 @@ port registers, which is 99.90 um or 370 rows. The width follows as
 12,110.9 / 99.90 = 121.2 um, rounded up to 20 sites, which is 122.04 um.
 With a margin of 1.08 um on every side the bank is 124.20 um by 102.06 um.
 
-The first placement of the bank (``make bank-report``, report
-``summary.txt``) gave the figures below, at the slow corner in ``func`` with
-ideal clocks. The slack figures rest on the kit's SRAM timing models, which
-have one corner, and are estimates until the clock tree is built.
+The placement of the bank in run 2026-12-25-bank-place-4 (``make
+bank-report``, commit e06198b) gave the figures below, at the slow corner in
+``func`` with ideal clocks. The slack figures rest on the kit's SRAM timing
+models, which have one corner, and are estimates until the clock tree is
+built. The first placement, on the RTL before the eviction bus was
+registered, gave +69.4 ps on 26,703 instances (run 2026-12-25-bank-place-2).
 
 =============================================== ================
 Item                                            Placed
 =============================================== ================
-instances                                       26,703
-standard cells, of which 3,448 flip-flops and   25,284
-1,887 buffers
+instances                                       26,910
+standard cells, of which 3,704 flip-flops and   25,491
+1,575 buffers
 taps and end caps                               1,410
 macros                                          9
-standard-cell area                              3,336.1 um2
+standard-cell area                              3,456.4 um2
 utilization                                     52.0%
-worst setup slack                               +69.4 ps
+worst setup slack                               +64.9 ps
 total negative slack                            0
-worst hold slack                                +37.8 ps
-SLVT share of the standard cells                30.9%
+worst hold slack                                +37.4 ps
+SLVT share of the standard cells                32.2%
+slew, capacitance and fanout violations         0
 =============================================== ================
 
 The placed bank fills 52.0% of its core, which leaves about 1% of the 53%
@@ -1048,21 +1051,23 @@ the strip. ``stc_axi`` lies below the lower macro, beside the east edge.
 The fill and eviction buses leave the spine at its east end and run south to
 ``stc_axi`` on M7 over the table macros, which block only M1 to M4.
 
-A placement of the top at the current RTL, with the bank abstract of section
-8.1, gave the figures below, at the slow corner in ``func`` with ideal
-clocks. The slack figures leave out the paths of the bank scan chains, which
-that run still timed and which are since gated at the top's ports (section
-2.2). The flow's own run on this RTL is still to be made.
+The placement of the top in run 2026-12-25-top-place-4 (``make
+top-report``, commit e06198b), with the bank abstract of section 8.1, gave
+the figures below, at the slow corner in ``func`` with ideal clocks.
 
 =============================================== ==================
 Item                                            Placed
 =============================================== ==================
 core outline                                    749.52 x 126.09 um
+instances                                       35,683
 flip-flops                                      6,321
-standard-cell area                              4,411.6 um2
-utilization                                     65.7%
-worst setup slack                               +11.5 ps
+standard-cell area                              4,517.0 um2
+utilization                                     66.0%
+worst setup slack                               +3.4 ps
 total negative slack                            0
+worst hold slack                                +28.0 ps
+SLVT share of the standard cells                15.7%
+slew, capacitance and fanout violations         0
 =============================================== ==================
 
 8.3 Spine height
