@@ -45,7 +45,8 @@ check, `signoff run --only lock,design,bench,mutants` on both levels, the
 flow through global placement of `stc_bank` with its constraint, macro,
 supply, electrical and floorplan checks, and `signoff run --early` on the
 placed bank and on the top's netlist. `.ci/run` installs what it uses and
-calls it.
+calls it. On a clean clone with an empty HOME it took 21 minutes at commit
+d8fc197, with four threads.
 
 ## Tools
 
