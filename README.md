@@ -31,10 +31,10 @@ The targets against the measured figures are listed below.
 | bank instances | about 24,000 | 26,910 placed | `make bank-report` |
 | bank utilization | 53% | 52.0% placed | `make bank-report` (routed figure pending) |
 | SLVT share | at most 35% | 32.2% bank, 15.7% top | placement reports |
-| channels between banks | at most 12 um | 12 um | `flow/top/floorplan.tcl` |
+| channels between banks | at most 12 um | 10.8 um | `flow/top/floorplan.tcl`, run `2026-12-25-top-place-4` |
 | static IR drop | 3% at 1.25 x virus power | not run | pending |
 
-The figures come from commit e06198b (placement, runs `2026-12-25-bank-place-4` and `2026-12-25-top-place-4`) and 89377e9 (bench). The run records are in `runs/`.
+The figures come from commit e06198b (placement, runs `2026-12-25-bank-place-4` and `2026-12-25-top-place-4`) and d8fc197 (bench, in the CI run on a clean clone). The run records are in `runs/`.
 
 ## Test command
 
