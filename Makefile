@@ -192,9 +192,34 @@ top: top-report
 # Later stages
 # ----------------------------------------------------------------------------
 
-# Clock tree, routing and the final views are not in the flow yet; these
-# targets fail so that nothing downstream takes a placed database as final.
-bank-cts bank-route bank-final top-cts top-route top-final:
+# The bank's later stages run with 8 threads, detailed routing above all.
+LATE_THREADS ?= 8
+BANK_LATE    := $(BANK_ENV) NUM_THREADS=$(LATE_THREADS)
+LATE_TCL     := $(COMMON_TCL) $(ELECTRICAL) flow/corners.tcl
+STREAM_RUN   := $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON)) flow/stream.py
+
+bank-cts: bank-place
+	$(call stage,$(BANK_DIR),bank-cts,flow/cts.tcl $(LATE_TCL) $(BANK_SDC) $(BANK_DIR)/7_place.odb,\
+	  $(BANK_DIR)/8_cts.odb,$(BANK_LATE) $(OPENROAD_RUN) flow/cts.tcl)
+
+bank-route: bank-cts
+	$(call stage,$(BANK_DIR),bank-route,flow/route.tcl $(LATE_TCL) $(BANK_SDC) $(BANK_DIR)/8_cts.odb,\
+	  $(BANK_DIR)/9_route.odb,$(BANK_LATE) $(OPENROAD_RUN) flow/route.tcl)
+
+# Sign-off reads the final database and GDS under the names 6_final.*.
+bank-final: bank-route
+	$(call stage,$(BANK_DIR),bank-final,flow/final.tcl flow/arrivals.tcl $(LATE_TCL) $(BANK_SDC) $(BANK_DIR)/9_route.odb,\
+	  $(BANK_DIR)/10_final.odb $(BANK_DIR)/10_final.def,$(BANK_LATE) $(OPENROAD_RUN) flow/final.tcl)
+	$(call stage,$(BANK_DIR),bank-gds,flow/stream.py $(BANK_DIR)/10_final.def,$(BANK_DIR)/10_final.gds,\
+	  env DESIGN=stc_bank PLATFORM_DIR=$(PLATFORM_DIR) $(STREAM_RUN) $(BANK_DIR)/10_final.def $(BANK_DIR)/10_final.gds)
+	ln -sf 10_final.odb $(BANK_DIR)/6_final.odb
+	ln -sf 10_final.gds $(BANK_DIR)/6_final.gds
+	$(call stage,$(BANK_DIR),bank-route-picture,flow/route_picture.tcl $(BANK_DIR)/10_final.odb,\
+	  $(BANK_DIR)/reports/route.png,$(BANK_ENV) $(PICTURE_RUN) flow/route_picture.tcl)
+
+# The top's later stages follow once the bank's views come from its routed
+# database; they fail so that nothing takes a placed top as final.
+top-cts top-route top-final:
 	@echo "$@: stage not in the flow yet"; exit 1
 
 # ----------------------------------------------------------------------------

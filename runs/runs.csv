@@ -8,3 +8,6 @@ run,date,commit,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,
 2026-12-25-bank-place-3-base,2026-12-25 08:48,402eb56 (uncommitted tree),stc_bank,placed,36.5,0.0,37.4,0.0984,,3428.7,26833,51.8,same netlist with the placement script before the fix; 3726 slew and 1 capacitance violations
 2026-12-25-bank-place-4,2026-12-25 09:10,9d12736 (uncommitted tree),stc_bank,placed,64.9,0.0,37.4,0.0996,,3456.4,26910,52.0,every port buffered; ties per load; new chain gate at the input; no electrical violation
 2026-12-25-top-place-4,2026-12-25 09:15,9d12736 (uncommitted tree),stc_top,placed,3.4,0.0,28.0,0.0999,,4517.0,35683,66.0,design slew limit of 320 ps; every port buffered; ties per load; no electrical violation; all top checks pass
+2026-12-25-bank-cts-1,2026-12-25 09:55,98c176a (uncommitted tree),stc_bank,clock tree,10.5,0.0,14.8,,,3950.2,32604,56.0,SS and FF loaded; SRAM clock pins on the register tree; 5071 hold buffers mostly on scan inputs; hold is the FF figure with placement estimates
+2026-12-25-bank-route-1,2026-12-25 10:28,98c176a (uncommitted tree),stc_bank,routed,8.4,0.0,10.4,0,6,3995.1,33195,56.4,extracted parasitics; 6 M4 spacing markers at abutted plane SRAMs (rd_out[0]); 37 slew violations up to 357.7 ps; hold is the FF figure
+2026-12-25-bank-route-2,2026-12-25 10:57,98c176a (uncommitted tree),stc_bank,routed,5.3,0.0,11.2,0,6,4008.6,33310,56.5,extracted parasitics; repair margin 20% at global route; no electrical violation; same 6 M4 spacing markers at abutted plane SRAMs; hold is the FF figure
