@@ -14,9 +14,11 @@ configuration ring. It is built in ASAP7 for 1.0 GHz at the SS corner.
 ## Status
 
 The design is **not signed off**. This revision carries the RTL, bench,
-models, constraints and the flow through global placement of both levels.
-Clock tree, routing, GDS and the whole `signoff run` are not done yet, and the
-RTL is not frozen.
+models, constraints, the flow through global placement of both levels, and
+a first clock tree, route and GDS of the bank (`make bank-final`, run
+`2026-12-25-bank-route-2`: setup +5.3 ps at SS and hold +11.2 ps at FF with
+extracted parasitics, 56.5% utilization, 6 router markers). The top's clock
+tree and routing, the whole `signoff run` and RTL freeze are not done yet.
 
 The targets against the measured figures are listed below.
 
@@ -75,8 +77,11 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`
 The items below are open, and those that sign-off judges stand in
 `signoff/pending`.
 
-- Clock trees, routing, GDS, hand-off views from the routed bank, power and
-  IR drop, and a whole `signoff run` of each level have not been done. The
+- The top's clock tree, routing and GDS, hand-off views from the routed
+  bank, power and IR drop, and a whole `signoff run` of each level have not
+  been done. The routed bank keeps 6 M4 spacing markers at the rd_out[0]
+  pins of the stacked plane SRAMs, which `flow/bank/macros.tcl` places with
+  no gap between them, and was timed in `func` only. The
   placed figures above use ideal clocks and a typical-only SRAM view, and
   the top is timed through a bank model written from the placed bank, so
   they are estimates.
