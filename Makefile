@@ -209,11 +209,11 @@ bank-route: bank-cts
 	$(call stage,$(BANK_DIR),bank-route,flow/route.tcl $(LATE_TCL) $(BANK_SDC) $(BANK_DIR)/8_cts.odb,\
 	  $(BANK_DIR)/9_route.odb,$(BANK_LATE) $(OPENROAD_RUN) flow/route.tcl)
 
-# Hold misses that only extracted wires show are mended by threshold swaps.
+# Misses that only extracted wires show are mended on the routed database.
 bank-eco: bank-route
 	$(call stage,$(BANK_DIR),bank-extract,flow/extract.tcl $(COMMON_TCL) $(BANK_DIR)/9_route.odb,\
 	  $(BANK_DIR)/9_route.spef,$(BANK_LATE) $(OPENROAD_RUN) flow/extract.tcl)
-	$(call stage,$(BANK_DIR),bank-eco,flow/eco.tcl $(LATE_TCL) $(BANK_SDC) $(BANK_DIR)/9_route.odb \
+	$(call stage,$(BANK_DIR),bank-eco,flow/eco.tcl flow/eco_route.tcl $(LATE_TCL) $(BANK_SDC) $(BANK_DIR)/9_route.odb \
 	  $(BANK_DIR)/9_route.spef,$(BANK_DIR)/9_eco.odb,$(BANK_LATE) $(OPENROAD_RUN) flow/eco.tcl)
 
 # Sign-off reads the final database and GDS under the names 6_final.*.

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl             Hold repair on the routed database by threshold swaps
+# eco.tcl             Bank repair on the routed database
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
@@ -77,6 +77,14 @@ for {set round 0} {$round < 10} {incr round} {
   }
 }
 hold_scan_controls $held
+
+# Electrical, setup and hold repair
+# The extracted wires of one LVT buffer over 58 pins in the miss unit came
+# out 38% above the global route's estimate and broke the slew limit at FF
+# (run bank-route-8), so the repair runs again on the extracted parasitics,
+# and the nets that it changes are routed again.
+source $flow_dir/eco_route.tcl
+repair_routed $reports
 
 set handle [open $reports/eco_swaps.txt w]
 foreach swap $swaps {

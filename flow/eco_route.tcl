@@ -1,0 +1,89 @@
+# ============================================================================
+# eco_route.tcl       Repair on extracted wires with incremental routing
+# ============================================================================
+
+# Net footprints
+# A net keeps its wires while its pins stay where they were. Each footprint
+# lists the net's pins with their instances' places and the masters with the
+# threshold flavour taken off, since the flavours of a cell share one layout.
+proc net_footprints {} {
+  set footprints {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst   [$iterm getInst]
+      set master [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] ""]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] $master]
+    }
+    dict set footprints [$net getName] [lsort $pins]
+  }
+  return $footprints
+}
+
+# Repair and route
+# The timer reads the extracted parasitics that the caller loaded; nets that
+# the repair creates or changes take global-route estimates. Only new and
+# resized cells are legalized, so that the other cells keep their wires, and
+# every net whose pins changed or moved loses its wires and is routed again.
+proc repair_routed {reports {hold_margin 5}} {
+  set before [net_footprints]
+  set placed {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set placed [$inst getName] [list [[$inst getMaster] getWidth] [$inst getLocation]]
+    }
+  }
+
+  global_route -start_incremental
+  set held [free_scan_controls]
+  repair_design -slew_margin 5 -cap_margin 5
+  hold_scan_controls $held
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  set held [free_scan_controls]
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  hold_scan_controls $held
+
+  # Legalize new and resized cells only
+  set locked {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name]
+        && [lindex [dict get $placed $name] 0] == [[$inst getMaster] getWidth]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  set after    [net_footprints]
+  set rerouted 0
+  foreach net [[block] getNets] {
+    set name [$net getName]
+    if {![dict exists $after $name]} {
+      continue
+    }
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  puts "eco: $rerouted nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+  detailed_route \
+    -output_drc $reports/eco_route_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+  return $rerouted
+}
