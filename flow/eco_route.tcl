@@ -23,6 +23,46 @@ proc net_footprints {} {
   return $footprints
 }
 
+# Slew misses that repair_design leaves
+# One pin of a chain of the placer's buffers stayed 3% over the limit after
+# the repair (run top-route-3). The buffer that drives each pin still over
+# the limit moves one size up.
+proc upsize_slew_drivers {} {
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
+  set held [free_scan_controls]
+  tee -quiet -variable report "report_check_types -max_slew -violators"
+  hold_scan_controls $held
+  set resized {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)\s*$} $line -> inst_name pin_name]} {
+      continue
+    }
+    set iterm [[block] findITerm $inst_name/$pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      set name [$inst getName]
+      if {[dict exists $resized $name]
+          || ![regexp {^(BUFx\w+)(_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size flavour]} {
+        continue
+      }
+      set next [lsearch -exact $sizes $size]
+      if {$next < 0 || $next == [llength $sizes] - 1} {
+        continue
+      }
+      set master [lindex $sizes [expr {$next + 1}]]$flavour
+      replace_cell [get_cells $name] $master
+      dict set resized $name $master
+    }
+  }
+  puts "eco: [dict size $resized] slew drivers sized up"
+}
+
 # Repair and route
 # The timer reads the extracted parasitics that the caller loaded; nets that
 # the repair creates or changes take global-route estimates. Only new and
@@ -41,6 +81,7 @@ proc repair_routed {reports {hold_margin 5}} {
   set held [free_scan_controls]
   repair_design -slew_margin 5 -cap_margin 5
   hold_scan_controls $held
+  upsize_slew_drivers
   repair_timing -setup -setup_margin 0 -repair_tns 100
   set held [free_scan_controls]
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations

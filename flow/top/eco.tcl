@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl             Top setup repair by threshold swaps, routed
+# eco.tcl             Top repair on the routed database
 # ============================================================================
 
 source [file join [file dirname [info script]] .. load.tcl]
@@ -119,6 +119,14 @@ dict for {name swap} $swaps {
 close $handle
 report_corner_slack swapped $reports/eco_after_slack.txt
 puts "eco: [dict size $swaps] threshold swaps"
+
+# Electrical, setup and hold repair
+# Long nets to the banks' control pins broke the slew limit once extracted
+# (597 ps at SS, run top-route-3), and hold misses on bank outputs wired
+# straight to registers have no cell to swap, so the repair runs again on
+# the extracted parasitics, and the nets that it changes are routed again.
+source $flow_dir/eco_route.tcl
+repair_routed $reports 10
 
 # The final stage times the result afresh.
 write_checkpoint 9_eco
