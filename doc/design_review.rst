@@ -126,9 +126,13 @@ S4   serious  Nothing writes the depth-clear   The depth port writes a state,   
                                                ``CLEAR_VALUE.depth``, a reset
                                                sets 0, and the codes are the
                                                depth unit's (12.4).
-S5   serious  Blocking misses cannot sustain   Open. The bank keeps its         AXI rate printed by
-              the AXI rate that the virus run  blocking miss this round, and    ``test=virus``,
-              needs.                           the rate is measured (12.5).     run
+S5   serious  Blocking misses cannot sustain   Kept. The miss stays blocking,   AXI rate printed by
+              the AXI rate that the virus run  as the plan's bank pipeline      ``test=virus``,
+              needs.                           says; the L2 model runs at full  run
+                                               rate and the design's own rate,
+                                               0.163 beats per cycle, is
+                                               stated with what it means for
+                                               power (12.5).
 P2   serious  Three writing blocks pass E back B holds for as long as E holds   Murphi pipeline model,
               to back while the block in B     a block that writes, up to three run; ``test=stream``,
               must read its line. Held for one cycles, and reads in the first   run

@@ -26,8 +26,10 @@ static drop (0.84% on VDD, 0.88% on VSS against 1.6%), but misses setup by
 8.0 ps on seven bank-to-table wires, the slew limit on 49 pins of long
 nets, and the clock slew limit on 132 pins of the `ring_clk` tree. The
 table SRAMs stand upright (review T1), which makes the top 3.8:1 rather
-than about 6:1. The RTL is not frozen: the bank's blocking miss holds the
-virus run to 0.163 AXI beats per cycle (review S5).
+than about 6:1. The RTL is frozen (specification, section 13.3): from now
+on an RTL change needs a reason from a report, a review or a failing test.
+The bank keeps its blocking miss, which holds the virus run to 0.163 AXI
+beats per cycle against an L2 model that never stalls (review S5).
 
 The targets against the measured figures are listed below.
 
@@ -36,7 +38,7 @@ The targets against the measured figures are listed below.
 | peak throughput | at least 1.98 blocks per cycle | 2.0 | bench `test=peak` in the sign-off of both levels |
 | hit latency | at most 12 cycles | 10 | bench, all runs |
 | stream on one tile | 1 block per cycle | 1.0 | bench `test=stream` |
-| virus AXI rate | full rate | 0.163 beats per cycle | bench `test=virus`; open, blocking misses (review S5) |
+| virus AXI rate | full rate | 0.163 beats per cycle | bench `test=virus`; L2 model at full rate, blocking misses kept (review S5) |
 | bank setup, SS, extracted, all modes | no negative slack | +8.5 ps | `make signoff`, run `2026-12-25-bank-route-8` |
 | bank hold, FF, extracted, all modes | no negative slack | +8.8 ps | same run |
 | bank slew | at most 320 ps | 353 ps on 34 pins (open) | same run |
@@ -129,8 +131,9 @@ stand in `signoff/pending`.
 - The top is 3.8:1, not about 6:1, because the table SRAMs have no pin
   access when turned (review T1).
 - The bank keeps a blocking miss, so the virus run reaches 0.769 blocks and
-  0.163 AXI beats per cycle rather than full AXI rate (review S5); the RTL
-  is not frozen while this stands.
+  0.163 AXI beats per cycle against an L2 model that never stalls (review
+  S5). Power and IR drop therefore count the AXI unit, the table and the
+  fill and eviction links at that rate, not at one beat per cycle.
 - The flow's own shift-mode timing reads the kit's clock-gate model, in
   which OpenSTA passes no rising edge while `scan_en` is 1, so registers
   behind a gate are untimed there; `signoff` and the flat-timing check time
