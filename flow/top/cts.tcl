@@ -34,10 +34,11 @@ foreach inst [[block] getInsts] {
 # its enable keeps its time. A gate's registers are split by location into
 # groups of at most 16 within 24 um, each with a clone of the gate at its
 # centre: one gate over 30 registers spread along 100 um of the spine had a
-# clock slew of 436 ps once routed (run top-route-2).
+# clock slew of 436 ps once routed (run top-route-2). The smallest gate is
+# ICGx2, since ICGx1 reached 70 ps at TT on four registers (run top-route-3).
 set group_size     16
 set group_diameter 24.0
-set gate_sizes {4 ICGx1_ASAP7_75t_R 8 ICGx2_ASAP7_75t_R 12 ICGx3_ASAP7_75t_R 16 ICGx4_ASAP7_75t_R}
+set gate_sizes {8 ICGx2_ASAP7_75t_R 12 ICGx3_ASAP7_75t_R 16 ICGx4_ASAP7_75t_R}
 
 proc split_sinks {sinks} {
   global group_size group_diameter
@@ -52,6 +53,12 @@ proc split_sinks {sinks} {
   set sorted [lsort -integer -index $axis $sinks]
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+
+proc sink_centre {sinks} {
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
+  return [list $x $y]
 }
 
 foreach inst [[block] getInsts] {
@@ -77,8 +84,7 @@ foreach inst [[block] getInsts] {
         break
       }
     }
-    set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
-    set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    lassign [sink_centre $group] centre_x centre_y
     if {$part == 0} {
       set gate $inst
       $gate swapMaster $master
@@ -183,8 +189,7 @@ clock_tree_synthesis \
   -macro_clustering_size 8 \
   -macro_clustering_max_diameter 40 \
   -apply_ndr none \
-  -dont_use_dummy_load \
-  -repair_clock_nets
+  -dont_use_dummy_load
 
 # Leaf nets of a root's tree, reached through its buffers only, so that no
 # SRAM lands behind a clock gate.
@@ -230,6 +235,66 @@ foreach entry $sram_clocks {
   puts [format "%-32s on %-28s %6.1f um from its driver" [[$iterm getInst] getName] [$nearest getName] \
     [microns $distance]]
 }
+
+# Leaf groups
+# The tree builder stops at 15 sinks a leaf however far apart and keeps its
+# buffers off the banks, so the ring registers in the channel east of bank 3
+# hung up to 106 um from their drivers and reached 238 ps at TT once routed
+# (run top-route-3). A leaf that breaks the clock gates' groups, or lies far
+# from its driver, is replaced by one copy of the driver at the centre of
+# each group, fed as the driver was. Long wires are repaired afterwards, so
+# that the feeds get repeaters and no repeater chain hides a leaf.
+set leaf_count 0
+set group_count 0
+foreach net [[block] getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set driver [$driver getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set groups [split_sinks $sinks]
+  lassign [sink_centre $sinks] centre_x centre_y
+  lassign [$driver getLocation] x y
+  if {[llength $groups] == 1 && [microns [expr {abs($x - $centre_x) + abs($y - $centre_y)}]] <= $group_diameter} {
+    continue
+  }
+
+  set input  [[$driver findITerm A] getNet]
+  set master [[$driver getMaster] getName]
+  set part 0
+  foreach group $groups {
+    lassign [sink_centre $group] centre_x centre_y
+    set output [clock_buffer [$driver getName]_group_[incr part] $master $input \
+      [microns $centre_x] [microns $centre_y]]
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr leaf_count
+  incr group_count $part
+}
+puts "leaf groups: $leaf_count leaves replaced by $group_count buffers"
+estimate_parasitics -placement
+repair_clock_nets
+global_connect
+detailed_placement
 
 # Leaf balance
 # The local trees differ in depth: the registers spread over 148 ps at SS as
