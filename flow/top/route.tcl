@@ -15,7 +15,7 @@ read_constraints $sdc_file
 set_flow_rc
 
 # Global route
-# Signals take M2 to M7 and clocks M4 to M7. The banks block M1 to M6 over
+# Signals take M2 to M7 and clocks M6 and M7. The banks block M1 to M6 over
 # their whole outline, so every east-west wire runs in the spine and only M7
 # crosses the banks.
 set_global_routing_layer_adjustment M2-M7 0.25
