@@ -1246,9 +1246,17 @@ pin set that lead, and where a pin is late even without them, the register
 tree's trunk is delayed as a whole. SRAM clock pins hang on the register
 tree of their level, not on a separate macro tree. The top's clocks route
 on M6 and M7, where they detour least. ``ring_clk`` enters on the west edge
-and has its own small tree to the five ring nodes. Clock gates come from the RTL's wrapper, one per pipeline stage
-register group and per buffer, with enables decoded from registered control
-state and incoming valid signals, and all are open while ``scan_en`` is 1.
+and has its own small tree to the five ring nodes and the ring registers.
+
+At the top, every leaf of either clock must fit the clock gates' groups, at
+most 16 sinks within 24 um with the driver near their centre. A leaf that
+the tree builder made wider is replaced by one copy of its driver at the
+centre of each group, and long clock wires are buffered after that, which
+keeps every clock pin under the 60 ps slew limit at TT. The smallest clock
+gate is ICGx2. Clock gates come from the RTL's wrapper, one per pipeline
+stage register group and per buffer, with enables decoded from registered
+control state and incoming valid signals, and all are open while
+``scan_en`` is 1.
 
 11 Test
 =======
