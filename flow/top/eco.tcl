@@ -17,6 +17,12 @@ set_flow_rc
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/9_route.spef
 }
+
+# Port budgets count from the registers' mean clock arrival, which the SDC
+# takes as it is read, so it is read again over the extracted wires. Read
+# before them, the budgets passed four axi_wdata outputs that sign-off
+# missed (run top-route-3).
+read_constraints $sdc_file
 report_corner_slack extracted $reports/eco_before_slack.txt
 
 # Setup swaps

@@ -18,6 +18,9 @@ set_flow_rc
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/9_eco.spef
 }
+
+# Port budgets over the extracted wires
+read_constraints $sdc_file
 report_corner_slack extracted $reports/eco2_before_slack.txt
 
 # Repair and route

@@ -74,6 +74,9 @@ write_spef $out_dir/10_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/10_final.spef
 }
+
+# Port budgets over the extracted wires
+read_constraints $sdc_file
 report_corner_slack final $reports/final_slack.txt
 report_sink_arrivals final $reports/final_arrivals.txt
 report_bank_links final $reports/final_links.txt
