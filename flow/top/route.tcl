@@ -23,6 +23,9 @@ pin_access
 global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 30 -verbose
 
 estimate_parasitics -global_routing
+
+# Port budgets over the global route's clock arrivals
+read_constraints $sdc_file
 report_corner_slack groute $reports/groute_slack.txt
 report_sink_arrivals groute $reports/groute_arrivals.txt
 
