@@ -221,4 +221,29 @@ T6   minor    The vias from the bank's M5      The flow trims those vias' M4    
               M4.W.3 3,055 times in the merged
               top GDS, where the SRAMs are
               empty stubs.
+T7   serious  Extracted wires broke slew       An ECO on the routed database    sign-off of both
+              limits that the global route's   repairs slew, setup and hold on  levels, runs
+              estimate passed: one buffer over the extracted parasitics and     2026-12-25-bank-route-9
+              58 loads in the bank reached 353 routes the changed nets again,   and 2026-12-25-top-route-4
+              ps, and long nets to the banks'  in two rounds at the top
+              control pins at the top 597 ps,  (``flow/eco_route.tcl``).
+              against 320 ps. Seven bank
+              outputs wired straight to
+              registers missed hold by 8 ps
+              with no cell to swap.
+T8   serious  The tree builder hung the ring   Each leaf that breaks the clock  sign-off of the top,
+              registers in the channel east of gates' groups is replaced by one run
+              bank 3 on leaves up to 106 um    driver copy per group, and long  2026-12-25-top-route-4
+              from their drivers, whose long   clock wires are buffered after
+              wires it then buffered: 238 ps   that (10).
+              of clock slew at TT against 60
+              ps.
+T9   serious  The bank's timing model carries  Open. The views could be written flat timing, run
+              scalar setup and hold            at a stated input transition,    2026-12-25-top-route-4
+              constraints, taken at an ideal   with that limit on the bank's
+              input edge, while the top's long input pins, so that the top's
+              nets deliver up to 265 ps. Flat  repair meets it.
+              timing reads setup on top-to-
+              bank paths up to 71 ps worse
+              than the model.
 ==== ======== ================================ ================================ ======================
