@@ -242,8 +242,9 @@ T9   serious  The bank's timing model carries  Open. The views could be written 
               scalar setup and hold            at a stated input transition,    2026-12-25-top-route-4
               constraints, taken at an ideal   with that limit on the bank's
               input edge, while the top's long input pins, so that the top's
-              nets deliver up to 265 ps. Flat  repair meets it.
-              timing reads setup on top-to-
-              bank paths up to 71 ps worse
-              than the model.
+              nets reach the bank pins at up   repair meets it.
+              to 296 ps at SS. Flat timing
+              misses setup on top-to-bank
+              paths by up to 44.8 ps where the
+              top's own run passes them.
 ==== ======== ================================ ================================ ======================

@@ -922,8 +922,9 @@ Peak is two blocks, 32 pixels, per cycle. The peak run must reach at least
 1.98 blocks per cycle (``bench_peak_blocks_per_cycle``). The bench check of
 section 7.1 reported 1.0 blocks per cycle in ``test=stream``, 2.0 in
 ``test=peak`` and 0.769 in ``test=virus``, in which the AXI port carried
-0.163 beats per cycle (section 12.5), in the bank's sign-off run of
-2026-12-25-bank-route-8.
+0.163 beats per cycle (section 12.5), in the sign-off runs of both levels
+within ``make signoff``, runs 2026-12-25-bank-route-9 and
+2026-12-25-top-route-4.
 
 8 Floorplan
 ===========
@@ -984,7 +985,7 @@ macro too close to the obstruction of the one below. The width follows from
 the area and is rounded up to 20 sites. With a margin of 1.08 um on every
 side the bank is 131.76 um by 103.68 um.
 
-The routed bank of run 2026-12-25-bank-route-8 (``make bank-final``, the
+The routed bank of run 2026-12-25-bank-route-9 (``make bank-final``, the
 reports ``final_area.txt`` and ``final_slack.txt``) gave the figures below.
 Timing is at the slow corner for setup and the fast corner for hold, in
 ``func``, with parasitics extracted from the routed wires. The SRAMs have a
@@ -994,12 +995,12 @@ this database is given in its run record.
 =============================================== ================
 Item                                            Routed
 =============================================== ================
-instances before fill                           33,168
-standard cells                                  31,705
-standard-cell area                              3,992.9 um2
-utilization                                     53.1%
+instances before fill                           33,174
+standard cells                                  31,711
+standard-cell area                              3,993.8 um2
+utilization                                     53.2%
 worst setup slack, SS                           +8.5 ps
-worst hold slack, FF                            +8.8 ps
+worst hold slack, FF                            +6.8 ps
 SLVT share of the standard cells                26.0%
 router markers                                  0
 =============================================== ================
@@ -1184,8 +1185,8 @@ segments (Segamat-STC integration notes, section 9), since the drop analysis
 draws a block's current at the middle of each pin shape. A study of this
 grid on the routed top of run 2026-12-25-top-route-2, with the segments
 added beside the whole straps, gave 1.05% on VDD and VSS, and the sign-off
-of run 2026-12-25-top-route-3 gave 0.84% on VDD and 0.88% on VSS at
-241.65 mW. Every via between
+of run 2026-12-25-top-route-4 gave 1.07% on VDD and 0.90% on VSS at
+242.3 mW. Every via between
 M7 and M8, and between M8 and M9, is an array at the deck's pitch, about
 2.7 million cuts in all.
 
@@ -1251,8 +1252,9 @@ and has its own small tree to the five ring nodes and the ring registers.
 At the top, every leaf of either clock must fit the clock gates' groups, at
 most 16 sinks within 24 um with the driver near their centre. A leaf that
 the tree builder made wider is replaced by one copy of its driver at the
-centre of each group, and long clock wires are buffered after that, which
-keeps every clock pin under the 60 ps slew limit at TT. The smallest clock
+centre of each group, and long clock wires are buffered after that. In run
+2026-12-25-top-route-4 the worst clock pin had 43.9 ps at TT against the
+60 ps limit. The smallest clock
 gate is ICGx2. Clock gates come from the RTL's wrapper, one per pipeline
 stage register group and per buffer, with enables decoded from registered
 control state and incoming valid signals, and all are open while
@@ -1510,10 +1512,12 @@ Segamat-STC reference models, sections 2 to 5.
 
 The RTL is frozen. The last change was to the AXI unit, so that no AXI
 input reaches a clock-gate enable (Segamat-STC design review, T3), and the
-bench, coverage and mutants passed on it. The remaining misses of the
-routed levels (runs 2026-12-25-bank-route-8 and 2026-12-25-top-route-3) are
-wires and the clock tree, which call for no RTL change, and the blocking
-miss is kept (section 12.5). From the freeze on, an RTL change needs a
-reason from a report, a review or a failing test, named in its commit. The benches cover 99.6% of the lines and 99.2% of the branches of
-the bank's RTL, and 99.55% and 98.99% of the whole design's, against 90%,
-and CI runs the coverage check.
+bench, coverage and mutants passed on it. Both levels pass sign-off in
+runs 2026-12-25-bank-route-9 and 2026-12-25-top-route-4. The misses that
+remain, flat timing into the banks and the top's aspect ratio (Segamat-STC
+design review, T9 and T1), lie in the timing views and the floorplan and
+call for no RTL change, and the blocking miss is kept (section 12.5). From
+the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, named in its commit. The benches cover 99.6% of the lines and
+99.2% of the branches of the bank's RTL, and 99.55% and 98.99% of the whole
+design's, against 90%, and CI runs the coverage check.

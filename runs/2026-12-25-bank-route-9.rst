@@ -61,3 +61,19 @@ SLVT share                   26.0%         26.0%
 
 Hold at FF fell by 2 ps, since the changed nets were routed again and their
 neighbours moved with them.
+
+3 Sign-off
+==========
+
+The sign-off run within ``make signoff`` passed every applicable check and
+wrote its figures to ``runs/signoff.csv``. The static drop was 0.30% on VDD
+and 0.26% on VSS, the power 53.72 mW on the virus run, and the DRC deck ran
+on 36 of 154 windows with no judged marker. The run is described with the
+top's in the record of run 2026-12-25-top-route-4.
+
+::
+
+   PASS  electrical   19 of 19 items passed, 108 s
+   PASS  slack        54 of 54 items passed, 108 s
+   PASS  clocks       24 of 24 items passed, 300 s
+   SIGNOFF PASS stc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

@@ -20,3 +20,5 @@ run,date,commit,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,
 2026-12-25-top-route-2,2026-12-25 16:11,e601615,stc_top,routed,-82.6,-1045.6,-127.0,0,0,5529.3,44648,58.4,upright table SRAMs and a 68.6 um spine; no overflow and no router marker; clock tree spreads 256 ps once routed; 213 slew violations; sign-off DRC found 3055 M4.W.3 markers
 2026-12-25-bank-route-8,2026-12-25 18:52,6d1ecae,stc_bank,routed,8.5,0.0,8.8,0,0,3992.9,33168,53.1,core 129.60 x 101.52 um for 13% buffer allowance; SRAM rail vias trimmed to 88 nm; supply pins segmented in the abstract; sign-off failed electrical only (34 loads of one buffer in u_miss up to 353 ps)
 2026-12-25-top-route-3,2026-12-25 20:05,7bdcd19,stc_top,signed off (open),-12.1,-12.1,-8.0,0,0,5545.9,43833,58.4,spine trunk with eight local trees and clocks on M6-M7; grid at the deck's M8/M9 limits with segmented bank pins; routed threshold-swap ECO (336 swaps); make signoff: top OPEN 25 passed (slack clocks electrical levels open) with IR 0.84%/0.88% and DRC clean; flat timing setup -104.5 ps hold -13.5 ps
+2026-12-25-bank-route-9,2026-12-25 23:52,8d02741,stc_bank,signed off,8.5,0.0,6.8,0,0,3993.8,33174,53.2,routed ECO on extracted wires split the 58-load miss-unit net with 6 buffers and routed 12 nets again; built in make signoff on a clean clone; SIGNOFF PASS stc_bank
+2026-12-25-top-route-4,2026-12-26 01:00,3876b03,stc_top,signed off,0.4,0.0,9.8,0,0,5559.8,43801,58.4,clock leaves regrouped near their sinks (worst clock slew 43.9 ps at TT); SDC read again over global-route and extracted parasitics; two-round routed ECO (119 swaps 41 buffers 3 resizes); built in make signoff on a clean clone; SIGNOFF PASS stc_top; flat timing setup -44.8 ps (T9)

@@ -13,25 +13,25 @@ configuration ring. It is built in ASAP7 for 1.0 GHz at the SS corner.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed, streamed to GDS
-and taken through `make signoff` in one piece, on a build folder whose
-stages were already up to date (run `2026-12-25-top-route-3`, record in
-`runs/`). Neither level gives
-`SIGNOFF PASS`: each fails only checks that are listed as open in
-`signoff/pending`. The bank (run `2026-12-25-bank-route-8`) passes every
-check but electrical, where one buffer in the miss unit drives 58 loads and
-34 of them reach 353 ps against 320 ps. The top passes DRC, LVS and the
-static drop (0.84% on VDD, 0.88% on VSS against 1.6%), but misses setup by
-12.1 ps on one endpoint and by 10.9 ps on four `axi_wdata` outputs, hold by
-8.0 ps on seven bank-to-table wires, the slew limit on 49 pins of long
-nets, and the clock slew limit on 132 pins of the `ring_clk` tree. The
-table SRAMs stand upright (review T1), which makes the top 3.8:1 rather
-than about 6:1. The RTL is frozen (specification, section 13.3): from now
-on an RTL change needs a reason from a report, a review or a failing test.
-The bank keeps its blocking miss, which holds the virus run to 0.163 AXI
-beats per cycle against an L2 model that never stalls (review S5).
+Both levels give `SIGNOFF PASS` in one `make signoff` run that rebuilt
+them to GDS from a clean clone of the repository (bank run
+`2026-12-25-bank-route-9`, top run `2026-12-25-top-route-4`, record in
+`runs/2026-12-25-top-route-4.rst`, which also says how the pending rows
+were settled during the run). The design is **not signed off as a
+whole**: two of the project's own checks in that run fail. Flat timing
+across both levels misses setup by 44.8 ps at SS on paths from the top into
+the banks, which the top's run on the bank's timing model passes (review
+T9), and the top is 3.8:1 rather than about 6:1, because the table SRAMs
+stand upright (review T1). Both stand in `signoff/pending`. The scan shift
+simulation and the four-state reset simulation pass.
 
-The targets against the measured figures are listed below.
+The RTL is frozen (specification, section 13.3): from now on an RTL change
+needs a reason from a report, a review or a failing test. The bank keeps
+its blocking miss, which holds the virus run to 0.163 AXI beats per cycle
+against an L2 model that never stalls (review S5).
+
+The targets against the measured figures are listed below. Timing is
+extracted and covers the modes `func`, `shift` and `bist`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,25 +39,29 @@ The targets against the measured figures are listed below.
 | hit latency | at most 12 cycles | 10 | bench, all runs |
 | stream on one tile | 1 block per cycle | 1.0 | bench `test=stream` |
 | virus AXI rate | full rate | 0.163 beats per cycle | bench `test=virus`; L2 model at full rate, blocking misses kept (review S5) |
-| bank setup, SS, extracted, all modes | no negative slack | +8.5 ps | `make signoff`, run `2026-12-25-bank-route-8` |
-| bank hold, FF, extracted, all modes | no negative slack | +8.8 ps | same run |
-| bank slew | at most 320 ps | 353 ps on 34 pins (open) | same run |
-| bank IR drop at virus power | at most 0.8% | 0.30% VDD, 0.26% VSS | same run |
-| bank utilization, routed | 53% | 53.1% | `make targets`, same run |
-| SLVT share | at most 35% | 26.0% bank, 14.1% top | `make targets` |
-| top setup, SS, extracted | no negative slack | -12.1 ps, 1 endpoint; -10.9 ps on 4 outputs | `make signoff`, run `2026-12-25-top-route-3` |
-| top hold, FF, extracted | no negative slack | -8.0 ps, 7 endpoints | same run |
-| top slew | at most 320 ps | 597 ps worst, 49 pins (open) | same run |
-| top IR drop at virus power | at most 1.6% | 0.84% VDD, 0.88% VSS | same run |
-| flat timing across both levels | no negative slack | setup -104.5 ps SS, hold -13.5 ps FF (open) | `make flat-timing`, same run |
+| bank setup, SS | no negative slack | +8.5 ps, TNS 0 | `make signoff`, run `2026-12-25-bank-route-9` |
+| bank hold, FF | no negative slack | +6.8 ps | same run |
+| bank slew | at most 320 ps | no pin over | same run |
+| bank IR drop at virus power | at most 0.8% | 0.30% VDD, 0.26% VSS | same run, 53.72 mW |
+| bank DRC and LVS | clean | 0 judged markers on the 36 of 154 windows that the deck ran; LVS pass (metal traced to pins) | same run |
+| bank utilization, routed | 53% | 53.2% | `make targets`, same run |
+| SLVT share | at most 35% | 26.0% bank, 13.2% top | `make targets`, same run |
+| top setup, SS | no negative slack | +0.4 ps, TNS 0 | `make signoff`, run `2026-12-25-top-route-4` |
+| top hold, FF | no negative slack | +9.8 ps | same run |
+| top slew | at most 320 ps | no pin over | same run |
+| top clock-pin slew, TT | at most 60 ps | 43.9 ps | same run |
+| top IR drop at virus power | at most 1.6% | 1.07% VDD, 0.90% VSS | same run, 242.3 mW |
+| top DRC and LVS | clean | 0 judged markers on the 242 of 1206 windows that the deck ran; LVS pass (metal traced to pins) | same run |
+| flat timing across both levels | no negative slack | setup -44.8 ps SS (83 endpoints); hold +7.7 ps FF (open) | `make flat-timing`, same run |
 | scan shift through all 28 chains | every chain shifts | pass | `make scan-sim`, same run |
 | no unknown control output after reset | none unknown | pass, 48 outputs | `make netlist-sim`, same run |
-| channels between banks | at most 12 um | 10.8 um | `flow/top/floorplan.tcl`, same run |
-| top aspect ratio | about 6:1 | 3.8:1 | open, review T1 |
-| static IR drop, both levels | 3% at 1.25 x virus power | 1.42% VDD, 1.43% VSS | `make targets`, same run |
+| channels between banks | at most 12 um | 10.8 um | `make targets`, same run |
+| top aspect ratio | about 6:1 | 3.84:1 (open) | `make targets`, same run; review T1 |
+| static IR drop, both levels | 3% at 1.25 x virus power | 1.71% VDD, 1.46% VSS | `make targets`, same run |
 
 The run records are in `runs/`, and `runs/signoff.csv` holds the figures of
-both levels' recorded sign-off runs (`make signoff SIGNOFF_FLAGS=--record`).
+both levels' sign-off runs in that `make signoff` run
+(`SIGNOFF_FLAGS=--record`).
 
 ## Test command
 
@@ -76,9 +80,10 @@ every mode and corner (`make flat-timing`), a scan shift simulation through
 all 28 chains of the final netlists (`make scan-sim`), a four-state Icarus
 simulation of the final top netlist after reset (`make netlist-sim`), and
 the targets that `signoff` does not measure (`make targets`). Each stage is
-redone only when the content of its inputs changed, so on a clean checkout
-it rebuilds both levels, which takes about an hour and a half on 15 cores,
-and the two sign-off runs take about 50 minutes more.
+redone only when the content of its inputs changed. On a clean checkout on
+15 cores the build of both levels took 1 hour 45 minutes, the two sign-off
+runs 65 minutes at `SIGNOFF_JOBS=10`, and the project's checks 6 minutes
+(run `2026-12-25-top-route-4`).
 
 ## Tools
 
@@ -108,26 +113,14 @@ for `make model`, the Debian package `rumur`.
 The items below are open. Those that a sign-off or project check judges
 stand in `signoff/pending`.
 
-- The top misses setup by 12.1 ps on one bank link and 10.9 ps on four
-  `axi_wdata` outputs, and hold by 8.0 ps on seven outputs of banks 2 and 3
-  that are wired straight to `u_utt` registers (run
-  `2026-12-25-top-route-3`). The extracted wires cost about 60 ps against
-  the global route's estimate, which the routed ECO's threshold swaps
-  recovered except on these paths.
-- 49 pins of the top and 34 of the bank are over the 320 ps slew limit on
-  long nets that the global route's estimate passed; they need a stronger
-  driver or a split by an ECO with incremental routing, which the flow does
-  not yet have.
-- The top's registers spread over 91 ps at SS once routed, against 54 ps
-  at the tree stage; the tree is balanced on placement estimates only. The
-  `ring_clk` tree breaks the 60 ps clock slew limit at 132 pins, worst
-  238 ps at TT, on a clock net driven by a buffer named as the resizer
-  names its long-wire buffers.
-- Flat timing across both levels misses setup by 104.5 ps at SS, through
-  `u_bank0/tbl_req_ready` and a 196 ps hold buffer inside the bank, where
-  the bank's timing model gives -12.1 ps; the difference is not diagnosed.
-- `make signoff` ran once in one piece on this session's build folder,
-  where every stage was already up to date, not from a clean checkout.
+- Flat timing across both levels misses setup by 44.8 ps at SS on 83
+  endpoints, 80 of them inside the banks on paths from the top (run
+  `2026-12-25-top-route-4`). The bank's timing model carries scalar setup
+  constraints taken at an ideal input edge, while the top's long nets reach
+  the bank pins at up to 296 ps, which slows the bank's input buffers
+  (review T9). The top's own run on that model passes the same paths.
+- The top's setup slack at SS is +0.4 ps, so the margin for the next
+  change is small.
 - The top is 3.8:1, not about 6:1, because the table SRAMs have no pin
   access when turned (review T1).
 - The bank keeps a blocking miss, so the virus run reaches 0.769 blocks and
