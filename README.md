@@ -131,6 +131,9 @@ stand in `signoff/pending`.
   which OpenSTA passes no rising edge while `scan_en` is 1, so registers
   behind a gate are untimed there; `signoff` and the flat-timing check time
   them, and the flow repairs shift hold with the scan controls free.
+- `signoff` runs the DRC deck on a sample of windows, 36 of 154 on the bank
+  and 242 of 1,206 on the top in run `2026-12-25-top-route-4`; the other
+  windows were not checked.
 - The SRAMs have no layout, a typical timing view and power from the
   specification's per-access figures, so paths, power and IR drop through
   them are estimates.
