@@ -1,7 +1,7 @@
 # Segamat-STC top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 28000                     # twice the planned 14,000 instances of the top's own
+cells = 30000                     # the top's own: 14,000 estimated, 24,000 at first synthesis, more reorder depth for misses under traffic
 
 [limits]
 ir_drop_pct = 1.6                 # the top's share of 2.4% at virus power (3% at 1.25 times), banks in place
@@ -93,3 +93,12 @@ min = 1.98
 [[goal]]
 figure = "bench_hit_latency_max_cycles"
 max = 12
+
+# power virus: both request ports every cycle with AXI at full rate (R and W beats together, at most 2 a cycle)
+[[goal]]
+figure = "bench_virus_blocks_per_cycle"
+min = 1.9
+
+[[goal]]
+figure = "bench_axi_beats_per_cycle"
+min = 1.9
