@@ -150,8 +150,8 @@ Port                Dir   Description
 ``rspN_data[23:0]`` out   ``[15:0]`` pass mask, ``[23:16]`` request tag
 =================== ===== ===================================================
 
-At most 32 blocks of one port are outstanding. A port whose responses are
-held by ``rspN_ready`` stops accepting requests once 32 are outstanding, and
+At most 64 blocks of one port are outstanding. A port whose responses are
+held by ``rspN_ready`` stops accepting requests once 64 are outstanding, and
 never stops the other port.
 
 5 Depth port
@@ -232,8 +232,14 @@ is the surface base address of the configuration registers. Byte ``j`` of
 beat 0 holds the stencil value of pixel ``j``, and byte ``j`` of beat 1 that
 of pixel ``32 + j``.
 
-A write burst may begin on W before AW. A read of a line is never issued
-while a write of the same line waits for its response. A response other than
+A write burst may begin on W before AW, and W carries the beats of the
+bursts in the order of AW. At most 32 writes and 32 reads are outstanding. A
+read of a line is never issued while a write of the same line waits for its
+response. The port carries one read beat and one write beat in every cycle
+under the virus load for an L2 read latency of up to 32 cycles, from the AR
+handshake to the first R beat, and a write response within 32 cycles of the
+last W beat. ``axi_rready`` may be low between reads while a bank has no free
+fill buffer, and never within a burst. A response other than
 OKAY sets ``STATUS.axi_error``, and the data is used as given.
 ``axi_bready`` and ``axi_rready`` are low during a core reset and the sweep
 after it.
@@ -399,7 +405,10 @@ holds at most 1,200 flip-flops of one clock. Clock gates are open while
 9 Ordering
 ==========
 
-The outcome where requests meet on one address or resource is given below.
+A bank serves its blocks in the order in which they reach it, so blocks on
+one tile are served in order, and a miss delays the blocks behind it in its
+bank but never reorders them. The outcome where requests meet on one address
+or resource is given below.
 
 ============================================ ================================
 Case                                         Outcome
@@ -414,14 +423,32 @@ both ports on one bank                       served one block per cycle in
                                              round-robin order; neither port
                                              can block the other's
                                              responses
-an eviction and a later miss on its tile     the miss returns the data as
-                                             evicted
+blocks on a tile whose fill is outstanding   each waits for that fill, in
+                                             order; the tile is filled once
+a miss on a tile whose eviction is           the miss returns the data as
+outstanding, before or after its beats have  evicted
+left the bank
+an eviction and a fill of the same tile      the read waits for the write's
+at ``stc_axi``                               response; the fill holds the
+                                             data as evicted
+every way of a set in use                    the bank stops looking up
+                                             blocks until a way is free;
+                                             blocks keep their order
 a depth write and an eviction update on one  both take effect, each on its
 table word                                   own fields; the order is free
-flush or clear during traffic                blocks accepted before the
-                                             command complete first; no
+flush, clear or BIST during traffic, with    blocks accepted before the
+fills and evictions outstanding              command complete first, every
+                                             fill is written and every
+                                             write has its response; no
                                              block is accepted until the
                                              command ends
+core reset with fills and evictions          every block not yet returned,
+outstanding                                  fill and write is dropped; a
+                                             write whose response has not
+                                             come may or may not have
+                                             reached the L2
+ring reset with fills and evictions          no effect on blocks, fills or
+outstanding                                  evictions
 depth requests during traffic                served in their own order,
                                              independent of blocks
 ============================================ ================================
@@ -441,21 +468,25 @@ Port                        Dir   Description
 ``rst_n``, ``ring_rst_n``   in    synchronous resets from the top
 ``bank_id[1:0]``            in    bank number, tied at the top
 ``in_valid``                in    a block enters the bank's input FIFO
-``in_data[88:0]``           in    ``{seq[4:0], port, req[84:2]}``, the
+``in_data[89:0]``           in    ``{seq[5:0], port, req[84:2]}``, the
                                   request without ``tile[1:0]``, tag and
                                   reserved bits
 ``in_credit``               out   one pulse for each entry leaving the FIFO
 ``out_valid``               out   a pass mask leaves the bank
-``out_data[21:0]``          out   ``{seq[4:0], port, pass[15:0]}``
+``out_data[22:0]``          out   ``{seq[5:0], port, pass[15:0]}``
 ``tbl_req_valid``           out   a table request is offered
 ``tbl_req_ready``           in    the table request is taken
-``tbl_req_data[21:0]``      out   ``{op[1:0], value[7:0], tile[13:2]}``;
-                                  op 0 lookup, 1 evict uniform, 2 evict
-                                  non-uniform
+``tbl_req_data[34:0]``      out   ``{lookup, evict[1:0], value[7:0],
+                                  victim[13:2], tile[13:2]}``; ``lookup``
+                                  asks for ``tile``; ``evict`` 0 none, 1
+                                  evict uniform with ``value``, 2 evict line
+                                  with flag clear, 3 evict line, each of
+                                  ``victim``
 ``tbl_rsp_valid``           in    the answer to a lookup
 ``tbl_rsp_data[8:0]``       in    ``{uniform, value[7:0]}``
 ``fill_valid``              in    a fill beat for this bank
 ``fill_data[255:0]``        in    fill data, shared by all banks
+``fill_credit``             out   one pulse for each fill buffer written
 ``evict_valid``             out   an eviction beat is offered
 ``evict_ready``             in    the eviction beat is taken
 ``evict_data[255:0]``       out   eviction data
@@ -473,8 +504,11 @@ Port                        Dir   Description
 ``scan_out[4:0]``           out   chain outputs
 =========================== ===== ===========================================
 
-The input FIFO holds 8 entries and has no ready signal. The crossbar keeps
-one credit for each entry and sends only with a credit. A bank sends each
-eviction update on the table link ahead of its later lookups, and sends its
-lookup only after both eviction beats have been taken. A lookup answered
-non-uniform is followed by exactly two fill beats, in order.
+The input FIFO holds 32 entries and has no ready signal. The crossbar keeps
+one credit for each entry and sends only with a credit. A bank sends its
+miss requests in allocation order, each with its eviction part ahead of its
+lookup, and sends a request only after its victim has been read. A lookup
+answered non-uniform is followed by exactly two fill beats, in the order of
+the bank's non-uniform answers, and ``stc_axi`` sends a read's beats only
+while the bank has one of its two fill credits. Eviction beats leave in the
+order of the bank's requests.

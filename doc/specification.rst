@@ -426,18 +426,24 @@ at least 32,768 cycles for its W beats.
 5.1 Stages
 ----------
 
-A block passes the stages below. The input FIFO keeps a block's entry until
-the block leaves B, so its 8 entries, and the crossbar's 8 credits, cover
-stages I to B.
+A block passes the stages below. Stages A and B look its tile up as it
+arrives, and stage P issues it into the pixel pipeline once its line holds
+the tile. The input FIFO keeps a block's entry until the block leaves P, so
+its 32 entries, and the crossbar's 32 credits, cover the lookup, the wait for
+a fill and stage P.
 
 ===== ========================================================================
 Stage Work
 ===== ========================================================================
-I     bank input FIFO of 8 entries, credited by the crossbar
+I     bank input FIFO of 32 entries, credited by the crossbar
 A     tag SRAM read at the set of the oldest block not yet looked up
-B     own copy of the block and its tag word, way compare, hit or miss, line
-      index, in-flight compare against C and D, plane read unless the line is
-      in flight or E writes
+B     own copy of the block and its tag word, way compare, hit or miss, victim
+      allocation after a miss (section 5.3), line index written into the
+      block's FIFO entry
+P     the oldest looked-up block, once its line is ready, in-flight compare
+      against C and D, plane read unless the line is in flight or the port
+      is taken; with no looked-up block waiting, the block in B is in P in
+      the same cycle
 C     plane read data registered as a whole line and as the block's quadrant,
       quadrant of the line in E registered for a forward from F
 D     forward mux, ``LANES`` test-and-operate lanes, merge, quadrant of the
@@ -459,13 +465,14 @@ of the older block go into that last register directly, ahead of the merge.
 The forward mux makes the same choice for the whole line, which is merged
 with the lane results and written in E.
 
-The plane read is issued in B before the hit is known, and its data is
-dropped after a miss. The plane write enables and the fill data selects are
-registered, one per plane. ``out_valid`` and ``out_data`` are driven from the
-stage E registers, so a block leaves the bank on ``out_valid`` 5 cycles after
-it arrives on ``in_valid`` with 16 lanes, and 6 cycles with 8 lanes, when it
-meets no stall. ``in_credit`` is a register, and pulses in the cycle after a
-block leaves B.
+When the block in B is also in P, its plane read is issued before the hit is
+known, and the data are dropped if the block misses or its line is not
+ready. The plane write enables and the fill data selects are registered, one
+per plane. ``out_valid`` and ``out_data`` are driven from the stage E
+registers, so a hit on a ready line that finds no block waiting leaves the
+bank on ``out_valid`` 5 cycles after it arrives on ``in_valid`` with 16
+lanes, and 6 cycles with 8 lanes. ``in_credit`` is a register, and pulses in
+the cycle after a block leaves P.
 
 5.2 Hazards, forwarding and stalls
 ----------------------------------
@@ -477,42 +484,44 @@ one-cycle loop that limits the clock.
 ============================ =================================================
 Case                         Rule
 ============================ =================================================
-block on a line in flight    No plane read is issued. In B the block's tile is
-                             compared with the tiles in C and D. Two cycles
+block on a line in flight    No plane read is issued. In P the block's line is
+                             compared with the lines in C and D. Two cycles
                              later, in D, the registered result selects the
                              line in E if the block that was in C matched,
                              else the line in F if the block that was in D
                              matched, else the block's own read data.
 read meets a write in E      The write has priority, and no read is issued.
-                             B holds for as long as E holds a block that
+                             P holds for as long as E holds a block that
                              writes, which is up to three cycles behind
-                             blocks that write back to back. B compares again
+                             blocks that write back to back. P compares again
                              in every cycle, reads in the first cycle in which
-                             E does not write, and sees the written data.
-plane read in B              Issued in every cycle in which B holds a block
-                             whose line is not in flight and E does not write.
-                             Only a block that leaves B in that cycle uses the
-                             data.
-dirty bit                    The first write to a clean line writes the tag
-                             word that its block compared, with the dirty bit
-                             set, in the cycle after the block leaves B. The
-                             write takes the tag port for that cycle, so no
-                             set is read in A.
+                             the port is free, and sees the written data.
+line not ready               A block whose line is being filled waits in P
+                             until the fill has been written, and the blocks
+                             behind it wait too, because P takes looked-up
+                             blocks in order.
+dirty bit                    The first writing block that B finds on a clean
+                             line writes the tag word that it compared, with
+                             the dirty bit set, in the cycle after it leaves
+                             B. The line cannot be a victim until that block
+                             has left E, so it is never evicted before the
+                             data that made it dirty are written.
+allocation                   A miss writes the tag word with the new tag,
+                             valid, dirty if the block writes, and the
+                             pointer moved past the victim, in the cycle
+                             after the block leaves B.
+tag port                     Each tag write takes the tag port for its cycle,
+                             so no set is read in A in that cycle.
 tag word bypass              A block that read its set in the cycle in which
-                             a dirty-bit writer left B takes the written word
+                             a tag writer left B takes the written word
                              instead of its read data, if the set is the
                              same. The outcome equals a read of the set after
                              the write.
-miss in B                    The block stays in B and keeps its FIFO entry,
-                             no set is read in A, C to E drain, and the
-                             sequence of section 5.3 runs with the victim and
-                             tag word that the block compared.
-fill                         The planes and the tag word are written in one
-                             cycle. In the next cycle the missed block reads
-                             its set again in A, and the blocks behind it
-                             follow in order.
+B holds                      A miss that cannot allocate stays in B and
+                             compares again in every cycle, with the tag word
+                             it holds, which nothing else writes meanwhile.
 stages C to F                never stall
-``LANES`` below 16           D takes two cycles, and B passes a block to C
+``LANES`` below 16           D takes two cycles, and P passes a block to C
                              only while C is empty. A line is then in flight
                              while a block on it is in D. The block in its
                              first pass of D is the one found in E two cycles
@@ -520,68 +529,198 @@ stages C to F                never stall
                              found in F.
 ============================ =================================================
 
-The dirty bit is written one cycle after its block leaves B, and not from B,
-so that every input of the tag SRAM is driven from registers. Written from
+The tag writes are issued one cycle after their block leaves B, and not from
+B, so that every input of the tag SRAM is driven from registers. Written from
 B, behind the way compare, its data pins missed timing by 81 ps in a trial
-placement. It still costs the one tag cycle of the plan's rule, and the
-bypass gives the block behind it the word that a read after the write would
-give.
+placement. The bypass gives the block behind the writer the word that a read
+after the write would give.
 
-5.3 Miss, eviction and fill
----------------------------
+5.3 Misses under traffic
+------------------------
 
-The miss is blocking. The victim is the way named by the set's pointer, and
-the pointer advances on each fill. The sequence is as follows.
+A miss does not stop the bank. B chooses a victim way and writes the new tag
+as the block arrives, the victim's data are read into an eviction buffer, and
+one miss request with the victim and the missing tile goes to ``stc_utt``.
+The block then waits in the FIFO for its line, while B goes on looking up the
+blocks behind it, so several fills and evictions are outstanding at once.
+Blocks leave P in the order in which they arrived, so a block never overtakes
+an older block of its bank, and blocks on one tile are served in order.
 
-1. Stages C to E drain. F holds only a copy and needs no drain.
-2. If the victim is valid and dirty, its eight planes are read into the
-   512-bit eviction buffer. If all 64 pixels are equal, the bank sends an
-   evict-uniform request with the tile and value and writes nothing to the
-   L2. Otherwise it sends an evict-line request, then offers the two beats on
-   ``evict_*`` and waits until both have been taken.
-3. The bank sends a lookup for the missing tile.
-4. A uniform answer gives the value in every pixel. Any other answer is
-   followed by exactly two fill beats, which the bank takes.
-5. The eight planes and the tag word (valid, clean, pointer advanced) are
-   written in one cycle, and the missed block reads its set again in the
-   next (section 5.2).
+Each line has the states below, held in flip-flops beside the tag SRAM.
 
-A bank's table requests leave in the order above, and ``stc_utt`` serves each
-bank's link in order. The write of an evicted line is queued at ``stc_axi``
-by the evict-line request, which ``stc_utt`` processes before the later
-lookup on the same link. A miss on a tile that the bank has just evicted
-therefore always finds the write queued at ``stc_axi``, whose
-read-after-write hold (section 6.6) returns the data as evicted. This holds
-for banks 0 and 1 as well, whose beats can still wait in the eviction slice
-(section 6.3) when the lookup leaves.
+============== ==============================================================
+State          Meaning
+============== ==============================================================
+users          looked-up blocks on the line that have not left E, counted up
+               in B and down as a block leaves E (0 to 36)
+filling        set by the allocation, cleared in the cycle in which the fill
+               is written
+table flag     the tile's uniform flag as the table answered at the fill,
+               kept until the line is allocated again
+============== ==============================================================
 
-The bank takes fill beats only after it has taken the table answer, so the
-answer must reach it first. ``stc_utt`` sends the answer on the edge on which
-it queues the read at ``stc_axi``, and the first beat of that read reaches the
-bank no earlier than four cycles after the answer, five for banks 0 and 1,
-because the read address is registered and the L2 answers only after its
-handshake.
+A way is in use while its line has users or is filling. After a miss, B
+takes as victim the first way not in use, in pointer order from the set's
+pointer, and the pointer moves past it. B holds the block while any of the
+following is true: every way of the set is in use, the victim is valid and
+dirty and both eviction buffers are full, eight misses are outstanding, or
+the request queue is full. A way in use holds lines that blocks ahead of the
+one in B are waiting for or writing, so the hold always ends.
 
-5.4 Bank commands
+When B allocates, the line is marked filling and its users count starts at
+one. A valid dirty victim is read into a free eviction buffer, and all 64
+pixels are compared. The miss request then enters a two-entry request queue
+and leaves on the table link in allocation order. Its fields are given in
+the Segamat-STC interface description, section 10, and its eviction part is
+chosen as below.
+
+=============================== ==============================================
+Victim                          Eviction part
+=============================== ==============================================
+invalid or clean                none
+dirty, all pixels equal         evict uniform, with the value. The table sets
+                                the flag and value, and the L2 is not written.
+dirty, not uniform, table flag  evict line with flag clear. The table clears
+1                               the flag, and the L2 gets the two beats.
+dirty, not uniform, table flag  evict line. The table word is not touched,
+0                               and the L2 gets the two beats.
+=============================== ==============================================
+
+The last row saves the table a read-modify-write on most evictions. It is
+exact because a tile's flag changes only through an eviction of its own
+bank, a clear, a flush and a core reset, and the last three also invalidate
+every line, so while a line is valid its tile's flag is the one that the
+fill answered. A flush walk sends requests with the eviction part alone.
+
+The eviction buffer's two beats are offered on ``evict_*`` when ``stc_axi``
+grants them, in the order of the writes queued there. A buffer is free again
+once both beats have been taken.
+
+Answers come back on ``tbl_rsp`` in request order. The bank keeps its
+outstanding misses in an eight-entry miss queue, in allocation order. A
+uniform answer fills the line with the value in every pixel. Any other answer
+is followed by exactly two fill beats for this bank, in the order of its
+non-uniform answers. Two fill buffers, one line each, take the beats.
+``stc_axi`` holds two fill credits for each bank, spends one on the first
+beat of each read for that bank, and lets a read's beats through only while
+the bank has a credit. The bank returns a credit on ``fill_credit`` in the
+cycle after it writes a buffer's line. The head of the miss queue is written
+when it has a uniform answer or its fill buffer holds both beats. The write
+takes the plane port for one cycle, writes all eight planes, clears the
+line's filling state and records its table flag, and the blocks waiting on
+the line leave P from the next cycle on.
+
+The plane port serves one access a cycle, in the order of priority below.
+
+===== ========================= =============================================
+Order Access                    Condition
+===== ========================= =============================================
+1     write-back from E         a block in E writes
+2     fill write                the head of the miss queue is ready
+3     victim read               B has allocated a valid dirty victim
+4     plane read from P         the block in P needs its line read
+===== ========================= =============================================
+
+While a fill write or a victim read waits, P passes no block to C, so the
+port is free three cycles later at the latest. The victim read comes after
+the last write of the victim's old tile, because a line in use is never a
+victim, and before the fill write of its new tile, because the request
+leaves only after the read and the answer follows the request.
+
+A bank's requests leave in allocation order, and ``stc_utt`` serves each
+link in order, the eviction part of a request before its lookup part. A
+write that an eviction queues at ``stc_axi`` therefore comes before any later
+lookup of its tile, and ``stc_axi`` holds that lookup's read until the
+write's response (section 6.6). A miss on a tile that the bank has evicted
+reads the data as evicted, whether or not the eviction's beats have left the
+bank.
+
+5.4 Miss rate and sizes
+-----------------------
+
+The queues and buffers are sized for one missing tile every eight cycles in
+each bank, which is two AXI beats a cycle across the design, with an L2
+read latency of up to 32 cycles from the AR handshake to the first R beat
+and a write response within 32 cycles of the last W beat. The round trip of a
+miss, from the allocation in B to the block in P, is listed below for that
+latency.
+
+================================================================= ==========
+Step                                                              Cycles
+================================================================= ==========
+victim read, behind writes from E                                 4
+victim compare, request queue                                     1
+table link register in ``stc_utt``                                1
+selection, table read, answer and read queued at ``stc_axi``      3
+read queue to the AR register, AR handshake                       2
+L2 read latency, AR handshake to the first R beat                 32
+second beat                                                       1
+fill slice for banks 0 and 1, fill buffer register                2
+fill write, behind writes from E                                  4
+block in P                                                        1
+round trip                                                        51
+================================================================= ==========
+
+At one missing tile every eight cycles a bank therefore has at most seven
+misses outstanding, which the eight-entry miss queue holds, and about 26
+blocks at 0.5 blocks per cycle waiting between B and P. With the two cycles
+of A and B and the four cycles that a block and its credit spend between the
+crossbar and the FIFO, the crossbar needs 30 credits, and the FIFO has 32
+entries. Two eviction buffers and two fill buffers each cover one miss while
+the next one's victim or beats arrive. The W channel then carries one beat
+in every cycle, and it bounds the rate, since every missing tile of the
+virus run evicts a dirty line of two beats.
+
+The ports of the plane and tag SRAMs are counted below for one missing tile
+of the virus run of section 13.1, in which each tile takes four
+full-coverage blocks, one for each quadrant, all writing. The four blocks
+arrive within eight cycles, before the line is filled, so they leave P back
+to back and only the first one reads its line.
+
+=============================================== ========== ==========
+Access for one missing tile                     Plane port Tag port
+=============================================== ========== ==========
+tag reads in A, one for each block                         4
+allocation tag write, dirty set with it                    1
+tag read in A again after that write                       1
+victim read                                     1
+fill write                                      1
+plane read of the first block                   1
+write-backs from E, one for each block          4
+total, against 8 cycles                         7          6
+=============================================== ========== ==========
+
+A bank therefore sustains one missing tile every eight cycles in that
+pattern, with one plane port cycle and two tag port cycles to spare.
+
+5.5 Bank commands
 -----------------
 
-The top gives a bank command only while the bank is idle. Each command ends
-with one ``ctl_done`` pulse.
+The top gives a bank command only while the bank is idle, which follows from
+the command sequencer's wait (section 6.7): with both reorder buffers empty
+every block has left E, so every fill has been written, and with ``stc_axi``
+idle every eviction's beats have been taken. Each command ends with one
+``ctl_done`` pulse.
 
 =============== ==============================================================
 Command         Work in the bank
 =============== ==============================================================
 ``ctl_flush``   The sets are walked in order. Every valid dirty way of a set
-                is evicted by step 2 of section 5.3, and the set's tag word is
-                then cleared, so each set is invalid as soon as the walk has
-                passed it. ``ctl_done`` follows the clear of the last set.
+                is read into an eviction buffer and sent with an eviction part
+                alone (section 5.3), and the set's tag word is then cleared,
+                so each set is invalid as soon as the walk has passed it.
+                ``ctl_done`` follows the clear of the last set and the last
+                eviction's beats.
 ``ctl_clear``   the tag sweep, so every line is invalid without write-back
 ``ctl_bist``    March C- over the bank's nine macros (section 11.2), then the
                 tag sweep. ``bist_fail`` holds the result until the next
                 command or core reset.
 =============== ==============================================================
 
-5.5 Pixel lane
+Every line state of section 5.3 is cleared by a core reset, by each tag
+sweep and as the flush walk passes the line.
+
+5.6 Pixel lane
 --------------
 
 ``stc_pixel_lane`` computes one pixel's test, operation and merge as in the
@@ -628,11 +767,11 @@ operation taken is not REPLACE   ``ref_value``                ``result``
 
 Each port has a two-entry skid buffer behind a registered ready. The ingress
 applies the face rule as a block enters the skid buffer, gives each accepted
-block the port's next 5-bit sequence number and reserves its reorder-buffer
+block the port's next 6-bit sequence number and reserves its reorder-buffer
 entry. The buffer's head takes the tail whenever the tail holds a block, so
 the head chooses its data by the tail's valid bit and the crossbar's grant
 reaches only the enables. ``reqN_ready`` is low unless the core is open, a
-skid entry is free and fewer than 32 blocks of the port are outstanding.
+skid entry is free and fewer than 64 blocks of the port are outstanding.
 
 6.2 Crossbar and credits
 ------------------------
@@ -641,7 +780,7 @@ The crossbar sends each block to bank ``tile[1:0]`` from a registered output,
 takes the two ports in round-robin order when both want one bank, and holds
 one credit for each entry of every bank's input FIFO. A port whose head block
 has no credit waits, and the other port goes on. A credit is spent when a
-block is launched and returns when the block leaves stage B, since the FIFO
+block is launched and returns when the block leaves stage P, since the FIFO
 keeps its entry until then. The credit loop is listed below, counted from a
 launch to the next launch on the same credit.
 
@@ -651,16 +790,18 @@ Step                                                              Cycles
 crossbar output register                                          1
 slice or pad register                                             1
 bank input FIFO written                                           1
-stage A, tag read                                                 1
-stage B, block leaves, ``in_credit`` registered                   1
+stages A and B, tag read and compare                              1
+stage P, block leaves, ``in_credit`` registered                   1
 credit return register in the crossbar                            1
 credit counter updated                                            1
 round trip                                                        7
 ================================================================= ==========
 
-``in_credit`` runs straight to the crossbar without a slice. The 8 credits
-exceed the 7-cycle round trip, so they never limit a bank that takes one
-block per cycle.
+The loop is counted for a hit that finds no block waiting, which is in B and
+P in the same cycle. ``in_credit`` runs straight to the crossbar without a
+slice. The 32 credits exceed the 7-cycle round trip, so they never limit a
+bank that takes one block per cycle on hits, and they cover the wait for
+fills at the miss rate of section 5.4.
 
 6.3 Spine slices
 ----------------
@@ -685,37 +826,42 @@ banks or with misses in several banks.
 6.4 Reorder buffers
 -------------------
 
-``stc_return`` has one 32-entry reorder buffer per port, indexed by sequence
+``stc_return`` has one 64-entry reorder buffer per port, indexed by sequence
 number. It stores the request tag at acceptance and the pass mask at return,
 and pops in order to ``rspN``. Since an entry is reserved at acceptance, the
 return links need no credits and a bank never waits on them. ``rspN`` is
 driven from an output register with a spare register behind it. The head
 entry leaves the buffer whenever the spare is free, so ``rspN_ready`` reaches
 only the enables and valid bits of the two registers. The ingress counts a
-response one cycle after it is taken. The depth of 32 is derived below for a
-port that takes one block per cycle without misses.
+response one cycle after it is taken. The depth of 64 is derived below for a
+port that takes one block per cycle while every tile misses at the rate of
+section 5.4.
 
 ================================================================= ==========
 Step                                                              Cycles
 ================================================================= ==========
-unloaded hit, acceptance to ``rspN_valid`` (section 7.1)          10
-wait behind a full bank FIFO, 8 blocks at one every two cycles    16
+ingress, crossbar and slice registers                             3
+lookup in A and B                                                 2
+wait for the line, the miss round trip of section 5.4             51
+stages C to E, return slice, reorder buffer output register       5
 entry freed and counted by the ingress                            2
-longest time a block is outstanding                               28
+longest time a block is outstanding                               63
 ================================================================= ==========
 
-A port therefore has at most 28 blocks outstanding, and the 32 entries of
-the 5-bit sequence number leave 4 spare. With ``rspN_ready`` low, a port stops
-at 32 and never stops the other port.
+A port therefore has at most 63 blocks outstanding at that rate, and the 64
+entries of the 6-bit sequence number hold them. With ``rspN_ready`` low, a
+port stops at 64 and never stops the other port.
 
 6.5 Table unit
 --------------
 
-``stc_utt`` performs one operation at a time, each a read-modify-write of one
-table word. It takes the four bank links and the depth port in round-robin
-order, and each in its own order. A depth write and an eviction update on one
-word both take effect, each on its own fields. The operations are listed
-below.
+``stc_utt`` takes one request a cycle from the four bank links, the depth
+port and its own walks, in round-robin order among the links and the depth
+port and each in its own order. A request is carried out as one or two
+operations on table words, listed below. A bank's miss request whose
+eviction part changes the table is two operations, the eviction first. Any
+other request is one, so an evict line without a table change and the
+lookup of the same request share one operation.
 
 ================ ========= ================== ================================
 Operation        Source    Table change       Other effect
@@ -724,50 +870,79 @@ lookup           bank      none               answers flag and value, and for
                                               a non-uniform tile queues a read
                                               at ``stc_axi``
 evict uniform    bank      flag 1, value      none
-evict line       bank      flag 0             queues a write at ``stc_axi``,
-                                              with the bank's two beats as
+evict line with  bank      flag 0             queues a write at ``stc_axi``,
+flag clear                                    with the bank's two beats as
                                               data
-depth read       depth     none               returns the state
+evict line       bank      none, no access    queues a write at ``stc_axi``
+depth read       depth     state              returns the state
 depth write      depth     state              returns the state written
 ================ ========= ================== ================================
 
-A lookup's read is queued after every write queued by an earlier operation.
-The sweeps and walks of section 4.4 run only while the ports are closed and
-every link is empty. ``dep_req_ready`` is low while the depth response queue
-is full, and while the core is in reset, in a sweep or in a command.
+An operation reads its word in the cycle after it is taken and, where the
+word changes, writes it two cycles later. The two table macros work in
+parallel, and a write takes its macro's port for that cycle. An operation
+waits while an older operation that has not yet written holds the same word,
+so each word sees its operations in the order in which they were taken, and
+a depth write and an eviction update on one word both take effect, each on
+its own fields. A write to the L2 is queued at ``stc_axi`` in the cycle in
+which its operation is taken, and a lookup's read in the cycle after its
+read data, so a write always comes before the read of any later lookup. An
+operation that needs a queue entry of ``stc_axi`` waits while that queue is
+full.
+
+In the virus run every request is one operation, a lookup with an evict line
+or alone, so the unit takes one request in two cycles from the four banks,
+half its rate. The sweeps and walks of section 4.4 run only while the ports
+are closed and every link is empty. ``dep_req_ready`` is low while the depth
+response queue is full, and while the core is in reset, in a sweep or in a
+command.
 
 6.6 AXI unit
 ------------
 
 ``stc_axi`` issues every transfer as one line in a burst of two beats with ID
-0 at address ``BASE[39:6] + tile``, and may present W before AW. Write data
-come from the granted bank's eviction bus, where ``evict_ready`` is the
-grant, or from a flush walk's value repeated over the line, which joins the
-four bank buses as a fifth source. Every beat is written into one of three
-W entries under a registered write select and leaves under a registered
-read select, which is kept in eight copies, one for each 32 bits of the
-beat. A source is granted for the next cycle only when its beat would find
-an entry free with no beat leaving in the current cycle, so no grant depends
-on ``axi_wready``, and W carries a beat in every cycle while ``axi_wready``
-is high. Write data reach W at the earliest one cycle after the bank's beat
-is taken, two for banks 0 and 1, whose beats pass the eviction slice first.
-Every AXI input reaches only the data inputs of registers with ungated
-clocks, and none reaches a clock-gate enable. The last beat of a read is
-registered before the read pointer counts it, and the fill data register
-loads in every cycle in which a read is open.
-The AW and AR registers load only while empty, so each channel carries at
-most one address every two cycles, which keeps up with bursts of two beats.
+0 at address ``BASE[39:6] + tile``, and may present W before AW. It holds up
+to 32 writes and 32 reads. Each write is held from the time it is queued
+until its B response, and the response frees its entry one cycle later. A
+read whose tile matches any held write waits until no held write matches it.
+AW and AR each carry one address per cycle, from a register with a spare
+behind it, so that ``axi_awready`` and ``axi_arready`` reach only enables
+and valid bits.
 
-Each write is held from the time it is queued until its B response, and the
-response frees its queue entry one cycle later. A read whose tile matches
-any held write waits until no held write matches it. Reads are issued in
-order, and the two R beats of each go out on ``fill_data`` with
-``fill_valid`` to the bank at the head of a queue of bank numbers, because ID
-0 keeps read data in order. A finished read frees its queue entry one cycle
+Write data come from the eviction buffer of the bank whose queued write is
+the oldest without its beats, where ``evict_ready`` is the grant, or from a
+flush walk's value repeated over the line, which joins the four bank buses as
+a fifth source. W therefore carries the beats in the order of AW. Every beat
+is written into one of three W entries under a registered write select and
+leaves under a registered read select, which is kept in eight copies, one for
+each 32 bits of the beat. A source is granted for the next cycle only when
+its beat would find an entry free with no beat leaving in the current cycle,
+so no grant depends on ``axi_wready``, and W carries a beat in every cycle
+while ``axi_wready`` is high. Write data reach W at the earliest one cycle
+after the bank's beat is taken, two for banks 0 and 1, whose beats pass the
+eviction slice first.
+
+Reads are issued in order, and the two R beats of each go out on
+``fill_data`` with ``fill_valid`` to the bank at the head of a 32-entry
+queue of bank numbers, because ID 0 keeps read data in order. The unit holds
+two fill credits for each bank (section 5.3), spends one on the first beat of
+a read and gets it back on the bank's ``fill_credit``. ``axi_rready`` is high
+only while the bank at the head of the queue has a credit or the head read's
+first beat has been taken, and is driven from a register. Every AXI input
+reaches only the data inputs of registers with ungated clocks, and none
+reaches a clock-gate enable. The last beat of a read is registered before
+the read pointer counts it, and the fill data register loads in every cycle
+in which a read is open. A finished read frees its queue entry one cycle
 after its last beat. A response other than OKAY sets the AXI error level,
 and the data are used as given. ``axi_bready`` and ``axi_rready`` are low
 during a core reset and the sweeps. The unit reports idle when it holds no
 write and no read, for the end of a flush.
+
+The sizes follow from the rate of section 5.4. One read and one write are
+queued every two cycles, a read is held for at most 32 cycles of L2 latency
+and about 4 more in the queue and on R, and a write for its wait for W, two
+beats and at most 32 cycles to its response, so fewer than 24 of each are
+outstanding at once.
 
 6.7 Command sequencer and handshake
 -----------------------------------
@@ -833,21 +1008,26 @@ The depths of the links are listed below.
 Link                 Receiver                 Depth    Flow control
 ==================== ======================== ======== ======================
 ``reqN``             ingress skid buffer      2        registered ready
-crossbar to bank     bank input FIFO          8        8 credits a bank,
+crossbar to bank     bank input FIFO          32       32 credits a bank,
                                                        7-cycle loop
-bank to return       reorder buffer           32 a     entry reserved at
+bank to return       reorder buffer           64 a     entry reserved at
                                               port     acceptance
 ``rspN``             ``stc_return`` output    2 a      ``rspN_ready``
                      register and spare       port
-table request        ``stc_utt`` link queue   2 a      valid/ready
-                                              bank
-fill                 bank fill register       2 beats  none, the bank waits
-                                                       for its beats
-eviction, banks 0    eviction slice, then the 2 beats, registered free space
-and 1                W buffer                 then 3   of the slice, then
-                                                       grant
-eviction, banks 2    W buffer of the W        3 beats  valid/ready, grant
-and 3                channel in ``stc_axi``
+table request        bank request queue, then 2, then  valid/ready
+                     ``stc_utt`` link queue   2 a bank
+table answer         bank miss queue          8        the bank sends at most
+                                                       8 misses
+fill                 bank fill buffers        2 lines  2 fill credits a bank
+                                                       in ``stc_axi``
+eviction, banks 0    bank eviction buffers,   2 lines, registered free space
+and 1                eviction slice, then the 2 beats, of the slice, then
+                     W buffer                 then 3   grant
+eviction, banks 2    bank eviction buffers,   2 lines, valid/ready, grant
+and 3                then the W buffer        then 3
+                                              beats
+AXI writes           ``stc_axi`` write queue  32       the table unit waits
+AXI reads            ``stc_axi`` read queue   32       the table unit waits
 depth response       depth response queue     unit's   ``dep_req_ready``
 ==================== ======================== ======== ======================
 
@@ -916,15 +1096,19 @@ one bank, lines that must be read, writing      0.5             0.4
 one bank, lines that must be read, no writes    1               0.5
 stream on one tile                              1               0.5
 peak, each port on two banks, one tile each     2               2
+virus, every tile a miss, section 5.4           2               2
 =============================================== =============== ============
 
 Peak is two blocks, 32 pixels, per cycle. The peak run must reach at least
-1.98 blocks per cycle (``bench_peak_blocks_per_cycle``). The bench check of
-section 7.1 reported 1.0 blocks per cycle in ``test=stream``, 2.0 in
-``test=peak`` and 0.769 in ``test=virus``, in which the AXI port carried
-0.163 beats per cycle (section 12.5), in the sign-off runs of both levels
-within ``make signoff``, runs 2026-12-25-bank-route-9 and
-2026-12-25-top-route-4.
+1.98 blocks per cycle (``bench_peak_blocks_per_cycle``). The virus run, in
+which every tile misses, must reach at least 1.9 blocks and 1.9 AXI beats
+per cycle (``bench_virus_blocks_per_cycle`` and
+``bench_axi_beats_per_cycle``, R and W beats together). With 8 lanes a bank
+takes the four blocks of a tile in eight cycles and has no cycle to spare at
+that rate. The bench figures of the blocking miss that these rules replace
+were 1.0 blocks per cycle in ``test=stream``, 2.0 in ``test=peak``, and
+0.769 blocks and 0.163 AXI beats per cycle in ``test=virus``, in the
+sign-off runs 2026-12-25-bank-route-9 and 2026-12-25-top-route-4.
 
 8 Floorplan
 ===========
@@ -1363,22 +1547,24 @@ The depth port writes a group's state and reads it back. A clear sets every
 state to ``CLEAR_VALUE.depth``, and a core reset or BIST sets every state to
 0. The codes are the depth unit's own, and nothing else changes a state.
 
-12.5 Blocking misses and the virus AXI rate (S5)
-------------------------------------------------
+12.5 Misses under traffic and the virus AXI rate (S5)
+-----------------------------------------------------
 
-The bank keeps the blocking miss of section 5.3, in which a miss stalls the
-bank's front end until its line is filled. The virus run's AXI traffic is
-at full rate in the sense that the L2 model never holds ``axi_awready``,
-``axi_wready`` or ``axi_arready`` low and answers every read within 8 to 12
-cycles, so that the only bound on the rate is the design's own. With one miss in sixteen blocks on each port, the
-run reaches 0.769 blocks and 0.163 AXI beats per cycle. Misses more
-frequent than that lower the block rate, and with it the switching of the
-planes, more than they raise the AXI rate.
+The first pass kept a blocking miss, in which a miss stalled the bank until
+its line was filled, and its virus run reached 0.769 blocks and 0.163 AXI
+beats per cycle. Misses now proceed under traffic as in sections 5.3 and
+5.4, so that the virus run can hold the AXI port at its full rate of one
+read beat and one write beat a cycle.
 
-The power and static drop of the virus run therefore count the AXI unit,
-the table and the fill and eviction links at 0.163 beats per cycle, not at
-one beat per cycle. A non-blocking miss, with a miss buffer and a second
-set of fill and eviction states in each bank, is outside this design.
+That rate is held for an L2 read latency of up to 32 cycles from the AR
+handshake to the first R beat and a write response within 32 cycles of the
+last W beat. The L2 model of the virus run answers within that bound and
+never holds ``axi_awready``, ``axi_wready`` or ``axi_arready`` low. At a
+longer read latency ``L`` the reorder buffers bound each port to about
+64 / (``L`` + 31) blocks per cycle, and the rate falls in proportion.
+
+The power and static drop of the virus run count the AXI unit, the table and
+the fill and eviction links at the rate that the run measures.
 
 13 Verification plan
 ====================
@@ -1433,7 +1619,7 @@ Run or model               Content                                          Cove
 macro model test           short write and read pattern on each macro       R3
                            model, seen to fail on an OR-write model
 lane four-state check      ``stc_pixel_lane`` in Icarus with the inputs of  lane
-                           section 5.5 driven unknown                       function
+                           section 5.6 driven unknown                       function
 reset four-state check     the top in Icarus, no control output unknown     R7
                            after reset
 Murphi message model       two bank links, ``stc_utt``, ``stc_axi`` and     R8, M5
