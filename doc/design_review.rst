@@ -126,13 +126,14 @@ S4   serious  Nothing writes the depth-clear   The depth port writes a state,   
                                                ``CLEAR_VALUE.depth``, a reset
                                                sets 0, and the codes are the
                                                depth unit's (12.4).
-S5   serious  Blocking misses cannot sustain   Kept. The miss stays blocking,   AXI rate printed by
-              the AXI rate that the virus run  as the plan's bank pipeline      ``test=virus``,
-              needs.                           says; the L2 model runs at full  run
-                                               rate and the design's own rate,
-                                               0.163 beats per cycle, is
-                                               stated with what it means for
-                                               power (12.5).
+S5   serious  Blocking misses cannot sustain   First kept, with the virus run   ``test=virus`` and its
+              the AXI rate that the virus run  at 0.163 AXI beats per cycle,    two goals of block and
+              needs.                           then replaced by misses under    AXI rate
+                                               traffic, with a lookup ahead of
+                                               the pipeline and several fills
+                                               and evictions outstanding (5.3,
+                                               5.4, 12.5), reviewed in section
+                                               4.
 P2   serious  Three writing blocks pass E back B holds for as long as E holds   Murphi pipeline model,
               to back while the block in B     a block that writes, up to three run; ``test=stream``,
               must read its line. Held for one cycles, and reads in the first   run
@@ -248,3 +249,66 @@ T9   serious  The bank's timing model carries  Open. The views could be written 
               paths by up to 44.8 ps where the
               top's own run passes them.
 ==== ======== ================================ ================================ ======================
+
+4 Review of misses under traffic
+================================
+
+The change that replaces the blocking miss (Segamat-STC specification,
+sections 5.3, 5.4, 6.4 to 6.6 and 12.5) was reviewed before its RTL was
+written, against the requirements and the changed specification only. The
+review worked collisions on one tile and one set, each queue when full, an
+eviction racing a fill of the same tile, commands and each reset with
+misses outstanding, and the rate claims through the rules, and raised V1 to
+V8 below. Every fix is in the specification.
+
+==== ======== ================================ ================================ ======================
+No.  Severity Failing case                     Fix                              Covered by
+==== ======== ================================ ================================ ======================
+V1   serious  ``axi_rready``, a register set   The register's next value is     ``test=miss``, reads
+              while the head read's first beat computed from the current R      back to back for one
+              was taken, let the first beat of handshake, and a read's first    bank while its E
+              the next read through without    beat is taken only with a credit stage writes; Murphi
+              checking its bank's fill credit, for its bank (6.6).              message model
+              so a bank given lines every two
+              cycles overran its two fill
+              buffers.
+V2   serious  An eviction buffer that held a   The buffer of an evict uniform   ``test=miss`` and
+              uniform victim was freed only    is free after its compare, and   ``test=ring``, uniform
+              when beats that never leave were only line evictions offer beats  evictions in banks 0
+              taken, so two uniform evictions  (5.3, interface description,     and 3 and a flush
+              stopped the bank, and in banks 0 section 10).                     after a clear
+              and 1 stopped W for all banks.
+V3   serious  The models and the verification  The Murphi models were rebuilt   ``make model``
+              plan still described the         on the rules of 5.2 and 5.3 and
+              blocking miss.                   run again (13.2), and 13.1 to
+                                               13.3 were brought up to date.
+V4   minor    The table unit checked the AXI   An operation reserves its queue  Murphi message model;
+              read queue when a lookup was     entry when it is taken, counting ``test=miss`` with
+              taken, three cycles before its   those held by operations still   ``axi_arready`` held
+              read was queued, so three        in the unit, and depth           low
+              lookups could queue three reads  operations their response entry
+              into one free entry.             (6.5, 6.8).
+V5   minor    The request queue's space was    The request fields are kept in   Murphi pipeline model;
+              checked at allocation, before    the eight-entry miss queue and   ``test=miss`` with the
+              the victim read, so three        sent from it in order, and B     table link held
+              requests could reach one free    holds when it is full (5.3).
+              entry.
+V6   minor    With 8 lanes a tile takes nine   The 8-lane rate, 4/9 blocks per  rate table (7.2)
+              cycles in the virus pattern, so  cycle a bank, is stated, and the
+              the design reaches 1.78 blocks   goals hold only with 16 lanes
+              per cycle, not 2.                (5.4, 7.2).
+V7   minor    The virus window began with an   The window begins once every     ``test=virus``
+              empty cache, whose first 512     bank has evicted a dirty line
+              misses evict nothing, so a short (7.2).
+              run could not reach 1.9 AXI
+              beats per cycle.
+V8   minor    The spine's wire count did not   The count was redone for the new floorplan check of the
+              follow the new bank ports.       ports (8.3).                     top
+==== ======== ================================ ================================ ======================
+
+The review found sound the sizes against their derivations, the plane port
+schedule at 16 lanes, the collisions on one tile and one set, the order of an
+eviction and a later fill of its tile in every case, the order of the victim
+read between the last write-back and the fill, the hold of P while a fill or
+victim read waits, each queue when full apart from V2, V4 and V5, the
+commands, each reset, the table unit's order on one word and the W path.

@@ -510,5 +510,5 @@ miss requests in allocation order, each with its eviction part ahead of its
 lookup, and sends a request only after its victim has been read. A lookup
 answered non-uniform is followed by exactly two fill beats, in the order of
 the bank's non-uniform answers, and ``stc_axi`` sends a read's beats only
-while the bank has one of its two fill credits. Eviction beats leave in the
-order of the bank's requests.
+while the bank has one of its two fill credits. Only line evictions offer
+beats, two each, in the order of the bank's requests.

@@ -520,6 +520,10 @@ tag word bypass              A block that read its set in the cycle in which
 B holds                      A miss that cannot allocate stays in B and
                              compares again in every cycle, with the tag word
                              it holds, which nothing else writes meanwhile.
+                             A reads the set of the block behind it again in
+                             every cycle in which the tag port is free, so
+                             that its word is never older than the last tag
+                             write but one, which the bypass covers.
 stages C to F                never stall
 ``LANES`` below 16           D takes two cycles, and P passes a block to C
                              only while C is empty. A line is then in flight
@@ -563,16 +567,18 @@ A way is in use while its line has users or is filling. After a miss, B
 takes as victim the first way not in use, in pointer order from the set's
 pointer, and the pointer moves past it. B holds the block while any of the
 following is true: every way of the set is in use, the victim is valid and
-dirty and both eviction buffers are full, eight misses are outstanding, or
-the request queue is full. A way in use holds lines that blocks ahead of the
-one in B are waiting for or writing, so the hold always ends.
+dirty and both eviction buffers are full, or the eight-entry miss queue is
+full. A way in use holds lines that blocks ahead of the one in B are waiting
+for or writing, so the hold always ends.
 
-When B allocates, the line is marked filling and its users count starts at
-one. A valid dirty victim is read into a free eviction buffer, and all 64
-pixels are compared. The miss request then enters a two-entry request queue
-and leaves on the table link in allocation order. Its fields are given in
-the Segamat-STC interface description, section 10, and its eviction part is
-chosen as below.
+When B allocates, the line is marked filling, its users count starts at
+one, and the miss enters the bank's eight-entry miss queue, which holds the
+fields of its request and, later, its answer. A valid dirty victim is read
+into a free eviction buffer, and all 64 pixels are compared. The request at
+the head of the unsent entries leaves on the table link once its victim has
+been read and compared, so requests leave in allocation order. Its fields
+are given in the Segamat-STC interface description, section 10, and its
+eviction part is chosen as below.
 
 =============================== ==============================================
 Victim                          Eviction part
@@ -590,15 +596,18 @@ The last row saves the table a read-modify-write on most evictions. It is
 exact because a tile's flag changes only through an eviction of its own
 bank, a clear, a flush and a core reset, and the last three also invalidate
 every line, so while a line is valid its tile's flag is the one that the
-fill answered. A flush walk sends requests with the eviction part alone.
+fill answered. A flush walk sends requests with the eviction part alone,
+through the same miss queue, and such an entry leaves the queue when its
+request is sent.
 
-The eviction buffer's two beats are offered on ``evict_*`` when ``stc_axi``
-grants them, in the order of the writes queued there. A buffer is free again
-once both beats have been taken.
+Only a line eviction offers beats. The eviction buffer of an evict line or
+evict line with flag clear offers its two beats on ``evict_*`` when
+``stc_axi`` grants them, in request order, and is free again once both have
+been taken. The buffer of an evict uniform is free in the cycle after its
+compare, and its data never leave the bank.
 
-Answers come back on ``tbl_rsp`` in request order. The bank keeps its
-outstanding misses in an eight-entry miss queue, in allocation order. A
-uniform answer fills the line with the value in every pixel. Any other answer
+Answers come back on ``tbl_rsp`` in request order and are written into the
+miss queue, whose entries stay in allocation order. A uniform answer fills the line with the value in every pixel. Any other answer
 is followed by exactly two fill beats for this bank, in the order of its
 non-uniform answers. Two fill buffers, one line each, take the beats.
 ``stc_axi`` holds two fill credits for each bank, spends one on the first
@@ -649,7 +658,7 @@ latency.
 Step                                                              Cycles
 ================================================================= ==========
 victim read, behind writes from E                                 4
-victim compare, request queue                                     1
+victim compare, request sent from the miss queue                  1
 table link register in ``stc_utt``                                1
 selection, table read, answer and read queued at ``stc_axi``      3
 read queue to the AR register, AR handshake                       2
@@ -662,7 +671,10 @@ round trip                                                        51
 ================================================================= ==========
 
 At one missing tile every eight cycles a bank therefore has at most seven
-misses outstanding, which the eight-entry miss queue holds, and about 26
+misses outstanding, which the eight-entry miss queue holds. Selection in
+``stc_utt`` can add up to three cycles when all four banks send at once, and
+reads of other banks can wait ahead on R, which the eighth entry covers.
+About 26
 blocks at 0.5 blocks per cycle waiting between B and P. With the two cycles
 of A and B and the four cycles that a block and its credit spend between the
 crossbar and the FIFO, the crossbar needs 30 credits, and the FIFO has 32
@@ -682,16 +694,20 @@ Access for one missing tile                     Plane port Tag port
 =============================================== ========== ==========
 tag reads in A, one for each block                         4
 allocation tag write, dirty set with it                    1
-tag read in A again after that write                       1
 victim read                                     1
 fill write                                      1
 plane read of the first block                   1
 write-backs from E, one for each block          4
-total, against 8 cycles                         7          6
+total, against 8 cycles                         7          5
 =============================================== ========== ==========
 
 A bank therefore sustains one missing tile every eight cycles in that
-pattern, with one plane port cycle and two tag port cycles to spare.
+pattern, with one plane port cycle and three tag port cycles to spare. The
+read that A could not issue in the cycle of the tag write is issued in the
+next cycle and is counted among the four. With 8 lanes P passes a block every
+two cycles, the next tile's first read meets the last write-back of the tile
+before, and a tile takes at least nine cycles, so a bank then sustains at
+most 4/9 blocks per cycle in this pattern.
 
 5.5 Bank commands
 -----------------
@@ -710,7 +726,7 @@ Command         Work in the bank
                 alone (section 5.3), and the set's tag word is then cleared,
                 so each set is invalid as soon as the walk has passed it.
                 ``ctl_done`` follows the clear of the last set and the last
-                eviction's beats.
+                line eviction's beats.
 ``ctl_clear``   the tag sweep, so every line is invalid without write-back
 ``ctl_bist``    March C- over the bank's nine macros (section 11.2), then the
                 tag sweep. ``bist_fail`` holds the result until the next
@@ -887,8 +903,11 @@ a depth write and an eviction update on one word both take effect, each on
 its own fields. A write to the L2 is queued at ``stc_axi`` in the cycle in
 which its operation is taken, and a lookup's read in the cycle after its
 read data, so a write always comes before the read of any later lookup. An
-operation that needs a queue entry of ``stc_axi`` waits while that queue is
-full.
+operation that can need an entry of an ``stc_axi`` queue reserves it when it
+is taken, and waits to be taken while no entry is free, counting the entries
+reserved by operations still in the unit. A lookup's reserved read entry is
+released unused when the tile is uniform. Depth operations reserve their
+entry of the depth response queue in the same way.
 
 In the virus run every request is one operation, a lookup with an evict line
 or alone, so the unit takes one request in two cycles from the four banks,
@@ -926,9 +945,13 @@ Reads are issued in order, and the two R beats of each go out on
 ``fill_data`` with ``fill_valid`` to the bank at the head of a 32-entry
 queue of bank numbers, because ID 0 keeps read data in order. The unit holds
 two fill credits for each bank (section 5.3), spends one on the first beat of
-a read and gets it back on the bank's ``fill_credit``. ``axi_rready`` is high
-only while the bank at the head of the queue has a credit or the head read's
-first beat has been taken, and is driven from a register. Every AXI input
+a read and gets it back on the bank's ``fill_credit``. ``axi_rready`` is
+driven from a register whose next value is computed from the R handshake of
+the current cycle. It stays high while the open read has a beat to come after
+this cycle, and otherwise goes high only if the bank of the next read in the
+queue has a credit after this cycle's spend and return. Each read's first
+beat is therefore taken only with a credit, and back-to-back reads for
+different banks pass without an idle cycle. Every AXI input
 reaches only the data inputs of registers with ungated clocks, and none
 reaches a clock-gate enable. The last beat of a read is registered before
 the read pointer counts it, and the fill data register loads in every cycle
@@ -1014,7 +1037,7 @@ bank to return       reorder buffer           64 a     entry reserved at
                                               port     acceptance
 ``rspN``             ``stc_return`` output    2 a      ``rspN_ready``
                      register and spare       port
-table request        bank request queue, then 2, then  valid/ready
+table request        bank miss queue, then    8, then  valid/ready
                      ``stc_utt`` link queue   2 a bank
 table answer         bank miss queue          8        the bank sends at most
                                                        8 misses
@@ -1028,7 +1051,9 @@ and 3                then the W buffer        then 3
                                               beats
 AXI writes           ``stc_axi`` write queue  32       the table unit waits
 AXI reads            ``stc_axi`` read queue   32       the table unit waits
-depth response       depth response queue     unit's   ``dep_req_ready``
+depth response       depth response queue     2        entries reserved when
+                                                       taken, then
+                                                       ``dep_req_ready``
 ==================== ======================== ======== ======================
 
 6.9 Ring
@@ -1096,16 +1121,18 @@ one bank, lines that must be read, writing      0.5             0.4
 one bank, lines that must be read, no writes    1               0.5
 stream on one tile                              1               0.5
 peak, each port on two banks, one tile each     2               2
-virus, every tile a miss, section 5.4           2               2
+virus, every tile a miss, section 5.4           2               1.78
 =============================================== =============== ============
 
 Peak is two blocks, 32 pixels, per cycle. The peak run must reach at least
 1.98 blocks per cycle (``bench_peak_blocks_per_cycle``). The virus run, in
 which every tile misses, must reach at least 1.9 blocks and 1.9 AXI beats
 per cycle (``bench_virus_blocks_per_cycle`` and
-``bench_axi_beats_per_cycle``, R and W beats together). With 8 lanes a bank
-takes the four blocks of a tile in eight cycles and has no cycle to spare at
-that rate. The bench figures of the blocking miss that these rules replace
+``bench_axi_beats_per_cycle``, R and W beats together). Both are measured
+over a window that begins once every bank has evicted a dirty line, since
+the misses that fill an empty cache evict nothing, and ends with the last
+block accepted. With 8 lanes a bank takes at least nine cycles for the four
+blocks of a tile (section 5.4), so the goals hold only with 16 lanes. The bench figures of the blocking miss that these rules replace
 were 1.0 blocks per cycle in ``test=stream``, 2.0 in ``test=peak``, and
 0.769 blocks and 0.163 AXI beats per cycle in ``test=virus``, in the
 sign-off runs 2026-12-25-bank-route-9 and 2026-12-25-top-route-4.
@@ -1696,14 +1723,10 @@ Segamat-STC reference models, sections 2 to 5.
 13.3 RTL status
 ---------------
 
-The RTL is frozen. The last change was to the AXI unit, so that no AXI
-input reaches a clock-gate enable (Segamat-STC design review, T3), and the
-bench, coverage and mutants passed on it. Both levels pass sign-off in
-runs 2026-12-25-bank-route-9 and 2026-12-25-top-route-4. The misses that
-remain, flat timing into the banks and the top's aspect ratio (Segamat-STC
-design review, T9 and T1), lie in the timing views and the floorplan and
-call for no RTL change, and the blocking miss is kept (section 12.5). From
-the freeze on, an RTL change needs a reason from a report, a review or a
-failing test, named in its commit. The benches cover 99.6% of the lines and
-99.2% of the branches of the bank's RTL, and 99.55% and 98.99% of the whole
-design's, against 90%, and CI runs the coverage check.
+The RTL was frozen after the first full pass, with a blocking miss (runs
+2026-12-25-bank-route-9 and 2026-12-25-top-route-4). The freeze is lifted
+for misses under traffic (sections 5.3, 5.4, 6.4 to 6.6 and 12.5), which
+the Segamat-STC design review, S5 and V1 to V8, gives as the reason. The RTL
+is frozen again once the bench, coverage and mutants pass on the new RTL,
+and this section then names the commit and the synthesized cell counts of
+both levels.
