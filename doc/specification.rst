@@ -449,12 +449,18 @@ C     plane read data registered as a whole line and as the block's quadrant,
 D     forward mux, ``LANES`` test-and-operate lanes, merge, quadrant of the
       merged line registered for the block in C
 E     line, pass mask and ``out_*`` registers, planes written under the
-      write mask
+      write mask, except those that the next block on the line writes too
 F     copy of every line that was in E
 ===== ========================================================================
 
 A block writes plane ``k`` when ``wmask[k]`` is 1 and any of its pixels is
-covered. Such a block sets the dirty bit of a clean line.
+covered. Such a block sets the dirty bit of a clean line. Its write-back of
+plane ``k`` from E is left out when the next block to reach E is on the same
+line and writes plane ``k`` too, because that block's merged line already
+holds the result and is written after it. The choice is registered as the
+block leaves D, from the line and write mask of the block then in C, which
+is the next to reach E since C to E never stall. Blocks on one tile that leave
+P back to back therefore write their planes once, from the last of them.
 
 The lanes never take a quadrant select in the loop through E. They read the
 quadrant of the block in D from three registers loaded one cycle earlier:
@@ -484,8 +490,8 @@ one-cycle loop that limits the clock.
 ============================ =================================================
 Case                         Rule
 ============================ =================================================
-block on a line in flight    No plane read is issued. In P the block's line is
-                             compared with the lines in C and D. Two cycles
+block on a line in flight    No plane read is issued. In P the block's tile is
+                             compared with the tiles in C and D. Two cycles
                              later, in D, the registered result selects the
                              line in E if the block that was in C matched,
                              else the line in F if the block that was in D
@@ -550,17 +556,19 @@ blocks behind it, so several fills and evictions are outstanding at once.
 Blocks leave P in the order in which they arrived, so a block never overtakes
 an older block of its bank, and blocks on one tile are served in order.
 
-Each line has the states below, held in flip-flops beside the tag SRAM.
+Each line has the states below. The users are found by comparing the line
+with the looked-up blocks in the FIFO and the blocks in C to E, the filling
+state from the miss queue, and the table flag is held in one flip-flop a
+line.
 
 ============== ==============================================================
 State          Meaning
 ============== ==============================================================
-users          looked-up blocks on the line that have not left E, counted up
-               in B and down as a block leaves E (0 to 36)
+users          looked-up blocks on the line that have not left E
 filling        set by the allocation, cleared in the cycle in which the fill
                is written
 table flag     the tile's uniform flag as the table answered at the fill,
-               kept until the line is allocated again
+               kept until the line's next fill is written
 ============== ==============================================================
 
 A way is in use while its line has users or is filling. After a miss, B
@@ -573,7 +581,10 @@ for or writing, so the hold always ends.
 
 When B allocates, the line is marked filling, its users count starts at
 one, and the miss enters the bank's eight-entry miss queue, which holds the
-fields of its request and, later, its answer. A valid dirty victim is read
+fields of its request and, later, its answer. The victim's tile and dirty
+bit are copied into the entry at the allocation, which overwrites them in the
+tag word before the victim is read. Its table flag stays in place until the
+line's next fill is written, which comes after the victim's request. A valid dirty victim is read
 into a free eviction buffer, and all 64 pixels are compared. The request at
 the head of the unsent entries leaves on the table link once its victim has
 been read and compared, so requests leave in allocation order. Its fields
@@ -687,7 +698,8 @@ The ports of the plane and tag SRAMs are counted below for one missing tile
 of the virus run of section 13.1, in which each tile takes four
 full-coverage blocks, one for each quadrant, all writing. The four blocks
 arrive within eight cycles, before the line is filled, so they leave P back
-to back and only the first one reads its line.
+to back, only the first one reads its line, and only the last one writes it
+back (section 5.1).
 
 =============================================== ========== ==========
 Access for one missing tile                     Plane port Tag port
@@ -697,17 +709,20 @@ allocation tag write, dirty set with it                    1
 victim read                                     1
 fill write                                      1
 plane read of the first block                   1
-write-backs from E, one for each block          4
-total, against 8 cycles                         7          5
+write-back from E of the last block             1
+total, against 8 cycles                         4          5
 =============================================== ========== ==========
 
 A bank therefore sustains one missing tile every eight cycles in that
-pattern, with one plane port cycle and three tag port cycles to spare. The
-read that A could not issue in the cycle of the tag write is issued in the
-next cycle and is counted among the four. With 8 lanes P passes a block every
-two cycles, the next tile's first read meets the last write-back of the tile
-before, and a tile takes at least nine cycles, so a bank then sustains at
-most 4/9 blocks per cycle in this pattern.
+pattern, with four plane port cycles and three tag port cycles to spare.
+The read that A could not issue in the cycle of the tag write is issued in
+the next cycle and is counted among the four. Without the combined
+write-backs the plane port would need seven cycles a tile, and the P cycles
+lost to the fill write and the victim read behind four write-backs in a row
+would stretch a tile to nine cycles. With 8 lanes P passes a block every two
+cycles, so the four blocks of a tile take all eight cycles, and a fill write
+or victim read that meets a tile's first read costs it a cycle. A bank then
+sustains between 4/9 and 1/2 blocks per cycle in this pattern.
 
 5.5 Bank commands
 -----------------
@@ -900,7 +915,9 @@ parallel, and a write takes its macro's port for that cycle. An operation
 waits while an older operation that has not yet written holds the same word,
 so each word sees its operations in the order in which they were taken, and
 a depth write and an eviction update on one word both take effect, each on
-its own fields. A write to the L2 is queued at ``stc_axi`` in the cycle in
+its own fields. The table flush and clear walks wait on a word in the same
+way, since an empty link does not mean that its last operation has written.
+A write to the L2 is queued at ``stc_axi`` in the cycle in
 which its operation is taken, and a lookup's read in the cycle after its
 read data, so a write always comes before the read of any later lookup. An
 operation that can need an entry of an ``stc_axi`` queue reserves it when it
@@ -1056,6 +1073,13 @@ depth response       depth response queue     2        entries reserved when
                                                        ``dep_req_ready``
 ==================== ======================== ======== ======================
 
+These depths set what is seen at the ports when a far side is held. A port
+whose blocks all go to one bank whose lines are not ready takes 34 blocks
+before ``reqN_ready`` falls, 32 for the credits and 2 in its skid buffer.
+With ``axi_wready`` held low, a bank takes three line evictions before its
+lookups stop, two in its eviction buffers and one in the W buffer, and banks
+0 and 1 take four, with one more in the eviction slice.
+
 6.9 Ring
 --------
 
@@ -1121,7 +1145,7 @@ one bank, lines that must be read, writing      0.5             0.4
 one bank, lines that must be read, no writes    1               0.5
 stream on one tile                              1               0.5
 peak, each port on two banks, one tile each     2               2
-virus, every tile a miss, section 5.4           2               1.78
+virus, every tile a miss, section 5.4           2               1.78 to 2
 =============================================== =============== ============
 
 Peak is two blocks, 32 pixels, per cycle. The peak run must reach at least
@@ -1129,10 +1153,10 @@ Peak is two blocks, 32 pixels, per cycle. The peak run must reach at least
 which every tile misses, must reach at least 1.9 blocks and 1.9 AXI beats
 per cycle (``bench_virus_blocks_per_cycle`` and
 ``bench_axi_beats_per_cycle``, R and W beats together). Both are measured
-over a window that begins once every bank has evicted a dirty line, since
-the misses that fill an empty cache evict nothing, and ends with the last
-block accepted. With 8 lanes a bank takes at least nine cycles for the four
-blocks of a tile (section 5.4), so the goals hold only with 16 lanes. The bench figures of the blocking miss that these rules replace
+over a window that begins once every bank has sent a write on AW, since the
+misses that fill an empty cache evict nothing, and ends with the last block
+accepted. With 8 lanes a bank can take nine cycles for the four blocks
+of a tile (section 5.4), so the goals are held only with 16 lanes. The bench figures of the blocking miss that these rules replace
 were 1.0 blocks per cycle in ``test=stream``, 2.0 in ``test=peak``, and
 0.769 blocks and 0.163 AXI beats per cycle in ``test=virus``, in the
 sign-off runs 2026-12-25-bank-route-9 and 2026-12-25-top-route-4.
@@ -1585,8 +1609,11 @@ read beat and one write beat a cycle.
 
 That rate is held for an L2 read latency of up to 32 cycles from the AR
 handshake to the first R beat and a write response within 32 cycles of the
-last W beat. The L2 model of the virus run answers within that bound and
-never holds ``axi_awready``, ``axi_wready`` or ``axi_arready`` low. At a
+last W beat. The L2 model of the virus run draws each read's latency from 8
+to 32 cycles and never holds ``axi_awready``, ``axi_wready`` or
+``axi_arready`` low. Since R returns data in order at one beat a cycle, a
+read can also wait behind the beats of earlier reads, so the first beats in
+that run come 28 to 33 cycles after their AR handshakes. At a
 longer read latency ``L`` the reorder buffers bound each port to about
 64 / (``L`` + 31) blocks per cycle, and the rate falls in proportion.
 
@@ -1618,31 +1645,47 @@ Run or model               Content                                          Cove
                            writing blocks, a block forwarded from F behind
                            a block that does not write
 ``test=peak``              each port over two banks with one tile in each   R12
-``test=virus``             full-coverage blocks on both ports every cycle   R2, S5
-                           in all banks, increment-wrap and invert
-                           alternating, AXI at full rate, activity for
-                           power, AXI rate printed
+``test=virus``             every tile a miss, in visits of four             R2, S5,
+                           full-coverage blocks, one per quadrant, on both  V7
+                           ports in all banks, one missing tile every eight
+                           cycles in each bank, increment-wrap and invert
+                           alternating, every victim dirty and not
+                           uniform, L2 model at full rate with a read
+                           latency of 8 to 32 cycles, activity for power,
+                           block and AXI rates over the window of section
+                           7.2
 ``test=miss``              misses, evictions and uniform tiles with AW      R1, R8,
-                           back-pressure, an evicted tile requested again,  P6, M5
-                           a write to a clean line then a miss in its set,
-                           two writes to clean lines of one set back to
-                           back then a miss that evicts the first, a miss
+                           back-pressure, an evicted tile requested again,  P6, M5,
+                           a write to a clean line then at once a miss in   V1, V2,
+                           its set, which skips the written line, a miss    V4, V5
                            then blocks in its set and on the victim's
                            tile, fills at the L2 model's shortest read
-                           latency
+                           latency; each queue of section 6.8 at full and
+                           at empty: the miss queue, the AXI read queue
+                           with AR held, the AXI write queue and the table
+                           links with B held, the bank input queue behind
+                           one fill, the eviction buffers with W held, the
+                           fill buffers behind reads back to back for one
+                           bank while its E stage writes, and a reorder
+                           buffer full of misses; uniform victims with W
+                           held, every way of a set in use, a miss on a
+                           tile whose eviction waits on W or on B
 ``test=depth``             depth reads and writes with eviction updates on  S4
                            the same words, after clear and reset
 ``test=ring``              configuration writes, flush with a base change,  R10, S1,
-                           clear then flush, BIST, a ring reset during each S2
-                           command
+                           clear then flush, BIST, a ring reset during each S2, V2
+                           command, flush, BIST and clear each written
+                           while fills and evictions are outstanding
 ``test=reset``             each reset alone and both together at the        R7, R10,
                            minimum length, from a random start, in          R11, S3
                            mid-traffic, in each cycle of a crossing and of
                            the command handshake, after odd and even
                            numbers of ring writes and after a clear, fills
                            and an open write burst with the L2 model reset
-                           by ``rst_n``, an access in the first cycle after
-                           each reset ends
+                           by ``rst_n``, each reset alone and both together
+                           with fills and evictions outstanding in every
+                           bank, an access in the first cycle after each
+                           reset ends
 macro model test           short write and read pattern on each macro       R3
                            model, seen to fail on an OR-write model
 lane four-state check      ``stc_pixel_lane`` in Icarus with the inputs of  lane

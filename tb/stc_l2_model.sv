@@ -25,11 +25,13 @@ module stc_l2_model (
   output logic [1:0]   axi_rresp
 );
 
+  import stc_pkg::*;
   import stc_tb_pkg::*;
 
   typedef struct {
     logic [33:0] line;
     line_t       data;
+    longint      issued;
     longint      due;
     logic [1:0]  resp;
   } transfer_t;
@@ -87,6 +89,54 @@ module stc_l2_model (
     return offset < TILES;
   endfunction
 
+  function automatic int tile_of(logic [33:0] line);
+    logic [33:0] offset;
+    offset = line - core_line_base();
+    return offset[13:0];
+  endfunction
+
+  // Reads open at the port against the limits of misses under traffic: a
+  // bank fills at most its outstanding misses, one line per way of a set
+  // and one read per tile
+  function automatic void read_limits(logic [33:0] line);
+    int tile;
+    int bank_reads;
+    int set_reads;
+    tile       = tile_of(line);
+    bank_reads = 1;
+    set_reads  = 1;
+    foreach (r_queue[k]) begin
+      if (r_queue[k].line == line) begin
+        fail($sformatf("second read of tile %0d while its first is open", tile));
+      end
+      if (tile_of(r_queue[k].line) % BANKS == tile % BANKS) begin
+        bank_reads++;
+        if (set_of(tile_of(r_queue[k].line)) == set_of(tile)) begin
+          set_reads++;
+        end
+      end
+    end
+    if (r_queue.size() + 1 > AXI_READS_MAX) begin
+      fail($sformatf("%0d reads open at the AXI port", r_queue.size() + 1));
+    end
+    if (bank_reads > BANK_MISSES_MAX) begin
+      fail($sformatf("%0d reads open for bank %0d", bank_reads, tile % BANKS));
+    end
+    if (set_reads > WAYS) begin
+      fail($sformatf("%0d reads open for set %0d of bank %0d", set_reads, (tile / BANKS) % SETS,
+                     tile % BANKS));
+    end
+    if (r_queue.size() + 1 > l2_reads_peak) begin
+      l2_reads_peak = r_queue.size() + 1;
+    end
+    if (bank_reads > l2_bank_reads_peak[tile % BANKS]) begin
+      l2_bank_reads_peak[tile % BANKS] = bank_reads;
+    end
+    if (set_reads > l2_set_reads_peak) begin
+      l2_set_reads_peak = set_reads;
+    end
+  endfunction
+
   // ==========================================================================
   // Channels
   // ==========================================================================
@@ -138,6 +188,10 @@ module stc_l2_model (
       if (axi_awvalid && axi_awready) begin
         line = axi_awaddr;
         aw_queue.push_back(line);
+        l2_aw_count++;
+        if (in_surface(line) && l2_first_write[tile_of(line) % BANKS] < 0) begin
+          l2_first_write[tile_of(line) % BANKS] = cycle;
+        end
         writes_waiting[line] = writes_waiting.exists(line) ? writes_waiting[line] + 1 : 1;
       end
 
@@ -202,11 +256,15 @@ module stc_l2_model (
         end
         if (!in_surface(line)) begin
           fail($sformatf("read address %010h outside the surface", {line, 6'd0}));
+        end else begin
+          read_limits(line);
         end
-        t.line = line;
-        t.data = l2_line(line);
-        t.due  = due_after(l2_read_latency_min, l2_read_latency_max);
-        t.resp = 2'd0;
+        // The beat is offered from the next edge, so the due cycle is one early
+        t.line   = line;
+        t.data   = l2_line(line);
+        t.issued = cycle;
+        t.due    = due_after(l2_read_latency_min - 1, l2_read_latency_max - 1);
+        t.resp   = 2'd0;
         if (l2_bad_rresp > 0) begin
           t.resp = 2'd2;
           l2_bad_rresp--;
@@ -216,19 +274,34 @@ module stc_l2_model (
         r_queue.push_back(t);
       end
 
-      // Read data, two beats a burst
+      // Read data, two beats a burst; R may wait between bursts only
+      if (axi_rvalid && !axi_rready) begin
+        if (r_beat == 1) begin
+          fail("axi_rready low within a read burst");
+        end
+        l2_rready_gaps++;
+      end
       if (axi_rvalid && axi_rready) begin
         l2_read_beats++;
         if (r_beat == 0) begin
+          read_latency_record(cycle - r_queue[0].issued);
           r_beat = 1;
         end else begin
           r_beat = 0;
+          l2_line_fills[r_queue[0].line] = fills_of(r_queue[0].line) + 1;
           void'(r_queue.pop_front());
         end
       end
 
       l2_reads_open  = r_queue.size();
-      l2_writes_open = aw_queue.size() + w_queue.size() + b_queue.size();
+      l2_writes_open = aw_queue.size() + w_queue.size() + b_queue.size() +
+                       ((w_beat == 1 && aw_queue.size() == 0) ? 1 : 0);
+      if (l2_writes_open > AXI_WRITES_MAX) begin
+        fail($sformatf("%0d writes open at the AXI port", l2_writes_open));
+      end
+      if (l2_writes_open > l2_writes_peak) begin
+        l2_writes_peak = l2_writes_open;
+      end
 
       // Next outputs
       aw_ready_next = !l2_aw_stop && chance(l2_aw_ready_pct);

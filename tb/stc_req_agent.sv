@@ -54,6 +54,9 @@ module stc_req_agent (
       return 1'b0;
     end
     item = send_queue[port][0];
+    if (item.wait_victim && !victim_idle(item.block.tile, port)) begin
+      return 1'b0;
+    end
     mask = block_mask(item.block);
     if (!item.pair && claim_conflict(port, item.block.tile, mask, taken)) begin
       if (item.wait_free) begin

@@ -676,12 +676,13 @@ module stc_tb;
       return b;
     endfunction
 
-    task send(int port, block_t b, bit wait_free = 1'b0);
+    task send(int port, block_t b, bit wait_free = 1'b0, bit wait_victim = 1'b0);
       item_t item;
-      item.block      = b;
-      item.pair       = 1'b0;
-      item.wait_free  = wait_free;
-      item.case_check = 1'b0;
+      item.block       = b;
+      item.pair        = 1'b0;
+      item.wait_free   = wait_free;
+      item.wait_victim = wait_victim;
+      item.case_check  = 1'b0;
       item.case_pass  = '0;
       send_queue[port].push_back(item);
     endtask
@@ -907,7 +908,7 @@ module stc_tb;
       rsp_ready_pct = '{0, 100};
       offer_pct     = '{100, 100};
       base_accepted = accepted[0];
-      for (int i = 0; i < 40; i++) begin
+      for (int i = 0; i < OUTSTANDING_MAX + 8; i++) begin
         send(0, random_block(hot_tiles[below(hot_tiles.size())]));
       end
       for (int i = 0; i < 80; i++) begin
@@ -952,13 +953,14 @@ module stc_tb;
       for (int i = 0; i < count; i++) begin
         tile = fresh_tile();
         for (int port = 0; port < 2; port++) begin
-          item.block      = random_block(tile);
-          item.block.quad = 2'(i % 4);
+          item.block          = random_block(tile);
+          item.block.quad     = 2'(i % 4);
           item.block.coverage = 16'hFFFF;
-          item.block.wmask = 8'hFF;
-          item.pair       = 1'b1;
-          item.wait_free  = 1'b0;
-          item.case_check = 1'b0;
+          item.block.wmask    = 8'hFF;
+          item.pair           = 1'b1;
+          item.wait_free      = 1'b0;
+          item.wait_victim    = 1'b0;
+          item.case_check     = 1'b0;
           send_queue[port].push_back(item);
         end
       end
@@ -973,8 +975,8 @@ module stc_tb;
       l2_ar_ready_pct      = 80;
       l2_r_gap_pct         = 10;
       l2_b_ready_pct       = 80;
-      l2_read_latency_min  = 6;
-      l2_read_latency_max  = 40;
+      l2_read_latency_min  = 7;
+      l2_read_latency_max  = 41;
       l2_write_latency_min = 4;
       l2_write_latency_max = 30;
       offer_pct            = '{90, 85};
@@ -1128,99 +1130,167 @@ module stc_tb;
     // ==========================================================================
     // Run virus
     // ==========================================================================
-    // Full-coverage blocks alternate increment-wrap and invert on each quadrant,
-    // so every plane bit flips. Port 0 alternates between banks 0 and 1 and
-    // port 1 between banks 2 and 3, as in the peak run. Every sixteenth block
-    // of a port misses on a tile of a pool that the cache cannot hold, so the
-    // dirty victim is written and the tile read. With blocking misses, more
-    // frequent misses lower the block rate more than they raise the AXI rate.
+    // Every tile visit is four full-coverage blocks, one per quadrant, on a
+    // tile that misses. Port 0 visits banks 0, 1, 2, 3 in turn and port 1
+    // banks 2, 3, 0, 1, so at two blocks per cycle each bank takes one missing
+    // tile every eight cycles and the AXI port one R and one W beat per cycle.
+    // The ports keep to their own sets, 0 to 15 and 16 to 31, and each set
+    // cycles through eight tags, twice its ways, so every visit misses and
+    // every victim is dirty. Visits alternate increment-wrap and invert, and
+    // each tile alternates from one pass to the next. The window opens once
+    // every bank has written a dirty line to the L2 and closes with the last
+    // block accepted.
 
-    localparam int VIRUS_BLOCKS     = 7000;
-    localparam int VIRUS_MISS_EVERY = 16;
-    localparam int VIRUS_WINDOW     = 5000;
+    localparam int VIRUS_TAGS      = 8;
+    localparam int VIRUS_POOL      = 16 * VIRUS_TAGS;
+    localparam int VIRUS_BLOCKS    = 5120;
+    localparam int VIRUS_WINDOW    = 2000;
+    localparam int VIRUS_READ_MIN  = 8;
+    localparam int VIRUS_READ_MAX  = 32;
 
-    int virus_steps [TILES];
+    int virus_pool [2][4][$];
 
-    function block_t virus_block(int tile);
-      block_t b;
-      int     step;
-      step = virus_steps[tile]++;
-      b    = make_block(tile, step % 4, 16'hFFFF, FUNC_ALWAYS, OP_KEEP, OP_KEEP,
-                        ((step / 4) % 2 == 0) ? OP_INCR_WRAP : OP_INVERT, 8'(rand32()), 8'hFF);
-      b.face = 1'b0;
-      return b;
-    endfunction
-
-    task test_virus();
-      int     pool [2][4][$];
-      int     pool_next [2][4];
-      int     bank;
-      int     tile;
-      longint start;
-      longint blocks;
-      longint beats;
-      real    block_rate;
-      real    beat_rate;
-
-      start_run();
-      foreach (virus_steps[t]) begin
-        virus_steps[t] = 0;
-      end
-      l2_read_latency_min  = 8;
-      l2_read_latency_max  = 12;
-      l2_write_latency_min = 4;
-      l2_write_latency_max = 8;
-      offer_pct            = '{100, 100};
-      rsp_ready_pct        = '{100, 100};
+    // Tiles whose L2 lines are not uniform, so that every eviction writes two
+    // beats. Increment-wrap and invert change every pixel alike and keep them so.
+    task virus_pools();
+      int    tile;
+      int    tag;
+      line_t now;
       for (int port = 0; port < 2; port++) begin
-        for (int b = 0; b < 4; b++) begin
-          pool_next[port][b] = 0;
-          for (int set = 1; set < 32; set++) begin
-            if ((set < 16) == (port == 0)) begin
-              for (int tag = 0; tag < 8; tag++) begin
-                pool[port][b].push_back(tile_at(b, set, tag + 64 * port));
+        for (int bank = 0; bank < 4; bank++) begin
+          virus_pool[port][bank].delete();
+        end
+      end
+      for (int port = 0; port < 2; port++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          for (int k = 0; k < 16; k++) begin
+            tag = 32 + 32 * port;
+            for (int found = 0; found < VIRUS_TAGS; tag++) begin
+              tile = tile_at(bank, 16 * port + k, tag);
+              now  = surface_read(tile);
+              if (!line_uniform(now)) begin
+                virus_pool[port][bank].push_back(tile);
+                found++;
               end
             end
           end
         end
       end
+    endtask
+
+    function int virus_tile(int port, int bank, int visit);
+      int set;
+      int round;
+      set   = visit % 16;
+      round = (visit / 16) % VIRUS_TAGS;
+      return virus_pool[port][bank][VIRUS_TAGS * set + round];
+    endfunction
+
+    task virus_visit(int port, int tile, bit invert);
+      block_t b;
+      for (int quad = 0; quad < 4; quad++) begin
+        b = make_block(tile, quad, 16'hFFFF, FUNC_ALWAYS, OP_KEEP, OP_KEEP,
+                       invert ? OP_INVERT : OP_INCR_WRAP, 8'(rand32()), 8'hFF);
+        send(port, b);
+      end
+    endtask
+
+    task test_virus();
+      int     bank;
+      int     visit;
+      longint total;
+      longint seen;
+      longint start;
+      longint finish;
+      longint blocks;
+      longint beats;
+      longint beats_end;
+      longint reads;
+      longint writes;
+      longint reads_end;
+      longint writes_end;
+      longint virus_accepted;
+      real    finish_ns;
+      real    block_rate;
+      real    beat_rate;
+
+      start_run();
+      l2_full_rate(VIRUS_READ_MIN, VIRUS_READ_MAX);
+      l2_plusargs();
+      offer_pct     = '{100, 100};
+      rsp_ready_pct = '{100, 100};
+      virus_pools();
       hot_tiles.delete();
       for (int b = 0; b < 4; b++) begin
         hot_tiles.push_back(tile_at(b, 0, 0));
-        hot_tiles.push_back(tile_at(b, 0, 64));
+        hot_tiles.push_back(tile_at(b, 0, 1));
       end
+      note($sformatf("virus: L2 read latency %0d to %0d cycles, no stall", l2_read_latency_min,
+                     l2_read_latency_max));
 
-      for (int i = 0; i < VIRUS_BLOCKS; i++) begin
+      predict_begin();
+      virus_accepted = accepted[0] + accepted[1];
+      total          = virus_accepted + 2 * VIRUS_BLOCKS;
+      l2_first_write_restart();
+      for (int n = 0; n < VIRUS_BLOCKS / 4; n++) begin
         for (int port = 0; port < 2; port++) begin
-          bank = 2 * port + i % 2;
-          if (i % VIRUS_MISS_EVERY == VIRUS_MISS_EVERY - 1) begin
-            tile = pool[port][bank][pool_next[port][bank]];
-            pool_next[port][bank] = (pool_next[port][bank] + 1) % pool[port][bank].size();
-          end else begin
-            tile = tile_at(bank, 0, 64 * port);
-          end
-          send(port, virus_block(tile));
+          bank  = (n + 2 * port) % 4;
+          visit = n / 4;
+          virus_visit(port, virus_tile(port, bank, visit),
+                      (visit + visit / VIRUS_POOL) % 2 == 1);
         end
       end
 
-      while (send_queue[0].size() > VIRUS_BLOCKS - 800) begin
+      // Window
+      while (!l2_every_bank_written() && accepted[0] + accepted[1] < total) begin
         @(posedge clk);
       end
       start  = cycle;
       blocks = accepted[0] + accepted[1];
-      beats  = l2_read_beats + l2_write_beats;
+      reads  = l2_read_beats;
+      writes = l2_write_beats;
+      read_latency_restart();
       $display("FIGURE virus_window_start_ns %0.1f", $realtime);
-      clk_wait(VIRUS_WINDOW);
-      $display("FIGURE virus_window_end_ns %0.1f", $realtime);
-      if (send_queue[0].size() == 0 || send_queue[1].size() == 0) begin
-        fail("virus window ran out of blocks");
+      seen       = blocks;
+      finish     = cycle;
+      finish_ns  = $realtime;
+      reads_end  = reads;
+      writes_end = writes;
+      while (accepted[0] + accepted[1] < total) begin
+        @(posedge clk);
+        if (accepted[0] + accepted[1] != seen) begin
+          seen       = accepted[0] + accepted[1];
+          finish     = cycle;
+          finish_ns  = $realtime;
+          reads_end  = l2_read_beats;
+          writes_end = l2_write_beats;
+        end
       end
-      block_rate = real'(accepted[0] + accepted[1] - blocks) / real'(cycle - start);
-      beat_rate  = real'(l2_read_beats + l2_write_beats - beats) / real'(cycle - start);
-      note($sformatf("virus: %0.3f blocks and %0.3f AXI beats per cycle", block_rate, beat_rate));
+      $display("FIGURE virus_window_end_ns %0.1f", finish_ns);
+      if (finish - start < VIRUS_WINDOW) begin
+        fail($sformatf("virus window of %0d cycles, expected at least %0d", finish - start,
+                       VIRUS_WINDOW));
+      end
+      block_rate = real'(seen - blocks) / real'(finish - start);
+      beat_rate  = real'(reads_end + writes_end - reads - writes) / real'(finish - start);
+      note($sformatf("virus: %0d cycles, %0.3f blocks and %0.3f AXI beats per cycle, %0d R and %0d W beats",
+                     finish - start, block_rate, beat_rate, reads_end - reads, writes_end - writes));
+      note($sformatf("virus: L2 reads answered %0d to %0d cycles after AR in the window",
+                     l2_latency_seen_min, l2_latency_seen_max));
       $display("FIGURE virus_blocks_per_cycle %0.3f", block_rate);
       $display("FIGURE axi_beats_per_cycle %0.3f", beat_rate);
-      drain();
+
+      // Every visit a miss, every victim written
+      predict_end("virus");
+      blocks = accepted[0] + accepted[1] - virus_accepted;
+      if (predicted_misses != blocks / 4) begin
+        fail($sformatf("virus: %0d of %0d visits missed", predicted_misses, blocks / 4));
+      end
+      if (predicted_uniform != 0) begin
+        fail($sformatf("virus: %0d victims were uniform", predicted_uniform));
+      end
+      note($sformatf("virus: %0d visits, %0d L2 reads, %0d L2 writes", blocks / 4, predicted_reads,
+                     predicted_writes));
       hit_probes(64);
       report_hits("virus", 1'b1);
       flush();
@@ -1254,7 +1324,9 @@ module stc_tb;
     endtask
 
     // Blocks of the reference model's case file on port 0, then a flush, with
-    // the write-back of every line held against the model's
+    // the write-back of every line held against the model's. The model takes
+    // the pointer's way as victim, so a block whose miss would find that way
+    // in use waits until it is free.
     task case_phase();
       logic [111:0] blocks [CASE_DEPTH];
       logic [527:0] writes [CASE_DEPTH];
@@ -1278,11 +1350,12 @@ module stc_tb;
       rsp_ready_pct = '{100, 100};
       count         = 0;
       for (int i = 0; i < CASE_DEPTH && blocks[i] != '1; i++) begin
-        item.block      = blocks[i][95:0];
-        item.pair       = 1'b0;
-        item.wait_free  = 1'b0;
-        item.case_check = 1'b1;
-        item.case_pass  = blocks[i][111:96];
+        item.block       = blocks[i][95:0];
+        item.pair        = 1'b0;
+        item.wait_free   = 1'b0;
+        item.wait_victim = 1'b1;
+        item.case_check  = 1'b1;
+        item.case_pass   = blocks[i][111:96];
         send_queue[0].push_back(item);
         count++;
       end
@@ -1318,8 +1391,10 @@ module stc_tb;
       note($sformatf("case file: %0d blocks, %0d lines written", count, expected.size()));
     endtask
 
-    // R1: a write to a clean line, then at once a miss in its set whose victim it is;
-    // a miss, then at once blocks on the victim's tile and on a tile still resident
+    // R1: a write to a clean line, then at once a miss in its set. The written
+    // line is in use, so the miss takes the next way, and the line is written
+    // back when a later miss evicts it. Then a miss, and at once blocks on
+    // the victim's tile and on a tile still resident.
     task r1_phase(int bank, int set);
       int t [8];
       for (int k = 0; k < 8; k++) begin
@@ -1333,24 +1408,31 @@ module stc_tb;
       send(0, dirty_block(t[0]));
       send(0, dirty_block(t[4]));
       drain();
+      if (!cache_resident(t[0]) || cache_resident(t[1])) begin
+        fail("R1: the write and the miss behind it were not accepted back to back");
+      end
+      if (writes_of(line_of(t[0])) != 0) begin
+        fail($sformatf("R1: the line of tile %0d was evicted while a block on it was in flight",
+                       t[0]));
+      end
+      for (int k = 5; k < 8; k++) begin
+        send(0, dirty_block(t[k]));
+      end
+      drain();
       if (writes_of(line_of(t[0])) != 1) begin
         fail($sformatf("R1: tile %0d, written to while clean and then evicted, was written back %0d times",
                        t[0], writes_of(line_of(t[0]))));
       end
-      send(0, dirty_block(t[1]));
-      drain();
-      send(0, dirty_block(t[5]));
-      send(0, dirty_block(t[1]));
-      send(0, dirty_block(t[3]));
-      send(0, dirty_block(t[6]));
-      send(0, dirty_block(t[5]));
-      send(0, clean_block(t[2]));
+      send(0, dirty_block(t[0]));
+      send(0, dirty_block(t[4]));
       send(0, dirty_block(t[7]));
-      send(0, dirty_block(t[3]));
+      send(0, dirty_block(t[5]));
       predict_end($sformatf("R1 bank %0d set %0d", bank, set));
     endtask
 
-    // A tile made uniform, evicted to the table, filled from it, made mixed and evicted again
+    // A tile made uniform, evicted to the table, filled from it, made mixed and
+    // evicted again. Each miss that the pointer sends to a way with blocks
+    // still outstanding waits for a drain.
     task uniform_phase(int bank, int set);
       int t [6];
       for (int k = 0; k < 6; k++) begin
@@ -1362,7 +1444,7 @@ module stc_tb;
                            8'h5A, 8'hFF));
       end
       for (int k = 1; k < 5; k++) begin
-        send(0, dirty_block(t[k]));
+        send(0, dirty_block(t[k]), 1'b0, 1'b1);
       end
       drain();
       if (writes_of(line_of(t[0])) != 0) begin
@@ -1379,7 +1461,7 @@ module stc_tb;
       end
       send(0, dirty_block(t[0]));
       for (int k = 1; k < 6; k++) begin
-        send(0, dirty_block(t[k]));
+        send(0, dirty_block(t[k]), 1'b0, 1'b1);
       end
       predict_end($sformatf("uniform tiles bank %0d set %0d", bank, set));
     endtask
@@ -1419,8 +1501,8 @@ module stc_tb;
       l2_ar_ready_pct      = 40;
       l2_r_gap_pct         = 30;
       l2_b_ready_pct       = 50;
-      l2_read_latency_min  = 20;
-      l2_read_latency_max  = 120;
+      l2_read_latency_min  = 21;
+      l2_read_latency_max  = 121;
       l2_write_latency_min = 10;
       l2_write_latency_max = 80;
       offer_pct            = '{80, 90};
@@ -1448,6 +1530,398 @@ module stc_tb;
       l2_aw_stop = 1'b0;
     endtask
 
+    // ==========================================================================
+    // Queues and collisions of misses under traffic
+    // ==========================================================================
+    // Each queue is filled by holding what drains it, at the L2 model or at
+    // the response ports, and its limit is read at the ports. Port 0 serves
+    // banks 0 and 1 and port 1 banks 2 and 3, so the bench's cache model
+    // knows the order of every set.
+
+    localparam int SPARE_TAGS    = 48;
+    localparam int MISS_OVERHEAD = 29;
+    localparam int HIT_LIMIT     = 12;
+
+    int spare_tag [SET_COUNT];
+
+    function int port_of(int bank);
+      return (bank < 2) ? 0 : 1;
+    endfunction
+
+    // A tile of the set that misses and whose L2 line is read and not uniform
+    function int miss_tile(int bank, int set);
+      int    index;
+      int    tile;
+      line_t now;
+      index = bank * SETS + set;
+      for (int k = 0; k < SPARE_TAGS; k++) begin
+        tile              = tile_at(bank, set, 48 + spare_tag[index]);
+        spare_tag[index] = (spare_tag[index] + 1) % SPARE_TAGS;
+        now               = surface_read(tile);
+        if (!cache_resident(tile) && !table_is_uniform(tile) && !line_uniform(now)) begin
+          return tile;
+        end
+      end
+      fail($sformatf("no tile of bank %0d set %0d is free to miss", bank, set));
+      return tile;
+    endfunction
+
+    function bit waiting_on(int port, int tile);
+      foreach (expect_queue[port][k]) begin
+        if (expect_queue[port][k].block.tile == tile) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Dirty lines that are not uniform in every way of the sets
+    task dirty_sets(int bank, int first, int last);
+      for (int set = first; set <= last; set++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          send(port_of(bank), dirty_block(miss_tile(bank, set)), 1'b0, 1'b1);
+        end
+      end
+      drain();
+    endtask
+
+    // A lone miss with an invalid victim returns within the round trip
+    task lone_miss(int bank, int latency);
+      int port;
+      port = port_of(bank);
+      drain();
+      send(port, clean_block(miss_tile(bank, 30)));
+      drain();
+      note($sformatf("lone miss in bank %0d: %0d cycles at L2 latency %0d", bank,
+                     response_latency[port], latency));
+      if (response_latency[port] > latency + MISS_OVERHEAD) begin
+        fail($sformatf("a lone miss in bank %0d took %0d cycles, more than %0d", bank,
+                       response_latency[port], latency + MISS_OVERHEAD));
+      end
+    endtask
+
+    // Eight misses outstanding in one bank, then in every bank, which fills
+    // the AXI read queue; with invalid victims nothing is evicted
+    task miss_queue_phase();
+      flush();
+      l2_full_rate(200, 200);
+      l2_peaks_restart();
+      predict_begin();
+      for (int k = 0; k < 12; k++) begin
+        send(0, clean_block(miss_tile(1, k)));
+      end
+      predict_end("twelve misses in bank 1");
+      if (l2_bank_reads_peak[1] != BANK_MISSES_MAX) begin
+        fail($sformatf("bank 1 had %0d fills open at most, expected %0d", l2_bank_reads_peak[1],
+                       BANK_MISSES_MAX));
+      end
+      l2_peaks_restart();
+      predict_begin();
+      for (int k = 0; k < 9; k++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          send(port_of(bank), clean_block(miss_tile(bank, 12 + k)));
+        end
+      end
+      predict_end("nine misses in every bank");
+      if (l2_reads_peak != AXI_READS_MAX) begin
+        fail($sformatf("%0d reads open at most with every bank full of misses, expected %0d",
+                       l2_reads_peak, AXI_READS_MAX));
+      end
+      lone_miss(2, 200);
+      l2_normal();
+      lone_miss(1, l2_read_latency_max);
+    endtask
+
+    // Blocks on one tile fill bank 0's input queue behind their fill, while
+    // port 1 goes on in banks 2 and 3; the tile is read once
+    task bank_queue_phase();
+      int     tile;
+      int     hot [2];
+      longint base [2];
+      l2_normal();
+      hot[0] = tile_at(2, 31, 2);
+      hot[1] = tile_at(3, 31, 2);
+      send(1, stream_block(hot[0]));
+      send(1, stream_block(hot[1]));
+      drain();
+      tile = miss_tile(0, 20);
+      l2_full_rate(400, 400);
+      base = '{accepted[0], accepted[1]};
+      for (int i = 0; i < BANK_QUEUE + SKID_DEPTH + 14; i++) begin
+        send(0, random_block(tile));
+      end
+      for (int i = 0; i < 200; i++) begin
+        send(1, stream_block(hot[i % 2]));
+      end
+      clk_wait(300);
+      if (accepted[0] - base[0] != BANK_QUEUE + SKID_DEPTH) begin
+        fail($sformatf("port 0 took %0d blocks for bank 0 while their fill was open, expected %0d",
+                       accepted[0] - base[0], BANK_QUEUE + SKID_DEPTH));
+      end
+      if (accepted[1] - base[1] != 200) begin
+        fail($sformatf("port 1 took %0d of 200 blocks while bank 0's queue was full",
+                       accepted[1] - base[1]));
+      end
+      drain();
+      if (reads_of(line_of(tile)) != 1) begin
+        fail($sformatf("tile %0d was read %0d times for blocks that waited on one fill", tile,
+                       reads_of(line_of(tile))));
+      end
+      l2_normal();
+      send(0, random_block(tile));
+      drain();
+      if (response_latency[0] > HIT_LIMIT) begin
+        fail($sformatf("a hit on an idle bank 0 took %0d cycles after its queue was full",
+                       response_latency[0]));
+      end
+    endtask
+
+    // With W held, misses on dirty victims stop once both eviction buffers
+    // are full. The three W entries take the first eviction's beats and one
+    // beat of the second, and the slice of banks 0 and 1 one more eviction,
+    // so a bank sends three line evictions, four for banks 0 and 1.
+    task eviction_buffer_phase(int bank);
+      int port;
+      int expected;
+      int aw_before;
+      int ar_before;
+      port     = port_of(bank);
+      expected = (bank < 2) ? 4 : 3;
+      l2_normal();
+      predict_begin();
+      dirty_sets(bank, 22, 29);
+      l2_w_ready_pct = 0;
+      aw_before      = l2_aw_count;
+      ar_before      = l2_reads;
+      for (int set = 22; set < 30; set++) begin
+        send(port, clean_block(miss_tile(bank, set)), 1'b0, 1'b1);
+      end
+      clk_wait(400);
+      if (l2_aw_count - aw_before != expected || l2_reads - ar_before != expected) begin
+        fail($sformatf("bank %0d sent %0d writes and %0d reads with W held, expected %0d each", bank,
+                       l2_aw_count - aw_before, l2_reads - ar_before, expected));
+      end
+      l2_w_ready_pct = 100;
+      predict_end($sformatf("eviction buffers of bank %0d", bank));
+    endtask
+
+    // V2: uniform victims free their eviction buffer after the compare, so
+    // misses on them go on while W is held
+    task uniform_eviction_phase(int bank);
+      int     port;
+      int     tile;
+      longint start;
+      port = port_of(bank);
+      l2_normal();
+      predict_begin();
+      for (int set = 16; set < 20; set++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          tile = miss_tile(bank, set);
+          for (int quad = 0; quad < 4; quad++) begin
+            send(port, make_block(tile, quad, 16'hFFFF, FUNC_ALWAYS, OP_REPLACE, OP_REPLACE,
+                                  OP_REPLACE, 8'(16 * set + w), 8'hFF), 1'b0, 1'b1);
+          end
+        end
+      end
+      drain();
+      l2_w_ready_pct = 0;
+      predicted_uniform = 0;
+      for (int round = 0; round < 2; round++) begin
+        for (int set = 16; set < 20; set++) begin
+          send(port, clean_block(miss_tile(bank, set)), 1'b0, 1'b1);
+        end
+      end
+      start = cycle;
+      while (send_queue[port].size() > 0 || outstanding(port) > 0) begin
+        @(posedge clk);
+        if (cycle - start > 3000) begin
+          fail($sformatf("V2: misses on uniform victims in bank %0d stopped while W was held", bank));
+          break;
+        end
+      end
+      if (predicted_uniform != 8) begin
+        fail($sformatf("V2: %0d uniform victims in bank %0d, expected 8", predicted_uniform, bank));
+      end
+      l2_w_ready_pct = 100;
+      predict_end($sformatf("uniform victims of bank %0d", bank));
+    endtask
+
+    // V1: a miss every two blocks gives one bank a line every two cycles
+    // while its E stage writes, so that its two fill buffers run full and R
+    // waits for a fill credit between reads
+    task fill_credit_phase(int bank);
+      int port;
+      int hot;
+      port = port_of(bank);
+      l2_full_rate(40, 40);
+      hot = miss_tile(bank, 31);
+      send(port, stream_block(hot));
+      drain();
+      l2_peaks_restart();
+      predict_begin();
+      for (int k = 0; k < 12; k++) begin
+        send(port, dirty_block(miss_tile(bank, 4 + k)), 1'b0, 1'b1);
+        send(port, stream_block(hot));
+      end
+      predict_end($sformatf("fills back to back in bank %0d", bank));
+      note($sformatf("fills of bank %0d: %0d open at most, R waited %0d cycles between reads", bank,
+                     l2_bank_reads_peak[bank], l2_rready_gaps));
+      if (l2_bank_reads_peak[bank] < 4) begin
+        fail($sformatf("V1: bank %0d had %0d fills open at most, too few to run its credits out",
+                       bank, l2_bank_reads_peak[bank]));
+      end
+      if (l2_rready_gaps == 0) begin
+        fail($sformatf("V1: R never waited for a fill credit of bank %0d", bank));
+      end
+      l2_normal();
+    endtask
+
+    // V5: with B held the AXI write queue fills, the table unit stops taking
+    // line evictions, and the banks' miss queues back up behind them
+    task write_queue_phase();
+      l2_normal();
+      predict_begin();
+      for (int bank = 0; bank < 4; bank++) begin
+        dirty_sets(bank, 8, 17);
+      end
+      l2_b_ready_pct = 0;
+      l2_peaks_restart();
+      for (int set = 8; set < 18; set++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          send(port_of(bank), clean_block(miss_tile(bank, set)), 1'b0, 1'b1);
+        end
+      end
+      clk_wait(600);
+      if (l2_writes_peak != AXI_WRITES_MAX) begin
+        fail($sformatf("%0d writes open at most with B held, expected %0d", l2_writes_peak,
+                       AXI_WRITES_MAX));
+      end
+      if (outstanding(0) + outstanding(1) == 0) begin
+        fail("V5: every block returned while the AXI write queue was full");
+      end
+      l2_b_ready_pct = 100;
+      predict_end("write queue with B held");
+    endtask
+
+    // V4: with AR held every bank queues its eight misses at the AXI unit
+    task read_queue_phase();
+      flush();
+      l2_full_rate(100, 100);
+      l2_ar_ready_pct = 0;
+      l2_peaks_restart();
+      predict_begin();
+      for (int k = 0; k < 10; k++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          send(port_of(bank), clean_block(miss_tile(bank, 20 + k)), 1'b0, 1'b1);
+        end
+      end
+      clk_wait(400);
+      if (l2_reads != l2_reads_before) begin
+        fail("reads issued while axi_arready was low");
+      end
+      l2_ar_ready_pct = 100;
+      predict_end("read queue with AR held");
+      if (l2_reads_peak != AXI_READS_MAX) begin
+        fail($sformatf("%0d reads open at most after AR was released, expected %0d", l2_reads_peak,
+                       AXI_READS_MAX));
+      end
+      l2_normal();
+    endtask
+
+    // Seven misses in one set: four fill its ways, and each later one waits in
+    // B until the oldest way is free again
+    task set_full_phase(int bank, int set);
+      int port;
+      port = port_of(bank);
+      l2_full_rate(150, 150);
+      l2_peaks_restart();
+      predict_begin();
+      for (int k = 0; k < 7; k++) begin
+        send(port, dirty_block(miss_tile(bank, set)));
+      end
+      predict_end($sformatf("every way of bank %0d set %0d in use", bank, set));
+      if (l2_set_reads_peak != WAYS) begin
+        fail($sformatf("%0d fills open at most in one set, expected %0d", l2_set_reads_peak, WAYS));
+      end
+      if (victims_waited != 3) begin
+        fail($sformatf("set full: %0d misses found every way in use, expected 3", victims_waited));
+      end
+      l2_normal();
+    endtask
+
+    // Reorder buffer of port 0 full of misses while port 1 goes on
+    task rob_miss_phase();
+      longint base [2];
+      longint start;
+      drain();
+      l2_full_rate(32, 32);
+      rsp_ready_pct = '{0, 100};
+      base          = '{accepted[0], accepted[1]};
+      for (int i = 0; i < OUTSTANDING_MAX + 16; i++) begin
+        send(0, clean_block(miss_tile(i % 2, 4 + (i / 2) % 24)));
+      end
+      for (int i = 0; i < 100; i++) begin
+        send(1, clean_block(miss_tile(2 + i % 2, 4 + (i / 2) % 24)));
+      end
+      start = cycle;
+      while (send_queue[1].size() > 0 || outstanding(1) > 0) begin
+        @(posedge clk);
+        if (cycle - start > 5000) begin
+          fail("port 1 stopped while port 0's reorder buffer was full of misses");
+          break;
+        end
+      end
+      clk_wait(200);
+      if (accepted[0] - base[0] != OUTSTANDING_MAX) begin
+        fail($sformatf("port 0 took %0d missing blocks with its responses held, expected %0d",
+                       accepted[0] - base[0], OUTSTANDING_MAX));
+      end
+      rsp_ready_pct = '{100, 100};
+      drain();
+      l2_normal();
+    endtask
+
+    // A miss on a tile whose eviction is outstanding: with W held its beats
+    // are still in the bank, behind two evictions that fill the W entries;
+    // with B held they have left and the write waits for its response. The
+    // read of the tile waits for that response either way.
+    task race_phase(int bank, int set, bit hold_b);
+      int t [6];
+      int u [6];
+      int port;
+      port = port_of(bank);
+      l2_normal();
+      predict_begin();
+      for (int k = 0; k < 6; k++) begin
+        t[k] = miss_tile(bank, set);
+        u[k] = miss_tile(bank, set + 1);
+      end
+      send(port, dirty_block(t[0]), 1'b0, 1'b1);
+      for (int k = 1; k < 4; k++) begin
+        send(port, clean_block(t[k]), 1'b0, 1'b1);
+      end
+      for (int k = 0; k < 4 && !hold_b; k++) begin
+        send(port, dirty_block(u[k]), 1'b0, 1'b1);
+      end
+      drain();
+      if (hold_b) begin
+        l2_b_ready_pct = 0;
+      end else begin
+        l2_w_ready_pct = 0;
+        send(port, clean_block(u[4]));
+        send(port, clean_block(u[5]));
+      end
+      send(port, clean_block(t[4]));
+      send(port, dirty_block(t[0]));
+      clk_wait(400);
+      if (!waiting_on(port, t[0])) begin
+        fail($sformatf("bank %0d: the miss on tile %0d returned while its eviction was held on %s",
+                       bank, t[0], hold_b ? "B" : "W"));
+      end
+      l2_normal();
+      predict_end($sformatf("miss on an evicted tile of bank %0d, %s held", bank, hold_b ? "B" : "W"));
+    endtask
+
     task test_miss();
       start_run();
       offer_pct     = '{100, 100};
@@ -1460,6 +1934,20 @@ module stc_tb;
       r8_phase(3, 11, 1'b0);
       r8_phase(0, 12, 1'b1);
       uniform_phase(1, 13);
+      race_phase(2, 14, 1'b0);
+      race_phase(3, 16, 1'b1);
+      miss_queue_phase();
+      bank_queue_phase();
+      eviction_buffer_phase(2);
+      eviction_buffer_phase(0);
+      uniform_eviction_phase(0);
+      uniform_eviction_phase(3);
+      fill_credit_phase(1);
+      fill_credit_phase(2);
+      write_queue_phase();
+      read_queue_phase();
+      set_full_phase(3, 9);
+      rob_miss_phase();
       miss_random_phase(2000);
       flush();
     endtask
@@ -1638,40 +2126,60 @@ module stc_tb;
       end
     endtask
 
-    // A clear written while misses wait in one bank behind slow L2 reads. The
-    // blocks accepted before it are answered from the old contents, and only
-    // then are the lines and the table cleared.
-    task clear_in_flight(int bank);
+    // A command written while misses in two banks wait on slow L2 reads and
+    // their dirty victims on slow write responses. The blocks are answered,
+    // every fill is written and every write has its response before the
+    // command ends.
+    task command_in_flight(int kind, int bank);
       logic [15:0] status;
+      string       what;
       line_t       now;
       int          tile;
-      int unsigned latency_min;
-      int unsigned latency_max;
+      int          banks [2];
+      longint      start;
+      what  = (kind == FLUSH) ? "flush" : (kind == CLEAR) ? "clear" : "BIST";
+      what  = {what, " with misses outstanding"};
+      banks = '{bank, (bank + 1) % 4};
       drain();
-      wait_not_busy("clear in flight");
-      latency_min         = l2_read_latency_min;
-      latency_max         = l2_read_latency_max;
-      l2_read_latency_min = 300;
-      l2_read_latency_max = 300;
+      wait_not_busy(what);
+      l2_normal();
+      foreach (banks[b]) begin
+        dirty_sets(banks[b], 8, 11);
+      end
+      l2_read_latency_min  = 301;
+      l2_read_latency_max  = 301;
+      l2_write_latency_min = 301;
+      l2_write_latency_max = 301;
       for (int k = 0; k < 4; k++) begin
-        for (int port = 0; port < 2; port++) begin
-          tile = tile_at((bank + port) % 4, 8 + k, 80 + k);
+        foreach (banks[b]) begin
+          tile = miss_tile(banks[b], 8 + k);
           now  = surface_read(tile);
-          send(port, make_block(tile, k, 16'hFFFF, FUNC_EQUAL, OP_KEEP, OP_KEEP, OP_INCR_WRAP,
-                                now[8*pixel_index(k, 0) +: 8], 8'hFF));
+          send(port_of(banks[b]), make_block(tile, k, 16'hFFFF, FUNC_EQUAL, OP_KEEP, OP_KEEP,
+                                             OP_INCR_WRAP, now[8*pixel_index(k, 0) +: 8], 8'hFF));
         end
       end
-      while (send_queue[0].size() != 0 || send_queue[1].size() != 0) begin
+      start = cycle;
+      while (!(l2_reads_open > 0 && l2_writes_open > 0)) begin
         @(posedge clk);
+        if (cycle - start > 2000) begin
+          fail($sformatf("%s: no fills and evictions were outstanding together", what));
+          break;
+        end
       end
-      command_start(CLEAR);
-      ring_write(0, 5, CLEAR);
-      if (outstanding(0) == 0 || outstanding(1) == 0) begin
-        fail("clear in flight: the blocks returned before the clear was written");
+      command_start(kind);
+      ring_write(0, 5, kind);
+      if (outstanding(0) + outstanding(1) == 0) begin
+        fail($sformatf("%s: the blocks returned before the command was written", what));
       end
-      command_poll("clear in flight", status);
-      l2_read_latency_min = latency_min;
-      l2_read_latency_max = latency_max;
+      command_poll(what, status);
+      if (l2_reads_open != 0 || l2_writes_open != 0) begin
+        fail($sformatf("%s ended with %0d reads and %0d writes open at the L2", what, l2_reads_open,
+                       l2_writes_open));
+      end
+      if (status[2] || (kind == BIST && (!status[3] || status[4]))) begin
+        fail($sformatf("STATUS %04h after %s", status, what));
+      end
+      l2_normal();
     endtask
 
     task test_ring();
@@ -1721,7 +2229,9 @@ module stc_tb;
       value_probe(0);
       flush();
       set_surface(SURFACE_BASE);
-      clear_in_flight(2);
+      command_in_flight(FLUSH, 0);
+      command_in_flight(BIST, 1);
+      command_in_flight(CLEAR, 2);
 
       // Clear with traffic offered throughout, then the cleared values
       mixed_phase(200, 50);
@@ -1885,8 +2395,8 @@ module stc_tb;
       // R11: core reset in an open write burst with fills outstanding
       note("R11: core reset in an open write burst with fills outstanding");
       l2_w_ready_pct      = 35;
-      l2_read_latency_min = 40;
-      l2_read_latency_max = 80;
+      l2_read_latency_min = 41;
+      l2_read_latency_max = 81;
       for (int k = 0; k < 2; k++) begin
         for (int i = 0; i < 250; i++) begin
           send(0, dirty_block(private_tiles[0][below(private_tiles[0].size())]));
@@ -1906,9 +2416,54 @@ module stc_tb;
         drain();
       end
       l2_w_ready_pct      = 70;
-      l2_read_latency_min = 6;
-      l2_read_latency_max = 12;
+      l2_read_latency_min = 7;
+      l2_read_latency_max = 13;
       base_probe();
+
+      // Each reset with fills and evictions outstanding in every bank
+      note("Each reset with fills and evictions outstanding");
+      l2_read_latency_min  = 20;
+      l2_read_latency_max  = 60;
+      l2_write_latency_min = 20;
+      l2_write_latency_max = 60;
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int i = 0; i < 300; i++) begin
+          send(0, dirty_block(private_tiles[0][below(private_tiles[0].size())]));
+          send(1, dirty_block(private_tiles[1][below(private_tiles[1].size())]));
+        end
+        start = cycle;
+        while (!(l2_reads_open >= 4 && l2_writes_open >= 2)) begin
+          @(posedge clk);
+          if (cycle - start > 30000) begin
+            fail("no fills and evictions were outstanding together");
+            break;
+          end
+        end
+        note($sformatf("reset %0d with %0d reads and %0d writes open at the L2", kind, l2_reads_open,
+                       l2_writes_open));
+        case (kind)
+          0: core_reset();
+          1: ring_reset();
+          default: begin
+            fork
+              core_reset();
+              ring_reset();
+            join
+          end
+        endcase
+        if (kind != 1) begin
+          wait_open("reset with misses outstanding");
+        end
+        drain();
+        traffic(100, 20);
+        drain();
+        base_probe();
+      end
+      l2_read_latency_min  = 7;
+      l2_read_latency_max  = 13;
+      l2_write_latency_min = 4;
+      l2_write_latency_max = 10;
+      restore_config();
 
       // R10: each reset after an odd and an even number of configuration writes
       note("R10: each reset after an odd and an even number of configuration writes");
@@ -2088,10 +2643,10 @@ module stc_tb;
       "stream": watchdog_limit = 100000;
       "peak":   watchdog_limit = 100000;
       "virus":  watchdog_limit = 150000;
-      "miss":   watchdog_limit = 300000;
+      "miss":   watchdog_limit = 500000;
       "depth":  watchdog_limit = 150000;
-      "ring":   watchdog_limit = 400000;
-      "reset":  watchdog_limit = 400000;
+      "ring":   watchdog_limit = 600000;
+      "reset":  watchdog_limit = 600000;
       default: begin
         fail($sformatf("unknown run %s", test));
         finish_run();

@@ -18,9 +18,16 @@ package stc_tb_pkg;
   localparam int BANKS            = 4;
   localparam int SET_COUNT        = BANKS * SETS;
   localparam int ERRORS_SHOWN     = 24;
-  localparam int OUTSTANDING_MAX  = 32;
+  localparam int OUTSTANDING_MAX  = 64;
   localparam int COMMAND_GAP      = 1000;
   localparam int COMMAND_CLOSE    = 250;
+
+  // Limits of misses under traffic, as the specification states them
+  localparam int AXI_READS_MAX    = 32;
+  localparam int AXI_WRITES_MAX   = 32;
+  localparam int BANK_MISSES_MAX  = 8;
+  localparam int BANK_QUEUE       = 32;
+  localparam int SKID_DEPTH       = 2;
 
   typedef logic [511:0] line_t;
 
@@ -45,6 +52,7 @@ package stc_tb_pkg;
     block_t      block;
     bit          pair;
     bit          wait_free;
+    bit          wait_victim;
     bit          case_check;
     logic [15:0] case_pass;
   } item_t;
@@ -327,22 +335,26 @@ package stc_tb_pkg;
 
   line_t       l2_memory [longint];
   int unsigned l2_line_reads [longint];
+  int unsigned l2_line_fills [longint];
   int unsigned l2_line_writes [longint];
   line_t       l2_write_log [longint][$];
   bit          l2_logging      = 1'b0;
   int unsigned l2_reads        = 0;
+  int unsigned l2_aw_count     = 0;
   int unsigned l2_writes       = 0;
   longint      l2_read_beats   = 0;
   longint      l2_write_beats  = 0;
 
-  // Back-pressure and latency of the L2 model
+  // Back-pressure and latency of the L2 model, set by each run. A read's
+  // latency runs from its AR handshake to its first R beat, and a later read
+  // waits for the beats of the reads ahead of it.
   int unsigned l2_aw_ready_pct = 100;
   int unsigned l2_w_ready_pct  = 100;
   int unsigned l2_ar_ready_pct = 100;
   int unsigned l2_r_gap_pct    = 0;
   int unsigned l2_b_ready_pct  = 100;
-  int unsigned l2_read_latency_min  = 6;
-  int unsigned l2_read_latency_max  = 12;
+  int unsigned l2_read_latency_min  = 7;
+  int unsigned l2_read_latency_max  = 13;
   int unsigned l2_write_latency_min = 4;
   int unsigned l2_write_latency_max = 10;
   bit          l2_aw_stop      = 1'b0;
@@ -353,6 +365,100 @@ package stc_tb_pkg;
   int unsigned l2_w_beats_open = 0;
   int unsigned l2_reads_open   = 0;
   int unsigned l2_writes_open  = 0;
+  int unsigned l2_latency_seen_min = 0;
+  int unsigned l2_latency_seen_max = 0;
+  longint      l2_latency_samples  = 0;
+
+  // Most transfers outstanding at once since the last restart
+  int unsigned l2_reads_peak       = 0;
+  int unsigned l2_writes_peak      = 0;
+  int unsigned l2_bank_reads_peak [4] = '{0, 0, 0, 0};
+  int unsigned l2_set_reads_peak   = 0;
+  longint      l2_rready_gaps      = 0;
+
+  // First write address seen for each bank since the last restart
+  longint      l2_first_write [4]  = '{-1, -1, -1, -1};
+
+  function automatic void l2_first_write_restart();
+    l2_first_write = '{-1, -1, -1, -1};
+  endfunction
+
+  function automatic bit l2_every_bank_written();
+    for (int bank = 0; bank < 4; bank++) begin
+      if (l2_first_write[bank] < 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void l2_peaks_restart();
+    l2_reads_peak      = 0;
+    l2_writes_peak     = 0;
+    l2_bank_reads_peak = '{0, 0, 0, 0};
+    l2_set_reads_peak  = 0;
+    l2_rready_gaps     = 0;
+  endfunction
+
+  function automatic void read_latency_record(longint latency);
+    if (l2_latency_samples == 0 || latency < l2_latency_seen_min) begin
+      l2_latency_seen_min = latency;
+    end
+    if (latency > l2_latency_seen_max) begin
+      l2_latency_seen_max = latency;
+    end
+    l2_latency_samples++;
+  endfunction
+
+  function automatic void read_latency_restart();
+    l2_latency_seen_min = 0;
+    l2_latency_seen_max = 0;
+    l2_latency_samples  = 0;
+  endfunction
+
+  // Settings of runs that do not set their own
+  function automatic void l2_normal();
+    l2_aw_ready_pct      = 100;
+    l2_w_ready_pct       = 100;
+    l2_ar_ready_pct      = 100;
+    l2_r_gap_pct         = 0;
+    l2_b_ready_pct       = 100;
+    l2_aw_stop           = 1'b0;
+    l2_read_latency_min  = 7;
+    l2_read_latency_max  = 13;
+    l2_write_latency_min = 4;
+    l2_write_latency_max = 10;
+  endfunction
+
+  // No stall on any channel: every ready high, B at once, R beats back to back
+  function automatic void l2_full_rate(int unsigned read_min, int unsigned read_max);
+    l2_aw_ready_pct      = 100;
+    l2_w_ready_pct       = 100;
+    l2_ar_ready_pct      = 100;
+    l2_r_gap_pct         = 0;
+    l2_b_ready_pct       = 100;
+    l2_aw_stop           = 1'b0;
+    l2_read_latency_min  = read_min;
+    l2_read_latency_max  = read_max;
+    l2_write_latency_min = 0;
+    l2_write_latency_max = 0;
+  endfunction
+
+  // Plusargs override the run's own L2 settings, for measurements by hand
+  function automatic void l2_plusargs();
+    int unsigned value;
+    if ($value$plusargs("l2_read_min=%d", value)) begin
+      l2_read_latency_min = value;
+    end
+    if ($value$plusargs("l2_read_max=%d", value)) begin
+      l2_read_latency_max = value;
+    end
+    if ($value$plusargs("l2_ready_pct=%d", value)) begin
+      l2_aw_ready_pct = value;
+      l2_w_ready_pct  = value;
+      l2_ar_ready_pct = value;
+    end
+  endfunction
 
   function automatic line_t l2_default(logic [33:0] line);
     line_t       value;
@@ -382,6 +488,10 @@ package stc_tb_pkg;
 
   function automatic int unsigned writes_of(logic [33:0] line);
     return l2_line_writes.exists(line) ? l2_line_writes[line] : 0;
+  endfunction
+
+  function automatic int unsigned fills_of(logic [33:0] line);
+    return l2_line_fills.exists(line) ? l2_line_fills[line] : 0;
   endfunction
 
   // ==========================================================================
@@ -429,32 +539,50 @@ package stc_tb_pkg;
   // ==========================================================================
   // Cache model
   // ==========================================================================
-  // Round-robin victims with a pointer that steps on every fill are a FIFO per
-  // set. Blocks of the two ports on one bank may reach it in either order, so
-  // a set that sees such a pair of different tiles, one of them a miss, loses
-  // its order, and loses its contents at the next eviction.
+  // Each set holds four ways and a pointer. A miss takes as victim the first
+  // way not in use in pointer order, and the pointer moves past it. A way is
+  // in use while blocks on its line wait or have not left E, which the ports
+  // show only in part: a way with no block outstanding is free, and one
+  // whose fill read has not ended at the L2, or whose tile had a block
+  // accepted in the cycle before on the same port with nothing else
+  // outstanding in the bank, is in use. Any other way with blocks outstanding
+  // leaves the choice open, and the set's contents become unknown. Blocks of
+  // the two ports on one bank may reach it in either order, so a set that
+  // sees such a pair of different tiles, one of them a miss, loses its order,
+  // and loses its contents at the next eviction.
 
-  int   cache_fifo [SET_COUNT][$];
+  localparam int EMPTY = -1;
+
+  int   cache_ways [SET_COUNT][WAYS];
+  int   cache_pointer [SET_COUNT];
   bit   cache_dirty [TILES];
   bit   set_order_unknown [SET_COUNT];
   bit   set_contents_unknown [SET_COUNT];
+  int   fill_mark [int];
   bit   prediction_valid = 1'b1;
-  int   predicted_reads  = 0;
-  int   predicted_writes = 0;
+  int   predicted_reads   = 0;
+  int   predicted_writes  = 0;
+  int   predicted_misses  = 0;
+  int   predicted_uniform = 0;
+  int   victims_waited    = 0;
 
   function automatic int set_of(int tile);
     return (tile % BANKS) * SETS + (tile / BANKS) % SETS;
   endfunction
 
-  function automatic bit cache_resident(int tile);
+  function automatic int cache_way(int tile);
     int index;
     index = set_of(tile);
-    foreach (cache_fifo[index][k]) begin
-      if (cache_fifo[index][k] == tile) begin
-        return 1'b1;
+    for (int w = 0; w < WAYS; w++) begin
+      if (cache_ways[index][w] == tile) begin
+        return w;
       end
     end
-    return 1'b0;
+    return EMPTY;
+  endfunction
+
+  function automatic bit cache_resident(int tile);
+    return cache_way(tile) != EMPTY;
   endfunction
 
   function automatic bit cache_known(int tile);
@@ -463,53 +591,23 @@ package stc_tb_pkg;
 
   function automatic void cache_invalidate();
     for (int s = 0; s < SET_COUNT; s++) begin
-      cache_fifo[s].delete();
+      for (int w = 0; w < WAYS; w++) begin
+        cache_ways[s][w] = EMPTY;
+      end
+      cache_pointer[s]        = 0;
       set_order_unknown[s]    = 1'b0;
       set_contents_unknown[s] = 1'b0;
     end
-  endfunction
-
-  // Returns 1 for a miss
-  function automatic bit cache_access(block_t b);
-    int  index;
-    int  victim;
-    bit  miss;
-    index = set_of(b.tile);
-    miss  = !cache_resident(b.tile);
-    if (miss) begin
-      if (set_order_unknown[index] && cache_fifo[index].size() >= WAYS) begin
-        set_contents_unknown[index] = 1'b1;
-      end
-      if (set_contents_unknown[index]) begin
-        prediction_valid = 1'b0;
-      end
-      if (cache_fifo[index].size() >= WAYS) begin
-        victim = cache_fifo[index].pop_front();
-        if (cache_dirty[victim]) begin
-          if (line_uniform(surface_read(victim))) begin
-            table_set(victim, 1'b1);
-          end else begin
-            table_set(victim, 1'b0);
-            predicted_writes++;
-          end
-        end
-      end
-      if (!table_is_uniform(b.tile)) begin
-        predicted_reads++;
-      end
-      cache_fifo[index].push_back(b.tile);
-      cache_dirty[b.tile] = 1'b0;
-    end
-    if (b.wmask != 8'd0 && b.coverage != 16'd0) begin
-      cache_dirty[b.tile] = 1'b1;
-    end
-    return miss;
+    fill_mark.delete();
   endfunction
 
   function automatic void prediction_start();
     prediction_valid = 1'b1;
-    predicted_reads  = 0;
-    predicted_writes = 0;
+    predicted_reads   = 0;
+    predicted_writes  = 0;
+    predicted_misses  = 0;
+    predicted_uniform = 0;
+    victims_waited    = 0;
   endfunction
 
   // ==========================================================================
@@ -597,6 +695,7 @@ package stc_tb_pkg;
   longint      answered [2]      = '{0, 0};
   longint      last_accept_cycle = 0;
   longint      rsp_ready_low_cycle [2] = '{0, 0};
+  longint      response_latency [2]    = '{0, 0};
   longint      first_accept_cycle [2]  = '{-1, -1};
   longint      last_port_accept_cycle [2] = '{0, 0};
   int unsigned pass_bits_seen    = 0;
@@ -638,6 +737,161 @@ package stc_tb_pkg;
         return;
       end
     end
+  endfunction
+
+  // ==========================================================================
+  // Victim choice
+  // ==========================================================================
+
+  localparam int WAY_FREE  = 0;
+  localparam int WAY_BUSY  = 1;
+  localparam int WAY_MAYBE = 2;
+
+  // Newest block outstanding on a tile, from either port; -1 if none
+  function automatic longint newest_on(int tile, output int port);
+    longint newest;
+    newest = -1;
+    port   = -1;
+    for (int p = 0; p < 2; p++) begin
+      foreach (expect_queue[p][k]) begin
+        if (expect_queue[p][k].block.tile == tile && expect_queue[p][k].accept_cycle >= newest) begin
+          newest = expect_queue[p][k].accept_cycle;
+          port   = p;
+        end
+      end
+    end
+    return newest;
+  endfunction
+
+  function automatic bit bank_holds_only(int bank, int tile);
+    for (int p = 0; p < 2; p++) begin
+      foreach (expect_queue[p][k]) begin
+        if (expect_queue[p][k].block.tile % BANKS == bank && expect_queue[p][k].block.tile != tile) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int way_state(int tile, int port);
+    int     newest_port;
+    longint newest;
+    if (tile == EMPTY) begin
+      return WAY_FREE;
+    end
+    newest = newest_on(tile, newest_port);
+    if (newest < 0) begin
+      return WAY_FREE;
+    end
+    if (fill_mark.exists(tile) && fills_of(core_line_base() + tile) == fill_mark[tile]) begin
+      return WAY_BUSY;
+    end
+    if (newest_port == port && newest == cycle - 1 && bank_holds_only(tile % BANKS, tile)) begin
+      return WAY_BUSY;
+    end
+    return WAY_MAYBE;
+  endfunction
+
+  // Way taken by a miss of the given port, or EMPTY when the ports cannot tell.
+  // With every way in use the miss waits in B, and the way whose newest block
+  // is oldest frees first, since fills and blocks leave in order.
+  function automatic int victim_way(int index, int port);
+    int     w;
+    int     state;
+    int     oldest_way;
+    longint oldest;
+    longint newest;
+    int     newest_port;
+    for (int k = 0; k < WAYS; k++) begin
+      w     = (cache_pointer[index] + k) % WAYS;
+      state = way_state(cache_ways[index][w], port);
+      if (state == WAY_FREE) begin
+        return w;
+      end
+      if (state == WAY_MAYBE) begin
+        return EMPTY;
+      end
+    end
+    oldest_way = EMPTY;
+    oldest     = cycle + 1;
+    for (int k = 0; k < WAYS; k++) begin
+      w      = (cache_pointer[index] + k) % WAYS;
+      newest = newest_on(cache_ways[index][w], newest_port);
+      if (newest_port != port) begin
+        return EMPTY;
+      end
+      if (newest < oldest) begin
+        oldest     = newest;
+        oldest_way = w;
+      end
+    end
+    victims_waited++;
+    return oldest_way;
+  endfunction
+
+  // A block that hits, or whose miss would take the pointer's way with no
+  // block outstanding on it, leaves the victim to the pointer as the
+  // reference model takes it
+  function automatic bit victim_idle(int tile, int port);
+    int index;
+    if (cache_resident(tile)) begin
+      return 1'b1;
+    end
+    index = set_of(tile);
+    return way_state(cache_ways[index][cache_pointer[index]], port) == WAY_FREE;
+  endfunction
+
+  // Returns 1 for a miss
+  function automatic bit cache_access(block_t b, int port);
+    int  index;
+    int  way;
+    int  victim;
+    bit  full;
+    bit  miss;
+    index = set_of(b.tile);
+    miss  = !cache_resident(b.tile);
+    if (miss) begin
+      full = 1'b1;
+      for (int w = 0; w < WAYS; w++) begin
+        full = full && cache_ways[index][w] != EMPTY;
+      end
+      if (set_order_unknown[index] && full) begin
+        set_contents_unknown[index] = 1'b1;
+      end
+      way = set_contents_unknown[index] ? EMPTY : victim_way(index, port);
+      if (way == EMPTY) begin
+        set_contents_unknown[index] = 1'b1;
+        prediction_valid            = 1'b0;
+        way                         = cache_pointer[index];
+      end
+      victim = cache_ways[index][way];
+      if (victim != EMPTY) begin
+        fill_mark.delete(victim);
+      end
+      if (victim != EMPTY && cache_dirty[victim]) begin
+        if (line_uniform(surface_read(victim))) begin
+          table_set(victim, 1'b1);
+          predicted_uniform++;
+        end else begin
+          table_set(victim, 1'b0);
+          predicted_writes++;
+        end
+      end
+      fill_mark.delete(b.tile);
+      if (!table_is_uniform(b.tile)) begin
+        predicted_reads++;
+        fill_mark[b.tile] = fills_of(core_line_base() + b.tile);
+      end
+      predicted_misses++;
+      cache_ways[index][way] = b.tile;
+      cache_pointer[index]   = (way + 1) % WAYS;
+      cache_dirty[b.tile]    = 1'b0;
+    end
+    if (b.wmask != 8'd0 && b.coverage != 16'd0) begin
+      cache_dirty[b.tile] = 1'b1;
+    end
+    return miss;
   endfunction
 
   function automatic bit bank_busy_other(int port, int bank);
@@ -764,7 +1018,7 @@ package stc_tb_pkg;
     e.pair         = item.pair;
     e.case_check   = item.case_check;
     e.case_pass    = item.case_pass;
-    e.miss         = cache_access(b);
+    e.miss         = cache_access(b, port);
     e.timed        = hit_class && !e.miss;
     order_check(port, b, e.miss);
 
@@ -798,6 +1052,7 @@ package stc_tb_pkg;
       return;
     end
     e = expect_queue[port].pop_front();
+    response_latency[port] = cycle - e.accept_cycle;
     if (data[23:16] != e.block.tag) begin
       fail($sformatf("port %0d response tag %02h, expected %02h (tile %0d)", port, data[23:16],
                      e.block.tag, e.block.tile));
