@@ -298,7 +298,7 @@ V6   minor    With 8 lanes a tile takes nine   The 8-lane rate, 4/9 blocks per  
               the design reaches 1.78 blocks   goals hold only with 16 lanes
               per cycle, not 2.                (5.4, 7.2).
 V7   minor    The virus window began with an   The window begins once every     ``test=virus``
-              empty cache, whose first 512     bank has evicted a dirty line
+              empty cache, whose first 512     bank has sent a write on AW
               misses evict nothing, so a short (7.2).
               run could not reach 1.9 AXI
               beats per cycle.
@@ -312,3 +312,29 @@ eviction and a later fill of its tile in every case, the order of the victim
 read between the last write-back and the fill, the hold of P while a fill or
 victim read waits, each queue when full apart from V2, V4 and V5, the
 commands, each reset, the table unit's order on one word and the W path.
+
+The combined write-backs of section 5.1, which the RTL brought in to hold the
+rate, and the line states as the RTL keeps them were reviewed in the same
+way and raised V9 to V12.
+
+==== ======== ================================ ================================ ======================
+No.  Severity Failing case                     Fix                              Covered by
+==== ======== ================================ ================================ ======================
+V9   serious  Counted by the write rule, the   One write enable per plane, set  ``test=virus`` rate;
+              blocks whose write-backs are     as the block leaves D, is what   Murphi pipeline model
+              left out still took the plane    takes the port and holds P, so a
+              port and held P, so a missing    block with every plane left out
+              tile took nine cycles and the    takes no cycle (5.1, 5.2, 5.3).
+              virus run 1.78 blocks a cycle.
+V10  serious  A block covering no pixel behind The next block counts as writing ``test=miss``, a block
+              a writing block on one tile      a plane only by the full write   covering no pixel
+              left the writer's planes out     rule, wmask and a covered pixel  behind a writing block
+              while writing nothing itself, so (5.1).                           on one tile
+              the result was lost.
+V11  minor    The users of a line were still   The missed block's FIFO entry    document
+              described as a counter with no   gives the line its user (5.3).
+              decrement.
+V12  minor    The dirty-bit row gave a reason  The reason names every block on  document
+              that a left-out write-back no    the line and the last write-back
+              longer supports.                 (5.2).
+==== ======== ================================ ================================ ======================

@@ -456,11 +456,14 @@ F     copy of every line that was in E
 A block writes plane ``k`` when ``wmask[k]`` is 1 and any of its pixels is
 covered. Such a block sets the dirty bit of a clean line. Its write-back of
 plane ``k`` from E is left out when the next block to reach E is on the same
-line and writes plane ``k`` too, because that block's merged line already
-holds the result and is written after it. The choice is registered as the
-block leaves D, from the line and write mask of the block then in C, which
-is the next to reach E since C to E never stall. Blocks on one tile that leave
-P back to back therefore write their planes once, from the last of them.
+line and writes plane ``k`` too by that same rule, because that block's
+merged line already holds the result and is written after it. One write
+enable per plane is registered as the block leaves D, from its own write
+rule and from the tile, write mask and coverage of the block then in C, which
+is the next to reach E since C to E never stall. Only those enables count as
+a write from E, for the plane port and for the hold of P. Blocks on one tile
+that leave P back to back therefore write their planes once, from the last
+of them, and a block whose every plane is left out takes no port cycle.
 
 The lanes never take a quadrant select in the loop through E. They read the
 quadrant of the block in D from three registers loaded one cycle earlier:
@@ -497,8 +500,8 @@ block on a line in flight    No plane read is issued. In P the block's tile is
                              else the line in F if the block that was in D
                              matched, else the block's own read data.
 read meets a write in E      The write has priority, and no read is issued.
-                             P holds for as long as E holds a block that
-                             writes, which is up to three cycles behind
+                             P holds for as long as a plane write enable of
+                             E is set, which is up to three cycles behind
                              blocks that write back to back. P compares again
                              in every cycle, reads in the first cycle in which
                              the port is free, and sees the written data.
@@ -509,8 +512,9 @@ line not ready               A block whose line is being filled waits in P
 dirty bit                    The first writing block that B finds on a clean
                              line writes the tag word that it compared, with
                              the dirty bit set, in the cycle after it leaves
-                             B. The line cannot be a victim until that block
-                             has left E, so it is never evicted before the
+                             B. The line cannot be a victim until every block
+                             on it has left E, the last of them writing its
+                             planes back, so it is never evicted before the
                              data that made it dirty are written.
 allocation                   A miss writes the tag word with the new tag,
                              valid, dirty if the block writes, and the
@@ -579,8 +583,8 @@ dirty and both eviction buffers are full, or the eight-entry miss queue is
 full. A way in use holds lines that blocks ahead of the one in B are waiting
 for or writing, so the hold always ends.
 
-When B allocates, the line is marked filling, its users count starts at
-one, and the miss enters the bank's eight-entry miss queue, which holds the
+When B allocates, the line is marked filling, the missed block's FIFO entry
+gives the line a user from then on, and the miss enters the bank's eight-entry miss queue, which holds the
 fields of its request and, later, its answer. The victim's tile and dirty
 bit are copied into the entry at the allocation, which overwrites them in the
 tag word before the victim is read. Its table flag stays in place until the
@@ -635,7 +639,7 @@ The plane port serves one access a cycle, in the order of priority below.
 ===== ========================= =============================================
 Order Access                    Condition
 ===== ========================= =============================================
-1     write-back from E         a block in E writes
+1     write-back from E         a plane write enable of E is set
 2     fill write                the head of the miss queue is ready
 3     victim read               B has allocated a valid dirty victim
 4     plane read from P         the block in P needs its line read
