@@ -744,8 +744,10 @@ Command         Work in the bank
                 is read into an eviction buffer and sent with an eviction part
                 alone (section 5.3), and the set's tag word is then cleared,
                 so each set is invalid as soon as the walk has passed it.
-                ``ctl_done`` follows the clear of the last set and the last
-                line eviction's beats.
+                ``ctl_done`` follows the clear of the last set, the send of
+                the last request and the last line eviction's beats, so that
+                the table flush walk starts only after every evict uniform
+                has set its flag.
 ``ctl_clear``   the tag sweep, so every line is invalid without write-back
 ``ctl_bist``    March C- over the bank's nine macros (section 11.2), then the
                 tag sweep. ``bist_fail`` holds the result until the next
