@@ -1,27 +1,45 @@
 -- ============================================================================
--- stc_pipeline.m      Bank pipeline, tag table and miss path by cycle
+-- stc_pipeline.m      Bank pipeline, tag table and misses by cycle
 -- ============================================================================
 
 const
-  TILES      : 3;
-  WAYS       : 2;
-  VALUES     : 3;
-  FIFO_DEPTH : 2;
+  TILES         : 3;
+  WAYS          : 2;
+  VALUES        : 2;
+  FIFO_DEPTH    : 2;
+  MISSES        : 2;
+  EVICT_BUFFERS : 2;
+  PORT_WAIT     : 3;
+
+  -- Rule switches, each true as specified
+  TAG_BYPASS         : true;
+  HOLD_P             : true;
+  VICTIM_NOT_IN_USE  : true;
+  PORT_BY_ENABLE     : true;
+  NEXT_WRITE_COVERED : true;
 
 type
   tile_t   : scalarset(TILES);
   way_t    : 0..WAYS-1;
   value_t  : 0..VALUES-1;
   count_t  : 0..FIFO_DEPTH;
-  slot_t   : 0..FIFO_DEPTH-1;
-  line_t   : value_t;
+  users_t  : 0..FIFO_DEPTH+3;
+  wait_t   : 0..PORT_WAIT+1;
   source_t : enum { OWN_READ, FROM_E, FROM_F };
-  miss_t   : enum { MISS_IDLE, MISS_DRAIN, MISS_FILL_WAIT, MISS_FILL_WRITE };
+  entry_state_t : enum { WAITING, IN_B, LOOKED_UP };
 
+  -- Value 0 stands for a line whose pixels are all equal
   block_t : record
     tile   : tile_t;
     writes : boolean;
+    wmask  : boolean;
     expect : value_t;
+  end;
+
+  entry_t : record
+    block : block_t;
+    state : entry_state_t;
+    way   : way_t;
   end;
 
   tag_t : record
@@ -35,76 +53,81 @@ type
     pointer : way_t;
   end;
 
+  line_state_t : record
+    users   : users_t;
+    filling : boolean;
+    flag    : boolean;
+  end;
+
+  miss_t : record
+    way         : way_t;
+    tile        : tile_t;
+    victim_read : boolean;
+    victim      : tile_t;
+    ready       : boolean;
+  end;
+
 var
-  -- Stage I, entries not yet looked up
-  fifo       : array [slot_t] of block_t;
+  -- Stage I, in arrival order, entries kept until their block leaves P
+  fifo       : array [0..FIFO_DEPTH-1] of entry_t;
   fifo_count : count_t;
 
-  -- Stage B copy of the block and its tag word
-  b_valid : boolean;
-  b_block : block_t;
-  b_word  : tag_word_t;
-
-  -- Deferred dirty bit
-  pending_valid : boolean;
-  pending_word  : tag_word_t;
+  -- Stage B tag word, and the tag write issued after a block left B
+  b_word      : tag_word_t;
+  write_valid : boolean;
+  write_word  : tag_word_t;
 
   -- Stage C
   c_valid  : boolean;
   c_block  : block_t;
   c_way    : way_t;
   c_source : source_t;
-  c_data   : line_t;
+  c_data   : value_t;
 
   -- Stage D
   d_valid  : boolean;
   d_block  : block_t;
   d_way    : way_t;
   d_source : source_t;
-  d_data   : line_t;
+  d_data   : value_t;
 
-  -- Stage E
-  e_valid : boolean;
-  e_block : block_t;
-  e_way   : way_t;
-  e_line  : line_t;
+  -- Stage E, with the plane write enable and the port it takes
+  e_valid  : boolean;
+  e_enable : boolean;
+  e_busy   : boolean;
+  e_way    : way_t;
+  e_line   : value_t;
 
-  -- Stage F
-  f_valid : boolean;
-  f_tile  : tile_t;
-  f_line  : line_t;
+  -- Stage F, kept only for the block in C that selects it
+  f_line : value_t;
 
-  -- Memories
+  -- Memories and line states
   tag_sram   : tag_word_t;
-  plane_sram : array [way_t] of line_t;
+  plane_sram : array [way_t] of value_t;
+  line       : array [way_t] of line_state_t;
 
-  -- Miss control
-  miss   : miss_t;
-  victim : way_t;
+  -- Miss queue, eviction buffers and port waits
+  miss        : array [0..MISSES-1] of miss_t;
+  miss_count  : 0..MISSES;
+  buffers     : 0..EVICT_BUFFERS;
+  fill_wait   : wait_t;
+  victim_wait : wait_t;
 
-  -- L2 behind the table and AXI units, and the sequential shadow
-  backing : array [tile_t] of line_t;
-  shadow  : array [tile_t] of line_t;
+  -- L2 and table behind the miss path, and the sequential shadow
+  backing : array [tile_t] of value_t;
+  uniform : array [tile_t] of boolean;
+  shadow  : array [tile_t] of value_t;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
 -- ----------------------------------------------------------------------------
 
-function occupancy() : count_t;
-begin
-  if b_valid then
-    return fifo_count + 1;
-  end;
-  return fifo_count;
-end;
-
 function pipeline_empty() : boolean;
 begin
-  return fifo_count = 0 & !b_valid & !pending_valid & !c_valid & !d_valid & !e_valid
-         & miss = MISS_IDLE;
+  return fifo_count = 0 & !write_valid & !c_valid & !d_valid & !e_valid & miss_count = 0;
 end;
 
-function hit_way_exists(word : tag_word_t; tile : tile_t) : boolean;
+function hit_exists(word : tag_word_t; tile : tile_t) : boolean;
 begin
   for w : way_t do
     if word.way[w].valid & word.way[w].tile = tile then
@@ -124,51 +147,122 @@ begin
   error "hit_way without a hit";
 end;
 
+function in_use(w : way_t) : boolean;
+begin
+  return line[w].users > 0 | line[w].filling;
+end;
+
+function stored(t : tile_t) : value_t;
+begin
+  if uniform[t] then
+    return 0;
+  end;
+  return backing[t];
+end;
+
+function victims_pending() : 0..MISSES;
+var
+  count : 0..MISSES;
+begin
+  count := 0;
+  for k := 0 to MISSES - 1 do
+    if k < miss_count & miss[k].victim_read then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function users_of(w : way_t) : users_t;
+var
+  count : users_t;
+begin
+  count := 0;
+  for k := 0 to FIFO_DEPTH - 1 do
+    if k < fifo_count & fifo[k].state = LOOKED_UP & fifo[k].way = w then
+      count := count + 1;
+    end;
+  end;
+  if c_valid & c_way = w then count := count + 1; end;
+  if d_valid & d_way = w then count := count + 1; end;
+  if e_valid & e_way = w then count := count + 1; end;
+  return count;
+end;
+
 function data_kept() : boolean;
+var
+  w : way_t;
 begin
   for t : tile_t do
-    if hit_way_exists(tag_sram, t) then
-      if plane_sram[hit_way(tag_sram, t)] != shadow[t] then
+    if hit_exists(tag_sram, t) then
+      w := hit_way(tag_sram, t);
+      if plane_sram[w] != shadow[t] then
         return false;
       end;
-      if !tag_sram.way[hit_way(tag_sram, t)].dirty & backing[t] != shadow[t] then
+      if !tag_sram.way[w].dirty & stored(t) != shadow[t] then
         return false;
       end;
-    elsif backing[t] != shadow[t] then
+    elsif stored(t) != shadow[t] then
       return false;
     end;
   end;
   return true;
 end;
 
+procedure remove_entry(k : 0..FIFO_DEPTH-1);
+begin
+  for j := 0 to FIFO_DEPTH - 2 do
+    if j >= k then
+      fifo[j] := fifo[j + 1];
+    end;
+  end;
+  undefine fifo[FIFO_DEPTH - 1];
+  fifo_count := fifo_count - 1;
+end;
+
 -- ----------------------------------------------------------------------------
 -- One clock cycle
 -- ----------------------------------------------------------------------------
 
-procedure cycle(fill_ready : boolean);
+procedure cycle();
 var
   e_write      : boolean;
-  d_line       : line_t;
+  e_port       : boolean;
+  d_line       : value_t;
+  next_writes  : boolean;
+  fill_pending : boolean;
+  fill_write   : boolean;
+  victim_slot  : 0..MISSES;
+  victim_read  : boolean;
+  port_free    : boolean;
+  hold         : boolean;
+  in_b         : 0..FIFO_DEPTH;
+  b_valid      : boolean;
+  b_block      : block_t;
   b_hit        : boolean;
-  b_advance    : boolean;
   b_way        : way_t;
-  b_read       : boolean;
-  b_source     : source_t;
-  b_read_data  : line_t;
-  dirty_needed : boolean;
+  b_leaves     : boolean;
+  b_allocates  : boolean;
+  new_write    : boolean;
+  new_word     : tag_word_t;
+  victim       : way_t;
+  found        : boolean;
+  p_valid      : boolean;
+  p_way        : way_t;
+  p_pass       : boolean;
+  p_source     : source_t;
+  p_data       : value_t;
   match_c      : boolean;
   match_d      : boolean;
-  in_flight    : boolean;
-  lookup       : boolean;
-  release      : boolean;
-  evict_read   : boolean;
-  fill_write   : boolean;
-  plane_uses   : 0..4;
-  miss_next    : miss_t;
-  tag_read     : tag_word_t;
+  a_read       : boolean;
+  a_slot       : 0..FIFO_DEPTH;
+  evicted      : value_t;
+  new_miss     : miss_t;
+  freed        : boolean;
 begin
   -- Stage E writes the planes
-  e_write := e_valid & e_block.writes;
+  e_write := e_valid & e_enable;
+  e_port := e_valid & e_busy;
 
   -- Stage D forward mux and lane
   undefine d_line;
@@ -184,113 +278,187 @@ begin
     end;
   end;
 
-  -- A block in B while a dirty bit is pending read its set in the cycle
-  -- the writer left B, so it takes the written word instead of the read
-  if b_valid & pending_valid then
-    b_word := pending_word;
+  -- Plane port: write-back from E, fill write, victim read, read from P
+  fill_pending := miss_count > 0 & miss[0].ready;
+  victim_slot := MISSES;
+  for k := MISSES - 1 to 0 by -1 do
+    if k < miss_count & miss[k].victim_read then
+      victim_slot := k;
+    end;
   end;
+  fill_write := fill_pending & !e_port;
+  victim_read := victim_slot < MISSES & !e_port & !fill_pending;
+  port_free := !e_port & !fill_pending & victim_slot = MISSES;
+  hold := HOLD_P & ((fill_pending & !fill_write) | (victim_slot < MISSES & !victim_read));
 
-  -- Stage B compare, forward select and read. The read is issued before
-  -- the hit is known, and its data is dropped after a miss.
+  -- Stage B compare and allocation
+  in_b := FIFO_DEPTH;
+  for k := FIFO_DEPTH - 1 to 0 by -1 do
+    if k < fifo_count & fifo[k].state = IN_B then
+      in_b := k;
+    end;
+  end;
+  b_valid := in_b < FIFO_DEPTH;
   b_hit := false;
-  b_advance := false;
-  b_read := false;
-  dirty_needed := false;
-  in_flight := false;
+  b_leaves := false;
+  b_allocates := false;
+  new_write := false;
+  undefine new_word;
   undefine b_way;
-  undefine b_source;
-  undefine b_read_data;
-  miss_next := miss;
-  if b_valid & miss = MISS_IDLE then
-    match_c := c_valid & c_block.tile = b_block.tile;
-    match_d := d_valid & d_block.tile = b_block.tile;
-    in_flight := match_c | match_d;
-    b_read := !in_flight & !e_write;
-    b_hit := hit_way_exists(b_word, b_block.tile);
-    if !b_hit then
-      miss_next := MISS_DRAIN;
-      victim := b_word.pointer;
-    else
+  undefine b_block;
+  undefine victim;
+  if b_valid then
+    b_block := fifo[in_b].block;
+    b_hit := hit_exists(b_word, b_block.tile);
+    if b_hit then
       b_way := hit_way(b_word, b_block.tile);
-      if in_flight | !e_write then
-        b_advance := true;
-        if match_c then
-          b_source := FROM_E;
-        elsif match_d then
-          b_source := FROM_F;
-        else
-          b_source := OWN_READ;
-          b_read_data := plane_sram[b_way];
+      b_leaves := true;
+      if b_block.writes & !b_word.way[b_way].dirty then
+        new_write := true;
+        new_word := b_word;
+        new_word.way[b_way].dirty := true;
+      end;
+    else
+      found := false;
+      for k := WAYS - 1 to 0 by -1 do
+        if !in_use((b_word.pointer + k) % WAYS) | !VICTIM_NOT_IN_USE then
+          victim := (b_word.pointer + k) % WAYS;
+          found := true;
         end;
-        dirty_needed := b_block.writes & !b_word.way[b_way].dirty;
+      end;
+      if found & miss_count < MISSES
+         & !(b_word.way[victim].valid & b_word.way[victim].dirty & buffers = EVICT_BUFFERS) then
+        b_allocates := true;
+        b_leaves := true;
+        b_way := victim;
+        new_write := true;
+        new_word := b_word;
+        new_word.way[victim].valid := true;
+        new_word.way[victim].tile := b_block.tile;
+        new_word.way[victim].dirty := b_block.writes;
+        new_word.pointer := (victim + 1) % WAYS;
       end;
     end;
   end;
 
-  -- Miss control, with the victim and the tag word taken from B
-  evict_read := false;
-  fill_write := false;
-  release := false;
-  switch miss
-    case MISS_DRAIN:
-      if !c_valid & !d_valid & !e_valid then
-        if b_word.way[victim].valid then
-          if b_word.way[victim].dirty then
-            evict_read := true;
-            backing[b_word.way[victim].tile] := plane_sram[victim];
-          else
-            assert plane_sram[victim] = backing[b_word.way[victim].tile] "clean victim differs from the L2";
-          end;
-        end;
-        miss_next := MISS_FILL_WAIT;
-      end;
-    case MISS_FILL_WAIT:
-      if fill_ready then
-        miss_next := MISS_FILL_WRITE;
-      end;
-    case MISS_FILL_WRITE:
-      fill_write := true;
-      release := true;
-      miss_next := MISS_IDLE;
-  else
+  -- Stage P, the oldest looked-up block, or the block in B when none waits
+  p_valid := false;
+  p_pass := false;
+  undefine p_way;
+  undefine p_source;
+  undefine p_data;
+  if fifo_count > 0 & fifo[0].state = LOOKED_UP then
+    p_valid := true;
+    p_way := fifo[0].way;
+  elsif fifo_count > 0 & fifo[0].state = IN_B & b_hit then
+    p_valid := true;
+    p_way := b_way;
+  end;
+  if p_valid & !line[p_way].filling & !hold then
+    match_c := c_valid & c_way = p_way;
+    match_d := d_valid & d_way = p_way;
+    if match_c then
+      p_pass := true;
+      p_source := FROM_E;
+    elsif match_d then
+      p_pass := true;
+      p_source := FROM_F;
+    elsif port_free then
+      p_pass := true;
+      p_source := OWN_READ;
+      p_data := plane_sram[p_way];
+    end;
   end;
 
-  -- Tag port, fill first, then dirty bit, then A
-  assert !(fill_write & pending_valid) "fill and dirty bit write the tag port in one cycle";
-  lookup := fifo_count > 0 & miss = MISS_IDLE & !pending_valid & (!b_valid | b_advance);
-  tag_read := tag_sram;
+  -- Stage A reads the set while the tag port is free
+  a_slot := FIFO_DEPTH;
+  for k := FIFO_DEPTH - 1 to 0 by -1 do
+    if k < fifo_count & fifo[k].state = WAITING then
+      a_slot := k;
+    end;
+  end;
+  a_read := a_slot < FIFO_DEPTH & !write_valid & (!b_valid | b_leaves);
 
-  -- One plane port
-  plane_uses := 0;
-  if b_read then plane_uses := plane_uses + 1; end;
-  if e_write then plane_uses := plane_uses + 1; end;
-  if evict_read then plane_uses := plane_uses + 1; end;
-  if fill_write then plane_uses := plane_uses + 1; end;
-  assert plane_uses <= 1 "two plane accesses in one cycle";
-
-  -- Stage F copies every line that was in E
-  f_valid := e_valid;
-  if e_valid then
-    f_tile := e_block.tile;
-    f_line := e_line;
+  -- Port waits are bounded
+  if fill_pending & !fill_write then
+    fill_wait := fill_wait + 1;
   else
-    undefine f_tile;
-    undefine f_line;
+    fill_wait := 0;
+  end;
+  if victim_slot < MISSES & !victim_read then
+    victim_wait := victim_wait + 1;
+  else
+    victim_wait := 0;
+  end;
+  assert fill_wait <= PORT_WAIT "fill write waits too long for the plane port";
+  assert victim_wait <= PORT_WAIT "victim read waits too long for the plane port";
+
+  -- Victim read, with the eviction part chosen from the pixels and the flag
+  if victim_read then
+    evicted := plane_sram[miss[victim_slot].way];
+    if evicted = 0 then
+      uniform[miss[victim_slot].victim] := true;
+    elsif line[miss[victim_slot].way].flag then
+      uniform[miss[victim_slot].victim] := false;
+      backing[miss[victim_slot].victim] := evicted;
+    else
+      assert !uniform[miss[victim_slot].victim] "evict line without a table change on a uniform tile";
+      backing[miss[victim_slot].victim] := evicted;
+    end;
+    miss[victim_slot].victim_read := false;
+    undefine miss[victim_slot].victim;
+    undefine line[miss[victim_slot].way].flag;
   end;
 
-  -- Plane write from E
+  -- Plane writes
   if e_write then
     plane_sram[e_way] := e_line;
   end;
+  if fill_write then
+    plane_sram[miss[0].way] := stored(miss[0].tile);
+    line[miss[0].way].flag := uniform[miss[0].tile];
+    line[miss[0].way].filling := false;
+    for k := 0 to MISSES - 2 do
+      miss[k] := miss[k + 1];
+    end;
+    undefine miss[MISSES - 1];
+    miss_count := miss_count - 1;
+  end;
 
-  -- D to E
+  -- Users leave in E
+  if e_valid then
+    line[e_way].users := line[e_way].users - 1;
+  end;
+
+  -- Stage F copies every line that was in E
+  if e_valid & c_valid & c_source = FROM_F then
+    f_line := e_line;
+  else
+    undefine f_line;
+  end;
+
+  -- D to E, leaving out a write-back that the block in C repeats
   e_valid := d_valid;
   if d_valid then
-    e_block := d_block;
+    next_writes := false;
+    if c_valid & c_way = d_way then
+      if NEXT_WRITE_COVERED then
+        next_writes := c_block.writes;
+      else
+        next_writes := c_block.wmask;
+      end;
+    end;
+    e_enable := d_block.writes & !next_writes;
+    if PORT_BY_ENABLE then
+      e_busy := e_enable;
+    else
+      e_busy := d_block.writes;
+    end;
     e_way := d_way;
     e_line := d_line;
   else
-    undefine e_block;
+    undefine e_enable;
+    undefine e_busy;
     undefine e_way;
     undefine e_line;
   end;
@@ -313,14 +481,15 @@ begin
     undefine d_data;
   end;
 
-  -- B to C
-  c_valid := b_advance;
-  if b_advance then
-    c_block := b_block;
-    c_way := b_way;
-    c_source := b_source;
-    if b_source = OWN_READ then
-      c_data := b_read_data;
+  -- P to C
+  c_valid := p_pass;
+  if p_pass then
+    c_block := fifo[0].block;
+    undefine c_block.tile;
+    c_way := p_way;
+    c_source := p_source;
+    if p_source = OWN_READ then
+      c_data := p_data;
     else
       undefine c_data;
     end;
@@ -331,100 +500,116 @@ begin
     undefine c_data;
   end;
 
-  -- Tag writes
-  if pending_valid then
-    tag_sram := pending_word;
+  -- B result, with the new line marked filling
+  if b_leaves then
+    line[b_way].users := line[b_way].users + 1;
+    fifo[in_b].state := LOOKED_UP;
+    fifo[in_b].way := b_way;
+    undefine fifo[in_b].block.tile;
   end;
-  if fill_write then
-    plane_sram[victim] := backing[b_block.tile];
-    tag_sram := b_word;
-    tag_sram.way[victim].valid := true;
-    tag_sram.way[victim].tile := b_block.tile;
-    tag_sram.way[victim].dirty := false;
-    tag_sram.pointer := (victim + 1) % WAYS;
-  end;
-
-  pending_valid := dirty_needed;
-  if dirty_needed then
-    pending_word := b_word;
-    pending_word.way[b_way].dirty := true;
-  else
-    undefine pending_word;
-  end;
-
-  -- The missed block goes back to the head of the FIFO after the fill
-  if release then
-    for k : slot_t do
-      if FIFO_DEPTH - 1 - k < fifo_count + 1 & FIFO_DEPTH - 1 - k > 0 then
-        fifo[FIFO_DEPTH - 1 - k] := fifo[FIFO_DEPTH - 2 - k];
+  if b_allocates then
+    new_miss.way := victim;
+    new_miss.tile := b_block.tile;
+    new_miss.ready := false;
+    new_miss.victim_read := b_word.way[victim].valid & b_word.way[victim].dirty;
+    if new_miss.victim_read then
+      new_miss.victim := b_word.way[victim].tile;
+      buffers := buffers + 1;
+    else
+      undefine new_miss.victim;
+      undefine line[victim].flag;
+      if b_word.way[victim].valid then
+        assert plane_sram[victim] = stored(b_word.way[victim].tile) "clean victim differs from the L2";
       end;
     end;
-    fifo[0] := b_block;
-    fifo_count := fifo_count + 1;
-    b_valid := false;
-    undefine b_block;
+    miss[miss_count] := new_miss;
+    miss_count := miss_count + 1;
+    line[victim].filling := true;
+  end;
+
+  -- Tag port
+  if write_valid then
+    tag_sram := write_word;
+  end;
+  write_valid := new_write;
+  write_word := new_word;
+
+  -- A to B, with the word that B's leaving block writes
+  if a_read then
+    fifo[a_slot].state := IN_B;
+    if new_write & TAG_BYPASS then
+      b_word := new_word;
+    else
+      b_word := tag_sram;
+    end;
+  elsif b_leaves then
     undefine b_word;
   end;
 
-  -- A to B
-  if lookup then
-    b_valid := true;
-    b_block := fifo[0];
-    b_word := tag_read;
-    for k : slot_t do
-      if k + 1 < fifo_count then
-        fifo[k] := fifo[k + 1];
-      end;
-    end;
-    undefine fifo[fifo_count - 1];
-    fifo_count := fifo_count - 1;
-  elsif b_advance then
-    b_valid := false;
-    undefine b_block;
-    undefine b_word;
+  -- The block leaving P frees its entry
+  if p_pass then
+    remove_entry(0);
   end;
-
-  if miss_next = MISS_IDLE then
-    undefine victim;
-  end;
-  miss := miss_next;
-end;
-
--- Acceptance into I updates the shadow
-procedure accept(tile : tile_t; writes : boolean);
-var
-  new_block : block_t;
-begin
-  new_block.tile := tile;
-  new_block.writes := writes;
-  new_block.expect := shadow[tile];
-  if writes then
-    shadow[tile] := (shadow[tile] + 1) % VALUES;
-  end;
-  fifo[fifo_count] := new_block;
-  fifo_count := fifo_count + 1;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Rules
 -- ----------------------------------------------------------------------------
 
-ruleset fill_ready : boolean do
+-- A block writes when its write mask is set and it covers a pixel. The mask
+-- alone is read only by the replaced next-block rule, and is undefined
+-- otherwise to keep the states of the specified rules.
+procedure accept(tile : tile_t; wmask : boolean; covered : boolean);
+begin
+  fifo[fifo_count].block.tile := tile;
+  fifo[fifo_count].block.writes := wmask & covered;
+  if NEXT_WRITE_COVERED then
+    undefine fifo[fifo_count].block.wmask;
+  else
+    fifo[fifo_count].block.wmask := wmask;
+  end;
+  fifo[fifo_count].block.expect := shadow[tile];
+  fifo[fifo_count].state := WAITING;
+  undefine fifo[fifo_count].way;
+  fifo_count := fifo_count + 1;
+  if wmask & covered then
+    shadow[tile] := (shadow[tile] + 1) % VALUES;
+  end;
+end;
+
+-- The answer and fill of the oldest miss arrive after its request has left
+procedure inputs(fill : boolean; drain : boolean);
+begin
+  if fill then
+    miss[0].ready := true;
+  end;
+  if drain then
+    buffers := buffers - 1;
+  end;
+end;
+
+ruleset fill : boolean; drain : boolean do
   rule "cycle"
-    fill_ready -> miss = MISS_FILL_WAIT
+    (fill -> (miss_count > 0 & !miss[0].ready & !miss[0].victim_read))
+    & (drain -> buffers > victims_pending())
   ==>
   begin
-    cycle(fill_ready);
+    inputs(fill, drain);
+    cycle();
   end;
 
-  -- An entry is freed only when its block leaves B, so I and B share them
-  ruleset tile : tile_t; writes : boolean do
+  -- A block without a write mask is taken as covered, which changes nothing
+  ruleset tile : tile_t; wmask : boolean; covered : boolean do
     rule "cycle with a block"
-      occupancy() < FIFO_DEPTH & (fill_ready -> miss = MISS_FILL_WAIT)
+      fifo_count < FIFO_DEPTH
+      & (wmask | covered)
+      & (fill -> (miss_count > 0 & !miss[0].ready & !miss[0].victim_read))
+      & (drain -> buffers > victims_pending())
     ==>
     begin
-      cycle(fill_ready);
-      accept(tile, writes);
+      inputs(fill, drain);
+      cycle();
+      accept(tile, wmask, covered);
     end;
   end;
 end;
@@ -433,11 +618,9 @@ startstate
 begin
   undefine fifo;
   fifo_count := 0;
-  b_valid := false;
-  undefine b_block;
   undefine b_word;
-  pending_valid := false;
-  undefine pending_word;
+  write_valid := false;
+  undefine write_word;
   c_valid := false;
   undefine c_block;
   undefine c_way;
@@ -449,24 +632,30 @@ begin
   undefine d_source;
   undefine d_data;
   e_valid := false;
-  undefine e_block;
+  undefine e_enable;
+  undefine e_busy;
   undefine e_way;
   undefine e_line;
-  f_valid := false;
-  undefine f_tile;
   undefine f_line;
   for w : way_t do
     tag_sram.way[w].valid := false;
     undefine tag_sram.way[w].tile;
     tag_sram.way[w].dirty := false;
+    line[w].users := 0;
+    line[w].filling := false;
+    undefine line[w].flag;
   end;
   tag_sram.pointer := 0;
   undefine plane_sram;
-  miss := MISS_IDLE;
-  undefine victim;
+  undefine miss;
+  miss_count := 0;
+  buffers := 0;
+  fill_wait := 0;
+  victim_wait := 0;
   for t : tile_t do
-    backing[t] := 0;
-    shadow[t] := 0;
+    backing[t] := 1;
+    uniform[t] := false;
+    shadow[t] := 1;
   end;
 end;
 
@@ -481,6 +670,9 @@ invariant "tags never alias"
         -> tag_sram.way[w1].tile != tag_sram.way[w2].tile
     endforall
   endforall;
+
+invariant "users count the looked-up blocks that have not left E"
+  forall w : way_t do line[w].users = users_of(w) endforall;
 
 invariant "an idle bank holds the sequential data"
   pipeline_empty() -> data_kept();
