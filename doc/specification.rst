@@ -754,8 +754,9 @@ Command         Work in the bank
                 command or core reset.
 =============== ==============================================================
 
-Every line state of section 5.3 is cleared by a core reset, by each tag
-sweep and as the flush walk passes the line.
+Every line state of section 5.3 is cleared by a core reset and by each tag
+sweep, and the table flags also at the end of a flush. No fill is written
+during a command, so the flags need not be cleared line by line.
 
 5.6 Pixel lane
 --------------
@@ -954,7 +955,8 @@ and valid bits.
 Write data come from the eviction buffer of the bank whose queued write is
 the oldest without its beats, where ``evict_ready`` is the grant, or from a
 flush walk's value repeated over the line, which joins the four bank buses as
-a fifth source. W therefore carries the beats in the order of AW. Every beat
+a fifth source. The flush walk's values wait in a four-entry queue of their
+own, in write order, and the walk waits while it is full. W therefore carries the beats in the order of AW. Every beat
 is written into one of three W entries under a registered write select and
 leaves under a registered read select, which is kept in eight copies, one for
 each 32 bits of the beat. A source is granted for the next cycle only when
@@ -964,7 +966,8 @@ while ``axi_wready`` is high. Write data reach W at the earliest one cycle
 after the bank's beat is taken, two for banks 0 and 1, whose beats pass the
 eviction slice first.
 
-Reads are issued in order, and the two R beats of each go out on
+Reads are issued in order, and a read ends with its second beat by the
+unit's own count, so ``axi_rlast`` is not used. The two R beats of each go out on
 ``fill_data`` with ``fill_valid`` to the bank at the head of a 32-entry
 queue of bank numbers, because ID 0 keeps read data in order. The unit holds
 two fill credits for each bank (section 5.3), spends one on the first beat of
@@ -1713,61 +1716,144 @@ flow runs                  global route of the top, floorplan check,        R4, 
 13.2 Models
 -----------
 
-Both models are kept at the smallest size at which requests collide, with
-tiles that share one set, and both check ownership, data, order and
-deadlock. The message model chooses AW, W and AR back-pressure freely and
-treats a message that a state does not expect as an error. The pipeline
-model follows the RTL's rules of section 5.2 cycle by cycle: the deferred
-dirty bit with its bypass, the read that holds while E writes, the copy of
-every block in F, and the missed block that stays in B and reads its set
-again after the fill. ``make model`` ran both as below, on four threads, and
+Both models are kept at the smallest size at which misses under traffic
+collide, with tiles that share one set, and both check ownership, data, order
+and deadlock. The message model holds one bank with one set of two ways and
+three tiles, up to two outstanding misses, two eviction buffers and two fill
+buffers, ``stc_utt`` with two operations in flight and the same-word hold of
+section 6.5, and ``stc_axi`` with two held writes, two reads, the
+read-after-write hold, W in the order of the queued writes and two fill
+credits. The L2 takes and answers every transfer after any delay and answers
+reads in order. A message that a state does not expect is an error. The
+pipeline model follows stages I to F cycle by cycle with the tag word, the
+line states of section 5.3, victim selection over the ways not in use, the
+allocation and dirty-bit tag writes with their bypass, the miss queue, the
+combined write-backs of section 5.1, and the fill writes and victim reads on
+the plane port in the order of section 5.3. Each of its blocks carries one
+write mask bit and one covered bit, so that a block with its mask set that
+covers no pixel is among the cases. The targets ``model-stc_messages`` and
+``model-stc_pipeline`` ran the two models as below, on four threads, and
 neither found an error.
 
 ================= ============ ============= ========
 Model             States       Rules fired   Time
 ================= ============ ============= ========
-``stc_messages``  13,987,729   53,140,595    103 s
-``stc_pipeline``  2,808,200    10,716,710    86 s
+``stc_messages``  88,315       381,667       1 s
+``stc_pipeline``  972,142      7,328,807     86 s
 ================= ============ ============= ========
 
-Each rule of the plan that the models found wrong was checked by running the
-model with that rule in place of the one now specified. The rules and the
-errors that the models then report are listed below. Every fix is in the
-RTL.
+The models settle the points below, which sections 5.3, 5.5 and 6.5 leave
+open, and the RTL follows them.
+
+=============================== ==============================================
+Point                           Rule
+=============================== ==============================================
+uniform victim                  Its eviction buffer is free once the pixels
+                                have been compared, since no beat of it is
+                                ever taken.
+victim state                    The victim's tile and dirty bit are copied
+                                into the miss entry at the allocation, which
+                                rewrites them in the tag word before the
+                                victim is read. The table flag stays in the
+                                line state until the line's next fill is
+                                written, which comes after the victim read.
+lookup                          A lookup takes its entry of the ``stc_axi``
+                                read queue when it is started, uniform or not.
+table flush walk                The walk waits, on each word, while a started
+                                operation on that word has not written it.
+end of the bank flush           ``ctl_done`` waits until the bank has sent
+                                its last request as well as the beats of its
+                                eviction buffers (5.5).
+=============================== ==============================================
+
+Each rule of the plan that a model found wrong, and each rule that was
+checked for need, was run with the rule replaced. The replacements and the
+errors that the models then report are listed below. Row F1 is a fault of the
+plan, fixed as in the table above, rows R1 and R8 show the design review's
+findings of those numbers for misses under traffic, and rows V9 and V10 its
+findings on the combined write-backs.
 
 ===== ============================================ ===========================
-No.   Rule of the plan                             Error in the model
+No.   Replacement                                  Error in the model
 ===== ============================================ ===========================
-P2    a read that meets a write in E holds one     a plane read and a write
-      cycle                                        from E in one cycle
-P3    F copies only blocks that write              a block forwarded from F
-                                                   takes a line that F does
-                                                   not hold
-P6    the missed block keeps the tag word it       it misses again without
-      compared before the fill                     end, and the bank never
-                                                   drains
-P6    the missed block reads its set in the cycle  the tile is filled twice,
-      of the fill's tag write                      and an idle bank loses data
-M5    the table answer travels apart from the      a fill beat that the bank
-      fill and may arrive after its first beat     does not expect
+F1    ``ctl_done`` after the walk and the last     a uniform tile is left
+      eviction's beats, with an evict uniform      after the flush, its data
+      not yet sent on the table link               only in the table
+F2    ``stc_utt`` starts an operation while an     the lookup reads the flag
+      older one on its word has not written        before the eviction writes
+                                                   it, and the fill takes a
+                                                   stale L2 line
+F3    the table flush walk passes a word with an   a uniform tile is left
+      operation in flight                          after the flush
+R8    a read is issued while a write of its tile   the fill takes a stale L2
+      waits for its response                       line
+R1    no tag word bypass after an allocation       a second block on the
+                                                   missing tile allocates the
+                                                   other way for the same tile
+F4    the victim is the way at the pointer         a line whose block is in
+      whether or not it is in use                  C, D or E is evicted and
+                                                   its write is lost
+V9    a block whose write-back is left out still   none
+      takes the plane port and holds P
+V10   the next block on the line counts as         a block covering no pixel
+      writing by its write mask alone, without a   leaves out the write-back
+      covered pixel                                of the writer ahead of it,
+                                                   and the line keeps its old
+                                                   value
 ===== ============================================ ===========================
 
-The deferred dirty bit was run without its bypass as well. The block that
-read its set in the cycle in which the writer left B then writes its own
-dirty bit from the old word, clears the writer's, and the line is later
-evicted as clean, so an idle bank loses data.
+Each row is a bench case of ``test=miss`` or ``test=ring``, as below.
 
-To stay under five minutes the pipeline model holds one set of two ways,
-three tiles, values counted modulo 3 in a line of one pixel, and a bank input
-FIFO of two entries, the block in B and one behind it. With three entries it
-reached 21.5 million states and its drain proof did not end within five
-minutes. A credit returns in the cycle in which its block leaves B, which
-allows every arrival that the RTL's longer credit loop allows. The model
-leaves out the two-cycle stage D of ``LANES`` below 16, quadrants, merges and
-pass masks, the bank commands, and the messages of the miss path, which the
-message model and the transaction-level reference model cover. The
-reference models, their counterexamples and their runs are described in the
-Segamat-STC reference models, sections 2 to 5.
+===== ========================================================================
+No.   Bench case
+===== ========================================================================
+F1    flush in which the only dirty line of a bank, in the last set walked,
+      has all pixels equal, with the table link of that bank held busy by
+      depth requests so that its request is still queued when the walk ends.
+      No uniform flag is left, and the L2 image equals the model's.
+F2    a block writes tile X to one value in every pixel, a miss on Y of the
+      same set evicts X, and a block on X follows within two cycles, with the
+      L2 model at its shortest read latency.
+F3    flush with a uniform dirty line whose eviction is started by the table
+      in the cycle in which the table walk reaches its word.
+R8    as F2 but with X not uniform, and the L2 model holding B for 32 cycles
+      after the last W beat.
+R1    tile X not cached, a writing block on X followed in the next cycle by a
+      second block on X.
+F4    a writing block on cached, clean tile X, and in the next cycle a block
+      that misses on tile Y of the same set with X's way at the pointer.
+V10   tile X not cached, a block on X that writes every pixel, followed by a
+      block on X with the same write mask that covers no pixel, so that both
+      wait for the fill and leave P back to back. The L2 image after a flush
+      equals the model's.
+===== ========================================================================
+
+The V9 replacement loses no data at the pipeline model's size, so that
+finding concerns the rate alone and is held by the rate of ``test=virus``.
+
+Sending every dirty victim that is not uniform as evict line with flag clear
+also passes, so the table flag rule saves table writes and is not needed for
+correctness. The hold of P while a fill write or a victim read waits cannot be
+shown needed at the pipeline model's size, where at most one looked-up block
+stands ahead of the block in B. The model checks that neither waits more than
+three cycles. With that bound set to one cycle it also passes, with the
+combined write-backs and with the V9 replacement, so the model does not show
+the plane port cycles that the combined write-backs save.
+
+The message model holds one bank because two banks of its size, with one or
+two misses each, passed 10 million states without ending within 400 s. It
+therefore leaves out two links in round-robin order, two banks' fields of one
+table word changed together, and the W grant and R order between banks. It
+also leaves out the clear and BIST commands, the depth port, the surface
+change and the order of responses, and moves both beats of a line in one
+step. The pipeline model holds a bank input FIFO of two entries, because with
+three it passed 11 million states without ending within 380 s, and values
+counted modulo 2 in a line of one pixel. It leaves out the two-cycle stage D
+of ``LANES`` below 16, quadrants, merges and pass masks, the bank commands
+and the messages of the miss path, which the message model and the
+transaction-level reference model cover. The models, their counterexamples
+and their runs are described in the Segamat-STC reference models, sections 2
+to 5.
 
 13.3 RTL status
 ---------------
