@@ -666,23 +666,28 @@ The queues and buffers are sized for one missing tile every eight cycles in
 each bank, which is two AXI beats a cycle across the design, with an L2
 read latency of up to 32 cycles from the AR handshake to the first R beat
 and a write response within 32 cycles of the last W beat. The round trip of a
-miss, from the allocation in B to the block in P, is listed below for that
-latency.
+miss, from the block's first cycle in B to the block in P, is listed below
+for that latency and the virus pattern, for bank 0, whose links are the
+longest (section 6.3). A miss allocates in its second cycle in B, from the
+ways in use registered in its first, which keeps the match against every
+looked-up block off the path from B's compare to its advance.
 
 ================================================================= ==========
 Step                                                              Cycles
 ================================================================= ==========
-victim read, behind writes from E                                 4
+allocation in the second cycle of B                               1
+victim read, behind the one write-back of the tile before         2
 victim compare, request sent from the miss queue                  1
+request slice above the bank                                      1
 table link register in ``stc_utt``                                1
 selection, table read, answer and read queued at ``stc_axi``      3
 read queue to the AR register, AR handshake                       2
 L2 read latency, AR handshake to the first R beat                 32
 second beat                                                       1
-fill slice for banks 0 and 1, fill buffer register                2
-fill write, behind writes from E                                  4
+fill slices for bank 0, fill buffer register                      3
+fill write, behind a write-back                                   2
 block in P                                                        1
-round trip                                                        51
+round trip                                                        50
 ================================================================= ==========
 
 At one missing tile every eight cycles a bank therefore has at most seven
@@ -691,8 +696,8 @@ misses outstanding, which the eight-entry miss queue holds. Selection in
 reads of other banks can wait ahead on R, which the eighth entry covers.
 About 26
 blocks at 0.5 blocks per cycle waiting between B and P. With the two cycles
-of A and B and the four cycles that a block and its credit spend between the
-crossbar and the FIFO, the crossbar needs 30 credits, and the FIFO has 32
+of A and B and the eight cycles of the credit loop of section 6.2, the
+crossbar needs 30 credits, and the FIFO has 32
 entries. Two eviction buffers and two fill buffers each cover one miss while
 the next one's victim or beats arrive. The W channel then carries one beat
 in every cycle, and it bounds the rate, since every missing tile of the
@@ -826,40 +831,105 @@ launch to the next launch on the same credit.
 Step                                                              Cycles
 ================================================================= ==========
 crossbar output register                                          1
-slice or pad register                                             1
+request slice above the bank                                      1
 bank input FIFO written                                           1
 stages A and B, tag read and compare                              1
 stage P, block leaves, ``in_credit`` registered                   1
+``in_credit`` register above the bank                             1
 credit return register in the crossbar                            1
 credit counter updated                                            1
-round trip                                                        7
+round trip                                                        8
 ================================================================= ==========
 
 The loop is counted for a hit that finds no block waiting, which is in B and
-P in the same cycle. ``in_credit`` runs straight to the crossbar without a
-slice. The 32 credits exceed the 7-cycle round trip, so they never limit a
-bank that takes one block per cycle on hits, and they cover the wait for
-fills at the miss rate of section 5.4.
+P in the same cycle. The 32 credits exceed the 8-cycle round trip, so they
+never limit a bank that takes one block per cycle on hits, and they cover
+the wait for fills at the miss rate of section 5.4.
 
 6.3 Spine slices
 ----------------
 
-Every request and return link has exactly one register, a ``stc_spine_slice``
-at the channel between banks 1 and 2 for banks 2 and 3, and the same module
-as a pad register above banks 0 and 1, so every bank sees two cycles each
-way. The fill data are one 256-bit bus to all banks. Banks 0 and 1 take it
-through one 258-bit ``stc_spine_slice`` at the same channel, which carries
-the two bank bits of each beat with its data, so their beats arrive one
-cycle after those of banks 2 and 3. The eviction link of bank 0 and that of
-bank 1 each pass a two-entry slice with a handshake at the same channel. The
-slice takes both beats of an eviction at once, with its registered free
-space as the bank's ``evict_ready``, and the grant of ``stc_axi`` takes the
-beats out of the slice. Banks 2 and 3 connect their eviction and fill links
-straight to ``stc_axi``, and every table link is direct. The eviction data of
-the four banks run along the spine to ``stc_axi``, which takes the bus of the
-bank that holds its registered grant. An OR of the buses would not serve,
-because several banks can offer eviction beats at once, in a flush of all
-banks or with misses in several banks.
+The registers of the links are placed by wire length along the 1,044 um
+core (section 8.2). A bank's port budget leaves the top 300 ps between its
+own register and a bank pin, which covers about 215 um of buffered spine
+wire, and a buffered run costs about 0.9 ps/um at SS on global-route
+parasitics. Every link whose far end lies more than 215 um from a bank's
+pins therefore has a register in the spine above those pins, and a run to
+the far end that leaves less than the far end's logic within the cycle has
+a second register there. The floorplan's macro stage places every link
+register and keeps it FIRM. The distances from each bank's pins to the far
+end of each link, in um, and the registers are listed below. The far ends
+are the west end for the request, credit and return links, the AXI column
+for the fill, fill credit and eviction links, the table logic for the table
+links, and ``stc_ctrl`` for the commands, status and bank reset.
+
+============================== ======== ======== ======== ======== ============
+Link                           Bank 0   Bank 1   Bank 2   Bank 3   Registers
+============================== ======== ======== ======== ======== ============
+request, ``in_*``              48       280      511      742      1, every
+                                                                   bank
+``in_credit``                  49       280      511      742      1, every
+                                                                   bank
+return, ``out_*``              55       286      517      748      2, every
+                                                                   bank
+fill, ``fill_*``               896      665      434      202      2, 1, 1, 0
+``fill_credit``                896      665      434      202      1, banks 0
+                                                                   to 2
+eviction, ``evict_*``          822      591      360      129      1, banks 0
+                                                                   to 2
+table, ``tbl_req_*``,          766      535      304      73       1 at each
+``tbl_rsp_*``                                                      end, banks
+                                                                   0 to 2
+commands, status, reset                                            1, every
+                                                                   bank
+============================== ======== ======== ======== ======== ============
+
+The request link has one ``stc_spine_slice`` above each bank's ``in_*``
+pins, which the crossbar's output register reaches in one cycle, and bank 0
+keeps its slice for the equal latency. The return link has a slice above
+each bank's ``out_*`` pins and a second register at the west end in front of
+the reorder buffers, because the write of a pass mask into the buffers takes
+about 650 ps of logic. Every bank therefore sees two cycles to the bank and
+three back. ``in_credit`` takes one register above each bank, which adds one
+cycle to the credit loop of section 6.2.
+
+The fill data are one 256-bit bus for all banks, driven by the fill data
+register of ``stc_axi`` in the AXI column. Bank 3 takes the bus from it
+directly. Banks 1 and 2 take it through a 258-bit ``stc_spine_slice``
+midway between them, which carries the two bank bits of each beat with its
+data, and bank 0 through a second slice above its own fill pins, loaded from
+the first. The beats of banks 1 and 2 therefore arrive one cycle after those
+of bank 3, and those of bank 0 two cycles after. Each ``fill_credit`` but
+bank 3's passes one register above its bank.
+
+The eviction links of banks 0, 1 and 2 each pass a two-entry slice with a
+handshake above the bank's eviction pins. The slice takes both beats of an
+eviction at once, with its registered free space as the bank's
+``evict_ready``, and the grant of ``stc_axi`` takes the beats out of the
+slice. Bank 3 connects its eviction link straight to ``stc_axi``, which
+takes the bus of the bank that holds its registered grant, with the
+multiplexer of the four buses in the AXI column. An OR of the buses would
+not serve, because several banks can offer eviction beats at once, in a
+flush of all banks or with misses in several banks.
+
+The table links of banks 0, 1 and 2 take a register at each end. Above the
+bank, ``tbl_req_*`` passes a two-entry slice with a handshake, whose
+registered free space is the bank's ``tbl_req_ready``, and ``tbl_rsp_*`` a
+plain register. At ``stc_utt`` the link queue of each bank is the register
+at that end, so that the queue's head, the arbitration and the table read
+stay in the east end. A bank's answer still reaches it ahead of its fill
+beats (section 5.3). Bank 3's table link is direct.
+
+The commands ``ctl_flush``, ``ctl_clear`` and ``ctl_bist``, the bank reset,
+and ``ctl_done`` and ``bist_fail``, whose runs reach up to 950 um, pass one
+register above every bank, so
+every bank's reset has the same depth. The top's own reset reaches the two
+ends through one register at each end, and every control level that runs
+between the west end and the east end, such as the command sequencer's view
+of the ingress, the reorder buffers, ``stc_utt`` and ``stc_axi``, and the
+configuration that it copies to them, is registered at its receiving end,
+since a run of the whole length and the logic at either end do not fit in
+one cycle.
 
 6.4 Reorder buffers
 -------------------
@@ -880,8 +950,8 @@ Step                                                              Cycles
 ================================================================= ==========
 ingress, crossbar and slice registers                             3
 lookup in A and B                                                 2
-wait for the line, the miss round trip of section 5.4             51
-stages C to E, return slice, reorder buffer output register       5
+wait for the line, the miss round trip of section 5.4             50
+stages C to E, return slice and register, reorder buffer output   6
 entry freed and counted by the ingress                            2
 longest time a block is outstanding                               63
 ================================================================= ==========
@@ -1058,7 +1128,7 @@ Link                 Receiver                 Depth    Flow control
 ==================== ======================== ======== ======================
 ``reqN``             ingress skid buffer      2        registered ready
 crossbar to bank     bank input FIFO          32       32 credits a bank,
-                                                       7-cycle loop
+                                                       8-cycle loop
 bank to return       reorder buffer           64 a     entry reserved at
                                               port     acceptance
 ``rspN``             ``stc_return`` output    2 a      ``rspN_ready``
@@ -1125,21 +1195,18 @@ Step                                                              Cycles
 ================================================================= ==========
 ingress skid buffer register                                      1
 crossbar output register                                          1
-slice or pad register                                             1
+request slice above the bank                                      1
 bank, ``in_valid`` to ``out_valid`` (section 5.1)                 5
-return slice or pad register                                      1
+return slice above the bank                                       1
+return register at the west end, before the reorder buffers       1
 reorder buffer output register, ``rspN_valid``                    1
-total, with 16 lanes                                              10
-total, with 8 lanes                                               11
+total, with 16 lanes                                              11
+total, with 8 lanes                                               12
 ================================================================= ==========
 
-The testbench records the latency of every hit in that class and reports the
-maximum as ``bench_hit_latency_max_cycles``, which must not exceed 12. The
-bench check ``signoff run signoff/stc_top.toml --only lock,design,bench`` on
-the current RTL at 16 lanes passed all eight runs and reported 10 cycles,
-the figure of ``test=virus``, and 11 cycles at most over all its runs, in
-``test=stream`` for hits in banks 1 and 2. The cause of the 11-cycle hits
-has not been analysed.
+With 8 lanes the budget meets the 12 cycles with nothing to spare. The
+testbench records the latency of every hit in that class and reports the
+maximum as ``bench_hit_latency_max_cycles``, which must not exceed 12.
 
 7.2 Throughput
 --------------
