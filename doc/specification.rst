@@ -413,8 +413,10 @@ table clear walk clear, 2,048 cycles              every flag 1, every value
                                                   every state
                                                   ``CLEAR_VALUE.depth``
 table flush walk flush, after the banks' flush,   each uniform tile to the L2
-                 at least 2,048 cycles and 2      as a full line of its
-                 more for each uniform tile       value, then its flag 0
+                 one operation a tile, two in     as a full line of its
+                 three cycles, about 24,600       value, then its flag 0
+                 cycles, and 2 more for each
+                 uniform tile
 ================ ================================ ===========================
 
 After a clear every one of the 16,384 tiles is uniform, so a flush then takes
@@ -1733,9 +1735,9 @@ Run or model               Content                                          Cove
 ``test=miss``              misses, evictions and uniform tiles with AW      R1, R8,
                            back-pressure, an evicted tile requested again,  P6, M5,
                            a write to a clean line then at once a miss in   V1, V2,
-                           its set, which skips the written line, a miss    V4, V5
-                           then blocks in its set and on the victim's
-                           tile, fills at the L2 model's shortest read
+                           its set, which skips the written line, a miss    V4, V5,
+                           then blocks in its set and on the victim's       F2, F4,
+                           tile, fills at the L2 model's shortest read      V10
                            latency; each queue of section 6.8 at full and
                            at empty: the miss queue, the AXI read queue
                            with AR held, the AXI write queue and the table
@@ -1745,13 +1747,19 @@ Run or model               Content                                          Cove
                            bank while its E stage writes, and a reorder
                            buffer full of misses; uniform victims with W
                            held, every way of a set in use, a miss on a
-                           tile whose eviction waits on W or on B
+                           tile whose eviction waits on W or on B; the
+                           bench cases of section 13.2 for F2, R8, R1, F4
+                           and V10, and F2 again over two banks whose
+                           evictions change one table word
 ``test=depth``             depth reads and writes with eviction updates on  S4
                            the same words, after clear and reset
 ``test=ring``              configuration writes, flush with a base change,  R10, S1,
-                           clear then flush, BIST, a ring reset during each S2, V2
-                           command, flush, BIST and clear each written
-                           while fills and evictions are outstanding
+                           clear then flush, BIST, a ring reset during each S2, V2,
+                           command, flush, BIST and clear each written      F1, F3
+                           while fills and evictions are outstanding,
+                           flushes whose last request is an evict uniform
+                           of the last set walked, in every bank and in
+                           one bank behind line evictions held by B
 ``test=reset``             each reset alone and both together at the        R7, R10,
                            minimum length, from a random start, in          R11, S3
                            mid-traffic, in each cycle of a crossing and of
@@ -1876,7 +1884,8 @@ No.   Bench case
 ===== ========================================================================
 F1    flush in which the only dirty line of a bank, in the last set walked,
       has all pixels equal, with the table link of that bank held busy by
-      depth requests so that its request is still queued when the walk ends.
+      line evictions of every bank so that its request is still queued when
+      the walk ends.
       No uniform flag is left, and the L2 image equals the model's.
 F2    a block writes tile X to one value in every pixel, a miss on Y of the
       same set evicts X, and a block on X follows within two cycles, with the

@@ -1922,6 +1922,273 @@ module stc_tb;
       predict_end($sformatf("miss on an evicted tile of bank %0d, %s held", bank, hold_b ? "B" : "W"));
     endtask
 
+    // ==========================================================================
+    // Cases of the Murphi models and of the second review
+    // ==========================================================================
+
+    // Four full-coverage blocks that leave every pixel of the tile at one value
+    task uniform_write(int port, int tile, logic [7:0] value);
+      for (int quad = 0; quad < 4; quad++) begin
+        send(port, make_block(tile, quad, 16'hFFFF, FUNC_ALWAYS, OP_REPLACE, OP_REPLACE, OP_REPLACE,
+                              value, 8'hFF), 1'b0, 1'b1);
+      end
+    endtask
+
+    // Four full-coverage blocks that test every pixel for one value and write nothing
+    task value_read(int port, int tile, logic [7:0] value);
+      for (int quad = 0; quad < 4; quad++) begin
+        send(port, make_block(tile, quad, 16'hFFFF, FUNC_EQUAL, OP_KEEP, OP_KEEP, OP_KEEP, value,
+                              8'h00), 1'b0, 1'b1);
+      end
+    endtask
+
+    // Cycles from the first block on one tile to the first block on another
+    function longint accept_distance(int first, int second);
+      if (!tile_first_accept.exists(first) || !tile_first_accept.exists(second)) begin
+        return -1;
+      end
+      return tile_first_accept[second] - tile_first_accept[first];
+    endfunction
+
+    // F2 and R8: tile X, dirty and uniform (F2) or not (R8), sits at the
+    // pointer of its set. A miss on Y of the set evicts it, and blocks on X
+    // follow in the next cycle or, with gap 1, one cycle later, so that the
+    // lookup of X meets the eviction of X in the table unit and at the AXI
+    // unit. The L2 answers reads one cycle after AR, and for R8 holds each
+    // write response for 32 cycles after the last W beat.
+    task refetch_phase(int bank, int set, bit uniform, int gap);
+      int         port;
+      int         x;
+      int         y;
+      int         other;
+      int         reads_x;
+      int         writes_x;
+      longint     distance;
+      line_t      now;
+      logic [7:0] value;
+      string      what;
+      port  = port_of(bank);
+      other = tile_at(bank ^ 1, set, 1);
+      what  = $sformatf("%s bank %0d set %0d gap %0d", uniform ? "F2" : "R8", bank, set, gap);
+      l2_normal();
+      predict_begin();
+
+      // X at the pointer, three clean lines behind it
+      x = miss_tile(bank, set);
+      send(port, clean_block(x), 1'b0, 1'b1);
+      for (int k = 0; k < 3; k++) begin
+        send(port, clean_block(miss_tile(bank, set)), 1'b0, 1'b1);
+      end
+      send(port, clean_block(other), 1'b0, 1'b1);
+      drain();
+      now   = surface_read(x);
+      value = ~now[7:0];
+      if (uniform) begin
+        uniform_write(port, x, value);
+      end else begin
+        send(port, dirty_block(x));
+        drain();
+        now = surface_read(x);
+        send(port, make_block(x, 0, 16'h0001, FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_REPLACE,
+                              now[15:8] ^ 8'h55, 8'hFF));
+      end
+      drain();
+      if (cache_way(x) != cache_pointer[set_of(x)] ||
+          line_uniform(surface_read(x)) != uniform) begin
+        fail($sformatf("%s: tile %0d is not at its set's pointer as arranged", what, x));
+      end
+
+      // Miss on Y, then X
+      l2_full_rate(1, 1);
+      if (!uniform) begin
+        l2_write_latency_min = 32;
+        l2_write_latency_max = 32;
+      end
+      reads_x  = reads_of(line_of(x));
+      writes_x = writes_of(line_of(x));
+      y        = miss_tile(bank, set);
+      tile_first_accept.delete(x);
+      tile_first_accept.delete(y);
+      send(port, clean_block(y));
+      for (int k = 0; k < gap; k++) begin
+        send(port, clean_block(other));
+      end
+      now = surface_read(x);
+      for (int quad = 0; quad < 4; quad++) begin
+        send(port, make_block(x, quad, 16'hFFFF, FUNC_EQUAL, OP_KEEP, OP_KEEP, OP_INCR_WRAP,
+                              now[8*pixel_index(quad, 0) +: 8], 8'hFF));
+      end
+      predict_end(what);
+      distance = accept_distance(y, x);
+      if (distance != gap + 1) begin
+        fail($sformatf("%s: the block on X was accepted %0d cycles after the miss on Y", what,
+                       distance));
+      end
+      reads_x  = reads_of(line_of(x)) - reads_x;
+      writes_x = writes_of(line_of(x)) - writes_x;
+      if (reads_x != !uniform || writes_x != !uniform) begin
+        fail($sformatf("%s: tile %0d read %0d and written %0d times once evicted, expected %0d",
+                       what, x, reads_x, writes_x, !uniform));
+      end
+      l2_normal();
+    endtask
+
+    // F2 over two banks: tiles X0 of bank 0 and X2 of bank 2 share a table
+    // word, since they differ only in the bank bits. Both are dirty, uniform
+    // and at their sets' pointers, and misses on Y0 and Y2 on the two ports,
+    // offset by the given number of cycles, send their evictions to the table
+    // unit together. Each eviction changes only its own field of the word, so
+    // both flags must hold, and the blocks on X0 and X2 that follow are
+    // filled from the table.
+    task shared_word_phase(int set, int offset);
+      int         x [2];
+      int         y [2];
+      int         other;
+      int         tag;
+      int         reads_x [2];
+      line_t      now;
+      logic [7:0] value [2];
+      bit         found;
+      string      what;
+      what  = $sformatf("F2 on one table word, set %0d, offset %0d", set, offset);
+      other = tile_at(3, set, 1);
+      l2_normal();
+      predict_begin();
+
+      // A tag that neither bank holds, with lines that are not uniform
+      found = 1'b0;
+      for (tag = 48; tag < 96 && !found; tag++) begin
+        found = 1'b1;
+        for (int k = 0; k < 2; k++) begin
+          x[k] = tile_at(2 * k, set, tag);
+          now  = surface_read(x[k]);
+          if (cache_resident(x[k]) || table_is_uniform(x[k]) || line_uniform(now)) begin
+            found = 1'b0;
+          end
+        end
+      end
+      if (!found) begin
+        fail($sformatf("%s: no free tag", what));
+      end
+
+      // X0 and X2 at their pointers, dirty and uniform
+      for (int k = 0; k < 2; k++) begin
+        send(k, clean_block(x[k]), 1'b0, 1'b1);
+      end
+      drain();
+      for (int k = 0; k < 2; k++) begin
+        for (int w = 1; w < WAYS; w++) begin
+          send(k, clean_block(miss_tile(2 * k, set)), 1'b0, 1'b1);
+        end
+      end
+      send(1, clean_block(other), 1'b0, 1'b1);
+      drain();
+      for (int k = 0; k < 2; k++) begin
+        now      = surface_read(x[k]);
+        value[k] = ~now[7:0];
+        uniform_write(k, x[k], value[k]);
+      end
+      drain();
+      for (int k = 0; k < 2; k++) begin
+        if (cache_way(x[k]) != cache_pointer[set_of(x[k])]) begin
+          fail($sformatf("%s: tile %0d is not at its set's pointer as arranged", what, x[k]));
+        end
+      end
+
+      // Misses on Y0 and Y2, then the blocks on X0 and X2
+      l2_full_rate(1, 1);
+      for (int k = 0; k < 2; k++) begin
+        y[k]       = miss_tile(2 * k, set);
+        reads_x[k] = reads_of(line_of(x[k]));
+        tile_first_accept.delete(y[k]);
+      end
+      for (int i = 0; i < offset; i++) begin
+        send(1, clean_block(other));
+      end
+      for (int k = 0; k < 2; k++) begin
+        send(k, clean_block(y[k]));
+        for (int quad = 0; quad < 4; quad++) begin
+          send(k, make_block(x[k], quad, 16'hFFFF, FUNC_EQUAL, OP_KEEP, OP_KEEP, OP_INCR_WRAP,
+                             value[k], 8'hFF));
+        end
+      end
+      predict_end(what);
+      if (accept_distance(y[0], y[1]) != offset) begin
+        fail($sformatf("%s: the misses were accepted %0d cycles apart", what,
+                       accept_distance(y[0], y[1])));
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (reads_of(line_of(x[k])) != reads_x[k]) begin
+          fail($sformatf("%s: uniform tile %0d read from the L2 after its eviction", what, x[k]));
+        end
+      end
+      l2_normal();
+    endtask
+
+    // R1: a writing block on a tile that is not cached and a second block on
+    // it in the next cycle. The second finds the allocation through the tag
+    // word bypass, so the tile takes one way and one L2 read.
+    task allocation_pair_phase(int bank, int set);
+      int     port;
+      int     x;
+      int     reads_x;
+      longint distance;
+      port = port_of(bank);
+      l2_normal();
+      predict_begin();
+      for (int k = 0; k < 2; k++) begin
+        x       = miss_tile(bank, set);
+        reads_x = reads_of(line_of(x));
+        tile_first_accept.delete(x);
+        send(port, dirty_block(x), 1'b0, 1'b1);
+        send(port, dirty_block(x));
+        send(port, random_block(x));
+        drain();
+        distance = last_port_accept_cycle[port] - tile_first_accept[x];
+        if (distance != 2 || reads_of(line_of(x)) != reads_x + 1) begin
+          fail($sformatf("R1: three blocks on missing tile %0d over %0d cycles, %0d L2 reads", x,
+                         distance + 1, reads_of(line_of(x)) - reads_x));
+        end
+      end
+      predict_end($sformatf("R1 bank %0d set %0d", bank, set));
+    endtask
+
+    // V10: a block that covers no pixel but has a write mask, directly behind a
+    // writing block on the same tile. The writer's planes are written back
+    // all the same; blocks that read the tile later, and the L2 image of the
+    // flush that follows, show them. The tile is resident in the first round
+    // and missing in the second, where both blocks wait for its fill.
+    task empty_behind_write_phase(int bank, int set);
+      int     port;
+      int     x;
+      block_t empty;
+      port = port_of(bank);
+      l2_normal();
+      predict_begin();
+      for (int round = 0; round < 2; round++) begin
+        x = miss_tile(bank, set);
+        if (round == 0) begin
+          uniform_write(port, x, 8'h3C);
+          drain();
+        end
+        for (int quad = 0; quad < 4; quad++) begin
+          empty          = random_block(x);
+          empty.coverage = 16'h0000;
+          empty.wmask    = 8'hFF >> (2 * quad);
+          send(port, make_block(x, quad, 16'hFFFF, FUNC_ALWAYS, OP_REPLACE, OP_REPLACE, OP_REPLACE,
+                                8'hA0 + 8'(4 * round + quad), 8'hFF), 1'b0, 1'b1);
+          send(port, empty);
+        end
+        drain();
+        for (int quad = 0; quad < 4; quad++) begin
+          send(port, make_block(x, quad, 16'hFFFF, FUNC_EQUAL, OP_KEEP, OP_KEEP, OP_KEEP,
+                                8'hA0 + 8'(4 * round + quad), 8'h00));
+        end
+        drain();
+      end
+      predict_end($sformatf("V10 bank %0d set %0d", bank, set));
+    endtask
+
     task test_miss();
       start_run();
       offer_pct     = '{100, 100};
@@ -1936,6 +2203,15 @@ module stc_tb;
       uniform_phase(1, 13);
       race_phase(2, 14, 1'b0);
       race_phase(3, 16, 1'b1);
+      refetch_phase(0, 6, 1'b1, 0);
+      refetch_phase(2, 7, 1'b1, 1);
+      refetch_phase(1, 8, 1'b0, 0);
+      refetch_phase(3, 10, 1'b0, 1);
+      shared_word_phase(11, 0);
+      shared_word_phase(12, 1);
+      allocation_pair_phase(1, 19);
+      empty_behind_write_phase(0, 21);
+      empty_behind_write_phase(2, 21);
       miss_queue_phase();
       bank_queue_phase();
       eviction_buffer_phase(2);
@@ -2182,6 +2458,82 @@ module stc_tb;
       l2_normal();
     endtask
 
+    // Flushes whose last request is an evict uniform (F1, F3). Tile 124 + b is
+    // tag 0 of set 31 in bank b and takes way 3 behind three clean lines, so
+    // it is the last line that the bank's flush walk visits, and the four
+    // such tiles share the table word of group 31. With busy set, bank 3
+    // holds line evictions in sets 29 and 30, the other banks in sets 28 to
+    // 30, and B is held until the AXI write queue is full, so that bank 3's
+    // evict uniform is still queued behind them when its walk ends. The flush
+    // must leave the tiles' values in the L2 and no uniform flag, so each tile
+    // is then read once from the L2, at the base given.
+    localparam int FLUSH_HOLD = 1200;
+
+    task flush_uniform_phase(int banks [$], bit busy, logic [33:0] next_base);
+      int         tile [4];
+      logic [7:0] value [4];
+      line_t      now;
+      string      what;
+      what = $sformatf("flush with an evict uniform last in %0d banks", banks.size());
+      if (busy) begin
+        what = {what, " behind line evictions"};
+      end
+      l2_normal();
+      if (busy) begin
+        for (int bank = 0; bank < 3; bank++) begin
+          dirty_sets(bank, 28, 30);
+        end
+        dirty_sets(3, 29, 30);
+      end
+      foreach (banks[k]) begin
+        for (int w = 0; w < WAYS - 1; w++) begin
+          send(port_of(banks[k]), clean_block(miss_tile(banks[k], 31)), 1'b0, 1'b1);
+        end
+      end
+      drain();
+      foreach (banks[k]) begin
+        tile[k]  = tile_at(banks[k], 31, 0);
+        now      = surface_read(tile[k]);
+        value[k] = ~now[7:0];
+        uniform_write(port_of(banks[k]), tile[k], value[k]);
+      end
+      drain();
+      foreach (banks[k]) begin
+        if (cache_way(tile[k]) != WAYS - 1) begin
+          fail($sformatf("%s: tile %0d is not in the last way of its set as arranged", what,
+                         tile[k]));
+        end
+      end
+
+      // With B held the AXI write queue fills with line evictions, and the
+      // table unit takes no more of them until B is free again
+      if (busy) begin
+        l2_peaks_restart();
+        l2_b_ready_pct = 0;
+        fork
+          begin
+            clk_wait(FLUSH_HOLD);
+            l2_b_ready_pct = 100;
+          end
+        join_none
+      end
+      flush();
+      if (busy && l2_writes_peak != AXI_WRITES_MAX) begin
+        fail($sformatf("%s: %0d writes open at most while B was held, expected %0d", what,
+                       l2_writes_peak, AXI_WRITES_MAX));
+      end
+
+      // No flag left
+      if (next_base != core_line_base()) begin
+        set_surface(next_base);
+      end
+      predict_begin();
+      foreach (banks[k]) begin
+        value_read(port_of(banks[k]), tile[k], value[k]);
+      end
+      predict_end($sformatf("%s, reads after the flush", what));
+    endtask
+
     task test_ring();
       logic [15:0] status;
       logic [15:0] data;
@@ -2192,7 +2544,7 @@ module stc_tb;
 
       // Registers, masks and read-only addresses
       register_sweep();
-      flush();
+      flush_uniform_phase('{0, 1, 2, 3}, 1'b0, SURFACE_BASE);
       for (int address = 0; address < 5; address++) begin
         ring_write(0, address, 16'hFFFF);
       end
@@ -2228,7 +2580,7 @@ module stc_tb;
       uniform_churn(16, 6);
       value_probe(0);
       flush();
-      set_surface(SURFACE_BASE);
+      flush_uniform_phase('{3}, 1'b1, SURFACE_BASE);
       command_in_flight(FLUSH, 0);
       command_in_flight(BIST, 1);
       command_in_flight(CLEAR, 2);

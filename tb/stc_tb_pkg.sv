@@ -700,6 +700,10 @@ package stc_tb_pkg;
   longint      last_port_accept_cycle [2] = '{0, 0};
   int unsigned pass_bits_seen    = 0;
 
+  // Cycle in which a block on the tile was first accepted, kept until a
+  // directed test deletes the entry to time its own blocks
+  longint      tile_first_accept [int];
+
   // Hit latency of the class of the architecture, section 7
   int unsigned hit_samples             = 0;
   int unsigned hit_latency_max         = 0;
@@ -1007,6 +1011,9 @@ package stc_tb_pkg;
       first_accept_cycle[port] = cycle;
     end
     last_port_accept_cycle[port] = cycle;
+    if (!tile_first_accept.exists(tile)) begin
+      tile_first_accept[tile] = cycle;
+    end
     accepted[port]++;
 
     hit_class = expect_queue[port].size() == 0 && !bank_busy_other(port, b.tile[1:0]) &&
