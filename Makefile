@@ -144,7 +144,8 @@ bank: bank-report bank-abstract
 # ----------------------------------------------------------------------------
 
 # The top's units are kept so that the outline's ends can be sized from them.
-TOP_KEEP   := stc_bist stc_ring_node stc_ring_regs stc_ingress stc_xbar stc_return stc_utt stc_axi stc_ctrl
+TOP_KEEP   := stc_bist stc_ring_node stc_ring_regs stc_ingress stc_xbar stc_return stc_utt stc_axi stc_ctrl \
+              stc_spine_slice stc_handshake_slice stc_link_reg stc_control_reg
 BANK_VIEWS := $(BANK_DIR)/stc_bank.lef $(BANK_DIR)/stc_bank_slow.lib $(BANK_DIR)/stc_bank_typical.lib \
               $(BANK_DIR)/stc_bank_fast.lib
 

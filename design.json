@@ -16,6 +16,9 @@
     "rtl/stc_bank.sv",
     "rtl/stc_sram_utt.sv",
     "rtl/stc_spine_slice.sv",
+    "rtl/stc_handshake_slice.sv",
+    "rtl/stc_link_reg.sv",
+    "rtl/stc_control_reg.sv",
     "rtl/stc_ingress.sv",
     "rtl/stc_xbar.sv",
     "rtl/stc_return.sv",

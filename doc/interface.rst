@@ -392,8 +392,8 @@ Port                  Dir   Description
 ===================== ===== ==================================================
 ``scan_en``           in    1 to shift every chain
 ``test_mode``         in    1 in test; gates every chain's input and output
-``scan_in[27:0]``     in    chain inputs
-``scan_out[27:0]``    out   chain outputs, 0 while ``test_mode`` is 0
+``scan_in[46:0]``     in    chain inputs
+``scan_out[46:0]``    out   chain outputs, 0 while ``test_mode`` is 0
 ===================== ===== ==================================================
 
 Chains 0 to 6 hold the top's ``clk`` flip-flops and chain 7 its ``ring_clk``
@@ -500,8 +500,8 @@ Port                        Dir   Description
 ``ring_out_valid``,         out   ring output
 ``ring_out_data[7:0]``
 ``scan_en``, ``test_mode``  in    scan control
-``scan_in[4:0]``            in    chain inputs
-``scan_out[4:0]``           out   chain outputs
+``scan_in[8:0]``            in    chain inputs
+``scan_out[8:0]``           out   chain outputs
 =========================== ===== ===========================================
 
 The input FIFO holds 32 entries and has no ready signal. The crossbar keeps

@@ -183,12 +183,11 @@ bank BIST faults               clk to ring_clk  qualified by the bank's done
 3.1 Distribution
 ----------------
 
-The raw ``rst_n`` passes a two-stage ``stc_sync`` on ``clk`` and one
-distribution register. The register drives the spine slices, the table's BIST
-engine and each bank's ``rst_n`` port, which the bank uses directly. Each top
-unit, ``stc_ingress``, ``stc_xbar``, ``stc_return``, ``stc_utt``, ``stc_axi``
-and ``stc_ctrl``, holds its own copy of the distribution register, loaded
-from the same synchronizer, so the banks, the slices and all copies leave
+The raw ``rst_n`` passes a two-stage ``stc_sync`` on ``clk``, which loads
+one distribution register above each bank, which drives the bank's
+``rst_n`` port, one at each end of the top, and one in each top unit,
+``stc_ingress``, ``stc_xbar``, ``stc_return``, ``stc_utt``, ``stc_axi`` and
+``stc_ctrl``. The banks, the link registers and every unit therefore leave
 reset on the same edge. The port registers of a unit clear straight from the
 synchronizer's output as well as from the unit's copy, so they clear one
 cycle ahead of the unit's other registers and leave reset with them. They are
@@ -683,13 +682,13 @@ victim compare, request sent from the miss queue                  1
 request slice above the bank                                      1
 table link register in ``stc_utt``                                1
 selection, table read, answer and read queued at ``stc_axi``      3
-read queue to the AR register, AR handshake                       2
+read queue to the AR register, AR handshake                       1
 L2 read latency, AR handshake to the first R beat                 32
 second beat                                                       1
 fill slices for bank 0, fill buffer register                      3
 fill write, behind a write-back                                   2
 block in P                                                        1
-round trip                                                        50
+round trip                                                        49
 ================================================================= ==========
 
 At one missing tile every eight cycles a bank therefore has at most seven
@@ -943,7 +942,8 @@ return links need no credits and a bank never waits on them. ``rspN`` is
 driven from an output register with a spare register behind it. The head
 entry leaves the buffer whenever the spare is free, so ``rspN_ready`` reaches
 only the enables and valid bits of the two registers. The ingress counts a
-response one cycle after it is taken. The depth of 64 is derived below for a
+response in the cycle in which it is taken, where ``rspN_ready`` reaches only
+the last OR into the ready register. The depth of 64 is derived below for a
 port that takes one block per cycle while every tile misses at the rate of
 section 5.4.
 
@@ -952,15 +952,19 @@ Step                                                              Cycles
 ================================================================= ==========
 ingress, crossbar and slice registers                             3
 lookup in A and B                                                 2
-wait for the line, the miss round trip of section 5.4             50
+wait for the line, the miss round trip of section 5.4             49
 stages C to E, return slice and register, reorder buffer output   6
-entry freed and counted by the ingress                            2
-longest time a block is outstanding                               63
+entry freed and counted by the ingress                            1
+longest time a block is outstanding, without waits                61
 ================================================================= ==========
 
-A port therefore has at most 63 blocks outstanding at that rate, and the 64
-entries of the 6-bit sequence number hold them. With ``rspN_ready`` low, a
-port stops at 64 and never stops the other port.
+The table leaves out the wait of a block behind older blocks of its port,
+which return in order while the L2 latency varies. In the virus run on the
+RTL with the link registers of section 6.3, a block was outstanding for 65.5
+cycles on average and 70 at most, both ports held 63 or 64 blocks for 98% of
+the window, and each port took about 0.96 blocks per cycle, so the 64 entries
+bound the rate there (run of section 7.2). With ``rspN_ready`` low, a port
+stops at 64 and never stops the other port.
 
 6.5 Table unit
 --------------
@@ -1022,7 +1026,9 @@ until its B response, and the response frees its entry one cycle later. A
 read whose tile matches any held write waits until no held write matches it.
 AW and AR each carry one address per cycle, from a register with a spare
 behind it, so that ``axi_awready`` and ``axi_arready`` reach only enables
-and valid bits.
+and valid bits. A read pushed into an empty read queue loads the AR register
+in the same cycle, with the read-after-write compare applied to the pushed
+tile, which saves a cycle of every miss while the queue is short.
 
 Write data come from the eviction buffer of the bank whose queued write is
 the oldest without its beats, where ``evict_ready`` is the grant, or from a
@@ -1035,7 +1041,7 @@ each 32 bits of the beat. A source is granted for the next cycle only when
 its beat would find an entry free with no beat leaving in the current cycle,
 so no grant depends on ``axi_wready``, and W carries a beat in every cycle
 while ``axi_wready`` is high. Write data reach W at the earliest one cycle
-after the bank's beat is taken, two for banks 0 and 1, whose beats pass the
+after the bank's beat is taken, two for banks 0 to 2, whose beats pass the
 eviction slice first.
 
 Reads are issued in order, and a read ends with its second beat by the
@@ -1142,10 +1148,10 @@ table answer         bank miss queue          8        the bank sends at most
 fill                 bank fill buffers        2 lines  2 fill credits a bank
                                                        in ``stc_axi``
 eviction, banks 0    bank eviction buffers,   2 lines, registered free space
-and 1                eviction slice, then the 2 beats, of the slice, then
+to 2                 eviction slice, then the 2 beats, of the slice, then
                      W buffer                 then 3   grant
-eviction, banks 2    bank eviction buffers,   2 lines, valid/ready, grant
-and 3                then the W buffer        then 3
+eviction, bank 3     bank eviction buffers,   2 lines, valid/ready, grant
+                     then the W buffer        then 3
                                               beats
 AXI writes           ``stc_axi`` write queue  32       the table unit waits
 AXI reads            ``stc_axi`` read queue   32       the table unit waits
@@ -1159,7 +1165,7 @@ whose blocks all go to one bank whose lines are not ready takes 34 blocks
 before ``reqN_ready`` falls, 32 for the credits and 2 in its skid buffer.
 With ``axi_wready`` held low, a bank takes three line evictions before its
 lookups stop, two in its eviction buffers and one in the W buffer, and banks
-0 and 1 take four, with one more in the eviction slice.
+0 to 2 take four, with one more in their eviction slices.
 
 6.9 Ring
 --------
@@ -1589,17 +1595,17 @@ Segamat-STC interface description, section 8, and are listed below.
 ==================== ====== ============ ===============
 Chains               Level  Clock        Capacity (flops)
 ==================== ====== ============ ===============
-0 to 6               top    ``clk``      8,400
-7                    top    ``ring_clk`` 1,200
-8+5k to 11+5k        bank k ``clk``      4,800
-12+5k                bank k ``ring_clk`` 1,200
+0 to 9               top    ``clk``      12,000
+10                   top    ``ring_clk`` 1,200
+11+9k to 18+9k       bank k ``clk``      9,600
+19+9k                bank k ``ring_clk`` 1,200
 ==================== ====== ============ ===============
 
-The plan estimated about 5,000 flip-flops in a bank, more than the 4,800 that
-its four ``clk`` chains hold. The synthesis of section 8.1 at 16 lanes gave
-3,448, which the bank's stitch placed in four ``clk`` chains of 845 to 847
-flops, and its ``ring_clk`` chain held 62. The current RTL gives 3,704. A
-scan shift simulation through every chain is planned.
+The chain counts follow from the flip-flops of the RTL for misses under
+traffic, 8,414 in a bank and 10,374 in the top's own logic at synthesis,
+which eight and ten ``clk`` chains hold at about 1,050 each. A scan shift
+simulation through every chain of the final netlists runs in ``make
+signoff`` (``make scan-sim``).
 
 11.2 BIST
 ---------

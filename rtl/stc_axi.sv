@@ -16,12 +16,13 @@ module stc_axi
   input  logic [13:0]                   write_tile,
   input  logic                          write_uniform,
   input  logic [7:0]                    write_value,
-  output logic [3:0]                    write_free,
+  output logic [5:0]                    write_free,
+  output logic [2:0]                    uniform_free,
 
   // Read queue
   input  logic                          read_push,
   input  logic [13:0]                   read_tile,
-  output logic [2:0]                    read_free,
+  output logic [5:0]                    read_free,
 
   // Bank eviction and fill buses
   input  logic [3:0]                    evict_valid,
@@ -29,6 +30,7 @@ module stc_axi
   input  logic [3:0][AXI_DATA_BITS-1:0] evict_data,
   output logic [3:0]                    fill_valid,
   output logic [AXI_DATA_BITS-1:0]      fill_data,
+  input  logic [3:0]                    fill_credit,
 
   // AXI4 master
   output logic                          axi_awvalid,
@@ -54,15 +56,18 @@ module stc_axi
   output logic                          idle
 );
 
-  localparam int WRITES      = 8;
-  localparam int READS       = 4;
-  localparam int W_ENTRIES   = 3;
-  localparam int W_SLICES    = 8;
-  localparam int WPTR_BITS   = 3;
-  localparam int RPTR_BITS   = 2;
-  localparam int ADDR_BITS   = AXI_ADDR_MSB - AXI_ADDR_LSB + 1;
-  localparam int BEAT_BITS   = AXI_DATA_BITS + 1;
-  localparam int SLICE_BITS  = AXI_DATA_BITS / W_SLICES;
+  localparam int WRITES       = 32;
+  localparam int READS        = 32;
+  localparam int UNIFORMS     = 4;
+  localparam int FILL_CREDITS = 2;
+  localparam int W_ENTRIES    = 3;
+  localparam int W_SLICES     = 8;
+  localparam int WPTR_BITS    = 5;
+  localparam int RPTR_BITS    = 5;
+  localparam int UPTR_BITS    = 2;
+  localparam int ADDR_BITS    = AXI_ADDR_MSB - AXI_ADDR_LSB + 1;
+  localparam int BEAT_BITS    = AXI_DATA_BITS + 1;
+  localparam int SLICE_BITS   = AXI_DATA_BITS / W_SLICES;
 
   // --------------------------------------------------------------------------
   // Local reset
@@ -81,15 +86,12 @@ module stc_axi
   assign port_clear = !rst_n | !reset_sync_n;
 
   logic                 bready_q;
-  logic                 rready_q;
 
   always_ff @(posedge clk) begin
     if (port_clear) begin
       bready_q <= 1'b0;
-      rready_q <= 1'b0;
     end else begin
       bready_q <= link_up;
-      rready_q <= link_up;
     end
   end
 
@@ -102,13 +104,14 @@ module stc_axi
   logic [WPTR_BITS:0]   wq_push_q;
   logic [WPTR_BITS:0]   wq_aw_q;
   logic [WPTR_BITS:0]   wq_w_q;
+  logic [WRITES-1:0]    wq_aw_hot_q;
+  logic [WRITES-1:0]    wq_w_hot_q;
   logic [WPTR_BITS:0]   wq_b_q;
   logic [WRITES-1:0]    wq_valid_q;
   logic [13:0]          wq_tile    [WRITES];
   logic                 wq_uniform [WRITES];
-  logic [7:0]           wq_value   [WRITES];
   logic [WPTR_BITS:0]   wq_push_next;
-  logic [WPTR_BITS:0]   write_free_q;
+  logic [5:0]           write_free_q;
   logic                 b_event_q;
   logic                 b_error_q;
 
@@ -119,7 +122,6 @@ module stc_axi
     logic        load;
     logic [13:0] tile_q;
     logic        uniform_q;
-    logic [7:0]  value_q;
 
     assign load = write_push & (wq_push_q[WPTR_BITS-1:0] == WPTR_BITS'(entry));
 
@@ -133,12 +135,10 @@ module stc_axi
     always_ff @(posedge entry_clk) begin
       tile_q    <= write_tile;
       uniform_q <= write_uniform;
-      value_q   <= write_value;
     end
 
     assign wq_tile[entry]    = tile_q;
     assign wq_uniform[entry] = uniform_q;
-    assign wq_value[entry]   = value_q;
   end
 
   always_ff @(posedge clk) begin
@@ -151,37 +151,116 @@ module stc_axi
     end
   end
 
+  // Values of the flush walk's uniform lines
+  // Only the walk writes uniform lines, so their values wait in a short
+  // queue of their own, in the order of their writes, and the walk waits
+  // while it is full.
+  logic [UPTR_BITS:0]   uq_push_q;
+  logic [UPTR_BITS:0]   uq_pop_q;
+  logic [UPTR_BITS:0]   uq_push_next;
+  logic [UPTR_BITS:0]   uq_pop_next;
+  logic [2:0]           uniform_free_q;
+  logic [7:0]           uq_value [UNIFORMS];
+  logic                 uniform_push;
+  logic                 uniform_pop;
+
+  assign uniform_push = write_push & write_uniform;
+  assign uq_push_next = uq_push_q + {{UPTR_BITS{1'b0}}, uniform_push};
+  assign uq_pop_next  = uq_pop_q + {{UPTR_BITS{1'b0}}, uniform_pop};
+
+  for (genvar entry = 0; entry < UNIFORMS; entry++) begin : g_uniform_entry
+    logic       entry_clk;
+    logic [7:0] value_q;
+
+    stc_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (uniform_push & (uq_push_q[UPTR_BITS-1:0] == UPTR_BITS'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value_q <= write_value;
+    end
+
+    assign uq_value[entry] = value_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      uq_push_q      <= '0;
+      uq_pop_q       <= '0;
+      uniform_free_q <= 3'(UNIFORMS);
+    end else begin
+      uq_push_q      <= uq_push_next;
+      uq_pop_q       <= uq_pop_next;
+      uniform_free_q <= 3'(UNIFORMS) - 3'(uq_push_next - uq_pop_next);
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Write address
   // --------------------------------------------------------------------------
 
+  // The address register takes the next write whenever it is free or its
+  // address leaves, from the spare if that holds one. The spare loads only
+  // while empty, so axi_awready reaches the valid bits and the address
+  // register's select but no clock-gate enable.
   logic                 awvalid_q;
   logic [ADDR_BITS-1:0] awaddr_q;
+  logic                 aw_spare_valid_q;
+  logic [13:0]          aw_spare_tile_q;
+  logic [13:0]          aw_tile;
+  logic                 aw_take;
+  logic                 aw_pop;
+  logic                 aw_free;
   logic                 aw_load;
-  logic                 aw_clk;
+  logic                 aw_spare_clk;
 
-  // The address register loads only while empty, so awready reaches nothing
-  // but the valid bit. One address every two cycles keeps up with the two
-  // data beats of every burst.
-  assign aw_load = !awvalid_q & (wq_aw_q != wq_push_q);
+  // The AW and W pointers are also kept one-hot, so that the entries they
+  // point at are read through one AND-OR level.
+  always_comb begin
+    aw_tile = '0;
+    for (int entry = 0; entry < WRITES; entry++) begin
+      aw_tile = aw_tile | ({14{wq_aw_hot_q[entry]}} & wq_tile[entry]);
+    end
+  end
+  assign aw_take = (wq_aw_q != wq_push_q) & !aw_spare_valid_q;
+  assign aw_pop  = awvalid_q & axi_awready;
+  assign aw_free = aw_pop | !awvalid_q;
+  assign aw_load = aw_free & (aw_spare_valid_q | aw_take);
 
   always_ff @(posedge clk) begin
     if (port_clear) begin
       awvalid_q <= 1'b0;
     end else begin
-      awvalid_q <= aw_load | (awvalid_q & !axi_awready);
+      awvalid_q <= aw_load | !aw_free;
     end
   end
 
-  stc_clock_gate u_aw_gate (
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_spare_valid_q <= 1'b0;
+    end else begin
+      aw_spare_valid_q <= (aw_spare_valid_q | aw_take) & !aw_free;
+    end
+  end
+
+  stc_clock_gate u_aw_spare_gate (
     .clk       (clk),
-    .enable    (aw_load),
+    .enable    (aw_take),
     .scan_en   (scan_en),
-    .gated_clk (aw_clk)
+    .gated_clk (aw_spare_clk)
   );
 
-  always_ff @(posedge aw_clk) begin
-    awaddr_q <= base + {20'd0, wq_tile[wq_aw_q[WPTR_BITS-1:0]]};
+  always_ff @(posedge aw_spare_clk) begin
+    aw_spare_tile_q <= aw_tile;
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_load) begin
+      awaddr_q <= base + {20'd0, aw_spare_valid_q ? aw_spare_tile_q : aw_tile};
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -190,8 +269,9 @@ module stc_axi
 
   logic                     w_entry;
   logic                     w_entry_after;
-  logic [WPTR_BITS-1:0]     w_index;
-  logic [WPTR_BITS-1:0]     w_index_after;
+  logic [WRITES-1:0]        w_hot_after;
+  logic [2:0]               w_head;
+  logic [2:0]               w_head_after;
   logic                     w_beat_q;
   logic [3:0]               evict_ready_q;
   logic                     uniform_ready_q;
@@ -212,8 +292,17 @@ module stc_axi
 
   assign w_entry       = wq_w_q != wq_push_q;
   assign w_entry_after = (wq_w_q + 1'b1) != wq_push_q;
-  assign w_index       = wq_w_q[WPTR_BITS-1:0];
-  assign w_index_after = w_index + 1'b1;
+  assign w_hot_after   = {wq_w_hot_q[WRITES-2:0], wq_w_hot_q[WRITES-1]};
+
+  // Bank and kind of the entry at the W pointer and of the one after it
+  always_comb begin
+    w_head       = '0;
+    w_head_after = '0;
+    for (int entry = 0; entry < WRITES; entry++) begin
+      w_head       = w_head | ({3{wq_w_hot_q[entry]}} & {wq_uniform[entry], wq_tile[entry][1:0]});
+      w_head_after = w_head_after | ({3{w_hot_after[entry]}} & {wq_uniform[entry], wq_tile[entry][1:0]});
+    end
+  end
 
   // Banks can offer beats at the same time, in a flush or on misses in
   // several banks, so the bus is selected by the registered grant.
@@ -226,21 +315,20 @@ module stc_axi
 
   // A uniform line's value joins the bus as a fifth source, selected by its
   // own register, so that the bank buses pass one AND-OR level only.
-  assign beat_in   = uniform_ready_q | (|(evict_valid & evict_ready_q));
-  assign w_advance = beat_in & w_beat_q;
-  assign beat      = {w_beat_q, evict_bus | ({AXI_DATA_BITS{uniform_ready_q}} & {32{wq_value[w_index]}})};
+  assign beat_in     = uniform_ready_q | (|(evict_valid & evict_ready_q));
+  assign w_advance   = beat_in & w_beat_q;
+  assign uniform_pop = w_advance & uniform_ready_q;
+  assign beat        = {w_beat_q, evict_bus | ({AXI_DATA_BITS{uniform_ready_q}} & {32{uq_value[uq_pop_q[UPTR_BITS-1:0]]}})};
 
   // Grants for the entry at the W pointer and for the one after it, which
   // the second beat of an entry moves to
   for (genvar bank = 0; bank < 4; bank++) begin : g_grant
-    assign grant_now[bank]   = w_entry & !wq_uniform[w_index]
-                             & (wq_tile[w_index][1:0] == 2'(bank));
-    assign grant_after[bank] = w_entry_after & !wq_uniform[w_index_after]
-                             & (wq_tile[w_index_after][1:0] == 2'(bank));
+    assign grant_now[bank]   = w_entry & !w_head[2] & (w_head[1:0] == 2'(bank));
+    assign grant_after[bank] = w_entry_after & !w_head_after[2] & (w_head_after[1:0] == 2'(bank));
   end
 
-  assign uniform_now   = w_entry & wq_uniform[w_index];
-  assign uniform_after = w_entry_after & wq_uniform[w_index_after];
+  assign uniform_now   = w_entry & w_head[2];
+  assign uniform_after = w_entry_after & w_head_after[2];
 
   // W buffer
   // A source is granted for the next cycle only if its beat would find one
@@ -282,6 +370,7 @@ module stc_axi
     if (!rst_n) begin
       w_beat_q        <= 1'b0;
       wq_w_q          <= '0;
+      wq_w_hot_q      <= WRITES'(1);
       evict_ready_q   <= '0;
       uniform_ready_q <= 1'b0;
     end else begin
@@ -289,7 +378,8 @@ module stc_axi
         w_beat_q <= !w_beat_q;
       end
       if (w_advance) begin
-        wq_w_q <= wq_w_q + 1'b1;
+        wq_w_q     <= wq_w_q + 1'b1;
+        wq_w_hot_q <= w_hot_after;
       end
       evict_ready_q   <= beat_in ? evict_if_beat : evict_if_none;
       uniform_ready_q <= beat_in ? uniform_if_beat : uniform_if_none;
@@ -386,14 +476,16 @@ module stc_axi
     if (!rst_n) begin
       wq_push_q    <= '0;
       wq_aw_q      <= '0;
+      wq_aw_hot_q  <= WRITES'(1);
       wq_b_q       <= '0;
       wq_valid_q   <= '0;
-      write_free_q <= 4'(WRITES);
+      write_free_q <= 6'(WRITES);
     end else begin
       wq_push_q    <= wq_push_next;
-      write_free_q <= 4'(WRITES) - (wq_push_next - wq_b_q);
-      if (aw_load) begin
-        wq_aw_q <= wq_aw_q + 1'b1;
+      write_free_q <= 6'(WRITES) - (wq_push_next - wq_b_q);
+      if (aw_take) begin
+        wq_aw_q     <= wq_aw_q + 1'b1;
+        wq_aw_hot_q <= {wq_aw_hot_q[WRITES-2:0], wq_aw_hot_q[WRITES-1]};
       end
       if (b_event_q) begin
         wq_b_q <= wq_b_q + 1'b1;
@@ -412,18 +504,31 @@ module stc_axi
   // Read queue and address
   // --------------------------------------------------------------------------
 
+  // An entry stays from its push until its last beat. Its tile gives the
+  // address on AR and, in its two lowest bits, the bank that takes its
+  // beats on R.
   logic [RPTR_BITS:0]   rq_push_q;
   logic [RPTR_BITS:0]   rq_push_next;
   logic [RPTR_BITS:0]   rq_ar_q;
   logic [RPTR_BITS:0]   rq_r_q;
-  logic [RPTR_BITS:0]   read_free_q;
+  logic [READS-1:0]     rq_ar_hot_q;
+  logic [READS-1:0]     rq_r_hot_q;
+  logic [5:0]           read_free_q;
   logic [13:0]          rq_tile [READS];
   logic [13:0]          ar_tile;
+  logic                 ar_queued;
+  logic                 ar_offered;
+  logic [13:0]          ar_next_tile;
   logic [WRITES-1:0]    raw_match;
   logic                 arvalid_q;
   logic [ADDR_BITS-1:0] araddr_q;
+  logic                 ar_spare_valid_q;
+  logic [13:0]          ar_spare_tile_q;
+  logic                 ar_take;
+  logic                 ar_pop;
+  logic                 ar_free;
   logic                 ar_load;
-  logic                 ar_clk;
+  logic                 ar_spare_clk;
 
   assign rq_push_next = rq_push_q + {{RPTR_BITS{1'b0}}, read_push};
 
@@ -448,55 +553,154 @@ module stc_axi
     assign rq_tile[entry] = tile_q;
   end
 
-  assign ar_tile = rq_tile[rq_ar_q[RPTR_BITS-1:0]];
-
-  // Read-after-write hold
-  for (genvar entry = 0; entry < WRITES; entry++) begin : g_raw
-    assign raw_match[entry] = wq_valid_q[entry] & (wq_tile[entry] == ar_tile);
+  // One-hot copies of the AR and R pointers, as for writes
+  always_comb begin
+    ar_tile = '0;
+    for (int entry = 0; entry < READS; entry++) begin
+      ar_tile = ar_tile | ({14{rq_ar_hot_q[entry]}} & rq_tile[entry]);
+    end
   end
 
-  // Loaded only while empty, as the write address
-  assign ar_load = !arvalid_q & (rq_ar_q != rq_push_q) & !(|raw_match);
+  // A read pushed into an empty queue goes to the address register in the
+  // cycle of its push, which takes a cycle off every miss. Its entry is
+  // written as usual and serves the R side.
+  assign ar_queued    = rq_ar_q != rq_push_q;
+  assign ar_offered   = ar_queued | read_push;
+  assign ar_next_tile = ar_queued ? ar_tile : read_tile;
+
+  // Read-after-write hold against every write not yet answered
+  for (genvar entry = 0; entry < WRITES; entry++) begin : g_raw
+    assign raw_match[entry] = wq_valid_q[entry] & (wq_tile[entry] == ar_next_tile);
+  end
+
+  // Address register and spare, as for writes
+  assign ar_take = ar_offered & !ar_spare_valid_q & !(|raw_match);
+  assign ar_pop  = arvalid_q & axi_arready;
+  assign ar_free = ar_pop | !arvalid_q;
+  assign ar_load = ar_free & (ar_spare_valid_q | ar_take);
 
   always_ff @(posedge clk) begin
     if (port_clear) begin
       arvalid_q <= 1'b0;
     end else begin
-      arvalid_q <= ar_load | (arvalid_q & !axi_arready);
+      arvalid_q <= ar_load | !ar_free;
     end
   end
 
-  stc_clock_gate u_ar_gate (
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_spare_valid_q <= 1'b0;
+    end else begin
+      ar_spare_valid_q <= (ar_spare_valid_q | ar_take) & !ar_free;
+    end
+  end
+
+  stc_clock_gate u_ar_spare_gate (
     .clk       (clk),
-    .enable    (ar_load),
+    .enable    (ar_take),
     .scan_en   (scan_en),
-    .gated_clk (ar_clk)
+    .gated_clk (ar_spare_clk)
   );
 
-  always_ff @(posedge ar_clk) begin
-    araddr_q <= base + {20'd0, ar_tile};
+  always_ff @(posedge ar_spare_clk) begin
+    ar_spare_tile_q <= ar_next_tile;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_load) begin
+      araddr_q <= base + {20'd0, ar_spare_valid_q ? ar_spare_tile_q : ar_next_tile};
+    end
   end
 
   // --------------------------------------------------------------------------
-  // Read data and fill broadcast
+  // Read data, fill credits and fill broadcast
   // --------------------------------------------------------------------------
 
+  logic                     rready_q;
   logic                     r_capture;
+  logic                     r_second_q;
   logic                     r_last_q;
   logic [RPTR_BITS:0]       rq_r_now;
+  logic [RPTR_BITS:0]       rq_r_after;
+  logic [READS-1:0]         r_hot_now;
+  logic [READS-1:0]         r_hot_after;
   logic                     r_open;
+  logic                     head_queued;
+  logic                     next_queued;
+  logic [1:0]               head_bank;
+  logic [1:0]               next_bank;
+  logic [3:0]               credit_ok;
+  logic                     head_ok;
+  logic                     next_ok;
+  logic [3:0]               credit_return_q;
+  logic [1:0]               credit_q [4];
   logic [3:0]               fill_valid_q;
   logic [AXI_DATA_BITS-1:0] fill_data_q;
   logic                     r_error_q;
   logic                     fill_clk;
-  logic [1:0]               r_bank;
+  logic                     unused_rlast;
 
   // The last beat of a read is registered before the R pointer counts it,
   // so that rvalid reaches no adder. The pointer in use adds the registered
-  // beat back in.
-  assign r_capture = axi_rvalid & rready_q;
-  assign rq_r_now  = rq_r_q + {{RPTR_BITS{1'b0}}, r_last_q};
-  assign r_bank    = rq_tile[rq_r_now[RPTR_BITS-1:0]][1:0];
+  // beat back in. Every read is two beats, so the beat count marks the last
+  // one and axi_rlast is not needed.
+  assign r_capture    = axi_rvalid & rready_q;
+  assign rq_r_now     = rq_r_q + {{RPTR_BITS{1'b0}}, r_last_q};
+  assign rq_r_after   = rq_r_now + 1'b1;
+  assign head_queued  = rq_r_now != rq_push_q;
+  assign next_queued  = head_queued & (rq_r_after != rq_push_q);
+  assign r_hot_now    = r_last_q ? {rq_r_hot_q[READS-2:0], rq_r_hot_q[READS-1]} : rq_r_hot_q;
+  assign r_hot_after  = {r_hot_now[READS-2:0], r_hot_now[READS-1]};
+  assign unused_rlast = axi_rlast;
+
+  always_comb begin
+    head_bank = '0;
+    next_bank = '0;
+    for (int entry = 0; entry < READS; entry++) begin
+      head_bank = head_bank | ({2{r_hot_now[entry]}} & rq_tile[entry][1:0]);
+      next_bank = next_bank | ({2{r_hot_after[entry]}} & rq_tile[entry][1:0]);
+    end
+  end
+
+  // A bank has a fill buffer for the head read if it holds a credit now or
+  // gets one back in this cycle.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_credit_ok
+    assign credit_ok[bank] = (credit_q[bank] != 2'd0) | credit_return_q[bank];
+  end
+
+  assign head_ok = head_queued & credit_ok[head_bank];
+  assign next_ok = next_queued & credit_ok[next_bank];
+
+  // Ready for the next cycle: within a read always, between reads only with
+  // a credit of the bank whose read comes next. Both outcomes of this
+  // cycle's beat are formed ahead, so rvalid meets only the final select.
+  always_ff @(posedge clk) begin
+    if (port_clear) begin
+      rready_q <= 1'b0;
+    end else if (r_second_q) begin
+      rready_q <= link_up & (!r_capture | next_ok);
+    end else begin
+      rready_q <= link_up & (r_capture | head_ok);
+    end
+  end
+
+  // A credit is spent on the first beat of a read and returns one cycle
+  // after the bank's fill_credit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return_q <= '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        credit_q[bank] <= 2'(FILL_CREDITS);
+      end
+    end else begin
+      credit_return_q <= fill_credit;
+      for (int bank = 0; bank < 4; bank++) begin
+        credit_q[bank] <= credit_q[bank]
+                        - {1'b0, r_capture & !r_second_q & (head_bank == 2'(bank))}
+                        + {1'b0, credit_return_q[bank]};
+      end
+    end
+  end
 
   // Free count as for writes. A finished read frees its entry one cycle
   // after its last beat.
@@ -505,20 +709,26 @@ module stc_axi
       rq_push_q    <= '0;
       rq_ar_q      <= '0;
       rq_r_q       <= '0;
+      rq_ar_hot_q  <= READS'(1);
+      rq_r_hot_q   <= READS'(1);
+      r_second_q   <= 1'b0;
       r_last_q     <= 1'b0;
-      read_free_q  <= 3'(READS);
+      read_free_q  <= 6'(READS);
       fill_valid_q <= '0;
       r_error_q    <= 1'b0;
     end else begin
       rq_push_q   <= rq_push_next;
-      read_free_q <= 3'(READS) - (rq_push_next - rq_r_now);
-      if (ar_load) begin
-        rq_ar_q <= rq_ar_q + 1'b1;
+      read_free_q <= 6'(READS) - (rq_push_next - rq_r_now);
+      if (ar_take) begin
+        rq_ar_q     <= rq_ar_q + 1'b1;
+        rq_ar_hot_q <= {rq_ar_hot_q[READS-2:0], rq_ar_hot_q[READS-1]};
       end
       rq_r_q      <= rq_r_now;
-      r_last_q    <= r_capture & axi_rlast;
+      rq_r_hot_q  <= r_hot_now;
+      r_second_q  <= r_second_q ^ r_capture;
+      r_last_q    <= r_capture & r_second_q;
       for (int bank = 0; bank < 4; bank++) begin
-        fill_valid_q[bank] <= r_capture & (r_bank == 2'(bank));
+        fill_valid_q[bank] <= r_capture & (head_bank == 2'(bank));
       end
       r_error_q <= r_capture & (axi_rresp != 2'b00);
     end
@@ -544,11 +754,12 @@ module stc_axi
   // Outputs
   // --------------------------------------------------------------------------
 
-  assign write_free  = write_free_q;
-  assign read_free   = read_free_q;
-  assign evict_ready = evict_ready_q;
-  assign fill_valid  = fill_valid_q;
-  assign fill_data   = fill_data_q;
+  assign write_free   = write_free_q;
+  assign uniform_free = uniform_free_q;
+  assign read_free    = read_free_q;
+  assign evict_ready  = evict_ready_q;
+  assign fill_valid   = fill_valid_q;
+  assign fill_data    = fill_data_q;
 
   assign axi_awvalid = awvalid_q;
   assign axi_awaddr  = awaddr_q;

@@ -13,21 +13,22 @@ module stc_bank #(
 
   // Blocks and pass masks
   input  logic         in_valid,
-  input  logic [88:0]  in_data,
+  input  logic [89:0]  in_data,
   output logic         in_credit,
   output logic         out_valid,
-  output logic [21:0]  out_data,
+  output logic [22:0]  out_data,
 
   // Table link
   output logic         tbl_req_valid,
   input  logic         tbl_req_ready,
-  output logic [21:0]  tbl_req_data,
+  output logic [34:0]  tbl_req_data,
   input  logic         tbl_rsp_valid,
   input  logic [8:0]   tbl_rsp_data,
 
   // Fill and eviction
   input  logic         fill_valid,
   input  logic [255:0] fill_data,
+  output logic         fill_credit,
   output logic         evict_valid,
   input  logic         evict_ready,
   output logic [255:0] evict_data,
@@ -48,8 +49,8 @@ module stc_bank #(
   // Scan
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [4:0]   scan_in,
-  output logic [4:0]   scan_out
+  input  logic [stc_pkg::BANK_SCAN_CHAINS-1:0] scan_in,
+  output logic [stc_pkg::BANK_SCAN_CHAINS-1:0] scan_out
 );
 
   localparam int PLANES  = stc_pkg::PLANES;
@@ -61,7 +62,7 @@ module stc_bank #(
 
   // Bank input word, most significant field first
   typedef struct packed {
-    logic [4:0]  seq;
+    logic [5:0]  seq;
     logic        port;
     logic [2:0]  op_zpass;
     logic [2:0]  op_zfail;
@@ -75,11 +76,30 @@ module stc_bank #(
     logic [15:0] coverage;
     logic [1:0]  quad;
     logic [11:0] tile;
+  } input_t;
+
+  // FIFO entry: the write flag on top, which B needs for the dirty bit, and
+  // the tile at the bottom. The face is applied by the ingress and dropped.
+  typedef struct packed {
+    logic        writes;
+    logic [5:0]  seq;
+    logic        port;
+    logic [2:0]  op_zpass;
+    logic [2:0]  op_zfail;
+    logic [2:0]  op_sfail;
+    logic [2:0]  func;
+    logic [7:0]  wmask;
+    logic [7:0]  cmask;
+    logic [7:0]  ref_value;
+    logic [15:0] zpass;
+    logic [15:0] coverage;
+    logic [1:0]  quad;
+    logic [11:0] tile;
   } block_t;
 
   // Pixel operands carried from C to D
   typedef struct packed {
-    logic [4:0]  seq;
+    logic [5:0]  seq;
     logic        port;
     logic [2:0]  op_zpass;
     logic [2:0]  op_zfail;
@@ -103,37 +123,80 @@ module stc_bank #(
   // Input FIFO
   // ==========================================================================
 
-  block_t b_block;
-  block_t lookup_block;
-  logic   lookup_valid;
-  logic   lookup_grant;
-  logic   b_valid;
-  logic   b_advance;
-  logic   release_block;
+  input_t      in_block;
+  block_t      push_block;
+  block_t      head_block;
+  logic        head_waiting;
+  logic [6:0]  head_entry_line;
+  logic        lookup_valid;
+  logic [4:0]  lookup_set;
+  logic        lookup_grant;
+  logic        b_valid;
+  logic [11:0] b_tile;
+  logic        b_writes;
+  logic        b_advance;
+  logic [6:0]  b_line;
+  logic        b_ready;
+  logic        head_ready;
+  logic [3:0]  fifo_way_used;
+  logic        fill_write;
+  logic [6:0]  fill_line;
+  logic        p_pass;
+  logic        fifo_empty;
+
+  assign in_block = in_data;
+
+  always_comb begin
+    push_block.writes    = (|in_block.coverage) & (|in_block.wmask);
+    push_block.seq       = in_block.seq;
+    push_block.port      = in_block.port;
+    push_block.op_zpass  = in_block.op_zpass;
+    push_block.op_zfail  = in_block.op_zfail;
+    push_block.op_sfail  = in_block.op_sfail;
+    push_block.func      = in_block.func;
+    push_block.wmask     = in_block.wmask;
+    push_block.cmask     = in_block.cmask;
+    push_block.ref_value = in_block.ref_value;
+    push_block.zpass     = in_block.zpass;
+    push_block.coverage  = in_block.coverage;
+    push_block.quad      = in_block.quad;
+    push_block.tile      = in_block.tile;
+  end
 
   stc_bank_fifo #(
-    .WIDTH (89),
+    .WIDTH ($bits(block_t)),
     .DEPTH (stc_pkg::BANK_FIFO_DEPTH)
   ) u_fifo (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .push           (in_valid),
-    .push_data      (in_data),
-    .lookup_advance (lookup_grant),
-    .retire         (b_advance),
-    .release_block  (release_block),
-    .lookup_valid   (lookup_valid),
-    .lookup_data    (lookup_block),
-    .block_valid    (b_valid),
-    .block_data     (b_block)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .push          (in_valid),
+    .push_data     (push_block),
+    .lookup_grant  (lookup_grant),
+    .lookup_valid  (lookup_valid),
+    .lookup_set    (lookup_set),
+    .block_advance (b_advance),
+    .block_line    (b_line),
+    .block_ready   (b_ready),
+    .block_valid   (b_valid),
+    .block_tile    (b_tile),
+    .block_writes  (b_writes),
+    .way_used      (fifo_way_used),
+    .fill_write    (fill_write),
+    .fill_line     (fill_line),
+    .head_pass     (p_pass),
+    .head_waiting  (head_waiting),
+    .head_data     (head_block),
+    .head_line     (head_entry_line),
+    .head_ready    (head_ready),
+    .empty         (fifo_empty)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_credit <= 1'b0;
     end else begin
-      in_credit <= b_advance;
+      in_credit <= p_pass;
     end
   end
 
@@ -142,28 +205,28 @@ module stc_bank #(
   // ==========================================================================
 
   logic        front_enable;
-  logic        lookup_enable;
   logic        hit;
   logic [1:0]  hit_way;
-  logic [45:0] block_word;
-  logic        b_writes;
-  logic        in_flight;
-  logic        need_read;
-  logic        port_conflict;
-  logic        lane_busy;
-  logic        b_read_enable;
-  logic [6:0]  b_line;
+  logic        allocate;
+  logic [1:0]  victim_way;
+  logic [6:0]  victim_tag;
+  logic        victim_dirty;
+  logic [3:0]  way_busy;
+  logic [3:0]  stage_way_used;
+  logic [3:0]  filling_way;
+  logic        evict_full;
+  logic        miss_full;
   logic        c_valid;
   logic        d_valid;
   logic        d_pass;
   logic        e_valid;
   logic        e_write;
+  logic [6:0]  e_line_index;
 
-  // Tag port users
+  // Flush access and sweep
   logic        miss_tag_ce;
   logic        miss_tag_we;
   logic [4:0]  miss_tag_set;
-  logic [45:0] miss_tag_wdata;
   logic [45:0] tag_rdata;
   logic        sweep_start;
   logic        sweep_busy;
@@ -178,49 +241,89 @@ module stc_bank #(
   logic        bist_expect;
   logic [8:0]  bist_mismatch;
 
-  assign b_writes      = (|b_block.coverage) & (|b_block.wmask);
-  assign need_read     = hit & ~in_flight;
-  assign port_conflict = need_read & e_write;
-  assign lane_busy     = (PASSES > 1) & c_valid;
-  assign b_advance     = b_valid & hit & front_enable & ~port_conflict & ~lane_busy;
-  assign b_line        = {b_block.tile[4:0], hit_way};
+  operands_t   c_operands;
+  operands_t   d_operands;
 
-  // The plane read is issued before the compare has settled, and after a
-  // miss its data is not used
-  assign b_read_enable = b_valid & front_enable & ~in_flight & ~e_write & ~lane_busy;
+  assign b_line = {b_tile[4:0], hit ? hit_way : victim_way};
 
-  assign lookup_enable = lookup_valid & front_enable;
+  // A way is in use while blocks wait for it or pass C to E, or while it fills
+  for (genvar w = 0; w < 4; w++) begin : g_stage_way
+    logic [6:0] way_line;
+
+    assign way_line          = {b_tile[4:0], 2'(w)};
+    assign stage_way_used[w] = (c_valid & (c_operands.line == way_line)) |
+                               (d_valid & (d_operands.line == way_line)) |
+                               (e_valid & (e_line_index == way_line));
+  end
+
+  assign way_busy = fifo_way_used | stage_way_used | filling_way;
 
   stc_bank_tag u_tag (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .lookup_enable  (lookup_enable),
-    .lookup_set     (lookup_block.tile[4:0]),
-    .lookup_grant   (lookup_grant),
-    .block_valid    (b_valid),
-    .block_tile     (b_block.tile),
-    .block_advance  (b_advance),
-    .block_writes   (b_writes),
-    .hit            (hit),
-    .hit_way        (hit_way),
-    .block_word     (block_word),
-    .access_ce      (miss_tag_ce),
-    .access_we      (miss_tag_we),
-    .access_set     (miss_tag_set),
-    .access_wdata   (miss_tag_wdata),
-    .access_rdata   (tag_rdata),
-    .sweep_start    (sweep_start),
-    .sweep_busy     (sweep_busy),
-    .bist_select    (bist_select),
-    .bist_addr      (bist_addr),
-    .bist_ce        (bist_ce),
-    .bist_we        (bist_we),
-    .bist_pattern   (bist_pattern),
-    .bist_check     (bist_check),
-    .bist_expect    (bist_expect),
-    .mismatch       (bist_mismatch[8])
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .lookup_enable (lookup_valid & front_enable),
+    .lookup_set    (lookup_set),
+    .lookup_grant  (lookup_grant),
+    .block_valid   (b_valid),
+    .block_tile    (b_tile),
+    .block_writes  (b_writes),
+    .way_busy      (way_busy),
+    .evict_full    (evict_full),
+    .miss_full     (miss_full),
+    .hit           (hit),
+    .hit_way       (hit_way),
+    .allocate      (allocate),
+    .block_advance (b_advance),
+    .victim_way    (victim_way),
+    .victim_tag    (victim_tag),
+    .victim_dirty  (victim_dirty),
+    .access_ce     (miss_tag_ce),
+    .access_we     (miss_tag_we),
+    .access_set    (miss_tag_set),
+    .access_rdata  (tag_rdata),
+    .sweep_start   (sweep_start),
+    .sweep_busy    (sweep_busy),
+    .bist_select   (bist_select),
+    .bist_addr     (bist_addr),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_pattern  (bist_pattern),
+    .bist_check    (bist_check),
+    .bist_expect   (bist_expect),
+    .mismatch      (bist_mismatch[8])
   );
+
+  // ==========================================================================
+  // Stage P
+  // ==========================================================================
+
+  logic       p_valid;
+  logic       p_free;
+  logic [6:0] p_line;
+  logic       p_ready;
+  logic       p_hold;
+  logic       p_read;
+  logic       hit_filling;
+  logic       in_flight;
+  logic       lane_busy;
+
+  // With no looked-up block waiting, the block in B is in P. Its read goes
+  // out before the compare has settled and is dropped after a miss or on a
+  // line that is still filling.
+  assign p_valid     = head_waiting | b_valid;
+  assign p_line      = head_waiting ? head_entry_line : {b_tile[4:0], hit_way};
+  assign hit_filling = filling_way[hit_way];
+  assign p_ready     = head_waiting ? head_ready : (hit & ~hit_filling);
+  assign lane_busy   = (PASSES > 1) & c_valid;
+
+  assign p_free      = p_valid & ~p_hold & ~lane_busy;
+  assign p_pass      = p_free & p_ready & (in_flight | ~e_write);
+  assign p_read      = p_free & ~(head_waiting & ~head_ready) & ~in_flight & ~e_write;
+
+  // A fill write of the hit line in B's own cycle makes it ready as well,
+  // since the block has not yet joined the waiting entries that it updates
+  assign b_ready = hit & (~hit_filling | (fill_write & (fill_line == {b_tile[4:0], hit_way})));
 
   logic [GROUPS-1:0][SOURCES-1:0]     source_pick;
   logic [GROUPS-1:0][2:0][PASSES-1:0] lane_pick;
@@ -233,9 +336,9 @@ module stc_bank #(
   ) u_fwd (
     .clk           (clk),
     .scan_en       (scan_en),
-    .block_valid   (b_valid),
-    .block_tile    (b_block.tile),
-    .block_quad    (b_block.quad),
+    .block_valid   (p_valid),
+    .block_tile    (head_block.tile),
+    .block_quad    (head_block.quad),
     .c_valid       (c_valid),
     .d_valid       (d_valid),
     .d_pass        (d_pass),
@@ -249,89 +352,54 @@ module stc_bank #(
   // Stage C
   // ==========================================================================
 
-  operands_t c_operands;
   logic      c_read;
   line_t     c_line;
-  line_t     c_line_next;
   line_t     plane_rdata;
   logic      c_clk;
-  logic      c_low_clk;
-  logic      c_high_clk;
-  logic      line_load_low;
-  logic      line_load_high;
-  logic      line_fill;
-  logic      line_value;
-  logic [7:0] fill_value;
+  logic      c_line_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c_valid <= 1'b0;
     end else begin
-      c_valid <= b_advance;
+      c_valid <= p_pass;
     end
   end
 
   stc_clock_gate u_c_gate (
     .clk       (clk),
-    .enable    (b_valid),
+    .enable    (p_valid),
     .scan_en   (scan_en),
     .gated_clk (c_clk)
   );
 
   always_ff @(posedge c_clk) begin
-    c_operands.seq       <= b_block.seq;
-    c_operands.port      <= b_block.port;
-    c_operands.op_zpass  <= b_block.op_zpass;
-    c_operands.op_zfail  <= b_block.op_zfail;
-    c_operands.op_sfail  <= b_block.op_sfail;
-    c_operands.func      <= b_block.func;
-    c_operands.wmask     <= b_block.wmask;
-    c_operands.cmask     <= b_block.cmask;
-    c_operands.ref_value <= b_block.ref_value;
-    c_operands.zpass     <= b_block.zpass;
-    c_operands.coverage  <= b_block.coverage;
-    c_operands.quad      <= b_block.quad;
-    c_operands.line      <= b_line;
-    c_operands.writes    <= b_writes;
-    c_read               <= need_read;
+    c_operands.seq       <= head_block.seq;
+    c_operands.port      <= head_block.port;
+    c_operands.op_zpass  <= head_block.op_zpass;
+    c_operands.op_zfail  <= head_block.op_zfail;
+    c_operands.op_sfail  <= head_block.op_sfail;
+    c_operands.func      <= head_block.func;
+    c_operands.wmask     <= head_block.wmask;
+    c_operands.cmask     <= head_block.cmask;
+    c_operands.ref_value <= head_block.ref_value;
+    c_operands.zpass     <= head_block.zpass;
+    c_operands.coverage  <= head_block.coverage;
+    c_operands.quad      <= head_block.quad;
+    c_operands.line      <= p_line;
+    c_operands.writes    <= head_block.writes;
+    c_read               <= ~in_flight;
   end
 
-  // Line buffer: plane read data, or a fill, or the victim of an eviction
-  for (genvar k = 0; k < PLANES; k++) begin : g_c_plane
-    for (genvar p = 0; p < PIXELS; p++) begin : g_c_pixel
-      assign c_line_next[k][p] = line_fill  ? fill_data[8*(p % 32) + k] :
-                                 line_value ? fill_value[k] :
-                                              plane_rdata[k][p];
-    end
-  end
-
-  stc_clock_gate u_c_low_gate (
+  stc_clock_gate u_c_line_gate (
     .clk       (clk),
-    .enable    ((c_valid & c_read) | line_load_low),
+    .enable    (c_valid & c_read),
     .scan_en   (scan_en),
-    .gated_clk (c_low_clk)
+    .gated_clk (c_line_clk)
   );
 
-  stc_clock_gate u_c_high_gate (
-    .clk       (clk),
-    .enable    ((c_valid & c_read) | line_load_high),
-    .scan_en   (scan_en),
-    .gated_clk (c_high_clk)
-  );
-
-  for (genvar k = 0; k < PLANES; k++) begin : g_c_store
-    logic [31:0] low_half;
-    logic [31:0] high_half;
-
-    always_ff @(posedge c_low_clk) begin
-      low_half <= c_line_next[k][31:0];
-    end
-
-    always_ff @(posedge c_high_clk) begin
-      high_half <= c_line_next[k][63:32];
-    end
-
-    assign c_line[k] = {high_half, low_half};
+  always_ff @(posedge c_line_clk) begin
+    c_line <= plane_rdata;
   end
 
   // ==========================================================================
@@ -396,7 +464,6 @@ module stc_bank #(
   // Stage D
   // ==========================================================================
 
-  operands_t d_operands;
   logic      d_done;
   logic      d_clk;
   line_t     forward_line;
@@ -586,11 +653,22 @@ module stc_bank #(
 
   logic              e_clk;
   logic              f_clk;
-  logic [6:0]        e_line_index;
-  logic [4:0]        e_seq;
+  logic [5:0]        e_seq;
   logic              e_port;
   logic [15:0]       e_pass;
   logic [PLANES-1:0] e_write_plane;
+
+  // A plane that the block now in C also writes on the same line is left to
+  // that block. It takes this block's line from E, so its write holds this
+  // result, and no read of the line comes between, since the line stays in
+  // flight until then.
+  logic              same_line_behind;
+  logic [PLANES-1:0] superseded;
+  logic [PLANES-1:0] write_plane_next;
+
+  assign same_line_behind = c_valid & c_operands.writes & (c_operands.line == d_operands.line);
+  assign superseded       = {PLANES{same_line_behind}} & c_operands.wmask;
+  assign write_plane_next = {PLANES{d_done & d_operands.writes}} & d_operands.wmask & ~superseded;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -599,8 +677,8 @@ module stc_bank #(
       e_write_plane <= '0;
     end else begin
       e_valid       <= d_done;
-      e_write       <= d_done & d_operands.writes;
-      e_write_plane <= {PLANES{d_done & d_operands.writes}} & d_operands.wmask;
+      e_write       <= |write_plane_next;
+      e_write_plane <= write_plane_next;
     end
   end
 
@@ -638,10 +716,10 @@ module stc_bank #(
   // Plane SRAMs
   // ==========================================================================
 
-  logic              miss_plane_access;
-  logic              miss_plane_read;
   logic              fill_next;
-  logic [6:0]        miss_plane_line;
+  line_t             fill_line_data;
+  logic              victim_read;
+  logic [6:0]        victim_line;
   logic [6:0]        plane_addr;
   logic [PLANES-1:0] fill_select;
 
@@ -656,18 +734,19 @@ module stc_bank #(
     end
   end
 
-  // A write-back in E wins the port, and the read it meets waits in B
-  assign plane_addr = miss_plane_access ? miss_plane_line :
-                      e_write           ? e_line_index    :
-                                          b_line;
+  // Port order: write-back from E, fill write, victim read, read from P
+  assign plane_addr = e_write     ? e_line_index :
+                      fill_write  ? fill_line    :
+                      victim_read ? victim_line  :
+                                    p_line;
 
   for (genvar k = 0; k < PLANES; k++) begin : g_plane
     stc_sram_plane u_sram (
       .clk          (clk),
-      .ce           (miss_plane_read | fill_select[k] | e_write_plane[k] | b_read_enable),
-      .we           (fill_select[k] | e_write_plane[k]),
+      .ce           (e_write_plane[k] | fill_select[k] | victim_read | p_read),
+      .we           (e_write_plane[k] | fill_select[k]),
       .addr         (plane_addr),
-      .wdata        (fill_select[k] ? c_line[k] : e_line[k]),
+      .wdata        (fill_select[k] ? fill_line_data[k] : e_line[k]),
       .rdata        (plane_rdata[k]),
       .bist_select  (bist_select),
       .bist_addr    (bist_addr),
@@ -681,54 +760,60 @@ module stc_bank #(
   end
 
   // ==========================================================================
-  // Miss, fill, eviction and commands
+  // Misses, fills, evictions and commands
   // ==========================================================================
 
   logic bist_start;
   logic bist_done;
 
   stc_bank_miss u_miss (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .ctl_flush      (ctl_flush),
-    .ctl_clear      (ctl_clear),
-    .ctl_bist       (ctl_bist),
-    .ctl_done       (ctl_done),
-    .block_valid    (b_valid),
-    .hit            (hit),
-    .block_tile     (b_block.tile),
-    .block_word     (block_word),
-    .pipe_empty     (~c_valid & ~d_valid & ~e_valid),
-    .front_enable   (front_enable),
-    .release_block  (release_block),
-    .tag_ce         (miss_tag_ce),
-    .tag_we         (miss_tag_we),
-    .tag_set        (miss_tag_set),
-    .tag_wdata      (miss_tag_wdata),
-    .tag_rdata      (tag_rdata),
-    .sweep_start    (sweep_start),
-    .sweep_busy     (sweep_busy),
-    .plane_access   (miss_plane_access),
-    .plane_read     (miss_plane_read),
-    .fill_next      (fill_next),
-    .plane_line     (miss_plane_line),
-    .line           (c_line),
-    .line_load_low  (line_load_low),
-    .line_load_high (line_load_high),
-    .line_fill      (line_fill),
-    .line_value     (line_value),
-    .fill_value     (fill_value),
-    .tbl_req_valid  (tbl_req_valid),
-    .tbl_req_ready  (tbl_req_ready),
-    .tbl_req_data   (tbl_req_data),
-    .tbl_rsp_valid  (tbl_rsp_valid),
-    .tbl_rsp_data   (tbl_rsp_data),
-    .fill_valid     (fill_valid),
-    .evict_valid    (evict_valid),
-    .evict_ready    (evict_ready),
-    .evict_data     (evict_data),
-    .bist_start     (bist_start),
-    .bist_done      (bist_done)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .ctl_flush       (ctl_flush),
+    .ctl_clear       (ctl_clear),
+    .ctl_bist        (ctl_bist),
+    .ctl_done        (ctl_done),
+    .pipe_idle       (fifo_empty & ~c_valid & ~d_valid & ~e_valid),
+    .front_enable    (front_enable),
+    .block_valid     (b_valid),
+    .allocate        (allocate),
+    .block_tile      (b_tile),
+    .victim_way      (victim_way),
+    .victim_tag      (victim_tag),
+    .victim_dirty    (victim_dirty),
+    .filling_way     (filling_way),
+    .evict_full      (evict_full),
+    .miss_full       (miss_full),
+    .head_hold       (p_hold),
+    .tag_ce          (miss_tag_ce),
+    .tag_we          (miss_tag_we),
+    .tag_set         (miss_tag_set),
+    .tag_rdata       (tag_rdata),
+    .sweep_start     (sweep_start),
+    .sweep_busy      (sweep_busy),
+    .write_back      (e_write),
+    .write_back_next (|write_plane_next),
+    .fill_next       (fill_next),
+    .fill_write      (fill_write),
+    .fill_line       (fill_line),
+    .fill_line_data  (fill_line_data),
+    .victim_read     (victim_read),
+    .victim_line     (victim_line),
+    .plane_rdata     (plane_rdata),
+    .tbl_req_valid   (tbl_req_valid),
+    .tbl_req_ready   (tbl_req_ready),
+    .tbl_req_data    (tbl_req_data),
+    .tbl_rsp_valid   (tbl_rsp_valid),
+    .tbl_rsp_data    (tbl_rsp_data),
+    .fill_valid      (fill_valid),
+    .fill_data       (fill_data),
+    .fill_credit     (fill_credit),
+    .evict_valid     (evict_valid),
+    .evict_ready     (evict_ready),
+    .evict_data      (evict_data),
+    .bist_start      (bist_start),
+    .bist_done       (bist_done)
   );
 
   // ==========================================================================
@@ -846,6 +931,6 @@ module stc_bank #(
   // ==========================================================================
 
   // Chains are stitched after synthesis, each gated by test_mode
-  assign scan_out = scan_in & {5{test_mode}};
+  assign scan_out = scan_in & {stc_pkg::BANK_SCAN_CHAINS{test_mode}};
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// stc_bank_tag.sv     Four-way tag lookup, tag port and sweep
+// stc_bank_tag.sv     Tag lookup, victim choice, tag port and sweep
 // ============================================================================
 
 module stc_bank_tag (
@@ -12,20 +12,25 @@ module stc_bank_tag (
   input  logic [4:0]  lookup_set,
   output logic        lookup_grant,
 
-  // Stage B compare
+  // Stage B compare and allocation
   input  logic        block_valid,
   input  logic [11:0] block_tile,
-  input  logic        block_advance,
   input  logic        block_writes,
+  input  logic [3:0]  way_busy,
+  input  logic        evict_full,
+  input  logic        miss_full,
   output logic        hit,
   output logic [1:0]  hit_way,
-  output logic [45:0] block_word,
+  output logic        allocate,
+  output logic        block_advance,
+  output logic [1:0]  victim_way,
+  output logic [6:0]  victim_tag,
+  output logic        victim_dirty,
 
-  // Miss and flush access
+  // Flush access
   input  logic        access_ce,
   input  logic        access_we,
   input  logic [4:0]  access_set,
-  input  logic [45:0] access_wdata,
   output logic [45:0] access_rdata,
 
   // Sweep
@@ -45,9 +50,10 @@ module stc_bank_tag (
 
   // Tag word: way w holds {dirty, valid, tag} at bits 9w+8 to 9w, and the
   // victim pointer sits at bits 37:36. Bits 45:38 are written as zero.
-  localparam int WAY_BITS  = 9;
-  localparam int VALID_BIT = 7;
-  localparam int DIRTY_BIT = 8;
+  localparam int WAY_BITS    = 9;
+  localparam int VALID_BIT   = 7;
+  localparam int DIRTY_BIT   = 8;
+  localparam int POINTER_LSB = 36;
 
   // --------------------------------------------------------------------------
   // Stage B word and compare
@@ -56,10 +62,9 @@ module stc_bank_tag (
   logic        word_fresh;
   logic [45:0] word_held;
   logic [45:0] tag_rdata;
+  logic [45:0] block_word;
   logic [3:0]  way_hit;
   logic        hit_dirty;
-  logic        dirty_needed;
-  logic [45:0] dirty_word;
   logic        pending_valid;
   logic [4:0]  pending_set;
   logic [45:0] pending_word;
@@ -67,11 +72,11 @@ module stc_bank_tag (
   logic        hold_clk;
   logic        pending_clk;
 
-  // The dirty bit is written one cycle after its block leaves B. A block
-  // that read the same set in that cycle takes the written word instead.
+  // Tag writes land one cycle after their block leaves B. A block that read
+  // the same set in that cycle takes the written word instead.
   assign bypass = word_fresh & pending_valid & (pending_set == block_tile[4:0]);
 
-  // The read lands in the first cycle of B only, so a stalled block keeps it
+  // The read lands in the first cycle of B only, so a held block keeps it
   assign block_word = bypass     ? pending_word :
                       word_fresh ? tag_rdata    :
                                    word_held;
@@ -84,13 +89,103 @@ module stc_bank_tag (
   assign hit     = |way_hit;
   assign hit_way = {way_hit[3] | way_hit[2], way_hit[3] | way_hit[1]};
 
-  assign hit_dirty    = block_word[WAY_BITS*hit_way + DIRTY_BIT];
-  assign dirty_needed = block_advance & block_writes & ~hit_dirty;
+  always_comb begin
+    hit_dirty = 1'b0;
+    for (int w = 0; w < 4; w++) begin
+      hit_dirty = hit_dirty | (way_hit[w] & block_word[WAY_BITS*w + DIRTY_BIT]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Victim
+  // --------------------------------------------------------------------------
+
+  // The victim is the first way not in use, in order from the set's pointer.
+  // A miss allocates in its second cycle in B, from the ways in use one cycle
+  // earlier. While B holds, ways only leave use, since only B adds users and
+  // fills, so those ways are still free.
+  logic [1:0] pointer;
+  logic [3:0] way_busy_held;
+  logic [3:0] way_free;
+  logic [3:0] free_from_pointer;
+  logic       victim_found;
+  logic [1:0] victim_step;
+  logic       victim_valid;
+  logic       victim_dirty_bit;
+  logic       can_allocate;
+
+  assign pointer  = block_word[POINTER_LSB +: 2];
+  assign way_free = ~way_busy_held;
 
   always_comb begin
-    dirty_word = block_word;
-    dirty_word[WAY_BITS*hit_way + DIRTY_BIT] = 1'b1;
+    case (pointer)
+      2'd0:    free_from_pointer = way_free;
+      2'd1:    free_from_pointer = {way_free[0], way_free[3:1]};
+      2'd2:    free_from_pointer = {way_free[1:0], way_free[3:2]};
+      default: free_from_pointer = {way_free[2:0], way_free[3]};
+    endcase
   end
+
+  always_comb begin
+    casez (free_from_pointer)
+      4'b???1: victim_step = 2'd0;
+      4'b??10: victim_step = 2'd1;
+      4'b?100: victim_step = 2'd2;
+      default: victim_step = 2'd3;
+    endcase
+  end
+
+  assign victim_found = |way_free;
+  assign victim_way   = pointer + victim_step;
+
+  always_comb begin
+    victim_tag       = '0;
+    victim_valid     = 1'b0;
+    victim_dirty_bit = 1'b0;
+    for (int w = 0; w < 4; w++) begin
+      if (victim_way == 2'(w)) begin
+        victim_tag       = block_word[WAY_BITS*w +: 7];
+        victim_valid     = block_word[WAY_BITS*w + VALID_BIT];
+        victim_dirty_bit = block_word[WAY_BITS*w + DIRTY_BIT];
+      end
+    end
+  end
+
+  assign victim_dirty = victim_valid & victim_dirty_bit;
+
+  // B holds a miss that finds no free way, no eviction buffer for a dirty
+  // victim or no miss queue entry
+  assign can_allocate  = ~word_fresh & victim_found & ~(victim_dirty & evict_full) & ~miss_full;
+  assign allocate      = block_valid & ~hit & can_allocate;
+  assign block_advance = block_valid & (hit | can_allocate);
+
+  // --------------------------------------------------------------------------
+  // Allocation and dirty bit
+  // --------------------------------------------------------------------------
+
+  // Each way is written at constant bit positions. Yosys turns a write to a
+  // part-select with a variable base into a select at a negative offset,
+  // which Verilator reads wrongly in the Verilog that Yosys writes.
+  logic [45:0] written_word;
+  logic        dirty_needed;
+
+  always_comb begin
+    written_word = block_word;
+    for (int w = 0; w < 4; w++) begin
+      if (way_hit[w]) begin
+        written_word[WAY_BITS*w + DIRTY_BIT] = 1'b1;
+      end else if (!hit && victim_way == 2'(w)) begin
+        written_word[WAY_BITS*w +: 7]        = block_tile[11:5];
+        written_word[WAY_BITS*w + VALID_BIT] = 1'b1;
+        written_word[WAY_BITS*w + DIRTY_BIT] = block_writes;
+      end
+    end
+    if (!hit) begin
+      written_word[POINTER_LSB +: 2] = victim_way + 2'd1;
+    end
+  end
+
+  assign dirty_needed = block_valid & hit & block_writes & ~hit_dirty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -98,7 +193,7 @@ module stc_bank_tag (
       pending_valid <= 1'b0;
     end else begin
       word_fresh    <= lookup_grant;
-      pending_valid <= dirty_needed;
+      pending_valid <= allocate | dirty_needed;
     end
   end
 
@@ -110,7 +205,8 @@ module stc_bank_tag (
   );
 
   always_ff @(posedge hold_clk) begin
-    word_held <= block_word;
+    word_held     <= block_word;
+    way_busy_held <= way_busy;
   end
 
   // Taken in every cycle of B, and only the copy from the advance is written
@@ -123,7 +219,7 @@ module stc_bank_tag (
 
   always_ff @(posedge pending_clk) begin
     pending_set  <= block_tile[4:0];
-    pending_word <= dirty_word;
+    pending_word <= written_word;
   end
 
   // --------------------------------------------------------------------------
@@ -155,11 +251,10 @@ module stc_bank_tag (
   logic        tag_we;
   logic [4:0]  tag_addr;
   logic [45:0] tag_wdata;
+  logic        lookup_read;
 
-  // Priority: sweep, miss access, dirty bit, stage A read. Every pin is
+  // Priority: sweep, flush access, pending write, stage A read. Every pin is
   // selected by registers, so the port does not wait for the compare in B.
-  logic lookup_read;
-
   assign lookup_read  = lookup_enable & ~sweep_busy & ~access_ce & ~pending_valid;
   assign lookup_grant = lookup_read & (~block_valid | block_advance);
 
@@ -172,7 +267,7 @@ module stc_bank_tag (
       tag_wdata = '0;
     end else if (access_ce) begin
       tag_addr  = access_set;
-      tag_wdata = access_wdata;
+      tag_wdata = '0;
     end else if (pending_valid) begin
       tag_addr  = pending_set;
       tag_wdata = pending_word;

@@ -57,6 +57,7 @@ module stc_ingress
     logic                  accept;
     logic [SEQ_BITS-1:0]   seq_q;
     logic [SEQ_BITS:0]     outstanding_q;
+    logic [SEQ_BITS:0]     outstanding_after_accept;
     logic [SEQ_BITS:0]     outstanding_next;
     logic [ENTRY_BITS-1:0] push_entry;
 
@@ -112,16 +113,18 @@ module stc_ingress
     assign head_valid_next = head_take_tail | head_take_input | (head_valid_q & !block_pop[port]);
     assign tail_valid_next = tail_take_input | (tail_valid_q & !head_take_tail);
 
-    assign outstanding_next = outstanding_q + {{SEQ_BITS{1'b0}}, accept}
-                                            - {{SEQ_BITS{1'b0}}, response_pop[port]};
+    assign outstanding_after_accept = outstanding_q + {{SEQ_BITS{1'b0}}, accept};
+    assign outstanding_next         = response_pop[port] ? outstanding_after_accept - 1'b1 : outstanding_after_accept;
 
-    // Ready is registered, so it is computed from the next buffer state
+    // Ready is registered, so it is computed from the next buffer state. A
+    // response taken in this cycle always leaves room for one more block, so
+    // the late response handshake meets only the final OR.
     always_ff @(posedge clk) begin
       if (port_clear) begin
         ready_q <= 1'b0;
       end else begin
         ready_q <= open & !(head_valid_next & tail_valid_next)
-                        & (outstanding_next < (SEQ_BITS+1)'(ROB_DEPTH));
+                        & (response_pop[port] | (outstanding_after_accept < (SEQ_BITS+1)'(ROB_DEPTH)));
       end
     end
 

@@ -13,26 +13,26 @@ package stc_pkg;
   localparam int SETS            = 32;
   localparam int WAYS            = 4;
   localparam int TAG_BITS        = 7;
-  localparam int BANK_FIFO_DEPTH = 8;
+  localparam int BANK_FIFO_DEPTH = 32;
 
   // Reorder buffers
-  localparam int SEQ_BITS        = 5;
-  localparam int ROB_DEPTH       = 32;
+  localparam int SEQ_BITS        = 6;
+  localparam int ROB_DEPTH       = 64;
 
   // Port widths
   localparam int REQ_BITS        = 96;
   localparam int RSP_BITS        = 24;
-  localparam int BANK_IN_BITS    = 89;
-  localparam int BANK_OUT_BITS   = 22;
-  localparam int TBL_REQ_BITS    = 22;
+  localparam int BANK_IN_BITS    = 90;
+  localparam int BANK_OUT_BITS   = 23;
+  localparam int TBL_REQ_BITS    = 35;
   localparam int TBL_RSP_BITS    = 9;
   localparam int AXI_DATA_BITS   = 256;
   localparam int AXI_ADDR_LSB    = 6;
   localparam int AXI_ADDR_MSB    = 39;
 
   // Scan chains
-  localparam int BANK_SCAN_CHAINS = 5;
-  localparam int TOP_SCAN_CHAINS  = 8;
+  localparam int BANK_SCAN_CHAINS = 9;
+  localparam int TOP_SCAN_CHAINS  = 11;
   localparam int ALL_SCAN_CHAINS  = TOP_SCAN_CHAINS + 4 * BANK_SCAN_CHAINS;
 
   // Request fields
@@ -70,9 +70,10 @@ package stc_pkg;
   localparam logic [2:0] OP_INCR_WRAP = 3'd6;
   localparam logic [2:0] OP_DECR_WRAP = 3'd7;
 
-  // Table link operations
-  localparam logic [1:0] TBL_LOOKUP        = 2'd0;
-  localparam logic [1:0] TBL_EVICT_UNIFORM = 2'd1;
-  localparam logic [1:0] TBL_EVICT_LINE    = 2'd2;
+  // Eviction part of a miss request
+  localparam logic [1:0] TBL_EVICT_NONE       = 2'd0;
+  localparam logic [1:0] TBL_EVICT_UNIFORM    = 2'd1;
+  localparam logic [1:0] TBL_EVICT_LINE_CLEAR = 2'd2;
+  localparam logic [1:0] TBL_EVICT_LINE       = 2'd3;
 
 endpackage

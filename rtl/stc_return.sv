@@ -61,12 +61,12 @@ module stc_return
     logic [3:0]                at_head;
     logic [PASS_BITS-1:0]      head_pass_in;
     logic [ROB_DEPTH-1:0]      done_q;
-    logic [SEQ_BITS-1:0]       head_q;
+    logic [ROB_DEPTH-1:0]      head_q;
+    logic [SEQ_BITS-1:0]       head_seq_q;
     logic                      out_valid_q;
     logic                      spare_valid_q;
     logic [RSP_BITS-1:0]       out_data_q;
     logic [RSP_BITS-1:0]       spare_data_q;
-    logic                      pop_q;
     logic                      pop;
     logic                      out_free;
     logic                      out_load;
@@ -76,10 +76,12 @@ module stc_return
     logic                      out_clk;
     logic                      spare_clk;
     logic [RSP_BITS-1:0]       head_entry;
+    logic                      head_done;
     logic                      head_ready;
     logic                      load;
+    logic [PASS_BITS-1:0]      stored_pass;
+    logic [7:0]                stored_tag;
     logic [PASS_BITS-1:0]      head_pass;
-    logic [7:0]                head_tag;
     logic [ROB_DEPTH-1:0]      pass_write;
     logic [PASS_BITS-1:0]      pass_mem [ROB_DEPTH];
     logic [7:0]                tag_mem  [ROB_DEPTH];
@@ -90,7 +92,7 @@ module stc_return
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_arrive
       assign arrive[bank]  = bank_valid[bank] & (bank_port[bank] == port);
-      assign at_head[bank] = arrive[bank] & (bank_seq[bank] == head_q);
+      assign at_head[bank] = arrive[bank] & (bank_seq[bank] == head_seq_q);
     end
 
     always_comb begin
@@ -127,7 +129,7 @@ module stc_return
       end
 
       assign pass_write[entry] = |hit;
-      assign tag_load          = tag_write[port] & (tag_seq[port] == entry);
+      assign tag_load          = tag_write[port] & (tag_seq[port] == SEQ_BITS'(entry));
 
       stc_clock_gate u_pass_gate (
         .clk       (clk),
@@ -160,29 +162,44 @@ module stc_return
     // In-order output
     // ------------------------------------------------------------------------
 
+    // The head pointer is one-hot, so the head entry is read through one
+    // AND-OR level per bit instead of a 64-way multiplexer. Its binary copy
+    // serves only the compare with the returning sequence numbers.
+    always_comb begin
+      stored_pass = '0;
+      stored_tag  = '0;
+      head_done   = 1'b0;
+      for (int entry = 0; entry < ROB_DEPTH; entry++) begin
+        stored_pass = stored_pass | ({PASS_BITS{head_q[entry]}} & pass_mem[entry]);
+        stored_tag  = stored_tag | ({8{head_q[entry]}} & tag_mem[entry]);
+        head_done   = head_done | (head_q[entry] & done_q[entry]);
+      end
+    end
+
     // The head entry leaves the buffer whenever the spare register is free,
     // so rsp_ready reaches only the output enables and valid bits. A return
     // for the head entry goes straight to the output.
-    assign head_ready = done_q[head_q] | (|at_head);
+    assign head_ready = head_done | (|at_head);
     assign load       = head_ready & !spare_valid_q;
-    assign head_pass  = done_q[head_q] ? pass_mem[head_q] : head_pass_in;
-    assign head_tag   = tag_mem[head_q];
-    assign head_entry = {head_tag, head_pass};
+    assign head_pass  = head_done ? stored_pass : head_pass_in;
+    assign head_entry = {stored_tag, head_pass};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        done_q <= '0;
-        head_q <= '0;
+        done_q     <= '0;
+        head_q     <= ROB_DEPTH'(1);
+        head_seq_q <= '0;
       end else begin
         for (int entry = 0; entry < ROB_DEPTH; entry++) begin
-          if (load && head_q == SEQ_BITS'(entry)) begin
+          if (load && head_q[entry]) begin
             done_q[entry] <= 1'b0;
           end else if (pass_write[entry]) begin
             done_q[entry] <= 1'b1;
           end
         end
         if (load) begin
-          head_q <= head_q + 1'b1;
+          head_q     <= {head_q[ROB_DEPTH-2:0], head_q[ROB_DEPTH-1]};
+          head_seq_q <= head_seq_q + 1'b1;
         end
       end
     end
@@ -206,10 +223,8 @@ module stc_return
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         spare_valid_q <= 1'b0;
-        pop_q         <= 1'b0;
       end else begin
         spare_valid_q <= spare_valid_next;
-        pop_q         <= pop;
       end
     end
 
@@ -235,10 +250,10 @@ module stc_return
       spare_data_q <= head_entry;
     end
 
-    // The ingress counts a response one cycle after it is taken
+    // The ingress counts a response in the cycle in which it is taken
     assign rsp_valid[port]    = out_valid_q;
     assign rsp_data[port]     = out_data_q;
-    assign response_pop[port] = pop_q;
+    assign response_pop[port] = pop;
 
   end
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module stc_spine_slice #(
-  parameter int WIDTH = 89
+  parameter int WIDTH = 90
 ) (
   input  logic             clk,
   input  logic             rst_n,

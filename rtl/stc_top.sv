@@ -75,23 +75,18 @@ module stc_top
   // --------------------------------------------------------------------------
 
   logic core_reset_sync_n;
-  logic core_rst_n;
   logic ring_reset_sync_n;
   logic ring_core_rst_n;
 
+  // The synchronizer's output loads every copy of the distribution register:
+  // one in each top unit, one at each end of the spine and one above each
+  // bank, so that the whole core leaves reset on the same edge.
   stc_sync u_core_reset_sync (
     .clk   (clk),
     .rst_n (1'b1),
     .d     (rst_n),
     .q     (core_reset_sync_n)
   );
-
-  // The banks, slices and table BIST take this distribution register. Each
-  // top unit holds its own copy, loaded from the same synchronizer, so that
-  // every part of the core leaves reset on the same edge.
-  always_ff @(posedge clk) begin
-    core_rst_n <= core_reset_sync_n;
-  end
 
   stc_sync u_ring_reset_sync (
     .clk   (ring_clk),
@@ -118,37 +113,59 @@ module stc_top
   logic [1:0]                      response_pop;
   logic                            ingress_idle;
 
-  // Bank links
+  // Request, credit and return links
   logic [3:0]                      xbar_valid;
   logic [3:0][BANK_IN_BITS-1:0]    xbar_data;
+  logic [3:0]                      xbar_credit;
   logic [3:0]                      bank_in_valid;
   logic [3:0][BANK_IN_BITS-1:0]    bank_in_data;
   logic [3:0]                      bank_in_credit;
   logic [3:0]                      bank_out_valid;
   logic [3:0][BANK_OUT_BITS-1:0]   bank_out_data;
+  logic [3:0]                      spine_out_valid;
+  logic [3:0][BANK_OUT_BITS-1:0]   spine_out_data;
   logic [3:0]                      return_valid;
   logic [3:0][BANK_OUT_BITS-1:0]   return_data;
+
+  // Table links
   logic [3:0]                      tbl_req_valid;
   logic [3:0]                      tbl_req_ready;
   logic [3:0][TBL_REQ_BITS-1:0]    tbl_req_data;
+  logic [3:0]                      utt_req_valid;
+  logic [3:0]                      utt_req_ready;
+  logic [3:0][TBL_REQ_BITS-1:0]    utt_req_data;
+  logic [3:0]                      utt_rsp_valid;
+  logic [TBL_RSP_BITS-1:0]         utt_rsp_data;
   logic [3:0]                      tbl_rsp_valid;
-  logic [TBL_RSP_BITS-1:0]         tbl_rsp_data;
+  logic [3:0][TBL_RSP_BITS-1:0]    tbl_rsp_data;
+
+  // Fill and eviction links
   logic [3:0]                      axi_fill_valid;
   logic [AXI_DATA_BITS-1:0]        axi_fill_data;
+  logic [3:0]                      axi_fill_credit;
   logic [3:0]                      fill_valid;
   logic [3:0][AXI_DATA_BITS-1:0]   fill_data;
+  logic [3:0]                      fill_credit;
   logic [3:0]                      axi_evict_valid;
   logic [3:0]                      axi_evict_ready;
   logic [3:0][AXI_DATA_BITS-1:0]   axi_evict_data;
   logic [3:0]                      evict_valid;
   logic [3:0]                      evict_ready;
   logic [3:0][AXI_DATA_BITS-1:0]   evict_data;
+
+  // Bank commands and status, on the sequencer's side and on the banks'
+  logic [3:0]                      bank_rst_n;
   logic [3:0]                      bank_done;
   logic [3:0]                      bank_bist_fail;
+  logic [3:0]                      ctl_flush;
+  logic [3:0]                      ctl_clear;
+  logic [3:0]                      ctl_bist;
+  logic [3:0]                      ctl_done;
+  logic [3:0]                      ctl_bist_fail;
   logic [4:0]                      ring_valid;
   logic [4:0][7:0]                 ring_data;
 
-  // Control
+  // Control, as driven at one end and as registered at the other
   logic                            open;
   logic                            link_up;
   logic [33:0]                     base;
@@ -165,16 +182,35 @@ module stc_top
   logic                            bank_flush;
   logic                            bank_clear;
   logic                            bank_bist;
+  logic                            west_rst_n;
+  logic                            west_walk_done;
+  logic                            west_utt_idle;
+  logic                            west_axi_idle;
+  logic                            west_axi_error;
+  logic                            west_bist_busy;
+  logic                            west_bist_done;
+  logic [1:0]                      west_bist_fail;
+  logic                            east_rst_n;
+  logic                            east_open;
+  logic                            east_link_up;
+  logic [33:0]                     east_base;
+  logic [7:0]                      east_clear_stencil;
+  logic [2:0]                      east_clear_depth;
+  logic                            east_walk_sweep;
+  logic                            east_walk_clear;
+  logic                            east_walk_flush;
+  logic                            east_bist_start;
 
   // AXI queues
   logic                            write_push;
   logic [13:0]                     write_tile;
   logic                            write_uniform;
   logic [7:0]                      write_value;
-  logic [3:0]                      write_free;
+  logic [5:0]                      write_free;
+  logic [2:0]                      uniform_free;
   logic                            read_push;
   logic [13:0]                     read_tile;
-  logic [2:0]                      read_free;
+  logic [5:0]                      read_free;
 
   // Table BIST
   logic                            bist_start;
@@ -238,41 +274,10 @@ module stc_top
     .block_valid  (block_valid),
     .block_data   (block_data),
     .block_pop    (block_pop),
-    .bank_credit  (bank_in_credit),
+    .bank_credit  (xbar_credit),
     .bank_valid   (xbar_valid),
     .bank_data    (xbar_data)
   );
-
-  // Every request and return link has one register, at the channel between
-  // banks 1 and 2 for banks 2 and 3 and as a pad for banks 0 and 1, so that
-  // every bank sees the same latency.
-  for (genvar bank = 0; bank < 4; bank++) begin : g_link
-
-    stc_spine_slice #(
-      .WIDTH (BANK_IN_BITS)
-    ) u_request_slice (
-      .clk       (clk),
-      .rst_n     (core_rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (xbar_valid[bank]),
-      .in_data   (xbar_data[bank]),
-      .out_valid (bank_in_valid[bank]),
-      .out_data  (bank_in_data[bank])
-    );
-
-    stc_spine_slice #(
-      .WIDTH (BANK_OUT_BITS)
-    ) u_return_slice (
-      .clk       (clk),
-      .rst_n     (core_rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (bank_out_valid[bank]),
-      .in_data   (bank_out_data[bank]),
-      .out_valid (return_valid[bank]),
-      .out_data  (return_data[bank])
-    );
-
-  end
 
   stc_return u_return (
     .clk          (clk),
@@ -290,6 +295,193 @@ module stc_top
   );
 
   // --------------------------------------------------------------------------
+  // Link registers above the banks
+  // --------------------------------------------------------------------------
+
+  // Each link register stands above its bank's pins of that link, except
+  // where noted, and takes its reset from the bank's own copy of the
+  // distribution register. Instance k of an array serves bank k.
+
+  // Bank reset, commands and command status
+  logic [3:0][4:0] ctl_in;
+  logic [3:0][4:0] ctl_out;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_ctl
+    assign ctl_in[bank] = {bank_flush, bank_clear, bank_bist, ctl_done[bank], ctl_bist_fail[bank]};
+    assign {ctl_flush[bank], ctl_clear[bank], ctl_bist[bank], bank_done[bank], bank_bist_fail[bank]} = ctl_out[bank];
+  end
+
+  stc_control_reg #(
+    .WIDTH (5)
+  ) u_ctl_reg [3:0] (
+    .clk          (clk),
+    .reset_sync_n (core_reset_sync_n),
+    .rst_n        (bank_rst_n),
+    .in_level     (ctl_in),
+    .out_level    (ctl_out)
+  );
+
+  // Requests. Bank 0 needs no register for its short run from the crossbar
+  // and keeps its slice, so that every bank has the same latency.
+  stc_spine_slice #(
+    .WIDTH (BANK_IN_BITS)
+  ) u_req_slice [3:0] (
+    .clk       (clk),
+    .rst_n     (bank_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (xbar_valid),
+    .in_data   (xbar_data),
+    .out_valid (bank_in_valid),
+    .out_data  (bank_in_data)
+  );
+
+  // Input credits
+  stc_link_reg #(
+    .WIDTH (1)
+  ) u_in_credit_reg [3:0] (
+    .clk       (clk),
+    .rst_n     (bank_rst_n),
+    .in_level  (bank_in_credit),
+    .out_level (xbar_credit)
+  );
+
+  // Pass masks, registered above the bank and again at the west end in
+  // front of the reorder buffers, whose write takes most of a cycle
+  stc_spine_slice #(
+    .WIDTH (BANK_OUT_BITS)
+  ) u_rsp_slice [3:0] (
+    .clk       (clk),
+    .rst_n     (bank_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (bank_out_valid),
+    .in_data   (bank_out_data),
+    .out_valid (spine_out_valid),
+    .out_data  (spine_out_data)
+  );
+
+  stc_spine_slice #(
+    .WIDTH (BANK_OUT_BITS)
+  ) u_rsp_west [3:0] (
+    .clk       (clk),
+    .rst_n     (west_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (spine_out_valid),
+    .in_data   (spine_out_data),
+    .out_valid (return_valid),
+    .out_data  (return_data)
+  );
+
+  // Table requests and answers of banks 0 to 2. The request slice's
+  // registered free space is the bank's tbl_req_ready, and the link queue in
+  // stc_utt is the register at the far end.
+  stc_handshake_slice #(
+    .WIDTH (TBL_REQ_BITS)
+  ) u_tbl_req_slice [2:0] (
+    .clk       (clk),
+    .rst_n     (bank_rst_n[2:0]),
+    .scan_en   (scan_en),
+    .in_valid  (tbl_req_valid[2:0]),
+    .in_ready  (tbl_req_ready[2:0]),
+    .in_data   (tbl_req_data[2:0]),
+    .out_valid (utt_req_valid[2:0]),
+    .out_ready (utt_req_ready[2:0]),
+    .out_data  (utt_req_data[2:0])
+  );
+
+  stc_spine_slice #(
+    .WIDTH (TBL_RSP_BITS)
+  ) u_tbl_rsp_reg [2:0] (
+    .clk       (clk),
+    .rst_n     (bank_rst_n[2:0]),
+    .scan_en   (scan_en),
+    .in_valid  (utt_rsp_valid[2:0]),
+    .in_data   (utt_rsp_data),
+    .out_valid (tbl_rsp_valid[2:0]),
+    .out_data  (tbl_rsp_data[2:0])
+  );
+
+  // Bank 3 lies beside the table logic and connects straight to it
+  assign utt_req_valid[3] = tbl_req_valid[3];
+  assign utt_req_data[3]  = tbl_req_data[3];
+  assign tbl_req_ready[3] = utt_req_ready[3];
+  assign tbl_rsp_valid[3] = utt_rsp_valid[3];
+  assign tbl_rsp_data[3]  = utt_rsp_data;
+
+  // Fill beats. Bank 3 takes the bus straight from the fill data register
+  // of stc_axi. Banks 1 and 2 take it from one slice between them, which
+  // carries the beat's bank number with its data, and bank 0 from a second
+  // slice above its own pins, loaded from the first.
+  logic                     fill_middle_valid;
+  logic [1:0]               fill_middle_bank;
+  logic [AXI_DATA_BITS-1:0] fill_middle_data;
+
+  // The fill valid bits are one-hot, so bits 2 and 1 give the bank number.
+  stc_spine_slice #(
+    .WIDTH (AXI_DATA_BITS + 2)
+  ) u_fill_slice12 (
+    .clk       (clk),
+    .rst_n     (bank_rst_n[1]),
+    .scan_en   (scan_en),
+    .in_valid  (|axi_fill_valid[2:0]),
+    .in_data   ({axi_fill_valid[2:1], axi_fill_data}),
+    .out_valid (fill_middle_valid),
+    .out_data  ({fill_middle_bank, fill_middle_data})
+  );
+
+  stc_spine_slice #(
+    .WIDTH (AXI_DATA_BITS)
+  ) u_fill_slice0 (
+    .clk       (clk),
+    .rst_n     (bank_rst_n[0]),
+    .scan_en   (scan_en),
+    .in_valid  (fill_middle_valid & (fill_middle_bank == 2'd0)),
+    .in_data   (fill_middle_data),
+    .out_valid (fill_valid[0]),
+    .out_data  (fill_data[0])
+  );
+
+  assign fill_valid[1] = fill_middle_valid & (fill_middle_bank == 2'd1);
+  assign fill_valid[2] = fill_middle_valid & (fill_middle_bank == 2'd2);
+  assign fill_valid[3] = axi_fill_valid[3];
+  assign fill_data[1]  = fill_middle_data;
+  assign fill_data[2]  = fill_middle_data;
+  assign fill_data[3]  = axi_fill_data;
+
+  // Fill credits of banks 0 to 2
+  stc_link_reg #(
+    .WIDTH (1)
+  ) u_fill_credit_reg [2:0] (
+    .clk       (clk),
+    .rst_n     (bank_rst_n[2:0]),
+    .in_level  (fill_credit[2:0]),
+    .out_level (axi_fill_credit[2:0])
+  );
+
+  assign axi_fill_credit[3] = fill_credit[3];
+
+  // Eviction beats of banks 0 to 2. The slice takes both beats of an
+  // eviction at once, with its registered free space as the bank's
+  // evict_ready, and the registered grant of stc_axi takes them out.
+  stc_handshake_slice #(
+    .WIDTH (AXI_DATA_BITS)
+  ) u_evict_slice [2:0] (
+    .clk       (clk),
+    .rst_n     (bank_rst_n[2:0]),
+    .scan_en   (scan_en),
+    .in_valid  (evict_valid[2:0]),
+    .in_ready  (evict_ready[2:0]),
+    .in_data   (evict_data[2:0]),
+    .out_valid (axi_evict_valid[2:0]),
+    .out_ready (axi_evict_ready[2:0]),
+    .out_data  (axi_evict_data[2:0])
+  );
+
+  // Bank 3 lies beside stc_axi and connects straight to it
+  assign axi_evict_valid[3] = evict_valid[3];
+  assign axi_evict_data[3]  = evict_data[3];
+  assign evict_ready[3]     = axi_evict_ready[3];
+
+  // --------------------------------------------------------------------------
   // Table and L2 port
   // --------------------------------------------------------------------------
 
@@ -297,19 +489,19 @@ module stc_top
     .clk           (clk),
     .reset_sync_n  (core_reset_sync_n),
     .scan_en       (scan_en),
-    .open          (open),
-    .walk_sweep    (walk_sweep),
-    .walk_clear    (walk_clear),
-    .walk_flush    (walk_flush),
-    .clear_stencil (clear_stencil),
-    .clear_depth   (clear_depth),
+    .open          (east_open),
+    .walk_sweep    (east_walk_sweep),
+    .walk_clear    (east_walk_clear),
+    .walk_flush    (east_walk_flush),
+    .clear_stencil (east_clear_stencil),
+    .clear_depth   (east_clear_depth),
     .walk_done     (walk_done),
     .idle          (utt_idle),
-    .tbl_req_valid (tbl_req_valid),
-    .tbl_req_ready (tbl_req_ready),
-    .tbl_req_data  (tbl_req_data),
-    .tbl_rsp_valid (tbl_rsp_valid),
-    .tbl_rsp_data  (tbl_rsp_data),
+    .tbl_req_valid (utt_req_valid),
+    .tbl_req_ready (utt_req_ready),
+    .tbl_req_data  (utt_req_data),
+    .tbl_rsp_valid (utt_rsp_valid),
+    .tbl_rsp_data  (utt_rsp_data),
     .dep_req_valid (dep_req_valid),
     .dep_req_ready (dep_req_ready),
     .dep_req_data  (dep_req_data),
@@ -321,6 +513,7 @@ module stc_top
     .write_uniform (write_uniform),
     .write_value   (write_value),
     .write_free    (write_free),
+    .uniform_free  (uniform_free),
     .read_push     (read_push),
     .read_tile     (read_tile),
     .read_free     (read_free),
@@ -338,13 +531,14 @@ module stc_top
     .clk           (clk),
     .reset_sync_n  (core_reset_sync_n),
     .scan_en       (scan_en),
-    .link_up       (link_up),
-    .base          (base),
+    .link_up       (east_link_up),
+    .base          (east_base),
     .write_push    (write_push),
     .write_tile    (write_tile),
     .write_uniform (write_uniform),
     .write_value   (write_value),
     .write_free    (write_free),
+    .uniform_free  (uniform_free),
     .read_push     (read_push),
     .read_tile     (read_tile),
     .read_free     (read_free),
@@ -353,6 +547,7 @@ module stc_top
     .evict_data    (axi_evict_data),
     .fill_valid    (axi_fill_valid),
     .fill_data     (axi_fill_data),
+    .fill_credit   (axi_fill_credit),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
     .axi_awaddr    (axi_awaddr),
@@ -380,8 +575,8 @@ module stc_top
     .MEMORIES  (2)
   ) u_bist (
     .clk          (clk),
-    .rst_n        (core_rst_n),
-    .start        (bist_start),
+    .rst_n        (east_rst_n),
+    .start        (east_bist_start),
     .busy         (bist_busy),
     .done         (bist_done),
     .fail         (bist_fail),
@@ -394,114 +589,6 @@ module stc_top
     .bist_expect  (bist_expect),
     .mismatch     (bist_mismatch)
   );
-
-  // --------------------------------------------------------------------------
-  // Fill and eviction links
-  // --------------------------------------------------------------------------
-
-  // Banks 0 and 1 take the fill bus through one slice at the channel between
-  // banks 1 and 2, one cycle after banks 2 and 3. The bank numbers of the
-  // beat travel with the data.
-  logic                     west_fill_valid;
-  logic [1:0]               west_fill_bank;
-  logic [AXI_DATA_BITS-1:0] west_fill_data;
-
-  stc_spine_slice #(
-    .WIDTH (AXI_DATA_BITS + 2)
-  ) u_fill_slice (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (axi_fill_valid[0] | axi_fill_valid[1]),
-    .in_data   ({axi_fill_valid[1:0], axi_fill_data}),
-    .out_valid (west_fill_valid),
-    .out_data  ({west_fill_bank, west_fill_data})
-  );
-
-  assign fill_valid[0] = west_fill_valid & west_fill_bank[0];
-  assign fill_valid[1] = west_fill_valid & west_fill_bank[1];
-  assign fill_valid[2] = axi_fill_valid[2];
-  assign fill_valid[3] = axi_fill_valid[3];
-  assign fill_data[0]  = west_fill_data;
-  assign fill_data[1]  = west_fill_data;
-  assign fill_data[2]  = axi_fill_data;
-  assign fill_data[3]  = axi_fill_data;
-
-  // The eviction links of banks 0 and 1 pass a two-entry slice at the same
-  // channel. The slice takes both beats of an eviction at once and offers
-  // them to stc_axi, whose registered grant pops them. The bank's own ready
-  // is the slice's registered free space.
-  for (genvar bank = 0; bank < 2; bank++) begin : g_evict_slice
-
-    logic                     ready_q;
-    logic                     accept;
-    logic                     pop;
-    logic                     head_valid_q;
-    logic                     tail_valid_q;
-    logic [AXI_DATA_BITS-1:0] head_q;
-    logic [AXI_DATA_BITS-1:0] tail_q;
-    logic                     head_free;
-    logic                     head_load;
-    logic                     tail_load;
-    logic                     head_valid_next;
-    logic                     tail_valid_next;
-    logic                     head_clk;
-    logic                     tail_clk;
-
-    assign accept          = evict_valid[bank] & ready_q;
-    assign pop             = head_valid_q & axi_evict_ready[bank];
-    assign head_free       = pop | !head_valid_q;
-    assign head_load       = head_free & (tail_valid_q | accept);
-    assign tail_load       = accept & !(head_free & !tail_valid_q);
-    assign head_valid_next = head_load | (head_valid_q & !pop);
-    assign tail_valid_next = tail_load | (tail_valid_q & !head_free);
-
-    always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
-        ready_q      <= 1'b0;
-        head_valid_q <= 1'b0;
-        tail_valid_q <= 1'b0;
-      end else begin
-        ready_q      <= !(head_valid_next & tail_valid_next);
-        head_valid_q <= head_valid_next;
-        tail_valid_q <= tail_valid_next;
-      end
-    end
-
-    stc_clock_gate u_head_gate (
-      .clk       (clk),
-      .enable    (head_load),
-      .scan_en   (scan_en),
-      .gated_clk (head_clk)
-    );
-
-    always_ff @(posedge head_clk) begin
-      head_q <= tail_valid_q ? tail_q : evict_data[bank];
-    end
-
-    stc_clock_gate u_tail_gate (
-      .clk       (clk),
-      .enable    (tail_load),
-      .scan_en   (scan_en),
-      .gated_clk (tail_clk)
-    );
-
-    always_ff @(posedge tail_clk) begin
-      tail_q <= evict_data[bank];
-    end
-
-    assign evict_ready[bank]     = ready_q;
-    assign axi_evict_valid[bank] = head_valid_q;
-    assign axi_evict_data[bank]  = head_q;
-
-  end
-
-  // Banks 2 and 3 lie near stc_axi and connect straight to it
-  for (genvar bank = 2; bank < 4; bank++) begin : g_evict_direct
-    assign axi_evict_valid[bank] = evict_valid[bank];
-    assign axi_evict_data[bank]  = evict_data[bank];
-    assign evict_ready[bank]     = axi_evict_ready[bank];
-  end
 
   // --------------------------------------------------------------------------
   // Control and ring
@@ -530,22 +617,50 @@ module stc_top
     .open                (open),
     .link_up             (link_up),
     .ingress_idle        (ingress_idle),
-    .utt_idle            (utt_idle),
-    .axi_idle            (axi_idle),
-    .axi_error           (axi_error),
+    .utt_idle            (west_utt_idle),
+    .axi_idle            (west_axi_idle),
+    .axi_error           (west_axi_error),
     .walk_sweep          (walk_sweep),
     .walk_clear          (walk_clear),
     .walk_flush          (walk_flush),
-    .walk_done           (walk_done),
+    .walk_done           (west_walk_done),
     .bank_flush          (bank_flush),
     .bank_clear          (bank_clear),
     .bank_bist           (bank_bist),
     .bank_done           (bank_done),
     .bank_bist_fail      (bank_bist_fail),
     .bist_start          (bist_start),
-    .bist_busy           (bist_busy),
-    .bist_done           (bist_done),
-    .bist_fail           (bist_fail)
+    .bist_busy           (west_bist_busy),
+    .bist_done           (west_bist_done),
+    .bist_fail           (west_bist_fail)
+  );
+
+  // Levels between the two ends of the spine are registered at their
+  // receiving end, because a run of the whole length and the logic at either
+  // end do not fit in one cycle. Each register holds the reset copy for the
+  // other registers at its end.
+  stc_control_reg #(
+    .WIDTH (8)
+  ) u_ctl_west (
+    .clk          (clk),
+    .reset_sync_n (core_reset_sync_n),
+    .rst_n        (west_rst_n),
+    .in_level     ({walk_done, utt_idle, axi_idle, axi_error,
+                    bist_busy, bist_done, bist_fail}),
+    .out_level    ({west_walk_done, west_utt_idle, west_axi_idle, west_axi_error,
+                    west_bist_busy, west_bist_done, west_bist_fail})
+  );
+
+  stc_control_reg #(
+    .WIDTH (51)
+  ) u_ctl_east (
+    .clk          (clk),
+    .reset_sync_n (core_reset_sync_n),
+    .rst_n        (east_rst_n),
+    .in_level     ({open, link_up, walk_sweep, walk_clear, walk_flush, bist_start,
+                    base, clear_stencil, clear_depth}),
+    .out_level    ({east_open, east_link_up, east_walk_sweep, east_walk_clear, east_walk_flush, east_bist_start,
+                    east_base, east_clear_stencil, east_clear_depth})
   );
 
   stc_ring_node u_ring_node (
@@ -611,7 +726,7 @@ module stc_top
   stc_bank u_bank0 (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (bank_rst_n[0]),
     .ring_rst_n     (ring_core_rst_n),
     .bank_id        (2'd0),
     .in_valid       (bank_in_valid[0]),
@@ -623,17 +738,18 @@ module stc_top
     .tbl_req_ready  (tbl_req_ready[0]),
     .tbl_req_data   (tbl_req_data[0]),
     .tbl_rsp_valid  (tbl_rsp_valid[0]),
-    .tbl_rsp_data   (tbl_rsp_data),
+    .tbl_rsp_data   (tbl_rsp_data[0]),
     .fill_valid     (fill_valid[0]),
     .fill_data      (fill_data[0]),
+    .fill_credit    (fill_credit[0]),
     .evict_valid    (evict_valid[0]),
     .evict_ready    (evict_ready[0]),
     .evict_data     (evict_data[0]),
-    .ctl_flush      (bank_flush),
-    .ctl_clear      (bank_clear),
-    .ctl_bist       (bank_bist),
-    .ctl_done       (bank_done[0]),
-    .bist_fail      (bank_bist_fail[0]),
+    .ctl_flush      (ctl_flush[0]),
+    .ctl_clear      (ctl_clear[0]),
+    .ctl_bist       (ctl_bist[0]),
+    .ctl_done       (ctl_done[0]),
+    .bist_fail      (ctl_bist_fail[0]),
     .ring_in_valid  (ring_valid[0]),
     .ring_in_data   (ring_data[0]),
     .ring_out_valid (ring_valid[1]),
@@ -647,7 +763,7 @@ module stc_top
   stc_bank u_bank1 (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (bank_rst_n[1]),
     .ring_rst_n     (ring_core_rst_n),
     .bank_id        (2'd1),
     .in_valid       (bank_in_valid[1]),
@@ -659,17 +775,18 @@ module stc_top
     .tbl_req_ready  (tbl_req_ready[1]),
     .tbl_req_data   (tbl_req_data[1]),
     .tbl_rsp_valid  (tbl_rsp_valid[1]),
-    .tbl_rsp_data   (tbl_rsp_data),
+    .tbl_rsp_data   (tbl_rsp_data[1]),
     .fill_valid     (fill_valid[1]),
     .fill_data      (fill_data[1]),
+    .fill_credit    (fill_credit[1]),
     .evict_valid    (evict_valid[1]),
     .evict_ready    (evict_ready[1]),
     .evict_data     (evict_data[1]),
-    .ctl_flush      (bank_flush),
-    .ctl_clear      (bank_clear),
-    .ctl_bist       (bank_bist),
-    .ctl_done       (bank_done[1]),
-    .bist_fail      (bank_bist_fail[1]),
+    .ctl_flush      (ctl_flush[1]),
+    .ctl_clear      (ctl_clear[1]),
+    .ctl_bist       (ctl_bist[1]),
+    .ctl_done       (ctl_done[1]),
+    .bist_fail      (ctl_bist_fail[1]),
     .ring_in_valid  (ring_valid[1]),
     .ring_in_data   (ring_data[1]),
     .ring_out_valid (ring_valid[2]),
@@ -683,7 +800,7 @@ module stc_top
   stc_bank u_bank2 (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (bank_rst_n[2]),
     .ring_rst_n     (ring_core_rst_n),
     .bank_id        (2'd2),
     .in_valid       (bank_in_valid[2]),
@@ -695,17 +812,18 @@ module stc_top
     .tbl_req_ready  (tbl_req_ready[2]),
     .tbl_req_data   (tbl_req_data[2]),
     .tbl_rsp_valid  (tbl_rsp_valid[2]),
-    .tbl_rsp_data   (tbl_rsp_data),
+    .tbl_rsp_data   (tbl_rsp_data[2]),
     .fill_valid     (fill_valid[2]),
     .fill_data      (fill_data[2]),
+    .fill_credit    (fill_credit[2]),
     .evict_valid    (evict_valid[2]),
     .evict_ready    (evict_ready[2]),
     .evict_data     (evict_data[2]),
-    .ctl_flush      (bank_flush),
-    .ctl_clear      (bank_clear),
-    .ctl_bist       (bank_bist),
-    .ctl_done       (bank_done[2]),
-    .bist_fail      (bank_bist_fail[2]),
+    .ctl_flush      (ctl_flush[2]),
+    .ctl_clear      (ctl_clear[2]),
+    .ctl_bist       (ctl_bist[2]),
+    .ctl_done       (ctl_done[2]),
+    .bist_fail      (ctl_bist_fail[2]),
     .ring_in_valid  (ring_valid[2]),
     .ring_in_data   (ring_data[2]),
     .ring_out_valid (ring_valid[3]),
@@ -719,7 +837,7 @@ module stc_top
   stc_bank u_bank3 (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (bank_rst_n[3]),
     .ring_rst_n     (ring_core_rst_n),
     .bank_id        (2'd3),
     .in_valid       (bank_in_valid[3]),
@@ -731,17 +849,18 @@ module stc_top
     .tbl_req_ready  (tbl_req_ready[3]),
     .tbl_req_data   (tbl_req_data[3]),
     .tbl_rsp_valid  (tbl_rsp_valid[3]),
-    .tbl_rsp_data   (tbl_rsp_data),
+    .tbl_rsp_data   (tbl_rsp_data[3]),
     .fill_valid     (fill_valid[3]),
     .fill_data      (fill_data[3]),
+    .fill_credit    (fill_credit[3]),
     .evict_valid    (evict_valid[3]),
     .evict_ready    (evict_ready[3]),
     .evict_data     (evict_data[3]),
-    .ctl_flush      (bank_flush),
-    .ctl_clear      (bank_clear),
-    .ctl_bist       (bank_bist),
-    .ctl_done       (bank_done[3]),
-    .bist_fail      (bank_bist_fail[3]),
+    .ctl_flush      (ctl_flush[3]),
+    .ctl_clear      (ctl_clear[3]),
+    .ctl_bist       (ctl_bist[3]),
+    .ctl_done       (ctl_done[3]),
+    .bist_fail      (ctl_bist_fail[3]),
     .ring_in_valid  (ring_valid[3]),
     .ring_in_data   (ring_data[3]),
     .ring_out_valid (ring_valid[4]),

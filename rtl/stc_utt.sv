@@ -39,10 +39,11 @@ module stc_utt
   output logic [13:0]                  write_tile,
   output logic                         write_uniform,
   output logic [7:0]                   write_value,
-  input  logic [3:0]                   write_free,
+  input  logic [5:0]                   write_free,
+  input  logic [2:0]                   uniform_free,
   output logic                         read_push,
   output logic [13:0]                  read_tile,
-  input  logic [2:0]                   read_free,
+  input  logic [5:0]                   read_free,
 
   // BIST
   input  logic                         bist_select,
@@ -61,10 +62,18 @@ module stc_utt
   localparam int SOURCES     = 5;
   localparam int DEPTH_SRC   = 4;
 
-  // Operation kinds, bank link codes kept
-  localparam logic [2:0] KIND_LOOKUP        = {1'b0, TBL_LOOKUP};
-  localparam logic [2:0] KIND_EVICT_UNIFORM = {1'b0, TBL_EVICT_UNIFORM};
-  localparam logic [2:0] KIND_EVICT_LINE    = {1'b0, TBL_EVICT_LINE};
+  // Miss request fields
+  localparam int LINK_LOOKUP     = 34;
+  localparam int LINK_EVICT_LSB  = 32;
+  localparam int LINK_VALUE_LSB  = 24;
+  localparam int LINK_VICTIM_LSB = 12;
+  localparam int LINK_TILE_LSB   = 0;
+
+  // Operation kinds
+  localparam logic [2:0] KIND_NONE          = 3'd0;
+  localparam logic [2:0] KIND_LOOKUP        = 3'd1;
+  localparam logic [2:0] KIND_EVICT_UNIFORM = 3'd2;
+  localparam logic [2:0] KIND_EVICT_CLEAR   = 3'd3;
   localparam logic [2:0] KIND_DEPTH_READ    = 3'd4;
   localparam logic [2:0] KIND_DEPTH_WRITE   = 3'd5;
   localparam logic [2:0] KIND_FLUSH         = 3'd6;
@@ -83,6 +92,15 @@ module stc_utt
     WALK_DRAIN
   } walk_state_t;
 
+  function automatic logic changes_word(input logic [2:0] kind);
+    return (kind == KIND_EVICT_UNIFORM) || (kind == KIND_EVICT_CLEAR)
+        || (kind == KIND_DEPTH_WRITE) || (kind == KIND_FLUSH);
+  endfunction
+
+  function automatic logic is_depth(input logic [2:0] kind);
+    return (kind == KIND_DEPTH_READ) || (kind == KIND_DEPTH_WRITE);
+  endfunction
+
   // --------------------------------------------------------------------------
   // Local reset
   // --------------------------------------------------------------------------
@@ -100,12 +118,41 @@ module stc_utt
   assign port_clear = !rst_n | !reset_sync_n;
 
   // --------------------------------------------------------------------------
+  // Pipeline registers
+  // --------------------------------------------------------------------------
+
+  // Stage 1 reads the macro, stage 2 merges its read data into the new word,
+  // and stage 3 writes it back.
+  logic                    s1_valid_q;
+  op_t                     s1_op_q;
+  logic                    s2_valid_q;
+  op_t                     s2_op_q;
+  logic                    s3_write_q;
+  logic [13:0]             s3_tile_q;
+  logic [WORD_BITS-1:0]    s3_word_q;
+
+  logic                    tbl_rsp_valid_any;
+  logic [3:0]              tbl_rsp_valid_q;
+  logic [TBL_RSP_BITS-1:0] tbl_rsp_data_q;
+  logic                    dep_rsp_valid_q;
+  logic [2:0]              dep_rsp_data_q;
+  logic                    dep_spare_valid_q;
+  logic [2:0]              dep_spare_data_q;
+  logic                    flush_push_q;
+  logic [7:0]              flush_value_q;
+  logic                    read_push_q;
+
+  // --------------------------------------------------------------------------
   // Input buffers
   // --------------------------------------------------------------------------
 
   logic [SOURCES-1:0]      source_valid;
+  logic [SOURCES-1:0]      source_last;
   logic [SOURCES-1:0]      source_pop;
+  logic [SOURCES-1:0]      grant;
   op_t  [SOURCES-1:0]      source_op;
+  logic [3:0]              source_write;
+  logic [3:0][11:0]        source_victim;
 
   for (genvar source = 0; source < SOURCES; source++) begin : g_source
 
@@ -128,6 +175,7 @@ module stc_utt
     logic            tail_valid_next;
     logic            head_clk;
     logic            tail_clk;
+    op_t             op;
 
     if (source == DEPTH_SRC) begin : g_depth
       assign in_valid      = dep_req_valid;
@@ -137,22 +185,57 @@ module stc_utt
       assign dep_req_ready = ready_q;
 
       // Depth request: [15] write, [14:12] state, [11:0] group
-      assign source_op[source].kind  = head_q[15] ? KIND_DEPTH_WRITE : KIND_DEPTH_READ;
-      assign source_op[source].group = head_q[11:0];
-      assign source_op[source].field = 2'd0;
-      assign source_op[source].value = {5'd0, head_q[14:12]};
+      assign op.kind             = head_q[15] ? KIND_DEPTH_WRITE : KIND_DEPTH_READ;
+      assign op.group            = head_q[11:0];
+      assign op.field            = 2'd0;
+      assign op.value            = {5'd0, head_q[14:12]};
+      assign source_last[source] = 1'b1;
     end else begin : g_bank
+      logic       lookup;
+      logic [1:0] evict;
+      logic       table_evict;
+      logic       evict_first;
+      logic       phase_q;
+
       assign in_valid              = tbl_req_valid[source];
       assign in_data               = tbl_req_data[source];
       assign allowed               = 1'b1;
       assign ready_clear           = !rst_n;
       assign tbl_req_ready[source] = ready_q;
 
-      // Table request: {op[1:0], value[7:0], tile[13:2]}
-      assign source_op[source].kind  = {1'b0, head_q[21:20]};
-      assign source_op[source].group = head_q[11:0];
-      assign source_op[source].field = 2'(source);
-      assign source_op[source].value = head_q[19:12];
+      // A request whose eviction part changes the table is two operations,
+      // the eviction first. The phase bit marks its eviction as done.
+      assign lookup      = head_q[LINK_LOOKUP];
+      assign evict       = head_q[LINK_EVICT_LSB +: 2];
+      assign table_evict = (evict == TBL_EVICT_UNIFORM) | (evict == TBL_EVICT_LINE_CLEAR);
+      assign evict_first = table_evict & !phase_q;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          phase_q <= 1'b0;
+        end else if (grant[source]) begin
+          phase_q <= !source_last[source];
+        end
+      end
+
+      always_comb begin
+        op.group = head_q[LINK_TILE_LSB +: 12];
+        op.field = 2'(source);
+        op.value = head_q[LINK_VALUE_LSB +: 8];
+        if (evict_first) begin
+          op.kind  = (evict == TBL_EVICT_UNIFORM) ? KIND_EVICT_UNIFORM : KIND_EVICT_CLEAR;
+          op.group = head_q[LINK_VICTIM_LSB +: 12];
+        end else if (lookup) begin
+          op.kind  = KIND_LOOKUP;
+        end else begin
+          op.kind  = KIND_NONE;
+        end
+      end
+
+      // The L2 write of an eviction goes with its first operation
+      assign source_last[source]   = !evict_first | !lookup;
+      assign source_write[source]  = evict_first ? (evict == TBL_EVICT_LINE_CLEAR) : (evict == TBL_EVICT_LINE);
+      assign source_victim[source] = head_q[LINK_VICTIM_LSB +: 12];
     end
 
     assign accept          = in_valid & ready_q;
@@ -205,35 +288,10 @@ module stc_utt
     end
 
     assign source_valid[source] = head_valid_q;
+    assign source_op[source]    = op;
+    assign source_pop[source]   = grant[source] & source_last[source];
 
   end
-
-  // --------------------------------------------------------------------------
-  // Pipeline registers
-  // --------------------------------------------------------------------------
-
-  // Stage 1 reads the macro, stage 2 merges its read data into the new word,
-  // and stage 3 writes it back.
-  logic                  s1_valid_q;
-  op_t                   s1_op_q;
-  logic                  s2_valid_q;
-  op_t                   s2_op_q;
-  logic                  s3_write_q;
-  logic                  s3_macro_q;
-  logic [10:0]           s3_addr_q;
-  logic [WORD_BITS-1:0]  s3_word_q;
-
-  logic                  tbl_rsp_valid_any;
-  logic [3:0]            tbl_rsp_valid_q;
-  logic [TBL_RSP_BITS-1:0] tbl_rsp_data_q;
-  logic                  dep_rsp_valid_q;
-  logic [2:0]            dep_rsp_data_q;
-  logic                  write_push_q;
-  logic [13:0]           write_tile_q;
-  logic                  write_uniform_q;
-  logic [7:0]            write_value_q;
-  logic                  read_push_q;
-  logic [13:0]           read_tile_q;
 
   // --------------------------------------------------------------------------
   // Walks
@@ -252,7 +310,7 @@ module stc_utt
 
   assign walk_write     = walk_state_q == WALK_WRITE;
   assign flush_active   = walk_state_q == WALK_FLUSH;
-  assign pipeline_empty = !s1_valid_q & !s2_valid_q & !s3_write_q & !write_push_q & !read_push_q
+  assign pipeline_empty = !s1_valid_q & !s2_valid_q & !s3_write_q & !flush_push_q & !read_push_q
                           & !tbl_rsp_valid_any;
 
   // Flush order: group inner, so that consecutive operations alternate macros
@@ -318,77 +376,81 @@ module stc_utt
   // Issue
   // --------------------------------------------------------------------------
 
-  logic [1:0]            macro_busy;
-  logic [2:0]            reads_ahead;
-  logic [3:0]            writes_ahead;
+  logic [5:0]            reads_ahead;
+  logic [5:0]            writes_ahead;
+  logic [2:0]            uniforms_ahead;
   logic                  read_room;
   logic                  write_room;
+  logic                  uniform_room;
+  logic [2:0]            depth_held;
   logic                  depth_free;
   logic [SOURCES-1:0]    candidate;
-  logic [SOURCES-1:0]    grant;
   logic [2:0]            pointer_q;
   logic                  issue;
   op_t                   issue_op;
+  logic                  issue_write;
+  logic [13:0]           issue_write_tile;
+  logic                  s1_flush;
+  logic                  s2_flush;
 
-  function automatic logic may_read(input logic [2:0] kind);
-    return kind == KIND_LOOKUP;
+  // An operation reads its word in stage 1 and writes it in stage 3. It
+  // waits while the operation in stage 1 is to change the same word, and
+  // while the one in stage 2 is to write the same macro in the cycle of
+  // this operation's read.
+  function automatic logic word_blocked(input logic [2:0] kind, input logic [11:0] group);
+    return (kind != KIND_NONE)
+         & ((s1_valid_q & changes_word(s1_op_q.kind) & (s1_op_q.group == group))
+          | (s2_valid_q & changes_word(s2_op_q.kind) & (s2_op_q.group[0] == group[0])));
   endfunction
 
-  function automatic logic may_write(input logic [2:0] kind);
-    return (kind == KIND_EVICT_LINE) || (kind == KIND_FLUSH);
-  endfunction
-
-  function automatic logic is_depth(input logic [2:0] kind);
-    return (kind == KIND_DEPTH_READ) || (kind == KIND_DEPTH_WRITE);
-  endfunction
-
-  // A macro takes one operation at a time, because its write in stage 3
-  // would meet the read of an operation issued while stage 2 holds one.
-  for (genvar macro = 0; macro < 2; macro++) begin : g_busy
-    assign macro_busy[macro] = (s1_valid_q & (s1_op_q.group[0] == macro))
-                             | (s2_valid_q & (s2_op_q.group[0] == macro));
-  end
+  assign s1_flush = s1_valid_q & (s1_op_q.kind == KIND_FLUSH);
+  assign s2_flush = s2_valid_q & (s2_op_q.kind == KIND_FLUSH);
 
   // Queue space is reserved at issue for every operation that may push.
   // The room flags are registered for the next cycle, which keeps the issue
   // select short. They count this cycle's issue, the operations of stages 1
-  // and 2 and the push in flight, which the free count does not hold yet.
-  assign reads_ahead  = 3'd1 + 3'(issue & may_read(issue_op.kind))
-                             + 3'(s1_valid_q & may_read(s1_op_q.kind))
-                             + 3'(s2_valid_q & may_read(s2_op_q.kind))
-                             + 3'(read_push_q);
-  assign writes_ahead = 4'd1 + 4'(issue & may_write(issue_op.kind))
-                             + 4'(s1_valid_q & may_write(s1_op_q.kind))
-                             + 4'(s2_valid_q & may_write(s2_op_q.kind))
-                             + 4'(write_push_q);
+  // and 2 and the push in flight, which the free counts do not hold yet.
+  assign reads_ahead    = 6'd1 + 6'(issue & (issue_op.kind == KIND_LOOKUP))
+                               + 6'(s1_valid_q & (s1_op_q.kind == KIND_LOOKUP))
+                               + 6'(s2_valid_q & (s2_op_q.kind == KIND_LOOKUP))
+                               + 6'(read_push_q);
+  assign writes_ahead   = 6'd1 + 6'(issue_write) + 6'(flush_grant) + 6'(s1_flush) + 6'(s2_flush)
+                               + 6'(flush_push_q);
+  assign uniforms_ahead = 3'd1 + 3'(flush_grant) + 3'(s1_flush) + 3'(s2_flush) + 3'(flush_push_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_room  <= 1'b0;
-      write_room <= 1'b0;
+      read_room    <= 1'b0;
+      write_room   <= 1'b0;
+      uniform_room <= 1'b0;
     end else begin
-      read_room  <= read_free  >= reads_ahead;
-      write_room <= write_free >= writes_ahead;
+      read_room    <= read_free >= reads_ahead;
+      write_room   <= write_free >= writes_ahead;
+      uniform_room <= uniform_free >= uniforms_ahead;
     end
   end
 
   // One depth operation at a time, and only with the response register free
-  assign depth_free = !(s1_valid_q & is_depth(s1_op_q.kind)) & !(s2_valid_q & is_depth(s2_op_q.kind))
-                    & !dep_rsp_valid_q;
+  // A depth operation reserves its entry of the two-entry response queue
+  // when it is taken, so it waits while the operations of stages 1 and 2
+  // and the queue's held responses take both entries.
+  assign depth_held = 3'(s1_valid_q & is_depth(s1_op_q.kind)) + 3'(s2_valid_q & is_depth(s2_op_q.kind))
+                    + 3'(dep_rsp_valid_q) + 3'(dep_spare_valid_q);
+  assign depth_free = depth_held < 3'd2;
 
   for (genvar source = 0; source < SOURCES; source++) begin : g_candidate
     logic room;
     if (source == DEPTH_SRC) begin : g_depth
       assign room = depth_free;
     end else begin : g_bank
-      assign room = (!may_read(source_op[source].kind) | read_room)
-                  & (!may_write(source_op[source].kind) | write_room);
+      assign room = ((source_op[source].kind != KIND_LOOKUP) | read_room)
+                  & (!source_write[source] | write_room);
     end
     assign candidate[source] = source_valid[source] & (walk_state_q == WALK_IDLE)
-                             & !macro_busy[source_op[source].group[0]] & room;
+                             & !word_blocked(source_op[source].kind, source_op[source].group) & room;
   end
 
-  assign flush_grant = flush_active & !macro_busy[flush_op.group[0]] & write_room;
+  assign flush_grant = flush_active & !word_blocked(flush_op.kind, flush_op.group) & write_room & uniform_room;
 
   // Round robin over the four bank links and the depth port
   always_comb begin
@@ -403,13 +465,12 @@ module stc_utt
       end
       if (!found && candidate[index[2:0]]) begin
         grant[index[2:0]] = 1'b1;
-        found        = 1'b1;
+        found             = 1'b1;
       end
     end
   end
 
-  assign source_pop = grant;
-  assign issue      = (|grant) | flush_grant;
+  assign issue = (|grant) | flush_grant;
 
   always_comb begin
     issue_op = flush_op;
@@ -417,6 +478,17 @@ module stc_utt
       if (grant[source]) begin
         issue_op = source_op[source];
       end
+    end
+  end
+
+  // The L2 write of an eviction is queued in the cycle its operation is
+  // taken, so it is ahead of the read of any later lookup.
+  always_comb begin
+    issue_write      = 1'b0;
+    issue_write_tile = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      issue_write      = issue_write | (grant[bank] & source_write[bank]);
+      issue_write_tile = issue_write_tile | ({14{grant[bank]}} & {source_victim[bank], 2'(bank)});
     end
   end
 
@@ -441,7 +513,7 @@ module stc_utt
       s1_valid_q <= 1'b0;
       s2_valid_q <= 1'b0;
     end else begin
-      s1_valid_q <= issue;
+      s1_valid_q <= issue & (issue_op.kind != KIND_NONE);
       s2_valid_q <= s1_valid_q;
     end
   end
@@ -467,7 +539,7 @@ module stc_utt
   logic [2:0]                old_depth;
   logic [WORD_BITS-1:0]      new_word;
   logic                      word_write;
-  logic                      line_write;
+  logic                      flush_write;
   logic                      tile_read;
   logic                      depth_response;
   logic [13:0]               s2_tile;
@@ -480,19 +552,19 @@ module stc_utt
   assign old_depth   = old_word[DEPTH_LSB +: 3];
   assign s2_tile     = {s2_op_q.group, s2_op_q.field};
 
+  // Each field is written at constant bit positions, because Yosys writes
+  // a variable-base part-select back as a select at a negative offset,
+  // which Verilator reads wrongly.
   always_comb begin
     new_word       = old_word;
     word_write     = 1'b0;
-    line_write     = 1'b0;
+    flush_write    = 1'b0;
     tile_read      = 1'b0;
     depth_response = 1'b0;
     case (s2_op_q.kind)
       KIND_LOOKUP: begin
         tile_read = !old_uniform;
       end
-      // Each field is written at constant bit positions, because Yosys
-      // writes a variable-base part-select back as a select at a negative
-      // offset, which Verilator reads wrongly.
       KIND_EVICT_UNIFORM: begin
         for (int field = 0; field < 4; field++) begin
           if (s2_op_q.field == 2'(field)) begin
@@ -501,14 +573,13 @@ module stc_utt
         end
         word_write = 1'b1;
       end
-      KIND_EVICT_LINE: begin
+      KIND_EVICT_CLEAR: begin
         for (int field = 0; field < 4; field++) begin
           if (s2_op_q.field == 2'(field)) begin
             new_word[FIELD_BITS * field + 8] = 1'b0;
           end
         end
         word_write = 1'b1;
-        line_write = 1'b1;
       end
       KIND_DEPTH_READ: begin
         depth_response = 1'b1;
@@ -519,9 +590,13 @@ module stc_utt
         depth_response = 1'b1;
       end
       KIND_FLUSH: begin
-        new_word[FIELD_BITS * s2_op_q.field + 8] = 1'b0;
-        word_write = old_uniform;
-        line_write = old_uniform;
+        for (int field = 0; field < 4; field++) begin
+          if (s2_op_q.field == 2'(field)) begin
+            new_word[FIELD_BITS * field + 8] = 1'b0;
+          end
+        end
+        word_write  = old_uniform;
+        flush_write = old_uniform;
       end
       default: begin
       end
@@ -536,11 +611,11 @@ module stc_utt
     if (!rst_n) begin
       s3_write_q      <= 1'b0;
       tbl_rsp_valid_q <= '0;
-      write_push_q    <= 1'b0;
+      flush_push_q    <= 1'b0;
       read_push_q     <= 1'b0;
     end else begin
       s3_write_q   <= s2_valid_q & word_write;
-      write_push_q <= s2_valid_q & line_write;
+      flush_push_q <= s2_valid_q & flush_write;
       read_push_q  <= s2_valid_q & tile_read;
       for (int bank = 0; bank < 4; bank++) begin
         tbl_rsp_valid_q[bank] <= s2_valid_q & (s2_op_q.kind == KIND_LOOKUP) & (s2_op_q.field == 2'(bank));
@@ -548,15 +623,61 @@ module stc_utt
     end
   end
 
+  // Depth response register and spare
+  logic       depth_push;
+  logic [2:0] depth_state;
+  logic       dep_pop;
+  logic       dep_free;
+  logic       dep_load;
+  logic       dep_spare_load;
+  logic       dep_clk;
+  logic       dep_spare_clk;
+
+  assign depth_push     = s2_valid_q & depth_response;
+  assign depth_state    = (s2_op_q.kind == KIND_DEPTH_WRITE) ? s2_op_q.value[2:0] : old_depth;
+  assign dep_pop        = dep_rsp_valid_q & dep_rsp_ready;
+  assign dep_free       = dep_pop | !dep_rsp_valid_q;
+  assign dep_load       = dep_free & (dep_spare_valid_q | depth_push);
+  assign dep_spare_load = depth_push & (dep_spare_valid_q | !dep_free);
+
   always_ff @(posedge clk) begin
     if (port_clear) begin
       dep_rsp_valid_q <= 1'b0;
-    end else if (s2_valid_q && depth_response) begin
-      dep_rsp_valid_q <= 1'b1;
-    end else if (dep_rsp_ready) begin
-      dep_rsp_valid_q <= 1'b0;
+    end else begin
+      dep_rsp_valid_q <= dep_load | !dep_free;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dep_spare_valid_q <= 1'b0;
+    end else begin
+      dep_spare_valid_q <= dep_spare_load | (dep_spare_valid_q & !dep_free);
+    end
+  end
+
+  stc_clock_gate u_dep_gate (
+    .clk       (clk),
+    .enable    (dep_load),
+    .scan_en   (scan_en),
+    .gated_clk (dep_clk)
+  );
+
+  always_ff @(posedge dep_clk) begin
+    dep_rsp_data_q <= dep_spare_valid_q ? dep_spare_data_q : depth_state;
+  end
+
+  stc_clock_gate u_dep_spare_gate (
+    .clk       (clk),
+    .enable    (dep_spare_load),
+    .scan_en   (scan_en),
+    .gated_clk (dep_spare_clk)
+  );
+
+  always_ff @(posedge dep_spare_clk) begin
+    dep_spare_data_q <= depth_state;
+  end
+
 
   // Read data is unknown outside the cycle after a read, so the merged
   // results load only behind a valid stage 2.
@@ -568,37 +689,39 @@ module stc_utt
   );
 
   always_ff @(posedge merge_clk) begin
-    s3_macro_q      <= s2_op_q.group[0];
-    s3_addr_q       <= s2_op_q.group[11:1];
-    s3_word_q       <= new_word;
-    write_tile_q    <= s2_tile;
-    write_uniform_q <= s2_op_q.kind == KIND_FLUSH;
-    write_value_q   <= old_value;
-    read_tile_q     <= s2_tile;
+    s3_word_q     <= new_word;
+    s3_tile_q     <= s2_tile;
+    flush_value_q <= old_value;
   end
 
   always_ff @(posedge clk) begin
     if (s2_valid_q && s2_op_q.kind == KIND_LOOKUP) begin
       tbl_rsp_data_q <= {old_uniform, old_value};
     end
-    if (s2_valid_q && depth_response) begin
-      dep_rsp_data_q <= (s2_op_q.kind == KIND_DEPTH_WRITE) ? s2_op_q.value[2:0] : old_depth;
-    end
   end
+
+  // Bank evictions push at issue and flush walk lines from stage 3. The walk
+  // runs only while every link is empty, so the two never meet.
+  assign write_push    = issue_write | flush_push_q;
+  assign write_tile    = issue_write_tile | ({14{flush_push_q}} & s3_tile_q);
+  assign write_uniform = flush_push_q;
+  assign write_value   = flush_value_q;
 
   assign tbl_rsp_valid_any = |tbl_rsp_valid_q;
   assign tbl_rsp_valid     = tbl_rsp_valid_q;
   assign tbl_rsp_data      = tbl_rsp_data_q;
   assign dep_rsp_valid     = dep_rsp_valid_q;
   assign dep_rsp_data      = dep_rsp_data_q;
-  assign write_push        = write_push_q;
-  assign write_tile        = write_tile_q;
-  assign write_uniform     = write_uniform_q;
-  assign write_value       = write_value_q;
   assign read_push         = read_push_q;
-  assign read_tile         = read_tile_q;
+  assign read_tile         = s3_tile_q;
 
-  assign idle = !(|source_valid) & pipeline_empty & (walk_state_q == WALK_IDLE);
+  // A request still offered on a link counts too, so that the flush walk
+  // never starts ahead of a bank's last eviction. The depth port counts
+  // until its ready has fallen, because the port closes one cycle after the
+  // sequencer's open level falls and the sequencer sees this level one cycle
+  // late, so a request taken in between must already show here.
+  assign idle = !(|tbl_req_valid) & !(|source_valid) & pipeline_empty & (walk_state_q == WALK_IDLE)
+              & !dep_req_ready;
 
   // --------------------------------------------------------------------------
   // Macros
@@ -606,18 +729,18 @@ module stc_utt
 
   for (genvar macro = 0; macro < 2; macro++) begin : g_macro
 
-    logic        read;
-    logic        write;
-    logic        ce;
-    logic        we;
-    logic [10:0] addr;
+    logic                 read;
+    logic                 write;
+    logic                 ce;
+    logic                 we;
+    logic [10:0]          addr;
     logic [WORD_BITS-1:0] wdata;
 
     assign read  = s1_valid_q & (s1_op_q.group[0] == macro);
-    assign write = s3_write_q & (s3_macro_q == macro);
+    assign write = s3_write_q & (s3_tile_q[2] == macro);
     assign ce    = walk_write | read | write;
     assign we    = walk_write | write;
-    assign addr  = walk_write ? walk_addr_q : (write ? s3_addr_q : s1_op_q.group[11:1]);
+    assign addr  = walk_write ? walk_addr_q : (write ? s3_tile_q[13:3] : s1_op_q.group[11:1]);
     assign wdata = walk_write ? walk_word_q : s3_word_q;
 
     stc_sram_utt u_table (

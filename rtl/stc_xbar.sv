@@ -20,7 +20,7 @@ module stc_xbar
   output logic [3:0][BANK_IN_BITS-1:0]           bank_data
 );
 
-  localparam int CREDIT_BITS = 4;
+  localparam int CREDIT_BITS = $clog2(BANK_FIFO_DEPTH + 1);
   localparam int FIELD_BITS  = REQ_TAG_LSB;
 
   logic [1:0][3:0] grant;

@@ -1678,15 +1678,15 @@ module stc_tb;
 
     // With W held, misses on dirty victims stop once both eviction buffers
     // are full. The three W entries take the first eviction's beats and one
-    // beat of the second, and the slice of banks 0 and 1 one more eviction,
-    // so a bank sends three line evictions, four for banks 0 and 1.
+    // beat of the second, and the slices of banks 0 to 2 one more eviction,
+    // so bank 3 sends three line evictions and the others four.
     task eviction_buffer_phase(int bank);
       int port;
       int expected;
       int aw_before;
       int ar_before;
       port     = port_of(bank);
-      expected = (bank < 2) ? 4 : 3;
+      expected = (bank < 3) ? 4 : 3;
       l2_normal();
       predict_begin();
       dirty_sets(bank, 22, 29);
@@ -2214,7 +2214,7 @@ module stc_tb;
       empty_behind_write_phase(2, 21);
       miss_queue_phase();
       bank_queue_phase();
-      eviction_buffer_phase(2);
+      eviction_buffer_phase(3);
       eviction_buffer_phase(0);
       uniform_eviction_phase(0);
       uniform_eviction_phase(3);

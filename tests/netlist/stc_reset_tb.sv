@@ -43,7 +43,7 @@ module stc_reset_tb;
   wire         axi_rready;
   wire         ring_out_valid;
   wire  [7:0]  ring_out_data;
-  wire  [27:0] scan_out;
+  wire  [46:0] scan_out;
 
   // Every input but the clocks and resets is held at 0: requests idle, scan
   // and test off.
@@ -94,7 +94,7 @@ module stc_reset_tb;
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
-    .scan_in        (28'd0),
+    .scan_in        (47'd0),
     .scan_out       (scan_out)
   );
 
