@@ -106,18 +106,24 @@ def signal_pin_side(inst):
 
 middle = (core[0] + core[2]) / 2
 if design == "stc_bank":
-    for macro in macros:
-        name = macro.getMaster().getName()
-        orient = macro.getOrient()
+    # The planes stand in a row on the south edge, in pairs whose pin edges
+    # face the channel between them.
+    planes = sorted((m for m in macros if m.getMaster().getName() == "fakeram7_128x64"),
+                    key=lambda m: m.getBBox().xMin())
+    check(len(planes) == 8, f"expected eight plane macros, found {len(planes)}")
+    for position, macro in enumerate(planes):
         box = box_um(macro.getBBox())
-        if name == "fakeram7_128x64":
-            west = (box[0] + box[2]) / 2 < middle
-            check(orient == ("MY" if west else "R0"),
-                  f"plane macro {macro.getName()} is {orient}, its column wants {'MY' if west else 'R0'}")
-            check(signal_pin_side(macro) == ("east" if west else "west"),
-                  f"plane macro {macro.getName()} has its pins on the {signal_pin_side(macro)} side")
-        elif name == "fakeram_32x46":
-            check(box[3] >= core[3] - 10.0, f"tag macro {macro.getName()} is not near the north edge")
+        west = position % 2 == 0
+        check(abs(box[1] - core[1]) < 1.0, f"plane macro {macro.getName()} is not on the south edge")
+        check(macro.getOrient() == ("MY" if west else "R0"),
+              f"plane macro {macro.getName()} is {macro.getOrient()}, its place in the pair wants "
+              f"{'MY' if west else 'R0'}")
+        check(signal_pin_side(macro) == ("east" if west else "west"),
+              f"plane macro {macro.getName()} has its pins on the {signal_pin_side(macro)} side")
+    for macro in macros:
+        if macro.getMaster().getName() == "fakeram_32x46":
+            check(box_um(macro.getBBox())[3] >= core[3] - 10.0,
+                  f"tag macro {macro.getName()} is not near the north edge")
 else:
     tables = sorted((m for m in macros if m.getMaster().getName() == "fakeram7_2048x39"),
                     key=lambda m: m.getBBox().xMin())

@@ -14,11 +14,11 @@ set core_top    [microns [$core yMax]]
 set halo        2.0
 
 # Plane macros
-# Planes 0 to 3 stand in the west column and 4 to 7 in the east, top down, so
-# that every pixel takes four bits from each column. The west column is
-# mirrored, so that the pins of both columns face the datapath between them.
-# Two rows separate the macros of a column: abutted, the wire to a macro's
-# lowest read pin broke M4 spacing to the obstruction of the macro below.
+# The planes stand in one row along the south edge, in four pairs, 0 and 1 at
+# the west end. The west plane of a pair is mirrored, so that both pin edges
+# face the channel between them, where the read data are registered and the
+# write data driven, and the lanes above the row take every plane's bits
+# within half a bank. The backs of neighbouring pairs abut.
 set planes {}
 foreach inst [[block] getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
@@ -33,15 +33,20 @@ if {[lsort -integer [dict keys $planes]] ne {0 1 2 3 4 5 6 7}} {
 }
 
 set plane_width  [microns [[[dict get $planes 0] getMaster] getWidth]]
-set plane_height [microns [[[dict get $planes 0] getMaster] getHeight]]
-set plane_gap    0.54
+set site_width   [microns [[[lindex [[block] getRows] 0] getSite] getWidth]]
+set pair_channel [expr {floor(($core_right - $core_left - 8 * $plane_width) / 4 / $site_width) * $site_width}]
+set pair_pitch   [expr {2 * $plane_width + $pair_channel}]
+set pair_start   [expr {$core_left + ($core_right - $core_left - 4 * $pair_pitch) / 2}]
+if {$pair_channel < 2 * $halo + 8.0} {
+  error [format "plane channels of %.2f um leave no rows for the read registers" $pair_channel]
+}
 dict for {index inst} $planes {
-  set row [expr {$index % 4}]
-  set y   [expr {$core_bottom + (3 - $row) * ($plane_height + $plane_gap)}]
-  if {$index < 4} {
-    place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
+  set pair_left [expr {$pair_start + ($index / 2) * $pair_pitch}]
+  if {$index % 2 == 0} {
+    place_macro -macro_name [$inst getName] -location [list $pair_left $core_bottom] -orientation MY
   } else {
-    place_macro -macro_name [$inst getName] -location [list [expr {$core_right - $plane_width}] $y] -orientation R0
+    set x [expr {$pair_left + $plane_width + $pair_channel}]
+    place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation R0
   }
 }
 

@@ -83,10 +83,11 @@ set m8_offset [expr {$pair_y - $pin_pitch / 4 - $core_bottom}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing 1.0 -pitch $pin_pitch \
   -offset $m8_offset -starts_with GROUND
 
-# The M9 pitch is the bank pitch over 23, the number of 6 um pairs that fit,
+# The M9 pitch divides the bank pitch by the number of 6 um pairs that fit,
 # so that every bank sees the same straps, VDD a quarter pitch west of its
 # centre line and VSS a quarter pitch east.
-set m9_pitch [expr {ceil($bank_pitch / 23 * 500) / 500.0}]
+set m9_pairs [expr {int($bank_pitch / 6.0)}]
+set m9_pitch [expr {ceil($bank_pitch / $m9_pairs * 500) / 500.0}]
 set m9_centre [expr {[microns [lindex [$bank_first getLocation] 0]] + $bank_centre - $m9_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing [expr {$m9_pitch / 2 - 2.0}] -pitch $m9_pitch \
   -offset [expr {fmod($m9_centre - $core_left, $m9_pitch)}] -starts_with POWER
