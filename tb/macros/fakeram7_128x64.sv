@@ -13,11 +13,30 @@ module fakeram7_128x64 (
 
   logic [63:0] mem [0:127];
 
+  // Stuck cell of fault runs: +fakeram7_128x64_stuck="INSTANCE WORD BIT VALUE"
+  string        stuck_text;
+  string        stuck_instance;
+  int           stuck_word = -1;
+  int           stuck_bit;
+  int           stuck_value;
+  logic [63:0]  stuck_mask = '0;
+
+  initial begin
+    if ($value$plusargs("fakeram7_128x64_stuck=%s", stuck_text)
+        && $sscanf(stuck_text, "%s %d %d %d", stuck_instance, stuck_word, stuck_bit, stuck_value) == 4
+        && stuck_instance == $sformatf("%m")) begin
+      stuck_mask[stuck_bit] = 1'b1;
+      $display("stuck cell %m word %0d bit %0d at %0d", stuck_word, stuck_bit, stuck_value);
+    end else begin
+      stuck_word = -1;
+    end
+  end
+
   // Plain write, read of the old word
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
-        mem[addr_in] <= wd_in;
+        mem[addr_in] <= (addr_in == stuck_word) ? (wd_in & ~stuck_mask) | (stuck_value[0] ? stuck_mask : '0) : wd_in;
       end
       rd_out <= mem[addr_in];
     end else begin
