@@ -1251,198 +1251,245 @@ sign-off runs 2026-12-25-bank-route-9 and 2026-12-25-top-route-4.
 8.1 Bank outline
 ----------------
 
-The bank is sized from its synthesized area at the 53% utilization of the
-specification, where utilization is standard cells and taps plus macros over
-the core, measured on the routed partition. Before the first synthesis the
-plan estimated the outline as below.
+The bank is as wide as the top's length budget allows and as high as its
+area asks at the 53% utilization of the specification, where utilization is
+standard cells and taps plus macros over the core, measured on the routed
+partition. The top is six times as long as it is high (section 8.2), which
+is 1,044.36 um of core. The two ends take 35.64 um and 82.46 um, sized for
+the top's units at its limit of 30,000 cells, and the four channels east of
+each bank take 10.8 um each. The four banks share the rest.
 
 =============================================== ================
-Item                                            Estimate (um2)
+Item                                            Length (um)
 =============================================== ================
-standard cells at synthesis                     3,500
-scan flops, 5,000 x 0.073                       365
-hold and clock buffers, 1% of the cells above   39
-plane macros, 8 x 361.2                         2,889
-tag macro                                       68
-placed area                                     6,861
-core at 53%                                     12,945
-chosen core, 130 x 100 um                       13,000 (52.8%)
+top core, 6 x 174.42 - 2 x 1.08                 1,044.36
+west end                                        35.64
+east end                                        82.46
+channels, 4 x 10.8                              43.20
+bank, a quarter of the rest                     220.76
+bank core, rounded down to 20 sites             218.16
+bank, with a margin of 1.08 um on every side    220.32
 =============================================== ================
 
-The floorplan script derives the outline from the synthesized netlist. The
-first routed bank (run 2026-12-25-bank-route-2) showed that the 1% allowed
-for hold and clock buffers was far too little. Its cells grew by 16% of the
-synthesized area beyond the scan swap, mostly in the 4,056 hold buffers that
-the repair after the clock tree gave functional paths at the fast corner,
-among them the SRAM inputs, whose Liberty views ask for 50 ps of hold. That
-bank filled 56.5% of its core. With 16% allowed the bank routed at 51.7%
-(run 2026-12-25-bank-route-5), with a growth of 13.6% and fewer taps than
-counted. With 12% it routed at 53.6% (run 2026-12-25-bank-route-7), above
-the band of 53 +/- 0.5% that the project holds, so the script now allows
-13%. The figures below are those of the
-current RTL at 16 lanes (``make bank-floorplan``, report ``floorplan.txt``),
-with 26,270 instances, 9 of them macros, and 3,704 flip-flops.
+The height follows from the synthesized area. The routed bank of the two
+plane columns grew by 13% of its synthesized area beyond the scan swap, in
+clock, repair and hold buffers (run 2026-12-25-bank-route-9). On the wide
+outline the bank took 29% more hold buffers after its clock tree, most of
+them between neighbours on a scan chain, and reached 7,048.2 um2 after the
+clock tree (run 2026-12-26-bank-outline-1). With the 64.6 um2 that run
+2026-12-25-bank-route-9 added from its clock tree to the routed database,
+7,112.8 um2 are expected on routing. The floorplan script allows 18.5%,
+whose estimate of 7,107.5 um2, with its tap count, lies within 0.1% of that
+figure. The figures
+below are those of the current RTL at 16 lanes (report ``floorplan.txt`` of
+run 2026-12-26-bank-outline-2), with 26,270 instances, 9 of them macros, and
+3,704 flip-flops.
 
 =============================================== ================
 Item                                            Area (um2)
 =============================================== ================
 standard cells at synthesis                     3,213.5
-hold and clock buffers, 13%                     417.8
+hold and clock buffers, 18.5%                   594.5
 scan flops, 3,704 x 0.0729                      270.0
-taps and end caps, estimated                    87.7
+taps and end caps, estimated                    72.2
 plane macros, 8 x 361.2                         2,889.2
 tag macro                                       68.1
-placed area                                     6,946.3
-chosen core, 129.60 x 101.52 um                 13,157.0 (52.8%)
+placed area                                     7,107.5
+core at 53%                                     13,410.4
+chosen core, 218.16 x 61.56 um, 228 rows        13,429.9 (52.9%)
 =============================================== ================
 
-The height is set by a column of four plane macros, 4 x 21.6 = 86.4 um, two
-rows (0.54 um) between each pair of them, and a 13.5 um strip along the
-north edge for the tag SRAM and the port registers, which is 101.52 um or
-376 rows. Abutted macros left the wire to the lowest read pin of each upper
-macro too close to the obstruction of the one below. The width follows from
-the area and is rounded up to 20 sites. With a margin of 1.08 um on every
-side the bank is 131.76 um by 103.68 um.
+With a margin of 1.08 um on every side the bank is 220.32 um by 63.72 um.
+The bank is therefore expected to route at 7,112.8 / 13,429.9 = 53.0%.
+This is an estimate until a bank on this outline is routed. The tap
+estimate is 25 um2 above the taps placed, which the allowance absorbs.
 
-The routed bank of run 2026-12-25-bank-route-9 (``make bank-final``, the
-reports ``final_area.txt`` and ``final_slack.txt``) gave the figures below.
-Timing is at the slow corner for setup and the fast corner for hold, in
-``func``, with parasitics extracted from the routed wires. The SRAMs have a
-typical view only, so paths through them are estimates. The sign-off of
-this database is given in its run record.
+The RTL that replaces the blocking miss will add area. The script derives
+the height again from each synthesis, so the bank stays at 53%. Its height
+can grow until the spine above it no longer holds the east-west wiring of
+section 8.3, about 26 um at 80% of the free tracks, and the lowest 20 um
+that the top's cells take in the placed top, so a bank core of about 125 um,
+twice today's, still fits the outline. With 30% more standard-cell area
+and flip-flops than today the core would be 218.16 um by 72.36 um (268
+rows) and the spine 97.7 um high, and on today's outline the same bank
+would fill 62.1% of its core.
+
+The eight plane macros stand in one row along the south edge, in four pairs,
+planes 0 and 1 at the west end. The west plane of each pair is mirrored (MY)
+and the east one is R0, so both pin edges face the channel between them,
+21.06 um wide, where the read data are registered and the write data driven.
+The backs of neighbouring pairs abut, and the outer planes stand at the
+core's west and east edges. The lanes and the rest of stages C to F lie
+above the row, where every pixel takes one bit from every plane within half
+the bank's width. The tag macro sits near the north edge, 8 um east of the
+middle, its pins facing west towards the way compare. All bank ports are on
+M5 on the north edge, with ``clk`` at its centre, except the ring, which
+enters on the west edge and leaves on the east on M4, above the plane row.
+The pins are spread over the north edge in the order of the spine, as
+listed below, in um from the bank's west edge.
 
 =============================================== ================
-Item                                            Routed
+Pins                                            Place (um)
 =============================================== ================
-instances before fill                           33,174
-standard cells                                  31,711
-standard-cell area                              3,993.8 um2
-utilization                                     53.2%
-worst setup slack, SS                           +8.5 ps
-worst hold slack, FF                            +6.8 ps
-SLVT share of the standard cells                26.0%
-router markers                                  0
+``rst_n``, scan inputs, controls                2.0 to 5.7
+``in_valid``, ``in_data``                       5.7 to 30.5
+``in_credit``                                   30.8
+``out_valid``, ``out_data``                     31.1 to 37.3
+``fill_valid``, ``fill_data``                   37.6 to 109.1
+``clk``                                         110.2
+``evict_*``                                     111.2 to 203.6
+``tbl_req_*``, ``tbl_rsp_*``                    203.9 to 215.8
+``ctl_done``, ``bist_fail``, scan outputs       215.8 to 218.3
 =============================================== ================
 
-At 8 lanes the same RTL synthesizes to 24,740
-instances and 4,321 flip-flops, since the second pass holds a 512-bit line
-register. The bank is built at 16 lanes (section 1.2).
+The figures of the bank on this outline are given below. Run
+2026-12-26-bank-outline-1 used the core of the 13% allowance, 218.16 um by
+59.94 um, and was taken through the clock tree and global routing. Run
+2026-12-26-bank-outline-2 used the chosen core and was placed. Timing is at
+the slow corner for setup and the fast corner for hold, in ``func``, on
+placement or global-route estimates. The figures of run
+2026-12-26-bank-outline-1 after the clock tree are those of a copy of the
+clock tree stage whose hold repair may insert buffers for 40% of the
+instances, since the stage itself stopped at its default limit (RSZ-0060)
+after 5,563 buffers.
 
-The eight plane macros stand in two columns along the west and east edges.
-The west column is mirrored (MY) so that both columns' pins face the
-datapath between them. The tag macro sits in the north strip. Stages C to F
-fill the centre, with the lanes between the two columns, because every pixel
-takes four bits from each column. All bank ports are on M5 on the north edge,
-with ``clk`` at its centre, except the ring, which enters on the west edge
-and leaves on the east on M4.
+=============================================== ============ ============
+Item                                            Outline-1    Outline-2
+=============================================== ============ ============
+core                                            218.16 x     218.16 x
+                                                59.94 um     61.56 um
+worst setup slack, placed                       +66.8 ps     +34.4 ps
+half-perimeter wire length, placed              238,958 um
+hold buffers after the clock tree               6,309
+worst setup slack after the clock tree          +13.7 ps
+worst hold slack after the clock tree, FF       +13.9 ps
+global route overflow                           0
+global route wire length                        343,014 um
+worst setup slack, global route, repaired       +24.4 ps
+worst hold slack, global route, repaired, FF    +15.0 ps
+utilization, placed                             49.6%        48.3%
+utilization, global route, repaired             54.2%
+=============================================== ============ ============
+
+The bank of two plane columns, built from the same netlist, placed with a
+half-perimeter wire length of 245,096 um, took 4,884 hold buffers after its
+clock tree, and routed globally with 368,235 um of wire, 44% of M5 and 10%
+of M6. The wide bank's global route used 22% of M5 and 20% of M6.
 
 8.2 Top outline
 ---------------
 
-The plan placed the two table macros turned by 90 degrees in a top of about
-6:1, 770 um by 128 um. Turned, those macros give the router no access to
-any pin, and a 24 um spine could not carry the east-west wiring (Segamat-STC
-design review, T1 and T2). The table macros therefore stand upright, and
-the outline is as tall as a table macro, 166.6 um, and a 5.4 um passage,
-which is 172.26 um of core. The banks sit in a row along the south edge,
-with 10.8 um channels, and the height above them, 68.6 um, is the spine.
-The outline is 669.60 um by 174.42 um, or 3.8:1, which misses the "about
-6:1" of the requirements. The floorplan script takes every width from the
-synthesized netlist and the bank's abstract (``make top-floorplan``,
-report ``floorplan.txt``), as listed below from west to east.
+The table macros stand upright, since turned they give the router no access
+to any pin (Segamat-STC design review, T1). The core is as tall as a table
+macro, 166.6 um, and a 5.4 um passage above it, which is 172.26 um or 638
+rows, and the die is 174.42 um high. The requirements ask for about 6:1, so
+the die is 6 x 174.42 = 1,046.52 um long, a core of 1,044.36 um. The four
+banks stand in a row along the south edge and fill that length along the
+data flow, and the top's units lie at the two ends. Requests enter at the
+west end, where the ingress, crossbar and return lie, and misses leave at
+the east end, where the table and the AXI port lie. The floorplan script takes
+the core's length from the ratio, the ends from the synthesized netlist and
+the banks from the bank's abstract (report ``floorplan.txt`` of run
+2026-12-26-top-outline-2). The regions are listed below from west to east.
 
 ============= ============ ===================================================
 Region        Width (um)   Contents
 ============= ============ ===================================================
-west end      20.5         ingress, crossbar, return, ``stc_ctrl`` and the
-                           top's ring node (1,865 um2 of cells)
-banks         4 x 131.76   ``u_bank0`` to ``u_bank3``, orientation R0
+west end      35.64        ingress, crossbar and return, 3,193.5 um2 at the
+                           cell limit (52.0% of the region)
+banks         4 x 220.32   ``u_bank0`` to ``u_bank3``, orientation R0
 channels      4 x 10.8     between the banks and east of bank 3
-east end      76.0         ``stc_axi`` beside bank 3 (857 um2), the west table
-                           macro (MY, pins east), the table logic in a
-                           10.8 um gap (296 um2), the east table macro (R0,
-                           pins west), and a 10.8 um channel to the east edge
-total         667.44       core
+east end      84.24        the AXI logic beside bank 3 in 17.98 um (16.2 um
+                           needed for 1,456.3 um2), the west table macro (MY,
+                           pins east), the table logic in a 10.8 um gap
+                           (506.3 um2), the east table macro (R0, pins west),
+                           2 um keep-outs and a 10.8 um channel to the east
+                           edge
+total         1,044.36     core
 ============= ============ ===================================================
+
+Each end is sized at the target utilization over the full core height for
+its units at the top's limit of 30,000 cells. The current top synthesizes to
+24,251 cells, so each unit's area is scaled by 30,000 / 24,251 = 1.237, and
+the routed top grew 44% beyond its scan netlist in port, repair, hold and
+clock buffers (run 2026-12-25-top-route-4), which is allowed too. The script
+sizes the west end from its units, gives the east end what the banks leave,
+and stops if the AXI column is then narrower than its units need. The
+margins of the outline are therefore the AXI column's 1.78 um (11%) and the
+growth that the cell limit still allows, about 24% over the current count.
+The rest of the top's logic, the slices, the command sequencer, the ring
+node and the BIST engine, lies in the spine.
+
+The outline is 1,046.52 um by 174.42 um, 6.00:1. The banks leave a spine of
+172.26 - 63.72 = 108.54 um above them, far more than the wiring needs
+(section 8.3). In the placed top (run 2026-12-26-top-outline-2) the top's
+cells lie in the lowest 20 um or so of the spine, near the bank pins, and in
+the ends, and the rest of the spine holds only wires.
 
 Both table macros face the table logic with their pin edges, so that the
 read-modify-write loop through either macro stays within one column. The
 AXI port wires reach the east edge through the channel east of the tables.
-The placed, routed and signed-off figures of the top are given in its run
-records.
 
 8.3 Spine height
 ----------------
 
 Every east-west wire of the top runs in the spine, because the banks own M1
-to M6 and M7 runs north-south. The busiest boundary is the channel between
-banks 0 and 1, with ``stc_ctrl`` at the west end. Its wires are counted
-below.
+to M6 and M7 runs north-south. With the registers of section 6.3, the
+busiest boundary is the channel between banks 1 and 2, which the fill bus
+crosses twice, from ``stc_axi`` to the fill slice of banks 1 and 2 and from
+that slice to bank 2, and the eviction buses of banks 0 and 1 cross once.
+Its wires are counted below.
 
 =================================================== ======= ====== ========
 Group                                               Per     Banks  Wires
                                                     bank
 =================================================== ======= ====== ========
-request links, ``in_*``                             91      3      273
-return links, ``out_valid``, ``out_data``           23      3      69
-table links, ``tbl_req_*`` and ``tbl_rsp_*``        34      1      34
-``fill_valid``, ``evict_valid``, ``evict_ready``    3       1      3
-fill data bus                                                      256
-eviction data bus                                                  256
+request links and ``in_credit``                     92      2      184
+return links, ``out_valid``, ``out_data``           23      2      46
+table links, ``tbl_req_*`` and ``tbl_rsp_*``        34      2      68
+fill bus to the slice, and from it to bank 2                       516
+eviction buses and ``evict_ready``                  258     2      516
 bank commands, ``ctl_*`` and ``bist_fail``          5       3      15
-bank scan chains                                    5       4      20
+bank scan chains                                    5       3      15
 top scan, scan control, resets, clocks, controls                   30
-total                                                              956
+total                                                              1,390
 =================================================== ======= ====== ========
 
-The horizontal layers M2, M4 and M6 were counted, with their pitches from
-the ASAP7 technology LEF. M8, the other horizontal layer, carries only power.
-The free tracks are listed below.
-
-====== ========= ============ ==================================== ==========
-Layer  Pitch     Tracks per   Taken                                Free per
-       (nm)      um                                                um
-====== ========= ============ ==================================== ==========
-M2     36        27.8         one followpin rail per 0.27 um row   24.1
-M4     48        20.8         none                                 20.8
-M6     64        15.6         two strap pairs in 24 um             14.6
-total                                                              59.5
-====== ========= ============ ==================================== ==========
-
-At most 80% of the free tracks were planned for the long buses, to leave
-pin access for the repeaters and slices, which asked for at least
-956 / (0.8 x 59.5) = 20.1 um, and the plan chose 24 um. Global routing of
-that spine ended with 64,674 overflows (run 2026-12-25-top-route-1), since
-the count leaves out the cells' own wiring, the router's derating of the
-tracks and the top cells that the placer puts in the spine. The upright
-table macros of section 8.2 raise the spine to 68.6 um, 4,082 free tracks,
-of which the 956 wires take 23%. The spine keeps its M2, M4 and M6 tracks
-free of macros along its whole length.
+The spine holds 59.5 free tracks per um on M2, M4 and M6, counted as
+before, so its 108.54 um hold 6,458 tracks, of which these wires take 22%.
+Global routing of the placed top with the registers of the current RTL
+ended with no overflow, using 21.8% of M2, 18.9% of M4 and 18.7% of M6 over
+the whole top (run 2026-12-26-top-outline-2). The spine keeps its M2, M4
+and M6 tracks free of macros along its whole length.
 
 8.4 Pin sides
 -------------
 
-The pins are placed as below. West and east pins are on horizontal layers,
-north and south pins on vertical ones.
+The pins are placed as below, spread over the tracks of one layer between
+the given places. West and east pins are on M4, north and south pins on M5.
 
-============================================ ======= ============== =========
-Pins                                         Count   Place          Layers
-============================================ ======= ============== =========
-``req0_*``, ``req1_*``                       196     west           M4, M6
-``ring_clk``, ``ring_rst_n``, ``ring_in_*``  11      west           M4
-``scan_in``, ``scan_en``, ``test_mode``      30      west           M4
-``rsp0_*``, ``rsp1_*``                       52      south, west    M5, M7
-                                                     end
-``clk``, ``rst_n``                           2       north, centre  M7
-``dep_req_*``, ``dep_rsp_*``                 23      north, above   M7
-                                                     the table
-``axi_*``                                    596     east, below    M4, M6
-                                                     the table
-``ring_out_*``, ``scan_out``                 37      east           M4
-============================================ ======= ============== =========
+============================================ ======= ================== =====
+Pins                                         Count   Place (um)         Layer
+============================================ ======= ================== =====
+``scan_en``, ``test_mode``, ``scan_in``,     42      west, 2.0 to 31.5  M4
+``rst_n``, ``ring_rst_n``, ``ring_clk``,
+``ring_in_*``
+``req0_*``, ``req1_*``                       196     west, 32.2 to      M4
+                                                     172.4
+``rsp0_*``, ``rsp1_*``                       52      south, west end,   M5
+                                                     2.0 to 35.7
+``clk``                                      1       north, centre,     M5
+                                                     523.3
+``dep_req_*``, ``dep_rsp_*``                 23      north, above the   M5
+                                                     table, 983.2 to
+                                                     1,030.6
+``axi_*``                                    596     east, 2.0 to 162.4 M4
+``ring_out_*``, ``scan_out``                 37      east, 162.7 to     M4
+                                                     172.4
+============================================ ======= ================== =====
 
-The 596 AXI pins take 46% of the 1,293 slots on every second M4 and M6 track
-of the 71 um of east edge below the macros.
+The 596 AXI pins take 18% of the 3,340 M4 tracks of the east edge below the
+ring and scan outputs.
 
 9 Power
 =======
@@ -1453,8 +1500,9 @@ of the 71 um of east edge below the macros.
 Bumps lie on a 50 um pitch over the whole outline, the first 25 um from the
 south-west corner in both axes. A bump in column ``i`` and row ``j``,
 counted from 0, is VDD where ``i + j`` is even and VSS elsewhere. The outline
-holds 15 columns by 3 rows, the last row 3 um inside the north edge, which is
-23 VDD and 22 VSS bumps. For the IR analysis each bump feeds the M9 straps
+holds 21 columns by 3 rows, the last row 3 um inside the north edge, which is
+32 VDD and 31 VSS bumps, fed in the sign-off configuration at 420 VDD and
+405 VSS points. For the IR analysis each bump feeds the M9 straps
 of its own net under a 16 um square centred on it.
 
 9.2 Grid
@@ -1467,7 +1515,7 @@ pair side by side.
 ======== ===== ========== =============================== ====================
 Layer    Level Direction  Use                             Width, pitch (um)
 ======== ===== ========== =============================== ====================
-M9       top   vertical   mesh, at the deck's limits      2.0, 6.152
+M9       top   vertical   mesh, at the deck's limits      2.0, 6.084
 M8       top   horizontal mesh, on the bank pin pitch     1.7, 5.4
 M7       top   vertical   to the top's M6                 0.544, 10.8
 M7       top   vertical   to the banks' M6 pins, on       0.544, 10.8
@@ -1494,12 +1542,22 @@ bank's drop is 0.33% (run 2026-12-25-bank-route-5). Once turned, the table
 macros' M4 supply pins run north-south, so their macro grid crosses them
 with M6.
 
+On the wide bank of section 8.1 the plane data leave each SRAM's pin edge on
+M4 into the channel of its pair and rise there on M3 and M5, and only the
+wires to the lanes run east-west. The M5 straps of the core cross a 21.06 um
+channel four times in 5.4 um pairs and take 6% of its M5 tracks, and the M6
+supply pins take 12% of the M6 tracks over the whole bank. The global route
+of the bank used 22% of M5 and 20% of M6 with no overflow (run
+2026-12-26-bank-outline-1), so the pitches of the bank's grid are kept. The
+drop of the wide bank has not been analysed, since no bank on it has been
+routed.
+
 The first routed top dropped 12.1% on VDD and 8.2% on VSS, with 31 mA along
 a single 1.6 um M9 strap beside a bump over a bank (run
 2026-12-25-top-route-2). The banks draw about 4 W/mm2, so M8 and M9, which
 carry power only, are drawn at the deck's limits of 2.0 um width and 1.0 um
-spacing. The M9 pitch is the bank pitch over 23, so that every bank sees the
-same straps. The bank's abstract writes its supply straps as 10.8 um
+spacing. The M9 pitch is the bank pitch of 231.12 um over 38, the number of
+6 um pairs of straps that fit, so that every bank sees the same straps. The bank's abstract writes its supply straps as 10.8 um
 segments (Segamat-STC integration notes, section 9), since the drop analysis
 draws a block's current at the middle of each pin shape. A study of this
 grid on the routed top of run 2026-12-25-top-route-2, with the segments
