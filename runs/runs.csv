@@ -22,3 +22,6 @@ run,date,commit,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,
 2026-12-25-top-route-3,2026-12-25 20:05,7bdcd19,stc_top,signed off (open),-12.1,-12.1,-8.0,0,0,5545.9,43833,58.4,spine trunk with eight local trees and clocks on M6-M7; grid at the deck's M8/M9 limits with segmented bank pins; routed threshold-swap ECO (336 swaps); make signoff: top OPEN 25 passed (slack clocks electrical levels open) with IR 0.84%/0.88% and DRC clean; flat timing setup -104.5 ps hold -13.5 ps
 2026-12-25-bank-route-9,2026-12-25 23:52,8d02741,stc_bank,signed off,8.5,0.0,6.8,0,0,3993.8,33174,53.2,routed ECO on extracted wires split the 58-load miss-unit net with 6 buffers and routed 12 nets again; built in make signoff on a clean clone; SIGNOFF PASS stc_bank
 2026-12-25-top-route-4,2026-12-26 01:00,3876b03,stc_top,signed off,0.4,0.0,9.8,0,0,5559.8,43801,58.4,clock leaves regrouped near their sinks (worst clock slew 43.9 ps at TT); SDC read again over global-route and extracted parasitics; two-round routed ECO (119 swaps 41 buffers 3 resizes); built in make signoff on a clean clone; SIGNOFF PASS stc_top; flat timing setup -44.8 ps (T9)
+2026-12-26-bank-outline-1,2026-12-26,39ed385 (scratch copies of the stages),stc_bank,global route,24.4,0.0,15.0,0,,,,54.2,wide outline 218.16 x 59.94 um with plane pairs on the south edge; blocking-miss RTL; clock tree stage copy with -max_buffer_percent 40 (6309 hold buffers)
+2026-12-26-bank-outline-2,2026-12-26,39ed385,stc_bank,placed,34.4,0.0,,,,,,48.3,chosen core 218.16 x 61.56 um at an 18.5% buffer allowance; blocking-miss RTL
+2026-12-26-top-outline-4,2026-12-26,39ed385,stc_top,global route,-112.3,-70346,,0,,,,37,6:1 outline 1046.52 x 174.42 um; link registers above the bank pins; blocking-miss RTL without the registers of specification 6.3; 1820 endpoints failing after repair
