@@ -396,9 +396,10 @@ Port                  Dir   Description
 ``scan_out[46:0]``    out   chain outputs, 0 while ``test_mode`` is 0
 ===================== ===== ==================================================
 
-Chains 0 to 6 hold the top's ``clk`` flip-flops and chain 7 its ``ring_clk``
-flip-flops. Chains ``8 + 5k`` to ``12 + 5k`` are those of bank ``k``, with
-the bank's chains 0 to 3 on ``clk`` and chain 4 on ``ring_clk``. Every chain
+Chains 0 to 9 hold the top's ``clk`` flip-flops and chain 10 its
+``ring_clk`` flip-flops. Chains ``11 + 9k`` to ``19 + 9k`` are those of bank
+``k``, with the bank's chains 0 to 7 on ``clk`` and chain 8 on
+``ring_clk``. Every chain
 holds at most 1,200 flip-flops of one clock. Clock gates are open while
 ``scan_en`` is 1.
 

@@ -1814,7 +1814,9 @@ Run or model               Content                                          Cove
                            tile whose eviction waits on W or on B; the
                            bench cases of section 13.2 for F2, R8, R1, F4
                            and V10, and F2 again over two banks whose
-                           evictions change one table word
+                           evictions change one table word; a lone miss in
+                           every bank at one L2 latency, whose round trips
+                           differ by the link registers of section 6.3
 ``test=depth``             depth reads and writes with eviction updates on  S4
                            the same words, after clear and reset
 ``test=ring``              configuration writes, flush with a base change,  R10, S1,
@@ -1834,6 +1836,13 @@ Run or model               Content                                          Cove
                            with fills and evictions outstanding in every
                            bank, an access in the first cycle after each
                            reset ends
+``test=fault``             scan shift through every chain in                scan,
+                           ``test_mode``, each output matched against its   BIST
+                           input at any chain length up to 1,200 flops;
+                           BIST with a stuck cell planted in a plane SRAM,
+                           a tag SRAM and a table SRAM through the macro
+                           models, each fault read in ``STATUS`` and
+                           ``BIST_STATUS``
 macro model test           short write and read pattern on each macro       R3
                            model, seen to fail on an OR-write model
 lane four-state check      ``stc_pixel_lane`` in Icarus with the inputs of  lane

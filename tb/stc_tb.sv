@@ -94,8 +94,9 @@ module stc_tb;
   logic [7:0]    ring_out_data;
   logic          scan_en        = 1'b0;
   logic          test_mode      = 1'b0;
-  logic [27:0]   scan_in        = '0;
-  logic [27:0]   scan_out;
+  logic [46:0]   scan_in        = '0;
+  logic [46:0]   scan_out;
+  bit            scan_shift     = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -114,8 +115,12 @@ module stc_tb;
   end
 
   always @(negedge clk) begin
+    logic [31:0] bits;
     cycle++;
-    scan_in = 28'(rand32());
+    bits = rand32();
+    if (!scan_shift) begin
+      scan_in = 47'({bits, bits});
+    end
   end
 
   // ==========================================================================
@@ -247,12 +252,12 @@ module stc_tb;
   int     config_writes   = 0;
 
   always @(posedge clk) begin
-    if (scan_out != '0 && !scan_reported) begin
-      fail($sformatf("scan_out %07h with test_mode low", scan_out));
+    if (scan_out != '0 && !test_mode && !scan_shift && !scan_reported) begin
+      fail($sformatf("scan_out %012h with test_mode low", scan_out));
       scan_reported = 1'b1;
     end
     if (cycle >= core_fall + CORE_QUIET && (core_in_reset || cycle < core_rise + SWEEP_CYCLES) &&
-        !quiet_reported) begin
+        !scan_shift && !quiet_reported) begin
       if (req0_ready || req1_ready || dep_req_ready) begin
         fail("a request port is ready during a core reset or its sweeps");
         quiet_reported = 1'b1;
@@ -270,7 +275,7 @@ module stc_tb;
 
   always @(posedge ring_clk) begin
     if (ring_cycle >= ring_fall + RING_QUIET && (ring_in_reset || ring_cycle < ring_rise + RING_QUIET) &&
-        ring_out_valid && !ring_reported) begin
+        ring_out_valid && !scan_shift && !ring_reported) begin
       fail("ring_out_valid high during the ring reset");
       ring_reported = 1'b1;
     end
@@ -1600,10 +1605,31 @@ module stc_tb;
       end
     endtask
 
+    // One lone miss in each bank at a fixed L2 latency. The banks differ only
+    // in the link registers of specification section 6.3: bank 0 has a second
+    // fill slice, and bank 3 neither a fill slice nor a table request slice.
+    // Bank 0 therefore answers one cycle after banks 1 and 2, and bank 3 two
+    // cycles before them.
+    localparam int LONE_LATENCY = 40;
+
+    task lone_miss_banks();
+      longint took [4];
+      l2_full_rate(LONE_LATENCY, LONE_LATENCY);
+      for (int bank = 0; bank < 4; bank++) begin
+        lone_miss(bank, LONE_LATENCY);
+        took[bank] = response_latency[port_of(bank)];
+      end
+      if (took[2] != took[1] || took[0] != took[1] + 1 || took[3] != took[1] - 2) begin
+        fail($sformatf("lone misses of banks 0 to 3 took %0d, %0d, %0d and %0d cycles", took[0],
+                       took[1], took[2], took[3]));
+      end
+    endtask
+
     // Eight misses outstanding in one bank, then in every bank, which fills
     // the AXI read queue; with invalid victims nothing is evicted
     task miss_queue_phase();
       flush();
+      lone_miss_banks();
       l2_full_rate(200, 200);
       l2_peaks_restart();
       predict_begin();
@@ -2978,6 +3004,205 @@ module stc_tb;
       flush();
     endtask
 
+    // ==========================================================================
+    // Run fault
+    // ==========================================================================
+
+    // The RTL's chains are empty and are stitched after synthesis. On a netlist
+    // a chain of L flops gives back each bit L - 1 samples after it went in,
+    // inverted when L is odd, because every scan flop drives QN. Each chain is
+    // therefore matched at every offset up to its 1,200 flops.
+    localparam int SCAN_CHAINS    = 47;
+    localparam int SCAN_FLOPS_MAX = 1200;
+    localparam int SCAN_WINDOW    = 64;
+    localparam int SCAN_CYCLES    = SCAN_FLOPS_MAX + SCAN_WINDOW;
+
+    logic scan_sent [SCAN_CHAINS][SCAN_CYCLES];
+    logic scan_seen [SCAN_CHAINS][SCAN_CYCLES];
+
+    // Chain 10 and the last chain of each bank run on ring_clk
+    function bit ring_chain(int chain);
+      return chain == 10 || (chain > 10 && (chain - 11) % 9 == 8);
+    endfunction
+
+    // Each sample is taken on the falling edge, before the next bit goes in
+    task scan_shift_chains(bit ring);
+      logic [63:0] bits;
+      for (int k = 0; k < SCAN_CYCLES; k++) begin
+        if (ring) begin
+          @(negedge ring_clk);
+        end else begin
+          @(negedge clk);
+        end
+        bits = {rand32(), rand32()};
+        for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+          if (ring_chain(chain) == ring) begin
+            scan_seen[chain][k] = scan_out[chain];
+            scan_sent[chain][k] = scan_in[chain];
+            scan_in[chain]      = bits[chain];
+          end
+        end
+      end
+    endtask
+
+    function bit scan_match(int chain, int offset);
+      bit invert;
+      invert = (offset > 0) && !offset[0];
+      for (int k = SCAN_CYCLES - SCAN_WINDOW; k < SCAN_CYCLES; k++) begin
+        if (scan_seen[chain][k] !== (scan_sent[chain][k - offset] ^ invert)) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    // Shift with both resets held, then both resets again, since the shift
+    // leaves every flop as shifted. The port checks wait meanwhile.
+    task scan_phase();
+      int offset;
+      int longest;
+      int found;
+      drain();
+      core_reset_assert();
+      ring_reset_assert();
+      scan_shift = 1'b1;
+      test_mode  = 1'b1;
+      scan_en    = 1'b1;
+      fork
+        scan_shift_chains(1'b0);
+        scan_shift_chains(1'b1);
+      join
+      scan_en   = 1'b0;
+      test_mode = 1'b0;
+
+      // Chain check
+      longest = 0;
+      found   = 0;
+      for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+        offset = 0;
+        while (offset < SCAN_FLOPS_MAX && !scan_match(chain, offset)) begin
+          offset++;
+        end
+        if (offset == SCAN_FLOPS_MAX) begin
+          fail($sformatf("scan chain %0d does not return its input", chain));
+        end else begin
+          found++;
+          longest = (offset > longest) ? offset : longest;
+        end
+      end
+      note($sformatf("scan: %0d of %0d chains return their input, longest offset %0d", found,
+                     SCAN_CHAINS, longest));
+
+      // Both resets again
+      core_reset_assert();
+      ring_reset_assert();
+      scan_shift = 1'b0;
+      repeat (RING_RESET_MIN) begin
+        @(posedge ring_clk);
+      end
+      ring_reset_release();
+      set_surface(SURFACE_BASE);
+      config_write(4, CLEAR_SETTING);
+      core_reset_release();
+      wait_open("after the scan shift");
+      drain();
+    endtask
+
+    // The stuck cells that the macro models plant by plusarg, located by
+    // their instance names: bank, plane SRAM or table SRAM number
+    function int number_after(string text, string marker);
+      int value;
+      int digits;
+      for (int i = 0; i + marker.len() <= text.len(); i++) begin
+        if (text.substr(i, i + marker.len() - 1) == marker) begin
+          value  = 0;
+          digits = 0;
+          for (int j = i + marker.len(); j < text.len() && text[j] >= "0" && text[j] <= "9"; j++) begin
+            value = value * 10 + (text[j] - "0");
+            digits++;
+          end
+          return (digits > 0) ? value : -1;
+        end
+      end
+      return -1;
+    endfunction
+
+    task bist_faults();
+      string       text;
+      logic [15:0] status;
+      logic [15:0] data;
+      logic [15:0] bist_expected [4];
+      logic [8:0]  status_expected;
+      int          bank;
+      int          plane;
+      int          planted;
+
+      // Expected faults of the planted cells
+      status_expected = '0;
+      planted         = 0;
+      foreach (bist_expected[k]) begin
+        bist_expected[k] = 16'h0001;
+      end
+      if ($value$plusargs("fakeram7_128x64_stuck=%s", text)) begin
+        bank  = number_after(text, "u_bank");
+        plane = number_after(text, "g_plane[");
+        if (bank < 0 || bank > 3 || plane < 0 || plane > 7) begin
+          fail($sformatf("no plane SRAM in the stuck cell '%s'", text));
+        end else begin
+          bist_expected[bank] |= 16'h0002 | (16'h0004 << plane);
+          status_expected[4 + bank] = 1'b1;
+          planted++;
+        end
+      end
+      if ($value$plusargs("fakeram_32x46_stuck=%s", text)) begin
+        bank = number_after(text, "u_bank");
+        if (bank < 0 || bank > 3) begin
+          fail($sformatf("no tag SRAM in the stuck cell '%s'", text));
+        end else begin
+          bist_expected[bank] |= 16'h0402;
+          status_expected[4 + bank] = 1'b1;
+          planted++;
+        end
+      end
+      if ($value$plusargs("fakeram7_2048x39_stuck=%s", text)) begin
+        status_expected[8] = 1'b1;
+        planted++;
+      end
+      if (planted == 0) begin
+        fail("the fault run names no stuck cell");
+      end
+
+      // STATUS bits 10:2: done, fail, bank and table faults
+      status_expected[1:0] = 2'b10;
+      status_expected[2]   = planted > 0;
+
+      // BIST and its results
+      wait_not_busy("BIST with stuck cells");
+      command_start(BIST);
+      ring_write(0, 5, BIST);
+      command_poll("BIST with stuck cells", status);
+      if (status[10:2] != status_expected) begin
+        fail($sformatf("STATUS %04h after BIST with stuck cells, expected bits 10:2 %03h", status,
+                       status_expected));
+      end
+      for (int n = 1; n <= 4; n++) begin
+        ring_read(n, 0, data);
+        if (data[10:0] != bist_expected[n - 1][10:0]) begin
+          fail($sformatf("bank %0d BIST_STATUS %04h after BIST with stuck cells, expected %04h", n - 1,
+                         data, bist_expected[n - 1]));
+        end
+      end
+      note($sformatf("BIST, stuck cells planted %0d: STATUS %04h", planted, status));
+    endtask
+
+    // The BIST leaves every line invalid and every tile non-uniform, so the
+    // run ends without a flush
+    task test_fault();
+      start_run();
+      scan_phase();
+      bist_faults();
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -2999,6 +3224,7 @@ module stc_tb;
       "depth":  watchdog_limit = 150000;
       "ring":   watchdog_limit = 600000;
       "reset":  watchdog_limit = 600000;
+      "fault":  watchdog_limit = 100000;
       default: begin
         fail($sformatf("unknown run %s", test));
         finish_run();
@@ -3014,6 +3240,7 @@ module stc_tb;
       "depth":  runner.test_depth();
       "ring":   runner.test_ring();
       "reset":  runner.test_reset();
+      "fault":  runner.test_fault();
       default:  ;
     endcase
     runner.drain();

@@ -21,10 +21,35 @@ module fakeram7_128x64 (
   int           stuck_value;
   logic [63:0]  stuck_mask = '0;
 
+  // A flattened netlist keeps the hierarchy in escaped names such as
+  // \u_tag/u_sram.u_macro, so names are compared with "/" read as "."
+  function automatic bit same_name(string first, string second);
+    int  i;
+    int  j;
+    byte a;
+    byte b;
+    i = 0;
+    j = 0;
+    forever begin
+      while (i < first.len() && (first[i] == "\\" || first[i] == " ")) i++;
+      while (j < second.len() && (second[j] == "\\" || second[j] == " ")) j++;
+      if (i == first.len() || j == second.len()) begin
+        return (i == first.len()) && (j == second.len());
+      end
+      a = (first[i] == "/") ? "." : first[i];
+      b = (second[j] == "/") ? "." : second[j];
+      if (a != b) begin
+        return 1'b0;
+      end
+      i++;
+      j++;
+    end
+  endfunction
+
   initial begin
     if ($value$plusargs("fakeram7_128x64_stuck=%s", stuck_text)
         && $sscanf(stuck_text, "%s %d %d %d", stuck_instance, stuck_word, stuck_bit, stuck_value) == 4
-        && stuck_instance == $sformatf("%m")) begin
+        && same_name(stuck_instance, $sformatf("%m"))) begin
       stuck_mask[stuck_bit] = 1'b1;
       $display("stuck cell %m word %0d bit %0d at %0d", stuck_word, stuck_bit, stuck_value);
     end else begin
