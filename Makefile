@@ -258,6 +258,7 @@ ci: ci-tests ci-signoff ci-flow ci-early
 
 include model/Makefile.inc
 include flow/signoff/Makefile.inc
+include flow/views.mk
 include tests/lane/Makefile.inc
 include tests/macros/Makefile.inc
 
