@@ -151,41 +151,146 @@ estimated at 200 mW, of which the SRAMs take 112 mW.
 9 Hand-off views
 ================
 
-The Makefile builds the bank's views below from its final routed database
-(``make bank-abstract``): the LEF abstract and a timing model for each of
-the slow, typical and fast corners, each written in a session of its own
-from an SDC without driving cells, and the netlist, SPEF and GDS of the
-signed-off bank. The top's own views are planned and not built yet, since
-the top is not signed off. The bank's abstract writes each M6 supply strap
-as abutting 10.8 um segments, which meet 2.7 um off multiples of 5.4 um
-from the bank's centre line. The metal is the same, but a drop analysis at
-the level above, which draws a block's current at the middle of each pin
-shape, then draws it along the straps rather than on one line across the
-bank. Supply straps of the level above that cross the bank should stand on
-multiples of 5.4 um from its centre line, so that no via lands on a joint.
+9.1 Contents
+------------
 
-================ =============== ======================= ====================
-View             Levels          Modes and corners       Contents
-================ =============== ======================= ====================
-GDS              top             none                    layout with the
-                                                         banks merged
-LEF              top, bank       none                    abstract, pins and
-                                                         obstructions
-Liberty          top, bank       slow, typical and fast  timing model, one
-                                 corners, every mode     per corner, with the
-                                                         scan arcs, for the
-                                                         level above to hold
-                                                         ``scan_en`` and
-                                                         ``test_mode``
-netlist          top, bank       none                    final Verilog with
-                                                         scan stitched
-SPEF             top, bank       one for both corners,   extracted
-                                 since the kit has one   parasitics
-                                 set of rules
-SDC              top, bank       ``func``, ``shift``,    constraints the
-                                 ``bist``                views were timed
-                                                         with
-================ =============== ======================= ====================
+``make views`` writes the views of both levels into one folder,
+``build/views/``, from the final routed databases and their extracted
+parasitics. The folder is rebuilt from empty on every run, and
+``MANIFEST.txt`` names the commit (``git describe``), the run, the source
+folder of each level and the size and SHA-256 of every file. The views are
+listed below.
 
-The virus run's activity and the IR reports of both levels are handed over
-with the views.
+======================== ============================================== =============================
+File                     Content                                        Written by
+======================== ============================================== =============================
+``stc_top.gds``          top layout with the banks' own layout merged   the top's GDS stage
+``stc_bank.lef``         bank abstract, pins and blockages              the bank's abstract stage
+``stc_top.lef``          top abstract, pins and blockages               ``make views``
+``stc_bank_CORNER.lib``  bank timing model, ``slow``, ``typical`` and   the bank's abstract stage
+                         ``fast``
+``stc_top_CORNER.lib``   top timing model, the banks by their models,   ``make views``
+                         ``slow``, ``typical`` and ``fast``
+``stc_bank.v``,          final netlists with scan stitched, the top's   the final stage
+``stc_top.v``            banks as ``stc_bank`` instances
+``stc_bank.spef``,       extracted parasitics                           the final stage
+``stc_top.spef``
+``stc_LEVEL_MODE.sdc``   constraints of ``func``, ``shift`` and         ``make views``
+                         ``bist`` as read on the routed layout
+======================== ============================================== =============================
+
+Each timing model is written in an OpenROAD session in which only its own
+corner is loaded, because with several corners loaded the fast model takes
+the slow clock-to-output delays. The models are written from an SDC without
+``set_driving_cell`` and without case analysis, so that one model serves every
+mode of the level above and keeps the scan arcs. The level above holds
+``scan_en`` and ``test_mode`` itself. The corners are SS at 0.63 V and 100 C,
+TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C. The SRAMs have a typical
+timing view only, so paths through them are estimates at every corner.
+
+ASAP7 has one set of extraction rules, so one SPEF of each level serves all
+three corners. The SDC of each mode is the project's constraint file read on
+the routed database and written back by OpenSTA. Its port budgets are then
+given against the clock pin of the register nearest the mean clock arrival
+(``-reference_pin``), which needs no other script, and its values are in ps
+and fF, as its ``set_units`` line states.
+
+9.2 Reading the views
+---------------------
+
+The top is timed on its own netlist with the bank's timing model of the same
+corner. The files are read in the order below, in OpenSTA or OpenROAD.
+
+#. The kit's standard-cell Liberty of the corner and the SRAMs' Liberty.
+#. ``stc_bank_CORNER.lib``.
+#. ``stc_top.v``, then ``link_design stc_top``.
+#. ``stc_top.spef``.
+#. ``stc_top_MODE.sdc``.
+
+A level above ``stc_top`` reads ``stc_top.lef`` and ``stc_top_CORNER.lib``
+in the same way. The tap cells have no timing model and stay black boxes,
+which is expected. Six reserved request bits (``req0_data[95:93]`` and
+``req1_data[95:93]``) have no load and so no parasitics, and neither have 19
+nets inside the bank whose drivers have no load.
+
+The timing models list ``VDD`` and ``VSS`` as input pins with no capacitance.
+They carry no arc and are left unconnected in the netlists.
+
+In the ``shift`` mode, OpenSTA with the kit's clock-gate model leaves every
+register behind a clock gate unclocked, because the model's rising-edge arc
+holds only while ``SE`` is 0 and ``scan_en`` is 1 there. Read so, the
+``shift`` views show 4,828 unconstrained endpoints in the bank and 8,027 in
+the top. The project's flat timing reads a copy of the model without that
+condition.
+
+The abstracts block every metal layer that the level uses over the whole
+outline. The bank's abstract blocks M1 to M6 and has its pins on M4 to M6,
+and nothing above M6. The top's abstract blocks M1 to M9, with signal pins
+on M4 and M5 and its supply pins on the M9 straps. The bank's M6 supply
+straps are written as abutting 10.8 um segments, which meet 2.7 um off
+multiples of 5.4 um from the bank's centre line, so that a drop analysis at
+the level above draws the bank's current along the straps. Supply straps of
+the level above that cross the bank stand on multiples of 5.4 um from its
+centre line, so that no via lands on a joint.
+
+9.3 Checks of the views
+-----------------------
+
+``make views-check`` reads every view back as an integrator reads it. It
+compares each abstract with its routed database (outline, pin names,
+directions and use, pin layers and boxes, supply straps as merged shapes,
+and blockages over every routed shape), compares the pins of the abstract,
+the Liberty models and the netlist, and checks the corner of each model. It
+reads the GDS for its top cell, its extent, and the banks' own layout under
+the four ``stc_bank`` instances, with 8 plane SRAMs and 1 tag SRAM a bank and
+2 table SRAMs. It times both levels from the views alone in every mode at SS
+and FF and sets the top's figures beside those of ``make flat-timing`` on the
+same databases, which must have run before.
+
+The check was run on the final databases of commit ``d571440``, the RTL
+with the blocking miss on the 3.84:1 outline (the views of that build, ``make views`` and ``make views-check`` on 26 December 2026)
+and passed 53 of 53 items. The top timed on the bank's timing model is
+compared with flat timing of both netlists below, in ps.
+
+====== ====== ====== =========== ========== ============
+Mode   Corner Check  On model    Flat       Difference
+====== ====== ====== =========== ========== ============
+func   SS     setup  +0.4        -46.6      +47.0
+func   FF     hold   +10.5       +7.7       +2.8
+shift  SS     setup  +82.4       +82.5      -0.1
+shift  FF     hold   +10.8       +7.7       +3.1
+bist   SS     setup  +0.4        -46.6      +47.0
+bist   FF     hold   +10.5       +7.7       +2.8
+====== ====== ====== =========== ========== ============
+
+The bank's timing model is 47.0 ps optimistic for setup at SS on the paths
+from the top into the banks, on which flat timing fails 89 endpoints, and
+2.8 ps optimistic for hold at FF. The model's setup constraints are taken at
+an ideal input edge, while the top's long nets reach the bank pins with slow
+edges (Segamat-STC design review, T9). Until the model carries that edge, a
+level that times the top on its views must allow 47 ps of setup on those
+paths.
+
+9.4 BIST on the final netlists
+------------------------------
+
+``make bist-sim`` simulates the final netlists of both levels, the top with
+four instances of the bank, in Verilator with the bank built once as a
+hierarchical block, the cells' behaviour taken from their Liberty and the
+project's SRAM models. The testbench drives only the ports. It checks the
+ring order by ``BANK_ID``, waits for ``STATUS.open``, writes the BIST command,
+reads ``STATUS`` until ``busy`` falls, and then reads each bank's
+``BIST_STATUS``, and it reports every one of the 38 SRAMs by its instance
+name. ``make bist-sim-fault`` plants one stuck cell in a plane SRAM of bank
+1, the tag SRAM of bank 2 and the second table SRAM through the models'
+``+NAME_stuck`` plusargs, and passes only if exactly those fail. The ring has
+one fault bit for both table SRAMs (``STATUS.table_fail``), so a table fault
+names the pair.
+
+On the final netlists of commit ``d571440``, the RTL with the blocking miss,
+both runs passed. The BIST
+command ended within 22,676 ns of its write at 1.0 GHz, and every SRAM passed
+without a planted fault. With the three stuck cells, ``STATUS`` read
+``0x0599``, bank 1's ``BIST_STATUS`` ``0x0023`` (plane SRAM 3) and bank 2's
+``0x0403`` (tag SRAM), and every other SRAM passed. The build takes about
+2 minutes and each run 4 seconds.
