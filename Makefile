@@ -115,7 +115,7 @@ bank-report: bank-place
 # The views are written one corner a session, so that each holds its own
 # corner's delays, from the routed database and its extracted parasitics.
 define bank_view
-	$(call stage,$(BANK_DIR),bank-abstract-$(1),flow/abstract.tcl $(COMMON_TCL) $(BANK_SDC) \
+	$(call stage,$(BANK_DIR),bank-abstract-$(1),flow/abstract.tcl flow/liberty_limits.tcl $(COMMON_TCL) $(BANK_SDC) \
 	  $(BANK_DIR)/10_final.odb $(BANK_DIR)/10_final.spef,$(BANK_DIR)/stc_bank_$(1).lib $(BANK_DIR)/stc_bank.lef,\
 	  $(BANK_ENV) VIEW_CORNER=$(1) $(OPENROAD_RUN) flow/abstract.tcl)
 endef

@@ -10,9 +10,12 @@ read_timing_views $corner
 
 # write_timing_model adds the clock port's driving cell to every arc (25 ps on
 # ASAP7), which the top would count twice, so the views are written with the
-# SDC's set_driving_cell commands left out. Its case analysis is left out too:
-# one model serves every mode of the level above, so it keeps the scan arcs,
-# and that level holds scan_en and test_mode itself.
+# SDC's set_driving_cell commands left out. The SDC's input transitions then
+# set the late edge at every input, so that each setup constraint and each
+# clock-to-output arc holds for a net that the top keeps within them. Its
+# case analysis is left out too: one model serves every mode of the level
+# above, so it keeps the scan arcs, and that level holds scan_en and
+# test_mode itself.
 foreach command {set_driving_cell set_case_analysis} {
   rename $command ${command}_of_sdc
   proc $command {args} {}
@@ -30,6 +33,13 @@ set_propagated_clock [all_clocks]
 # The model carries the block's own clock latency, not the source's.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+
+# Input slew limits
+source $flow_dir/liberty_limits.tcl
+add_input_limits $out_dir/${design}_$corner.lib [list \
+  $input_transition [all_inputs -no_clocks] \
+  $clock_transition [get_ports {clk ring_clk}]]
+
 # Supply pins in segments
 # A drop analysis at the level above draws a block's current at the middle of
 # each of its supply pin shapes, which for straps that span the block puts it

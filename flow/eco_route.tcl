@@ -122,9 +122,39 @@ proc repair_routed {reports {hold_margin 5}} {
   puts "eco: $rerouted nets to route again"
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-  detailed_route \
-    -output_drc $reports/eco_route_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose 1
+  # The router can stop with DRT-1231, a pin without an access point, on a
+  # cell beside the repair's changes. The wires of every net on that cell are
+  # then removed as well and the nets routed again, three times at most.
+  for {set attempt 0} {1} {incr attempt} {
+    set route_log ""
+    set failed [catch {
+      tee -variable route_log [list detailed_route \
+        -output_drc $reports/eco_route_drc.rpt \
+        -drc_report_iter_step 5 \
+        -verbose 1]
+    } message]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_log -> inst_name]} {
+      error $message
+    }
+    set inst [[block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [[block] findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error $message
+    }
+    puts "eco: no access point on [$inst getName], its nets routed again"
+    global_route -start_incremental
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  }
   return $rerouted
 }

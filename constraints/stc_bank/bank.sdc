@@ -34,6 +34,19 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Input transitions
+# The top holds every net into a bank input to 150 ps at the pin, and each
+# clock to 60 ps, and the timing views are written at those late edges, with
+# an ideal early edge. A view written at an ideal clock edge would leave the
+# slower first clock buffers out of its clock-to-output arcs. OpenSTA times a
+# port behind its driving cell wherever it has one, so the transitions bind
+# in the session that writes the views, which leaves the drivers out, and
+# the bank's own sessions keep the buffer.
+set input_transition 150
+set clock_transition 60
+set_input_transition -max $input_transition [all_inputs -no_clocks]
+set_input_transition -max $clock_transition [get_ports {clk ring_clk}]
+
 # ----------------------------------------------------------------------------
 # Port groups
 # ----------------------------------------------------------------------------
@@ -50,18 +63,24 @@ set core_outputs [get_ports {
   in_credit
   out_valid out_data[*]
   tbl_req_valid tbl_req_data[*]
+  fill_credit
   evict_valid evict_data[*]
   ctl_done bist_fail
 }]
 set ring_inputs  [get_ports {ring_rst_n ring_in_valid ring_in_data[*] bank_id[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 
-# The stitching puts the ring_clk flops on the last chain, whose ends are
-# timed against ring_clk; the other chains and the scan controls against clk.
-set scan_inputs       [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_en test_mode}]
-set scan_outputs      [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set ring_scan_inputs  [get_ports {scan_in[4]}]
-set ring_scan_outputs [get_ports {scan_out[4]}]
+# The stitching puts the ring_clk flops on the last of the nine chains, whose
+# ends are timed against ring_clk; the other chains and the scan controls
+# against clk.
+set scan_inputs  [get_ports {scan_en test_mode}]
+set scan_outputs {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set scan_inputs  [concat $scan_inputs [get_ports "scan_in\[$chain\]"]]
+  set scan_outputs [concat $scan_outputs [get_ports "scan_out\[$chain\]"]]
+}
+set ring_scan_inputs  [get_ports {scan_in[8]}]
+set ring_scan_outputs [get_ports {scan_out[8]}]
 
 # ----------------------------------------------------------------------------
 # Port budgets

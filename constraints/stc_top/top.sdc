@@ -34,8 +34,10 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# The bank's timing model gives its pins no slew limit, so the kit's 320 ps is
-# set for the whole design, which holds the spine wires into the banks to it.
+# The kit's 320 ps holds every pin of the design. The bank's timing views add
+# the edges that they were written at as limits on the bank's pins, 150 ps on
+# its inputs and 60 ps on its clocks, and the repair and the slew checks take
+# the tighter limit.
 set_max_transition 320 [current_design]
 
 # ----------------------------------------------------------------------------
@@ -59,24 +61,23 @@ set axi_outputs      [get_ports {
 set ring_inputs      [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs     [get_ports {ring_out_valid ring_out_data[*]}]
 
-# The last chain of each level holds its ring_clk flops: chain 7 of the top
-# and chain 4 of each bank (ports 12, 17, 22 and 27). Their ends are timed
+# The last chain of each level holds its ring_clk flops: chain 10 of the top
+# and chain 8 of each bank (ports 19, 28, 37 and 46). Their ends are timed
 # against ring_clk, the other chains and the scan controls against clk.
-set scan_inputs [get_ports {
-  scan_en test_mode
-  scan_in[0]  scan_in[1]  scan_in[2]  scan_in[3]  scan_in[4]  scan_in[5]  scan_in[6]
-  scan_in[8]  scan_in[9]  scan_in[10] scan_in[11] scan_in[13] scan_in[14] scan_in[15]
-  scan_in[16] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[23] scan_in[24]
-  scan_in[25] scan_in[26]
-}]
-set scan_outputs [get_ports {
-  scan_out[0]  scan_out[1]  scan_out[2]  scan_out[3]  scan_out[4]  scan_out[5]  scan_out[6]
-  scan_out[8]  scan_out[9]  scan_out[10] scan_out[11] scan_out[13] scan_out[14] scan_out[15]
-  scan_out[16] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[23] scan_out[24]
-  scan_out[25] scan_out[26]
-}]
-set ring_scan_inputs  [get_ports {scan_in[7] scan_in[12] scan_in[17] scan_in[22] scan_in[27]}]
-set ring_scan_outputs [get_ports {scan_out[7] scan_out[12] scan_out[17] scan_out[22] scan_out[27]}]
+set scan_inputs       [get_ports {scan_en test_mode}]
+set scan_outputs      {}
+set ring_scan_inputs  {}
+set ring_scan_outputs {}
+for {set chain 0} {$chain < 47} {incr chain} {
+  set ring_chain [expr {$chain == 10 || ($chain > 10 && ($chain - 11) % 9 == 8)}]
+  if {$ring_chain} {
+    set ring_scan_inputs  [concat $ring_scan_inputs [get_ports "scan_in\[$chain\]"]]
+    set ring_scan_outputs [concat $ring_scan_outputs [get_ports "scan_out\[$chain\]"]]
+  } else {
+    set scan_inputs  [concat $scan_inputs [get_ports "scan_in\[$chain\]"]]
+    set scan_outputs [concat $scan_outputs [get_ports "scan_out\[$chain\]"]]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Port budgets

@@ -135,8 +135,25 @@ if {[regexp -line {^Warning.*$} $spef_log warning]} {
 # Constraints
 # ----------------------------------------------------------------------------
 
-# The SDC takes its port budgets from the propagated clock arrival of the
-# whole netlist once the tree is marked as built.
+# The SDC takes its port budgets from the mean clock arrival at the top's own
+# registers, as the top's sign-off does with the banks as macros. The banks'
+# clock inputs are cut while it is read, since their registers would join
+# that mean and move the reference register off it or into a bank, and are
+# joined again before the checks.
+set bank_clock_loads {}
+foreach bank $banks {
+  foreach clock {clk ring_clk} {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $bank/$clock]] {
+      if {[string match $bank/* [get_full_name $pin]] && [get_property $pin direction] eq "input"} {
+        lappend bank_clock_loads $pin
+      }
+    }
+  }
+}
+if {[llength $bank_clock_loads] < 2 * [llength $banks]} {
+  fail "[llength $bank_clock_loads] clock inputs found inside the banks"
+}
+set_disable_timing $bank_clock_loads
 set ::clock_tree_built 1
 capture sdc_log {
   read_sdc $sdc_file
@@ -146,6 +163,13 @@ set_propagated_clock [all_clocks]
 if {[regexp -line {^Warning.*$} $sdc_log warning]} {
   fail "$sdc_file: $warning"
 }
+foreach name [array names ::clock_arrival::chosen] {
+  if {[regexp {^[^,]+,u_bank} $name]} {
+    fail "port budgets count from a bank register, [lindex [split $name ,] 1]"
+  }
+  puts "port budgets count from [lindex [split $name ,] 1]"
+}
+unset_disable_timing $bank_clock_loads
 
 # ----------------------------------------------------------------------------
 # Checks
