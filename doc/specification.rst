@@ -177,6 +177,135 @@ bank BIST done                 clk to ring_clk  synchronizer, in each bank
 bank BIST faults               clk to ring_clk  qualified by the bank's done
 ============================== ================ ==============================
 
+2.5 Bank timing views
+---------------------
+
+The top is closed on the bank's timing model, which ``write_timing_model``
+writes from the routed bank and its extracted parasitics, one corner to a
+session. The model gives every bank input a scalar setup and hold constraint
+and every output a clock-to-output table, each taken at a stated edge at the
+bank's pins. The stated late edges are listed below. The early edge is
+ideal at every pin, which is the safe side for hold. The top must hold every
+net into a bank pin within its late edge at every corner.
+
+================================= ================= ===========================
+Bank pins                         Late edge         Binds in the model
+================================= ================= ===========================
+every input but the clocks        150 ps            setup constraints
+``clk``, ``ring_clk``             60 ps             clock-to-output arcs and
+                                                    the latest clock tree path
+================================= ================= ===========================
+
+Both edges are stated in the bank's SDC as late input transitions. The
+views are written from a session that leaves out the SDC's driving cells,
+so that the transitions set the edges at the pins there. In the bank's own
+sessions every input keeps the ``BUFx4_ASAP7_75t_R`` driver of section 2.3,
+which the sign-off command requires on every input at both edges, and OpenSTA
+times a port behind its driving cell wherever it has one. The bank's own
+slack at the stated edge is therefore measured on its final database with
+the data inputs' late driver replaced by the transition.
+
+After ``write_timing_model`` each view receives a ``max_transition`` of the
+stated edge on the same pins. The top's electrical repair and the slew check
+of sign-off read these limits from the views and take them in place of the
+kit's 320 ps, which remains the limit for every other pin.
+
+The data edge follows from the spine. On the flow's wire estimate at the
+slow corner, a repeated spine wire has its lowest delay per micron, about
+1.0 ps/um with ``BUFx12`` and ``BUFx16f`` repeaters, when the repeaters
+stand 125 to 150 um apart, and the edge at the end of such a segment is 110
+to 155 ps. A limit of 150 ps therefore costs the top repeaters but no delay.
+A tighter limit adds delay on the spine as well, and a looser one slows the
+bank's input buffers by about 0.15 ps for each picosecond of edge without
+shortening the spine. The clock edge follows from the top's clock tree,
+whose last delay buffer in front of each bank's ``clk`` pin gives 49 ps at
+SS. Behind that edge the bank's first clock buffer is 14 ps slower than
+behind an ideal edge, and every clock-to-output arc with it.
+
+The effect of the stated edges on the model at the slow corner is given
+below, against a model written at ideal edges, both from the bank of run
+2026-12-26-baseline.
+
+===================================== ============ ============
+Figure, SS                            Ideal edges  Stated edges
+===================================== ============ ============
+bank input buffer delay, 3 fF load    33.5 ps      77.5 ps
+setup constraints, mean change        0            +34.8 ps
+latest ``clk`` tree path              312.5 ps     328.4 ps
+clock-to-output, largest change       0            +15.9 ps
+===================================== ============ ============
+
+The bank's own slack at the stated data edge is given below, from the
+same database, in ps.
+
+========= ====================== ========================= ===============
+Mode      Setup, SS, whole bank  Setup, SS, from inputs    Hold, FF
+========= ====================== ========================= ===============
+``func``  +8.5                   +67.7 (+96.7 behind the   +6.8
+                                 driver)
+``bist``  +8.5                   +67.7                     +11.3
+``shift`` +761.2                 +5358.6                   +14.9
+========= ====================== ========================= ===============
+
+2.6 Flat timing
+---------------
+
+Flat timing reads the final netlists and extracted parasitics of both
+levels into one OpenSTA session, the bank's under each of its four instance
+names, and times every mode at the slow and fast corners with the top's SDC.
+It covers what neither level's sign-off covers, the paths between the top
+and the banks through their real gates and wires. The port budgets count
+from the mean clock arrival at the top's own registers, as in the top's
+sign-off, in which the banks are macros. The banks' clock inputs are
+therefore cut while the SDC is read, and the check fails if the reference
+register lies in a bank. Counted over the banks' registers as well, the
+mean moved 2.4 ps earlier at SS in run 2026-12-26-baseline, which failed ``axi_wdata[17]`` by 1.2 ps where the top's sign-off passes it.
+
+Flat timing showed two faults of models written at ideal edges. Paths from
+the top into the banks missed setup by up to 46.6 ps at SS, on nets that
+reached the bank pins at up to 296 ps, because the setup constraints took no
+account of the slower input buffers. Paths from the banks' eviction outputs
+into ``stc_axi`` (``u_axi/g_w_entry[*].beat_q[115]_reg``, from
+``u_bank2/u_miss/evict_data[115]_reg``) and into the top's eviction register
+``axi_evict_data[106]_reg`` missed by 3.2 and 10.6 ps, because the bank's
+clock arrived 12 to 14 ps later behind the top's 49 ps clock edge than the
+model's clock-to-output arcs allowed. Both are closed by the stated edges of
+section 2.5, and the second needs no change of the RTL.
+
+The results of flat timing on the final databases before the stated edges
+are given below, in ps, from run 2026-12-26-baseline, whose final slacks
+equal those of runs 2026-12-25-bank-route-9 and 2026-12-25-top-route-4.
+
+========= ====== ============ =========== ============ ===========
+Mode      Corner Setup WNS    Failing     Hold WNS     Failing
+========= ====== ============ =========== ============ ===========
+``func``  SS     -46.6        89          +23.1        0
+``func``  FF     +185.5       0           +7.7         0
+``bist``  SS     -46.6        89          +23.1        0
+``bist``  FF     +185.5       0           +7.7         0
+``shift`` SS     +82.5        0           +23.1        0
+``shift`` FF     +381.8       0           +7.7         0
+========= ====== ============ =========== ============ ===========
+
+The top's nets into the bank pins at SS, extracted, are counted below. The
+second column is the top rebuilt on views with the stated edges, after
+global-route repair and detailed routing and before the ECO, whose repair on
+the extracted wires takes up the pins still over the limit. The worst pins
+are ``u_bank3/fill_data[36]`` before and ``u_bank0/fill_valid`` after.
+
+================================== ================ =================
+Bank input pins (1,528), SS        Before           Stated edges
+================================== ================ =================
+over 100 ps                        923              189
+over 150 ps                        556              3
+worst                              295.6 ps         342.1 ps
+``clk`` pins                       48.5 to 49.3 ps  48.5 to 49.1 ps
+================================== ================ =================
+
+Flat timing with the stated edges on a final top has not been measured: the
+top rebuilt on the new views stopped in its routed ECO on DRT-1231, a pin
+without an access point, in both attempts (run 2026-12-26-baseline).
+
 3 Resets
 ========
 
