@@ -44,9 +44,13 @@ macros in all. The package constant ``LANES`` sets the bank's pixel lanes. The
 plan allows 8 to 16, chosen at the first synthesis to bring the bank nearest
 its estimate. The first synthesis gave 24,006 bank instances at 16 lanes and
 22,357 at 8, so 16 lanes were chosen, and the RTL is built with 16. The
-current RTL synthesizes to 26,270 instances at 16 lanes and 24,740 at 8
-(section 8.1), and the choice stands as made (Segamat-STC design review,
-L1).
+RTL with a blocking miss synthesized to 26,270 bank instances at 16 lanes
+and 24,740 at 8, and the choice stood as made (Segamat-STC design review,
+L1). The RTL for misses under traffic synthesizes to 40,503 bank instances
+with 8,414 flip-flops, and to 38,217 cells of the top's own logic with
+10,374 flip-flops, against the top's planned 30,000 (run 2026-12-26-trial).
+Its 32-entry bank FIFO, eviction and fill buffers, 64-entry reorder buffers,
+AXI queues and link registers take most of the growth.
 
 1.3 Units
 ---------

@@ -13,54 +13,61 @@ configuration ring. It is built in ASAP7 for 1.0 GHz at the SS corner.
 
 ## Status
 
-Both levels give `SIGNOFF PASS` in one `make signoff` run that rebuilt
-them to GDS from a clean clone of the repository (bank run
-`2026-12-25-bank-route-9`, top run `2026-12-25-top-route-4`, record in
-`runs/2026-12-25-top-route-4.rst`, which also says how the pending rows
-were settled during the run). The design is **not signed off as a
-whole**: two of the project's own checks in that run fail. Flat timing
-across both levels misses setup by 44.8 ps at SS on paths from the top into
-the banks, which the top's run on the bank's timing model passes (review
-T9), and the top is 3.8:1 rather than about 6:1, because the table SRAMs
-stand upright (review T1). Both stand in `signoff/pending`. The scan shift
-simulation and the four-state reset simulation pass.
+The last `make signoff` run (bank run `2026-12-25-bank-route-9`, top run
+`2026-12-25-top-route-4`) gave `SIGNOFF PASS` at both levels on the RTL
+with a blocking miss and a 3.84:1 outline. Since then the design has
+changed, and no level built from the current sources has been signed off.
+The design is **not signed off**.
 
-The RTL is frozen (specification, section 13.3): from now on an RTL change
-needs a reason from a report, a review or a failing test. The bank keeps
-its blocking miss, which holds the virus run to 0.163 AXI beats per cycle
-against an L2 model that never stalls (review S5).
+- The bank's miss no longer blocks (specification, sections 5.3 and 5.4):
+  the bank looks its tags up ahead of the pipeline and keeps up to eight
+  fills and two evictions outstanding, and the top's table unit, AXI queues
+  and reorder buffers are sized for one missing tile every eight cycles a
+  bank at an L2 read latency of 32 cycles. The change was reviewed before
+  its RTL (design review, V1 to V12) and model-checked (specification,
+  section 13.2). Bench, coverage and mutants pass on both levels.
+- The floorplan scripts draw the 6:1 outline of the specification, section
+  8, and the top's RTL has the link registers that its lengths need
+  (section 6.3). These have been placed and globally routed only in trial
+  runs (`runs/2026-12-26-outline.rst`, `runs/2026-12-26-trial.rst`).
+- The bank's timing views are written at stated late edges, and the top
+  holds the nets into the bank pins to them (section 2.5), which flat
+  timing has not yet measured on a final top (`runs/2026-12-26-baseline.rst`).
 
-The targets against the measured figures are listed below. Timing is
-extracted and covers the modes `func`, `shift` and `bist`.
+The RTL is not frozen again yet (specification, section 13.3). The figures
+below name the run that made them. Bench figures are of the current RTL;
+layout figures are of the last signed-off build unless a trial run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| peak throughput | at least 1.98 blocks per cycle | 2.0 | bench `test=peak` in the sign-off of both levels |
-| hit latency | at most 12 cycles | 10 | bench, all runs |
-| stream on one tile | 1 block per cycle | 1.0 | bench `test=stream` |
-| virus AXI rate | full rate | 0.163 beats per cycle | bench `test=virus`; L2 model at full rate, blocking misses kept (review S5) |
-| bank setup, SS | no negative slack | +8.5 ps, TNS 0 | `make signoff`, run `2026-12-25-bank-route-9` |
+| peak throughput | at least 1.98 blocks per cycle | 2.0 | bench `test=peak`, `signoff run --only lock,design,bench,mutants,coverage` on both levels at commit d5c0298 |
+| hit latency | at most 12 cycles | 11 | same runs |
+| stream on one tile | 1 block per cycle | 1.0 | bench `test=stream`, same runs |
+| virus blocks | at least 1.9 blocks per cycle | 1.924 | bench `test=virus`, same runs |
+| virus AXI beats | at least 1.9 beats per cycle | 1.924 | same |
+| mutants | the sign-off bars | top 29 of 30 and 20 of 20 control, bank 30 of 30 and 19 of 20 control | `--only mutants` after the bench's fault run was added (commit 39872af) |
+| coverage | the sign-off bars | pass | first runs above |
+| top cells of its own | 30,000 planned (sign-off allows 1.5 times) | 38,217 at synthesis | trial run `2026-12-26-trial` |
+| bank cells | 48,000 planned | 40,503 at synthesis | same |
+| bank setup, SS | no negative slack | +8.5 ps, TNS 0 | `make signoff`, run `2026-12-25-bank-route-9` (blocking-miss RTL) |
 | bank hold, FF | no negative slack | +6.8 ps | same run |
-| bank slew | at most 320 ps | no pin over | same run |
-| bank IR drop at virus power | at most 0.8% | 0.30% VDD, 0.26% VSS | same run, 53.72 mW |
-| bank DRC and LVS | clean | 0 judged markers on the 36 of 154 windows that the deck ran; LVS pass (metal traced to pins) | same run |
+| bank IR drop at virus power | at most 0.8% | 0.30% VDD, 0.26% VSS | same run, 53.72 mW at the old virus rate |
 | bank utilization, routed | 53% | 53.2% | `make targets`, same run |
-| SLVT share | at most 35% | 26.0% bank, 13.2% top | `make targets`, same run |
-| top setup, SS | no negative slack | +0.4 ps, TNS 0 | `make signoff`, run `2026-12-25-top-route-4` |
+| top setup, SS | no negative slack | +0.4 ps, TNS 0 | `make signoff`, run `2026-12-25-top-route-4` (blocking-miss RTL) |
 | top hold, FF | no negative slack | +9.8 ps | same run |
-| top slew | at most 320 ps | no pin over | same run |
 | top clock-pin slew, TT | at most 60 ps | 43.9 ps | same run |
-| top IR drop at virus power | at most 1.6% | 1.07% VDD, 0.90% VSS | same run, 242.3 mW |
-| top DRC and LVS | clean | 0 judged markers on the 242 of 1206 windows that the deck ran; LVS pass (metal traced to pins) | same run |
-| flat timing across both levels | no negative slack | setup -44.8 ps SS (83 endpoints); hold +7.7 ps FF (open) | `make flat-timing`, same run |
-| scan shift through all 28 chains | every chain shifts | pass | `make scan-sim`, same run |
-| no unknown control output after reset | none unknown | pass, 48 outputs | `make netlist-sim`, same run |
-| channels between banks | at most 12 um | 10.8 um | `make targets`, same run |
-| top aspect ratio | about 6:1 | 3.84:1 (open) | `make targets`, same run; review T1 |
-| static IR drop, both levels | 3% at 1.25 x virus power | 1.71% VDD, 1.46% VSS | `make targets`, same run |
+| top IR drop at virus power | at most 1.6% | 1.07% VDD, 0.90% VSS | same run, 242.3 mW at the old virus rate |
+| DRC and LVS, both levels | clean | 0 judged markers on the windows that the deck ran; LVS pass (metal traced) | same runs |
+| flat timing across both levels | no negative slack | setup -46.6 ps SS (89 endpoints), hold +7.7 ps FF (open) | `make flat-timing`, run `2026-12-26-baseline` |
+| top aspect ratio | about 6:1 | 3.84:1 on the last build; 6.00:1 in the scripts (open) | run `2026-12-25-top-route-4`; trial runs |
+| channels between banks | at most 12 um | 10.8 um | `make targets`, run `2026-12-25-top-route-4` |
+| SLVT share | at most 35% | 26.0% bank, 13.2% top | same run |
+| static IR drop, both levels | 3% at 1.25 x virus power | 1.71% VDD, 1.46% VSS | same run |
+| scan shift, every chain | every chain shifts | pass, 28 chains of the old RTL | `make scan-sim`, same run |
+| gate-level BIST | every SRAM passes, planted faults named | pass | `make bist-sim`, `make bist-sim-fault`, run `2026-12-26-baseline` |
 
 The run records are in `runs/`, and `runs/signoff.csv` holds the figures of
-both levels' sign-off runs in that `make signoff` run
+both levels' sign-off runs in the last `make signoff` run
 (`SIGNOFF_FLAGS=--record`).
 
 ## Test command
@@ -77,9 +84,13 @@ calls it.
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on each, and
 then the project's own checks: flat timing in OpenSTA across both levels in
 every mode and corner (`make flat-timing`), a scan shift simulation through
-all 28 chains of the final netlists (`make scan-sim`), a four-state Icarus
-simulation of the final top netlist after reset (`make netlist-sim`), and
-the targets that `signoff` does not measure (`make targets`). Each stage is
+every chain of the final netlists (`make scan-sim`), March C- BIST through
+the ring on the final netlists with and without planted faults (`make
+bist-sim`, `make bist-sim-fault`), a four-state Icarus simulation of the
+final top netlist after reset (`make netlist-sim`), and the targets that
+`signoff` does not measure (`make targets`). `make views` writes the
+hand-off views into `build/views/`, and `make views-check` reads them back
+(integration notes, section 9). Each stage is
 redone only when the content of its inputs changed. On a clean checkout on
 15 cores the build of both levels took 1 hour 45 minutes, the two sign-off
 runs 65 minutes at `SIGNOFF_JOBS=10`, and the project's checks 6 minutes
@@ -113,20 +124,33 @@ for `make model`, the Debian package `rumur`.
 The items below are open. Those that a sign-off or project check judges
 stand in `signoff/pending`.
 
-- Flat timing across both levels misses setup by 44.8 ps at SS on 83
+- No level built from the current RTL and floorplan has been routed or
+  signed off; the next `make signoff` run rebuilds both.
+- Flat timing on the last build misses setup by 46.6 ps at SS on 89
   endpoints, 80 of them inside the banks on paths from the top (run
-  `2026-12-25-top-route-4`). The bank's timing model carries scalar setup
-  constraints taken at an ideal input edge, while the top's long nets reach
-  the bank pins at up to 296 ps, which slows the bank's input buffers
-  (review T9). The top's own run on that model passes the same paths.
-- The top's setup slack at SS is +0.4 ps, so the margin for the next
-  change is small.
-- The top is 3.8:1, not about 6:1, because the table SRAMs have no pin
-  access when turned (review T1).
-- The bank keeps a blocking miss, so the virus run reaches 0.769 blocks and
-  0.163 AXI beats per cycle against an L2 model that never stalls (review
-  S5). Power and IR drop therefore count the AXI unit, the table and the
-  fill and eviction links at that rate, not at one beat per cycle.
+  `2026-12-26-baseline`). The views at stated edges that answer it took
+  those inside the banks from 145 to 7 before the ECO in a trial top, whose
+  routed ECO then stopped on DRT-1231 (a pin without an access point). The
+  ECO now routes such a cell's nets again, which has not yet run to the end.
+- The bank's own sign-off times its inputs behind the `BUFx4` driver that
+  the sign-off command requires, so the bank's slack at the stated 150 ps
+  edge is measured apart (specification, section 2.5).
+- The top's own logic synthesizes to 38,217 cells against the 30,000
+  planned, mostly in the 64-entry reorder buffers, the AXI queues and the
+  link registers of the long outline; the sign-off size check allows 1.5
+  times the plan.
+- In the virus run the reorder buffers bind the rate: both ports hold 63 or
+  64 blocks for 98% of the window, and the run reaches 1.924 blocks and
+  1.924 AXI beats per cycle against 1.9 (specification, section 6.4).
+- The Murphi message model holds one bank, since two did not finish within
+  five minutes, so cross-bank order at the table and the AXI port is
+  covered only by the bench. Two bench cases (F1 and F3 of specification
+  13.2) pass with their rules removed, so they do not show those rules to
+  be needed; the pipeline model does.
+- Two mutants survive, each with its reason in `tb/README.rst` section 6.
+- The bench's fault run may not plant its stuck cells in the gate-level
+  netlists if their macro instance names differ from the RTL's beyond
+  escaped hierarchy; this has not been run on the new netlists.
 - The flow's own shift-mode timing reads the kit's clock-gate model, in
   which OpenSTA passes no rising edge while `scan_en` is 1, so registers
   behind a gate are untimed there; `signoff` and the flat-timing check time
@@ -136,4 +160,4 @@ stand in `signoff/pending`.
   windows were not checked.
 - The SRAMs have no layout, a typical timing view and power from the
   specification's per-access figures, so paths, power and IR drop through
-  them are estimates.
+  them are estimates. The IR figures above are of the old virus rate.
