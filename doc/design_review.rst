@@ -179,9 +179,9 @@ No.  Severity Failing case                     Fix or reason                    
 T1   serious  Turned by 90 degrees as R4       The table macros stand upright   detailed route of the
               places them, the table SRAMs     in the east end. The core is as  top, run
               give the detailed router no      tall as a macro and its margins, 2026-12-25-top-route-2,
-              access point on any pin          about 172 um (8.2).              0 markers
-              (DRT-0073), in every turned
-              orientation, since their pins
+              access point on any pin          about 172 um, and the banks are  0 markers; outline
+              (DRT-0073), in every turned      drawn wide so that the top is    runs 2026-12-26-outline
+              orientation, since their pins    6:1 (8.1, 8.2).
               are 24 nm squares on M4.
 T2   serious  The banks block M1 to M6 and M7  The spine above the banks takes  global route of the
               runs north-south, so every       the height that T1 adds, about   top, run
@@ -239,11 +239,11 @@ T8   serious  The tree builder hung the ring   Each leaf that breaks the clock  
               wires it then buffered: 238 ps   that (10).
               of clock slew at TT against 60
               ps.
-T9   serious  The bank's timing model carries  Open. The views could be written flat timing, run
-              scalar setup and hold            at a stated input transition,    2026-12-25-top-route-4
-              constraints, taken at an ideal   with that limit on the bank's
-              input edge, while the top's long input pins, so that the top's
-              nets reach the bank pins at up   repair meets it.
+T9   serious  The bank's timing model carries  The views are written at stated  flat timing, runs
+              scalar setup and hold            late edges, 150 ps on data       2026-12-25-top-route-4
+              constraints, taken at an ideal   inputs and 60 ps on clocks, and  and 2026-12-26-baseline;
+              input edge, while the top's long carry that max_transition, which not yet measured on a
+              nets reach the bank pins at up   the top's repair meets (2.5).    final top
               to 296 ps at SS. Flat timing
               misses setup on top-to-bank
               paths by up to 44.8 ps where the
