@@ -241,12 +241,17 @@ SIGNOFF      ?= signoff
 SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 SIGNOFF_CI   := $(BUILD)/signoff-ci
 
-.PHONY: ci-tests ci-signoff ci-early
+.PHONY: ci-tests ci-signoff ci-signoff-bank ci-signoff-top ci-early
 
 ci-tests: model-test lane macro-models
 
-ci-signoff:
+# The two levels' groups run side by side under make -j
+ci-signoff: ci-signoff-bank ci-signoff-top
+
+ci-signoff-bank:
 	$(SIGNOFF) run signoff/stc_bank.toml --only $(SIGNOFF_ONLY) -j $(NUM_THREADS) --out $(SIGNOFF_CI)/stc_bank
+
+ci-signoff-top:
 	$(SIGNOFF) run signoff/stc_top.toml --only $(SIGNOFF_ONLY) -j $(NUM_THREADS) --out $(SIGNOFF_CI)/stc_top
 
 # The bank is judged on its placed database, the top on its netlist

@@ -72,7 +72,7 @@ both levels' sign-off runs in the last `make signoff` run
 
 ## Test command
 
-    make ci
+    make -j 3 ci
 
 It runs the Python model tests, the four-state lane check, the SRAM model
 check, `signoff run --only lock,design,bench,mutants,coverage` on both
