@@ -20,12 +20,15 @@ set core_margin 1.08
 
 # The upright table SRAMs and a passage above them set the top's height, and
 # the top is six times as long as it is high. The four banks and their
-# channels take that length less the two ends, whose budgets are derived in
-# the specification from the top's units at their cell limit.
+# channels take that length less the two ends. The ends are those that the
+# top's floorplan derives from its units: with misses under traffic the top
+# synthesized to 38,217 cells, above its limit of 30,000, and its west end
+# needed 46.44 um and its AXI column 25.92 um, against 35.64 um and 82.46 um
+# for the whole east end at the limit (run 2026-12-26-top-trial-1).
 set top_aspect    6.0
 set table_passage 5.4
-set west_end      35.64
-set east_end      82.46
+set west_end      46.44
+set east_end      92.18
 set channel       10.8
 
 set table [[ord::get_db] findMaster fakeram7_2048x39]

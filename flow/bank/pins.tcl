@@ -18,13 +18,14 @@ set corner_gap 2.0
 place_edge_pins north M5 clk [expr {$centre - 0.1}] [expr {$centre + 0.1}]
 
 # North edge, west half
-# Control, requests, pass masks and fill data, in the order of the spine.
+# Control, requests, pass masks, fill data and the fill credit, in the order
+# of the spine.
 set west_half [matching_ports {
   scan_in* scan_en test_mode rst_n bank_id*
   ctl_flush ctl_clear ctl_bist
   in_valid in_data* in_credit
   out_valid out_data*
-  fill_valid fill_data*
+  fill_valid fill_data* fill_credit
 }]
 place_edge_pins north M5 $west_half [expr {$die_left + $corner_gap}] [expr {$centre - 1.0}]
 
