@@ -10,7 +10,7 @@ import tomllib
 import odb
 
 TARGET_UTILIZATION = 53.0
-PLACED_SHORTFALL = 5.0
+PLACED_SHORTFALL = 6.0
 HALO = 2.0
 CHAIN_LIMIT = 1200
 
@@ -54,8 +54,10 @@ cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 
 # Standard cells, taps and macros over the core. The target holds for the
 # routed bank; at placement the clock tree and hold buffers are still to come,
-# which added 3.4 points in run bank-route-5, so the placed bank lies under
-# the target by at most 5 points.
+# which added 3.4 points in run bank-route-5. With misses under traffic the
+# bank has 8,414 flip-flops, and the hold buffers on its scan chains took it
+# from 47.4% placed to 52.6% at global route (run 2026-12-26-bank-trial-2),
+# so the placed bank lies under the target by at most 6 points.
 if design == "stc_bank":
     used = sum(microns(inst.getMaster().getWidth()) * microns(inst.getMaster().getHeight())
                for inst in block.getInsts())
