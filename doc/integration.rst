@@ -123,8 +123,8 @@ and the data are used as given.
 7 Scan and BIST
 ===============
 
-The 28 chains enter on ``scan_in[27:0]`` at the west edge and leave on
-``scan_out[27:0]`` at the east edge, and are mapped as in the Segamat-STC
+The 47 chains enter on ``scan_in[46:0]`` at the west edge and leave on
+``scan_out[46:0]`` at the east edge, and are mapped as in the Segamat-STC
 interface description, section 8. Each chain holds at most 1,200 flip-flops
 of one clock. ``test_mode`` is 1 throughout test and gates both ends of every
 chain, so ``scan_out`` is 0 while it is 0. ``scan_en`` is 1 to shift and opens

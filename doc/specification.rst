@@ -61,39 +61,43 @@ write no field of a table or tag word through a part-select with a variable
 base, because Yosys writes that construct back as a select at a negative
 offset, which Verilator reads wrongly.
 
-==================== ====== ==================================================
-Module               Level  Function
-==================== ====== ==================================================
-``stc_ingress``      top    skid buffers, face rewrite, sequence numbers,
-                            reorder-buffer credits
-``stc_xbar``         top    routing by ``tile[1:0]``, round-robin arbitration,
-                            bank input credits
-``stc_spine_slice``  top    register slice or pad register of a spine link
-``stc_return``       top    one 32-entry reorder buffer per port
-``stc_utt``          top    uniform-tile table, depth port, table sweeps and
-                            walks
-``stc_axi``          top    fill and write queues, read-after-write hold,
-                            AXI4 bursts
-``stc_ctrl``         top    reset sweeps, port opening, command sequencing,
-                            command handshake
-``stc_ring_node``    both   ring node, one byte stage, with a bank's registers
-``stc_ring_regs``    top    registers of node 0, ring side of the command
-                            handshake
-``stc_bist``         both   March C- engine over the level's SRAMs
-``stc_bank_fifo``    bank   input FIFO, holding each block until it leaves
-                            stage B
-``stc_bank_tag``     bank   tag lookup, victim pointers, tag sweep
-``stc_bank_fwd``     bank   in-flight line tracking and forward select
-``stc_pixel_lane``   bank   per-pixel test, stencil operation, write-mask
-                            merge
-``stc_bank_miss``    bank   miss, eviction, fill and bank commands, uniform
-                            detection
-``stc_sram_plane``   bank   wrapper of ``fakeram7_128x64`` with BIST mux
-``stc_sram_tag``     bank   wrapper of ``fakeram_32x46`` with BIST mux
-``stc_sram_utt``     top    wrapper of ``fakeram7_2048x39`` with BIST mux
-``stc_clock_gate``   both   wrapper of ``ICGx1_ASAP7_75t_R``
-``stc_sync``         both   two-stage synchronizer
-==================== ====== ==================================================
+======================= ====== ==================================================
+Module                  Level  Function
+======================= ====== ==================================================
+``stc_ingress``         top    skid buffers, face rewrite, sequence numbers,
+                               reorder-buffer credits
+``stc_xbar``            top    routing by ``tile[1:0]``, round-robin arbitration,
+                               bank input credits
+``stc_spine_slice``     top    register slice of a spine link
+``stc_handshake_slice`` top    two-entry slice of a link with a handshake
+``stc_link_reg``        top    register of a one-bit link
+``stc_control_reg``     top    reset copy and control levels above a bank or at
+                               an end
+``stc_return``          top    one 64-entry reorder buffer per port
+``stc_utt``             top    uniform-tile table, depth port, table sweeps and
+                               walks
+``stc_axi``             top    fill and write queues, read-after-write hold,
+                               AXI4 bursts
+``stc_ctrl``            top    reset sweeps, port opening, command sequencing,
+                               command handshake
+``stc_ring_node``       both   ring node, one byte stage, with a bank's registers
+``stc_ring_regs``       top    registers of node 0, ring side of the command
+                               handshake
+``stc_bist``            both   March C- engine over the level's SRAMs
+``stc_bank_fifo``       bank   input FIFO of 32 entries, holding each block and
+                               its line until it leaves stage P
+``stc_bank_tag``        bank   tag lookup, victim pointers, tag sweep
+``stc_bank_fwd``        bank   in-flight line tracking and forward select
+``stc_pixel_lane``      bank   per-pixel test, stencil operation, write-mask
+                               merge
+``stc_bank_miss``       bank   miss queue, eviction and fill buffers, bank
+                               commands, uniform detection
+``stc_sram_plane``      bank   wrapper of ``fakeram7_128x64`` with BIST mux
+``stc_sram_tag``        bank   wrapper of ``fakeram_32x46`` with BIST mux
+``stc_sram_utt``        top    wrapper of ``fakeram7_2048x39`` with BIST mux
+``stc_clock_gate``      both   wrapper of ``ICGx1_ASAP7_75t_R``
+``stc_sync``            both   two-stage synchronizer
+======================= ====== ==================================================
 
 2 Clocks and modes
 ==================
@@ -1372,9 +1376,14 @@ per cycle (``bench_virus_blocks_per_cycle`` and
 ``bench_axi_beats_per_cycle``, R and W beats together). Both are measured
 over a window that begins once every bank has sent a write on AW, since the
 misses that fill an empty cache evict nothing, and ends with the last block
-accepted. With 8 lanes a bank can take nine cycles for the four blocks
-of a tile (section 5.4), so the goals are held only with 16 lanes. The bench figures of the blocking miss that these rules replace
-were 1.0 blocks per cycle in ``test=stream``, 2.0 in ``test=peak``, and
+accepted. With 8 lanes a bank can take nine cycles for the four blocks of
+a tile (section 5.4), so the goals are held only with 16 lanes. On the RTL
+for misses under traffic the bench reached 1.0 blocks per cycle in
+``test=stream``, 2.0 in ``test=peak``, and 1.924 blocks and 1.924 AXI beats
+per cycle in ``test=virus``, with a hit latency of 11 cycles
+(``signoff run --only lock,design,bench,mutants,coverage`` on both levels at
+commit d5c0298). The bench figures of the blocking miss that these rules
+replace were 1.0 blocks per cycle in ``test=stream``, 2.0 in ``test=peak``, and
 0.769 blocks and 0.163 AXI beats per cycle in ``test=virus``, in the
 sign-off runs 2026-12-25-bank-route-9 and 2026-12-25-top-route-4.
 
