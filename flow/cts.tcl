@@ -16,7 +16,7 @@ suppress_message STA 1111
 # SRAM clock pins
 # The tree builder gives macros a tree of their own, which clocks them well
 # ahead of the registers. Their clock pins are taken off before the tree is
-# built and joined to the register tree's nearest leaf afterwards.
+# built and joined to the register tree afterwards.
 set sram_clocks {}
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -52,7 +52,7 @@ proc leaf_nets {root} {
       set master [[$iterm getInst] getMaster]
       if {[string match BUF* [$master getName]]} {
         lappend pending [[[$iterm getInst] findITerm Y] getNet]
-      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
         incr registers
       }
     }
@@ -63,6 +63,12 @@ proc leaf_nets {root} {
   return $leaves
 }
 
+# On the wide outline one leaf served four plane SRAMs up to 74 um from its
+# buffer, which clocked them about 250 ps after the registers and gave 8,119
+# hold misses to repair (run 2026-12-26-bank-trial-1). Each SRAM therefore
+# takes a copy of its nearest leaf's buffer beside its clock pin, fed from
+# the net that feeds that buffer, so that it sits at the registers' depth.
+set sram_index 0
 foreach entry $sram_clocks {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -76,11 +82,26 @@ foreach entry $sram_clocks {
       set nearest $net
     }
   }
-  $iterm connect $nearest
-  puts [format "%-32s on %-28s %6.1f um from its driver" [[$iterm getInst] getName] [$nearest getName] \
-    [microns $distance]]
+  set leaf_buffer [[$nearest getFirstOutput] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  if {![string match BUF* [[$leaf_buffer getMaster] getName]] || $feed eq "NULL"} {
+    $iterm connect $nearest
+    puts [format "%-32s on %-28s %6.1f um from its driver" [[$iterm getInst] getName] [$nearest getName] \
+      [microns $distance]]
+    continue
+  }
+  set copy [odb::dbInst_create [block] [$leaf_buffer getMaster] sram_clock_buffer_[incr sram_index]]
+  set net  [odb::dbNet_create [block] sram_clock_[incr sram_index 0]]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect $feed
+  [$copy findITerm Y] connect $net
+  $iterm connect $net
+  $copy setLocation $pin_x $pin_y
+  $copy setPlacementStatus PLACED
+  puts [format "%-32s on %-28s beside its pin, fed as %s" [[$iterm getInst] getName] [$copy getName] \
+    [$leaf_buffer getName]]
 }
-
+global_connect
 detailed_placement
 
 # Propagated clocks
@@ -94,17 +115,24 @@ report_corner_slack tree $reports/cts_tree_slack.txt
 
 # Timing repair
 # The hold margin covers the few ps that flat timing of the top finds beyond
-# the block's own figure.
+# the block's own figure. On the wide outline the hold fixes outgrew the
+# repair's default limit of 20% of the instances (RSZ-0060), most of them on
+# scan inputs between neighbours of a chain, so the kit's hold buffers
+# (HB*xp67), which give more delay a cell, are allowed here and the limit is
+# 40%, as at the top.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 
 # Shift paths
 # The functional SDC holds scan_en at 0, which leaves the chains' hold checks
 # out. They are repaired with the scan controls freed, hold only, since their
 # setup is timed at 100 MHz in the shift mode.
 set held [free_scan_controls]
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 hold_scan_controls $held
+set_dont_use $hold_cells
 
 detailed_placement
 check_placement -verbose

@@ -47,6 +47,13 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 
 estimate_parasitics -global_routing
 report_corner_slack repaired $reports/groute_repaired_slack.txt
+report_design_area
+write_checkpoint 9_groute
+
+# Trial runs of a new outline stop here, on the repaired global route.
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+  exit
+}
 
 # Antennas
 check_antennas -report_file $reports/route_antennas.txt

@@ -26,3 +26,5 @@ run,date,commit,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,
 2026-12-26-bank-outline-2,2026-12-26,39ed385,stc_bank,placed,34.4,0.0,,,,,,48.3,chosen core 218.16 x 61.56 um at an 18.5% buffer allowance; blocking-miss RTL
 2026-12-26-top-outline-4,2026-12-26,39ed385,stc_top,global route,-112.3,-70346,,0,,,,37,6:1 outline 1046.52 x 174.42 um; link registers above the bank pins; blocking-miss RTL without the registers of specification 6.3; 1820 endpoints failing after repair
 2026-12-26-baseline,2026-12-26,d571440,stc_top,routed (final),0.4,0.0,10.5,0,,,,,rebuild of the signed-off blocking-miss design for the checks; flat timing setup -46.6 ps at SS (89 endpoints); bist-sim and bist-sim-fault pass; views-check 53 of 53; top rebuilt on views at stated edges stopped in its ECO on DRT-1231
+2026-12-26-bank-trial-2,2026-12-26,5e9ac67 (flow/cts.tcl and route.tcl uncommitted then),stc_bank,global route,2.6,0.0,12.5,0,,10143,,52.6,misses-under-traffic RTL (40503 instances) on the 6:1 outline; core 212.76 x 90.72 um; SRAM clocks on leaf buffer copies; 5935 hold buffers
+2026-12-26-top-trial-3,2026-12-26,5e9ac67 (flow/top/macros.tcl uncommitted then),stc_top,placed,-51.0,-51.0,30.7,,,,55882,52.6,6:1 outline on placed-bank views; sequencer in the west end; global route of top-trial-2 did not converge (GRT-0116 775 overflows in the west end)

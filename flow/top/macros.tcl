@@ -80,8 +80,8 @@ foreach row [[block] getRows] {
   set name   [$row getName]
   set pieces {}
   set from   $origin
-  foreach channel $channels {
-    lassign $channel left right
+  foreach gap $channels {
+    lassign $gap left right
     lappend pieces [list $from [dbu $left]]
     set from [expr {$origin + int(ceil(double([dbu $right] - $origin) / $step)) * $step}]
   }
@@ -162,19 +162,38 @@ foreach row [[block] getRows] {
 }
 set slot_width 2.16
 
-proc place_registers {name pattern left right} {
-  global spine_rows slot_width
+# Registers of a link
+# The flip-flops under an instance of the RTL, by name pattern, without the
+# clock gates, which the clock tree stage clones beside their registers.
+proc registers_matching {patterns} {
   set members {}
   foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
     set plain [string map {\\ ""} [$inst getName]]
-    if {[string match $pattern $plain]} {
-      lappend members [list $plain $inst]
+    foreach pattern $patterns {
+      if {[string match $pattern $plain]} {
+        lappend members [list $plain $inst]
+        break
+      }
     }
   }
+  return [lsort -dictionary -index 0 $members]
+}
+
+# Glob pattern of everything under one instance of the RTL
+proc under {instance} {
+  return "[string map {\[ \\\[ \] \\\]} $instance]/*"
+}
+
+proc place_registers {name patterns left right} {
+  global spine_rows slot_width
+  set members [registers_matching $patterns]
   if {![llength $members]} {
-    error "no instance matches $pattern for $name"
+    error "no register matches $patterns for $name"
   }
-  set members [lsort -dictionary -index 0 $members]
   set heights [lsort -integer [dict keys $spine_rows]]
   set placed 0
   for {set index 0} {$index < [llength $heights] && $placed < [llength $members]} {incr index 2} {
@@ -218,41 +237,82 @@ proc place_registers {name pattern left right} {
   if {$placed < [llength $members]} {
     error "$name: [llength $members] registers, room for $placed"
   }
-  puts [format "%-16s %4d registers over x %7.1f to %7.1f um" $name $placed $left $right]
+  puts [format "%-20s %4d registers over x %7.1f to %7.1f um" $name $placed $left $right]
 }
 
-# Request and return slices, one above each bank's link pins, so that every
-# bank sees the same single register each way.
+# Registers above a bank's pins, centred on the span of the pins they serve
 set margin 10.0
+proc place_above_pins {name patterns bank pins} {
+  global margin
+  lassign [pin_span $bank $pins] left right
+  place_registers $name $patterns [expr {$left - $margin}] [expr {$right + $margin}]
+}
+
+# Regions of the two ends, in um
+set west_left  $core_left
+set west_right [expr {$core_left + $west_width}]
+set axi_left   [microns [[[dict get $banks 3] getBBox] xMax]]
+set axi_left   [expr {$axi_left + $channel}]
+set axi_right  [expr {[microns [[[lindex $tables 0] getBBox] xMin]] - $halo}]
+
+# Links of every bank
+# The request and return slices and the in_credit register stand above the
+# bank's own pins, and the bank's control register midway between its
+# command and reset pins at the west end of the bank and its status pins at
+# the east end, so that every bank sees the same registers.
 dict for {index bank} $banks {
-  lassign [pin_span $bank {in_valid in_data*}] left right
-  place_registers request_slice_$index "g_link\\\[$index\\\].u_request_slice*" \
-    [expr {$left - $margin}] [expr {$right + $margin}]
-  lassign [pin_span $bank {out_valid out_data*}] left right
-  place_registers return_slice_$index "g_link\\\[$index\\\].u_return_slice*" \
-    [expr {$left - $margin}] [expr {$right + $margin}]
+  lassign [pin_span $bank {rst_n ctl_flush ctl_clear ctl_bist ctl_done bist_fail}] left right
+  set middle [expr {($left + $right) / 2}]
+  place_registers control_$index [list [under u_ctl_reg\[$index\]]] [expr {$middle - $margin}] \
+    [expr {$middle + $margin}]
+  place_above_pins request_$index    [list [under u_req_slice\[$index\]]] $bank {in_valid in_data*}
+  place_above_pins in_credit_$index  [list [under u_in_credit_reg\[$index\]]] $bank in_credit
+  place_above_pins return_$index     [list [under u_rsp_slice\[$index\]]] $bank {out_valid out_data*}
 }
 
-# Eviction slices of banks 0 and 1, above their eviction pins.
-foreach index {0 1} {
-  lassign [pin_span [dict get $banks $index] {evict_*}] left right
-  place_registers evict_slice_$index "g_evict_slice\\\[$index\\\]*" \
-    [expr {$left - $margin}] [expr {$right + $margin}]
+# Eviction, table and fill credit links of banks 0 to 2
+# Bank 3 reaches the east end directly.
+foreach index {0 1 2} {
+  set bank [dict get $banks $index]
+  place_above_pins eviction_$index     [list [under u_evict_slice\[$index\]]] $bank evict_*
+  place_above_pins table_request_$index [list [under u_tbl_req_slice\[$index\]]] $bank tbl_req_*
+  place_above_pins table_answer_$index  [list [under u_tbl_rsp_reg\[$index\]]] $bank tbl_rsp_*
+  place_above_pins fill_credit_$index   [list [under u_fill_credit_reg\[$index\]]] $bank fill_credit
 }
 
-# Fill registers, each midway between the farthest fill pins of the two banks
-# that it drives: the fill slice for banks 0 and 1, and the AXI unit's own
-# fill register for banks 2 and 3.
-foreach {name pattern first second} {
-  fill_slice    u_fill_slice*         0 2
-  fill_register u_axi/fill_*_reg      2 4
-} {
-  set ends {}
-  for {set index $first} {$index < $second} {incr index} {
-    lappend ends {*}[pin_span [dict get $banks $index] {fill_valid fill_data*}]
-  }
-  set middle [expr {([tcl::mathfunc::min {*}$ends] + [tcl::mathfunc::max {*}$ends]) / 2}]
-  place_registers $name $pattern [expr {$middle - 2 * $margin}] [expr {$middle + 2 * $margin}]
+# Fill slices
+# The slice of banks 1 and 2 stands midway between the west end of bank 1's
+# fill pins and the east end of bank 2's, and the slice of bank 0 above its
+# own fill pins.
+set ends {}
+foreach index {1 2} {
+  lappend ends {*}[pin_span [dict get $banks $index] {fill_valid fill_data*}]
 }
+set middle [expr {([tcl::mathfunc::min {*}$ends] + [tcl::mathfunc::max {*}$ends]) / 2}]
+place_registers fill_banks_1_2 [list [under u_fill_slice12]] [expr {$middle - 2 * $margin}] \
+  [expr {$middle + 2 * $margin}]
+place_above_pins fill_bank_0 [list [under u_fill_slice0]] [dict get $banks 0] {fill_valid fill_data*}
+
+# Registers at the ends
+# The second return register of every bank stands at the west end in front
+# of the reorder buffers, with the west control register beside the command
+# sequencer. The east control register and the AXI unit's fill register stand
+# in the AXI column: left to the placer, the fill register was drawn along the
+# spine towards the fill pins it drives and axi_rdata missed it.
+place_registers return_west [list [under u_rsp_west\[*\]]] $west_left $west_right
+place_registers control_west [list [under u_ctl_west]] $west_left $west_right
+place_registers control_east [list [under u_ctl_east]] $axi_left $axi_right
+place_registers fill_register [list {u_axi/fill_data\[*\]_reg} {u_axi/fill_valid\[*\]_reg}] $axi_left \
+  $axi_right
+
+# Command sequencer and ring registers
+# The ring enters at the west edge through the top's ring node, and the
+# command sequencer reads the ingress directly, so both belong to the west
+# end. Left to the placer, the sequencer and the ring registers were drawn to
+# the east end by the configuration they hand to the table and AXI units,
+# and the ingress reached the sequencer through 900 um of wire (-75.3 ps at
+# placement, run 2026-12-26-top-trial-2).
+place_registers command_sequencer [list [under u_ctrl] [under u_ring_regs] [under u_ring_node]] \
+  $west_left $west_right
 
 write_checkpoint 4_macros
