@@ -1069,6 +1069,15 @@ configuration that it copies to them, is registered at its receiving end,
 since a run of the whole length and the logic at either end do not fit in
 one cycle.
 
+The trial runs of the current RTL (run 2026-12-26-trial) showed that this
+is not yet enough. A level with logic at its sending end, such as the AXI
+unit's idle level, missed by 51 ps at placement with a register only at the
+receiving end, and on an overflowing global route the sequencer's levels to
+the east end, the top's reset to the east end, the eviction grant and bank
+0's eviction link missed by 180 to 400 ps. Such levels are to take a
+register at the sending end or in the middle of the spine as well, and bank
+0's eviction link a second register. The RTL does not have these yet.
+
 6.4 Reorder buffers
 -------------------
 
@@ -2152,7 +2161,10 @@ to 5.
 The RTL was frozen after the first full pass, with a blocking miss (runs
 2026-12-25-bank-route-9 and 2026-12-25-top-route-4). The freeze is lifted
 for misses under traffic (sections 5.3, 5.4, 6.4 to 6.6 and 12.5), which
-the Segamat-STC design review, S5 and V1 to V8, gives as the reason. The RTL
-is frozen again once the bench, coverage and mutants pass on the new RTL,
-and this section then names the commit and the synthesized cell counts of
-both levels.
+the Segamat-STC design review, S5 and V1 to V12, gives as the reason, and
+for the link registers of the 6:1 outline (section 6.3). The bench,
+coverage and mutants pass on the RTL of commit d5c0298, which synthesizes
+to 40,503 bank instances and 38,217 cells of the top's own logic (section
+1.2). The RTL is not frozen again yet, because the trial runs of section 6.3
+ask for more link registers, and it will be frozen once those are in and the
+checks pass again.
