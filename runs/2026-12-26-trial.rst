@@ -64,6 +64,31 @@ points after placement; the window is now 6 points.
 
 .. image:: stc_bank-trial-groute.png
 
+The bank was then built to GDS with the flow's stages as committed at
+commit 5e9ac67, with the clock tree, route and top macro scripts of the
+working tree copied in (run ``bank-trial-full``, ``make bank-final
+bank-abstract``, 4 threads to placement and 8 after, in a clone beside the
+other runs). It routed with no violation, and its routed ECO resized and
+routed 31 nets again. Its figures are given below.
+
+============================================ ==================
+Figure                                       bank-trial-full
+============================================ ==================
+extracted setup before the ECO, SS           -65.0 ps, 104
+                                             failing
+final setup, SS                              +1.6 ps, TNS 0
+final hold, FF                               +8.7 ps
+final hold, SS                               +27.5 ps
+detailed route violations                    0
+utilization, routed                          52.6%
+instances                                    50,466
+SLVT share                                   19.5%
+============================================ ==================
+
+Sign-off, IR drop and the views' checks were not run on it.
+
+.. image:: stc_bank-trial-route.png
+
 3 Top
 =====
 
