@@ -64,11 +64,9 @@ points after placement; the window is now 6 points.
 
 .. image:: stc_bank-trial-groute.png
 
-The bank was then built to GDS with the flow's stages as committed at
-commit 5e9ac67, with the clock tree, route and top macro scripts of the
-working tree copied in (run ``bank-trial-full``, ``make bank-final
-bank-abstract``, 4 threads to placement and 8 after, in a clone beside the
-other runs). It routed with no violation, and its routed ECO resized and
+The bank was then built to GDS from a clone whose bank sources equal those
+of commit fcb3e62 (run ``bank-trial-full``, ``make bank-final
+bank-abstract``, 4 threads to placement and 8 after). It routed with no violation, and its routed ECO resized and
 routed 31 nets again. Its figures are given below.
 
 ============================================ ==================

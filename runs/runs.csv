@@ -28,4 +28,4 @@ run,date,commit,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,
 2026-12-26-baseline,2026-12-26,d571440,stc_top,routed (final),0.4,0.0,10.5,0,,,,,rebuild of the signed-off blocking-miss design for the checks; flat timing setup -46.6 ps at SS (89 endpoints); bist-sim and bist-sim-fault pass; views-check 53 of 53; top rebuilt on views at stated edges stopped in its ECO on DRT-1231
 2026-12-26-bank-trial-2,2026-12-26,5e9ac67 (flow/cts.tcl and route.tcl uncommitted then),stc_bank,global route,2.6,0.0,12.5,0,,10143,,52.6,misses-under-traffic RTL (40503 instances) on the 6:1 outline; core 212.76 x 90.72 um; SRAM clocks on leaf buffer copies; 5935 hold buffers
 2026-12-26-top-trial-3,2026-12-26,5e9ac67 (flow/top/macros.tcl uncommitted then),stc_top,placed,-51.0,-51.0,30.7,,,,55882,52.6,6:1 outline on placed-bank views; sequencer in the west end; global route of top-trial-2 did not converge (GRT-0116 775 overflows in the west end)
-2026-12-26-bank-trial-full,2026-12-26,5e9ac67 with the working tree's cts.tcl route.tcl top/macros.tcl,stc_bank,routed (final),1.6,0.0,8.7,0,0,7120.2,50466,52.6,misses-under-traffic RTL on the 6:1 bank outline built to GDS; extracted -65.0 ps before the routed ECO; not signed off
+2026-12-26-bank-trial-full,2026-12-26,fcb3e62 (bank sources),stc_bank,routed (final),1.6,0.0,8.7,0,0,7120.2,50466,52.6,misses-under-traffic RTL on the 6:1 bank outline built to GDS; extracted -65.0 ps before the routed ECO; not signed off
