@@ -28,8 +28,11 @@ The design is **not signed off**.
   section 13.2). Bench, coverage and mutants pass on both levels.
 - The floorplan scripts draw the 6:1 outline of the specification, section
   8, and the top's RTL has the link registers that its lengths need
-  (section 6.3). These have been placed and globally routed only in trial
-  runs (`runs/2026-12-26-outline.rst`, `runs/2026-12-26-trial.rst`).
+  (section 6.3). The bank of the current RTL was built to GDS on the new
+  outline at +1.6 ps setup (SS) and +8.7 ps hold (FF), 52.6% utilization,
+  with no route violation, but not signed off; the top was placed, and its
+  global route does not yet converge in the crowded west end
+  (`runs/2026-12-26-outline.rst`, `runs/2026-12-26-trial.rst`).
 - The bank's timing views are written at stated late edges, and the top
   holds the nets into the bank pins to them (section 2.5), which flat
   timing has not yet measured on a final top (`runs/2026-12-26-baseline.rst`).
@@ -53,6 +56,7 @@ layout figures are of the last signed-off build unless a trial run is named.
 | bank hold, FF | no negative slack | +6.8 ps | same run |
 | bank IR drop at virus power | at most 0.8% | 0.30% VDD, 0.26% VSS | same run, 53.72 mW at the old virus rate |
 | bank utilization, routed | 53% | 53.2% | `make targets`, same run |
+| bank of the current RTL, routed on the 6:1 outline | no negative slack | setup +1.6 ps SS, hold +8.7 ps FF, 52.6%, 0 route violations | trial run `2026-12-26-bank-trial-full` (not signed off) |
 | top setup, SS | no negative slack | +0.4 ps, TNS 0 | `make signoff`, run `2026-12-25-top-route-4` (blocking-miss RTL) |
 | top hold, FF | no negative slack | +9.8 ps | same run |
 | top clock-pin slew, TT | at most 60 ps | 43.9 ps | same run |
