@@ -83,7 +83,22 @@ instances                                    50,466
 SLVT share                                   19.5%
 ============================================ ==================
 
-Sign-off, IR drop and the views' checks were not run on it.
+``signoff run signoff/stc_bank.toml -j 10`` on this bank gave ``SIGNOFF
+FAIL`` with 24 checks passed, among them slack, electrical, IR drop (0.38%
+at 54.7 mW), DRC, LVS, bench, coverage and mutants, and these failures:
+
+- ``clocks``: port skew 50.5 ps at SS against 50 ps, 9 of 5,723 port
+  registers, the worst ``e_write_plane[2]_reg``, since the SRAM clock
+  copies move the mean.
+- ``gatesim``: the bench's fault run plants only the table SRAM's stuck
+  cell in the bank's netlists, since the plane and tag instances there do
+  not match the RTL's names, so ``STATUS`` reads 0419 against three faults.
+- ``structure``: ``in_data[46]``, the face bit that the ingress has already
+  applied, is not read by the bank; it is now listed with that reason.
+- ``record``: every figure differs from the recorded run of the
+  blocking-miss bank, as expected before the next recorded run.
+
+The views' checks were not run on it.
 
 .. image:: stc_bank-trial-route.png
 

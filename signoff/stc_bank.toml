@@ -107,6 +107,15 @@ driver   = "BUFx4_ASAP7_75t_R"
 load_ff  = 5.0
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_data[46]"]
+reason = "the block's face bit, which the ingress has already applied at the top (specification, section 6.1); the bank port keeps the request's packing"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 

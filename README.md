@@ -128,8 +128,12 @@ for `make model`, the Debian package `rumur`.
 The items below are open. Those that a sign-off or project check judges
 stand in `signoff/pending`.
 
-- No level built from the current RTL and floorplan has been routed or
-  signed off; the next `make signoff` run rebuilds both.
+- No level built from the current RTL and floorplan has been signed off;
+  the next `make signoff` run rebuilds both. A sign-off run on the routed
+  bank of the current RTL (trial run `2026-12-26-bank-trial-full`) failed
+  on port skew (50.5 ps against 50) and on the bench's fault run at gate
+  level, whose plane and tag stuck cells are not planted in the netlists;
+  both stand in `signoff/pending`.
 - Flat timing on the last build misses setup by 46.6 ps at SS on 89
   endpoints, 80 of them inside the banks on paths from the top (run
   `2026-12-26-baseline`). The views at stated edges that answer it took
@@ -152,9 +156,6 @@ stand in `signoff/pending`.
   13.2) pass with their rules removed, so they do not show those rules to
   be needed; the pipeline model does.
 - Two mutants survive, each with its reason in `tb/README.rst` section 6.
-- The bench's fault run may not plant its stuck cells in the gate-level
-  netlists if their macro instance names differ from the RTL's beyond
-  escaped hierarchy; this has not been run on the new netlists.
 - The flow's own shift-mode timing reads the kit's clock-gate model, in
   which OpenSTA passes no rising edge while `scan_en` is 1, so registers
   behind a gate are untimed there; `signoff` and the flat-timing check time
