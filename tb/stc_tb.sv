@@ -3135,11 +3135,11 @@ module stc_tb;
       logic [8:0]  status_expected;
       int          bank;
       int          plane;
-      int          planted;
+      int          named;
 
-      // Expected faults of the planted cells
+      // Expected faults of the named cells
       status_expected = '0;
-      planted         = 0;
+      named           = 0;
       foreach (bist_expected[k]) begin
         bist_expected[k] = 16'h0001;
       end
@@ -3151,7 +3151,7 @@ module stc_tb;
         end else begin
           bist_expected[bank] |= 16'h0002 | (16'h0004 << plane);
           status_expected[4 + bank] = 1'b1;
-          planted++;
+          named++;
         end
       end
       if ($value$plusargs("fakeram_32x46_stuck=%s", text)) begin
@@ -3161,20 +3161,20 @@ module stc_tb;
         end else begin
           bist_expected[bank] |= 16'h0402;
           status_expected[4 + bank] = 1'b1;
-          planted++;
+          named++;
         end
       end
       if ($value$plusargs("fakeram7_2048x39_stuck=%s", text)) begin
         status_expected[8] = 1'b1;
-        planted++;
+        named++;
       end
-      if (planted == 0) begin
+      if (named == 0) begin
         fail("the fault run names no stuck cell");
       end
 
       // STATUS bits 10:2: done, fail, bank and table faults
       status_expected[1:0] = 2'b10;
-      status_expected[2]   = planted > 0;
+      status_expected[2]   = named > 0;
 
       // BIST and its results
       wait_not_busy("BIST with stuck cells");
@@ -3192,7 +3192,7 @@ module stc_tb;
                          data, bist_expected[n - 1]));
         end
       end
-      note($sformatf("BIST, stuck cells planted %0d: STATUS %04h", planted, status));
+      note($sformatf("BIST, stuck cells named %0d: STATUS %04h", named, status));
     endtask
 
     // The BIST leaves every line invalid and every tile non-uniform, so the

@@ -21,29 +21,49 @@ module fakeram7_2048x39 (
   int           stuck_value;
   logic [38:0]  stuck_mask = '0;
 
-  // A flattened netlist keeps the hierarchy in escaped names such as
-  // \u_tag/u_sram.u_macro, so names are compared with "/" read as "."
-  function automatic bit same_name(string first, string second);
-    int  i;
-    int  j;
-    byte a;
-    byte b;
-    i = 0;
-    j = 0;
-    forever begin
-      while (i < first.len() && (first[i] == "\\" || first[i] == " ")) i++;
-      while (j < second.len() && (second[j] == "\\" || second[j] == " ")) j++;
-      if (i == first.len() || j == second.len()) begin
-        return (i == first.len()) && (j == second.len());
+  // A netlist keeps the hierarchy in escaped names such as
+  // \u_tag/u_sram.u_macro, so "/" is read as "." and escapes are dropped.
+  // The sign-off gate simulation flattens the netlist and names each macro
+  // with u_ ahead of its flat name (u_u_tag.u_sram.u_macro), so one level of
+  // the own name may also carry that u_.
+  function automatic string plain_name(string name);
+    string plain;
+    plain = "";
+    for (int i = 0; i < name.len(); i++) begin
+      if (name[i] == "/") begin
+        plain = {plain, "."};
+      end else if (name[i] != "\\" && name[i] != " ") begin
+        plain = {plain, name.substr(i, i)};
       end
-      a = (first[i] == "/") ? "." : first[i];
-      b = (second[j] == "/") ? "." : second[j];
-      if (a != b) begin
-        return 1'b0;
-      end
-      i++;
-      j++;
     end
+    return plain;
+  endfunction
+
+  function automatic bit same_name(string wanted, string own);
+    string plain_wanted;
+    string plain_own;
+    string head;
+    string tail;
+    plain_wanted = plain_name(wanted);
+    plain_own    = plain_name(own);
+    if (plain_own == plain_wanted) begin
+      return 1'b1;
+    end
+
+    // One level with the flattened macro's u_
+    for (int p = 0; p < plain_wanted.len(); p++) begin
+      if (p == 0 || plain_wanted[p - 1] == ".") begin
+        head = "";
+        if (p > 0) begin
+          head = plain_wanted.substr(0, p - 1);
+        end
+        tail = plain_wanted.substr(p, plain_wanted.len() - 1);
+        if (plain_own == {head, "u_", tail}) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
   endfunction
 
   initial begin
