@@ -9,6 +9,10 @@ OPENROAD      ?= openroad
 YOSYS         ?= yosys
 FLOW_MODE     ?= func
 PLACE_DENSITY ?= 0.60
+# The top's own cells fill about a sixteenth of the room that the blocks
+# leave. At the bank's density its return unit packed into a corner of the
+# west end, whose global route then overflowed (run 2026-12-26-trial).
+TOP_PLACE_DENSITY ?= 0.30
 PKG           ?= rtl/stc_pkg.sv
 
 BANK_DIR      ?= $(BUILD)/stc_bank
@@ -179,7 +183,7 @@ top-pdn: top-pins
 
 top-place: top-pdn
 	$(call stage,$(TOP_DIR),top-place,flow/place.tcl $(ELECTRICAL) $(COMMON_TCL) $(TOP_SDC) $(TOP_DIR)/6_pdn.odb $(BANK_VIEWS),\
-	  $(TOP_DIR)/7_place.odb,$(TOP_ENV) PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD_RUN) flow/place.tcl)
+	  $(TOP_DIR)/7_place.odb,$(TOP_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY) $(OPENROAD_RUN) flow/place.tcl)
 
 top-report: top-place
 	$(call stage,$(TOP_DIR),top-report,flow/report.tcl $(ELECTRICAL) $(COMMON_TCL) $(TOP_SDC) $(TOP_DIR)/7_place.odb \

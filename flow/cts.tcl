@@ -28,10 +28,15 @@ foreach inst [[block] getInsts] {
 }
 
 # Clock tree
+# Leaves of at most 16 sinks within 30 um: with the defaults (20, 50 um) a
+# gated leaf of 16 registers reached 59.7 ps of clock slew at TT against the
+# limit of 60 (run 2026-12-26-bank-trial-full).
 clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 30 \
   -apply_ndr none \
   -dont_use_dummy_load \
   -repair_clock_nets
@@ -66,20 +71,29 @@ proc leaf_nets {root} {
 # On the wide outline one leaf served four plane SRAMs up to 74 um from its
 # buffer, which clocked them about 250 ps after the registers and gave 8,119
 # hold misses to repair (run 2026-12-26-bank-trial-1). Each SRAM therefore
-# takes a copy of its nearest leaf's buffer beside its clock pin, fed from
-# the net that feeds that buffer, so that it sits at the registers' depth.
+# takes a copy of a nearby leaf's buffer beside its clock pin, fed from the
+# net that feeds that buffer, so that it sits at the registers' depth.
+# Three copies on one feed net, up to 87 um from its driver, slowed the other
+# leaves on that net by enough to put nine port registers 50.5 ps off the
+# mean clock arrival (run 2026-12-26-bank-trial-full), so each feed net takes
+# one copy at most: the nearest leaf whose feed is still free is used.
 set sram_index 0
+set used_feeds {}
 foreach entry $sram_clocks {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set nearest ""
-  set distance inf
+  set candidates {}
   foreach net [leaf_nets $root] {
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$span < $distance} {
-      set distance $span
-      set nearest $net
+    lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
+  }
+  set candidates [lsort -integer -index 0 $candidates]
+  lassign [lindex $candidates 0] distance nearest
+  foreach candidate $candidates {
+    set feed [[[[lindex $candidate 1] getFirstOutput] getInst] findITerm A]
+    if {$feed ne "NULL" && [[$feed getNet] getName] ni $used_feeds} {
+      lassign $candidate distance nearest
+      break
     }
   }
   set leaf_buffer [[$nearest getFirstOutput] getInst]
@@ -90,6 +104,7 @@ foreach entry $sram_clocks {
       [microns $distance]]
     continue
   }
+  lappend used_feeds [$feed getName]
   set copy [odb::dbInst_create [block] [$leaf_buffer getMaster] sram_clock_buffer_[incr sram_index]]
   set net  [odb::dbNet_create [block] sram_clock_[incr sram_index 0]]
   $net setSigType CLOCK
@@ -98,8 +113,8 @@ foreach entry $sram_clocks {
   $iterm connect $net
   $copy setLocation $pin_x $pin_y
   $copy setPlacementStatus PLACED
-  puts [format "%-32s on %-28s beside its pin, fed as %s" [[$iterm getInst] getName] [$copy getName] \
-    [$leaf_buffer getName]]
+  puts [format "%-32s on %-28s beside its pin, fed as %s (%s), %.1f um away" [[$iterm getInst] getName] \
+    [$copy getName] [$leaf_buffer getName] [$feed getName] [microns $distance]]
 }
 global_connect
 detailed_placement

@@ -53,6 +53,11 @@ report_corner_slack repaired $reports/groute_repaired_slack.txt
 report_bank_links repaired $reports/groute_links.txt
 write_checkpoint 9_groute
 
+# Trial runs of a new outline stop here, on the repaired global route.
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+  exit
+}
+
 # Antennas
 check_antennas -report_file $reports/route_antennas.txt
 
