@@ -304,21 +304,47 @@ module stc_axi
     end
   end
 
-  // Banks can offer beats at the same time, in a flush or on misses in
-  // several banks, so the bus is selected by the registered grant.
-  always_comb begin
-    evict_bus = '0;
-    for (int bank = 0; bank < 4; bank++) begin
-      evict_bus = evict_bus | ({AXI_DATA_BITS{evict_ready_q[bank]}} & evict_data[bank]);
-    end
-  end
-
-  // A uniform line's value joins the bus as a fifth source, selected by its
-  // own register, so that the bank buses pass one AND-OR level only.
   assign beat_in     = uniform_ready_q | (|(evict_valid & evict_ready_q));
   assign w_advance   = beat_in & w_beat_q;
   assign uniform_pop = w_advance & uniform_ready_q;
-  assign beat        = {w_beat_q, evict_bus | ({AXI_DATA_BITS{uniform_ready_q}} & {32{uq_value[uq_pop_q[UPTR_BITS-1:0]]}})};
+
+  // Banks can offer beats at the same time, in a flush or on misses in
+  // several banks, so the bus is selected by the registered grant. A uniform
+  // line's value joins the bus as a fifth source, selected by its own grant,
+  // so that the bank buses pass one AND-OR level only. The grants are kept
+  // in one copy for each 32 bits of the beat, to keep their load small.
+  logic [W_SLICES-1:0][3:0] slice_evict_ready_q;
+  logic [W_SLICES-1:0]      slice_uniform_ready_q;
+
+  for (genvar slice = 0; slice < W_SLICES; slice++) begin : g_beat_slice
+    logic                  slice_beat_in;
+    logic [SLICE_BITS-1:0] data;
+
+    // Each copy steps from its own state, so that synthesis does not merge
+    // them.
+    assign slice_beat_in = slice_uniform_ready_q[slice] | (|(evict_valid & slice_evict_ready_q[slice]));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slice_evict_ready_q[slice]   <= '0;
+        slice_uniform_ready_q[slice] <= 1'b0;
+      end else begin
+        slice_evict_ready_q[slice]   <= slice_beat_in ? evict_if_beat : evict_if_none;
+        slice_uniform_ready_q[slice] <= slice_beat_in ? uniform_if_beat : uniform_if_none;
+      end
+    end
+
+    always_comb begin
+      data = {4{uq_value[uq_pop_q[UPTR_BITS-1:0]]}} & {SLICE_BITS{slice_uniform_ready_q[slice]}};
+      for (int bank = 0; bank < 4; bank++) begin
+        data = data | ({SLICE_BITS{slice_evict_ready_q[slice][bank]}} & evict_data[bank][slice*SLICE_BITS +: SLICE_BITS]);
+      end
+    end
+
+    assign evict_bus[slice*SLICE_BITS +: SLICE_BITS] = data;
+  end
+
+  assign beat = {w_beat_q, evict_bus};
 
   // Grants for the entry at the W pointer and for the one after it, which
   // the second beat of an entry moves to

@@ -62,6 +62,10 @@ module stc_ctrl (
   // Result after a core reset, marked aborted
   localparam logic [7:0] RESULT_RESET  = 8'b0000_0001;
 
+  // Cycles from a level change here to the east end's answer: two link
+  // registers east, the unit's own register, three link registers west
+  localparam logic [2:0] ROUND_TRIP    = 3'd6;
+
   typedef enum logic [3:0] {
     ST_SWEEP_START,
     ST_SWEEP,
@@ -109,6 +113,10 @@ module stc_ctrl (
   logic [1:0]  stencil_enable_q;
   logic [10:0] clear_value_q;
   logic        rst_n;
+  logic        open_last_q;
+  logic [2:0]  settle_q;
+  logic        busy_start;
+  logic        settled;
 
   // Local copy of the distribution register
   always_ff @(posedge clk) begin
@@ -155,7 +163,29 @@ module stc_ctrl (
   // Sequencer
   // --------------------------------------------------------------------------
 
-  assign drained = ingress_idle & utt_idle & axi_idle;
+  // Settle count
+  // Opening the ports, a table walk and the table BIST can make an east
+  // unit busy, and its idle level shows that only a round trip later. Every
+  // wait on an idle level of the east end therefore holds until a round
+  // trip has passed since the last such change.
+  assign busy_start = (open_q & !open_last_q) | walk_sweep_q | walk_clear_q | walk_flush_q | bist_start_q;
+  assign settled    = (settle_q == 3'd0) & !busy_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_last_q <= 1'b0;
+      settle_q    <= '0;
+    end else begin
+      open_last_q <= open_q;
+      if (busy_start) begin
+        settle_q <= ROUND_TRIP - 3'd1;
+      end else if (settle_q != 3'd0) begin
+        settle_q <= settle_q - 3'd1;
+      end
+    end
+  end
+
+  assign drained = ingress_idle & utt_idle & axi_idle & settled;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -263,7 +293,7 @@ module stc_ctrl (
         end
 
         ST_FLUSH_TABLE: begin
-          if (utt_idle) begin
+          if (utt_idle && settled) begin
             walk_flush_q <= 1'b1;
             state_q      <= ST_FLUSH_WALK;
           end
@@ -276,7 +306,7 @@ module stc_ctrl (
         end
 
         ST_FLUSH_AXI: begin
-          if (axi_idle) begin
+          if (axi_idle && settled) begin
             state_q <= ST_FINISH;
           end
         end
@@ -288,7 +318,7 @@ module stc_ctrl (
         end
 
         ST_BIST: begin
-          if ((&bank_done_q) && bist_done_q && !bist_busy) begin
+          if ((&bank_done_q) && bist_done_q && !bist_busy && settled) begin
             result_q     <= {|bist_fail, bank_bist_fail, (|bist_fail) | (|bank_bist_fail), 1'b1, 1'b0};
             walk_sweep_q <= 1'b1;
             walk_done_q  <= 1'b0;

@@ -74,18 +74,41 @@ module stc_top
   // Resets
   // --------------------------------------------------------------------------
 
-  logic core_reset_sync_n;
-  logic ring_reset_sync_n;
-  logic ring_core_rst_n;
+  logic       core_reset_sync_n;
+  logic       west_reset_sync_n;
+  logic       middle_reset_sync_n;
+  logic       ring_reset_sync_n;
+  logic       ring_core_rst_n;
 
-  // The synchronizer's output loads every copy of the distribution register:
-  // one in each top unit, one at each end of the spine and one above each
-  // bank, so that the whole core leaves reset on the same edge.
   stc_sync u_core_reset_sync (
     .clk   (clk),
     .rst_n (1'b1),
     .d     (rst_n),
     .q     (core_reset_sync_n)
+  );
+
+  // Two register stages follow the synchronizer everywhere, so that the
+  // whole core leaves reset on the same edge. The first stage is a copy in
+  // the west end for the west units, a copy in the middle of the spine for
+  // the east units, and the middle command register of each bank. The
+  // second stage is the copy in each unit, at each end and above each bank.
+  // No run from one stage to the next crosses more than half the core.
+  stc_link_reg #(
+    .WIDTH (1)
+  ) u_reset_west (
+    .clk       (clk),
+    .rst_n     (core_reset_sync_n),
+    .in_level  (1'b1),
+    .out_level (west_reset_sync_n)
+  );
+
+  stc_link_reg #(
+    .WIDTH (1)
+  ) u_reset_mid (
+    .clk       (clk),
+    .rst_n     (core_reset_sync_n),
+    .in_level  (1'b1),
+    .out_level (middle_reset_sync_n)
   );
 
   stc_sync u_ring_reset_sync (
@@ -250,7 +273,7 @@ module stc_top
 
   stc_ingress u_ingress (
     .clk            (clk),
-    .reset_sync_n   (core_reset_sync_n),
+    .reset_sync_n   (west_reset_sync_n),
     .scan_en        (scan_en),
     .open           (open),
     .stencil_enable (stencil_enable),
@@ -269,7 +292,7 @@ module stc_top
 
   stc_xbar u_xbar (
     .clk          (clk),
-    .reset_sync_n (core_reset_sync_n),
+    .reset_sync_n (west_reset_sync_n),
     .scan_en      (scan_en),
     .block_valid  (block_valid),
     .block_data   (block_data),
@@ -281,7 +304,7 @@ module stc_top
 
   stc_return u_return (
     .clk          (clk),
-    .reset_sync_n (core_reset_sync_n),
+    .reset_sync_n (west_reset_sync_n),
     .scan_en      (scan_en),
     .tag_write    (tag_write),
     .tag_seq      (tag_seq),
@@ -303,22 +326,42 @@ module stc_top
   // distribution register. Instance k of an array serves bank k.
 
   // Bank reset, commands and command status
-  logic [3:0][4:0] ctl_in;
-  logic [3:0][4:0] ctl_out;
+  // Each passes a middle register, midway between stc_ctrl and the bank,
+  // and the bank's own register above its pins. The middle register's reset
+  // copy is the first stage of the bank's reset, so every bank's reset has
+  // the depth of the units' resets.
+  logic [3:0]      bank_reset_sync_n;
+  logic [3:0][4:0] ctl_middle_in;
+  logic [3:0][4:0] ctl_middle_out;
+  logic [3:0][4:0] ctl_bank_in;
+  logic [3:0][4:0] ctl_bank_out;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_ctl
-    assign ctl_in[bank] = {bank_flush, bank_clear, bank_bist, ctl_done[bank], ctl_bist_fail[bank]};
-    assign {ctl_flush[bank], ctl_clear[bank], ctl_bist[bank], bank_done[bank], bank_bist_fail[bank]} = ctl_out[bank];
+    assign ctl_middle_in[bank] = {bank_flush, bank_clear, bank_bist, ctl_bank_out[bank][1:0]};
+    assign ctl_bank_in[bank]   = {ctl_middle_out[bank][4:2], ctl_done[bank], ctl_bist_fail[bank]};
+
+    assign {ctl_flush[bank], ctl_clear[bank], ctl_bist[bank]} = ctl_bank_out[bank][4:2];
+    assign {bank_done[bank], bank_bist_fail[bank]}            = ctl_middle_out[bank][1:0];
   end
+
+  stc_control_reg #(
+    .WIDTH (5)
+  ) u_ctl_mid [3:0] (
+    .clk          (clk),
+    .reset_sync_n (core_reset_sync_n),
+    .rst_n        (bank_reset_sync_n),
+    .in_level     (ctl_middle_in),
+    .out_level    (ctl_middle_out)
+  );
 
   stc_control_reg #(
     .WIDTH (5)
   ) u_ctl_reg [3:0] (
     .clk          (clk),
-    .reset_sync_n (core_reset_sync_n),
+    .reset_sync_n (bank_reset_sync_n),
     .rst_n        (bank_rst_n),
-    .in_level     (ctl_in),
-    .out_level    (ctl_out)
+    .in_level     (ctl_bank_in),
+    .out_level    (ctl_bank_out)
   );
 
   // Requests. Bank 0 needs no register for its short run from the crossbar
@@ -388,14 +431,32 @@ module stc_top
     .out_data  (utt_req_data[2:0])
   );
 
+  // The answers of banks 0 and 1 also pass a register at the table end, so
+  // that their runs start from a register. They still reach the bank at
+  // least three cycles ahead of the first fill beat.
+  logic [1:0]                   east_rsp_valid;
+  logic [1:0][TBL_RSP_BITS-1:0] east_rsp_data;
+
+  stc_spine_slice #(
+    .WIDTH (TBL_RSP_BITS)
+  ) u_tbl_rsp_east [1:0] (
+    .clk       (clk),
+    .rst_n     (east_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (utt_rsp_valid[1:0]),
+    .in_data   (utt_rsp_data),
+    .out_valid (east_rsp_valid),
+    .out_data  (east_rsp_data)
+  );
+
   stc_spine_slice #(
     .WIDTH (TBL_RSP_BITS)
   ) u_tbl_rsp_reg [2:0] (
     .clk       (clk),
     .rst_n     (bank_rst_n[2:0]),
     .scan_en   (scan_en),
-    .in_valid  (utt_rsp_valid[2:0]),
-    .in_data   (utt_rsp_data),
+    .in_valid  ({utt_rsp_valid[2], east_rsp_valid}),
+    .in_data   ({utt_rsp_data, east_rsp_data}),
     .out_valid (tbl_rsp_valid[2:0]),
     .out_data  (tbl_rsp_data[2:0])
   );
@@ -447,21 +508,41 @@ module stc_top
   assign fill_data[2]  = fill_middle_data;
   assign fill_data[3]  = axi_fill_data;
 
-  // Fill credits of banks 0 to 2
+  // Fill credits of banks 0 to 2. Bank 0's credit passes a second register
+  // in the AXI column, because its run of about 900 um ends in the credit
+  // logic of stc_axi.
+  logic [2:0] spine_fill_credit;
+
   stc_link_reg #(
     .WIDTH (1)
   ) u_fill_credit_reg [2:0] (
     .clk       (clk),
     .rst_n     (bank_rst_n[2:0]),
     .in_level  (fill_credit[2:0]),
-    .out_level (axi_fill_credit[2:0])
+    .out_level (spine_fill_credit)
   );
 
-  assign axi_fill_credit[3] = fill_credit[3];
+  stc_link_reg #(
+    .WIDTH (1)
+  ) u_fill_credit_east (
+    .clk       (clk),
+    .rst_n     (east_rst_n),
+    .in_level  (spine_fill_credit[0]),
+    .out_level (axi_fill_credit[0])
+  );
+
+  assign axi_fill_credit[2:1] = spine_fill_credit[2:1];
+  assign axi_fill_credit[3]   = fill_credit[3];
 
   // Eviction beats of banks 0 to 2. The slice takes both beats of an
   // eviction at once, with its registered free space as the bank's
   // evict_ready, and the registered grant of stc_axi takes them out.
+  // A second slice in the AXI column gives the grant, the bus select and the
+  // W entries of stc_axi local registers only.
+  logic [2:0]                     spine_evict_valid;
+  logic [2:0]                     spine_evict_ready;
+  logic [2:0][AXI_DATA_BITS-1:0]  spine_evict_data;
+
   stc_handshake_slice #(
     .WIDTH (AXI_DATA_BITS)
   ) u_evict_slice [2:0] (
@@ -471,6 +552,20 @@ module stc_top
     .in_valid  (evict_valid[2:0]),
     .in_ready  (evict_ready[2:0]),
     .in_data   (evict_data[2:0]),
+    .out_valid (spine_evict_valid),
+    .out_ready (spine_evict_ready),
+    .out_data  (spine_evict_data)
+  );
+
+  stc_handshake_slice #(
+    .WIDTH (AXI_DATA_BITS)
+  ) u_evict_east [2:0] (
+    .clk       (clk),
+    .rst_n     (east_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (spine_evict_valid),
+    .in_ready  (spine_evict_ready),
+    .in_data   (spine_evict_data),
     .out_valid (axi_evict_valid[2:0]),
     .out_ready (axi_evict_ready[2:0]),
     .out_data  (axi_evict_data[2:0])
@@ -487,7 +582,7 @@ module stc_top
 
   stc_utt u_utt (
     .clk           (clk),
-    .reset_sync_n  (core_reset_sync_n),
+    .reset_sync_n  (middle_reset_sync_n),
     .scan_en       (scan_en),
     .open          (east_open),
     .walk_sweep    (east_walk_sweep),
@@ -529,7 +624,7 @@ module stc_top
 
   stc_axi u_axi (
     .clk           (clk),
-    .reset_sync_n  (core_reset_sync_n),
+    .reset_sync_n  (middle_reset_sync_n),
     .scan_en       (scan_en),
     .link_up       (east_link_up),
     .base          (east_base),
@@ -596,7 +691,7 @@ module stc_top
 
   stc_ctrl u_ctrl (
     .clk                 (clk),
-    .reset_sync_n        (core_reset_sync_n),
+    .reset_sync_n        (west_reset_sync_n),
     .ring_reset_n        (ring_core_rst_n),
     .ring_base           (ring_base),
     .ring_stencil_enable (ring_stencil_enable),
@@ -635,33 +730,87 @@ module stc_top
     .bist_fail           (west_bist_fail)
   );
 
-  // Levels between the two ends of the spine are registered at their
-  // receiving end, because a run of the whole length and the logic at either
-  // end do not fit in one cycle. Each register holds the reset copy for the
-  // other registers at its end.
+  // Levels between the two ends of the spine
+  // A run of the whole length does not fit in one cycle with logic at either
+  // end, so each level passes a register in the middle of the spine as well
+  // as one at its receiving end, and the east end's levels a register right
+  // behind their logic. stc_ctrl drives its levels from registers. Every
+  // level of one direction passes the same registers, so the sequencer sees
+  // the east end's levels as they stood together in one earlier cycle.
+  localparam int EAST_LEVELS = 51;
+  localparam int WEST_LEVELS = 8;
+
+  logic                   middle_rst_n;
+  logic [EAST_LEVELS-1:0] east_levels_middle;
+  logic [WEST_LEVELS-1:0] west_levels_east;
+  logic [WEST_LEVELS-1:0] west_levels_middle;
+
   stc_control_reg #(
-    .WIDTH (8)
+    .WIDTH (EAST_LEVELS)
+  ) u_ctl_east_mid (
+    .clk          (clk),
+    .reset_sync_n (middle_reset_sync_n),
+    .rst_n        (middle_rst_n),
+    .in_level     ({open, link_up, walk_sweep, walk_clear, walk_flush, bist_start,
+                    base, clear_stencil, clear_depth}),
+    .out_level    (east_levels_middle)
+  );
+
+  stc_control_reg #(
+    .WIDTH (EAST_LEVELS)
+  ) u_ctl_east (
+    .clk          (clk),
+    .reset_sync_n (middle_reset_sync_n),
+    .rst_n        (east_rst_n),
+    .in_level     (east_levels_middle),
+    .out_level    ({east_open, east_link_up, east_walk_sweep, east_walk_clear, east_walk_flush, east_bist_start,
+                    east_base, east_clear_stencil, east_clear_depth})
+  );
+
+  stc_link_reg #(
+    .WIDTH (WEST_LEVELS)
+  ) u_ctl_west_send (
+    .clk       (clk),
+    .rst_n     (east_rst_n),
+    .in_level  ({walk_done, utt_idle, axi_idle, axi_error, bist_busy, bist_done, bist_fail}),
+    .out_level (west_levels_east)
+  );
+
+  stc_link_reg #(
+    .WIDTH (WEST_LEVELS)
+  ) u_ctl_west_mid (
+    .clk       (clk),
+    .rst_n     (middle_rst_n),
+    .in_level  (west_levels_east),
+    .out_level (west_levels_middle)
+  );
+
+  stc_control_reg #(
+    .WIDTH (WEST_LEVELS)
   ) u_ctl_west (
     .clk          (clk),
-    .reset_sync_n (core_reset_sync_n),
+    .reset_sync_n (west_reset_sync_n),
     .rst_n        (west_rst_n),
-    .in_level     ({walk_done, utt_idle, axi_idle, axi_error,
-                    bist_busy, bist_done, bist_fail}),
+    .in_level     (west_levels_middle),
     .out_level    ({west_walk_done, west_utt_idle, west_axi_idle, west_axi_error,
                     west_bist_busy, west_bist_done, west_bist_fail})
   );
 
-  stc_control_reg #(
-    .WIDTH (51)
-  ) u_ctl_east (
-    .clk          (clk),
-    .reset_sync_n (core_reset_sync_n),
-    .rst_n        (east_rst_n),
-    .in_level     ({open, link_up, walk_sweep, walk_clear, walk_flush, bist_start,
-                    base, clear_stencil, clear_depth}),
-    .out_level    ({east_open, east_link_up, east_walk_sweep, east_walk_clear, east_walk_flush, east_bist_start,
-                    east_base, east_clear_stencil, east_clear_depth})
-  );
+  // Sequencer checks
+  // The sequencer reads the east end's levels three cycles late. A command
+  // must still start with stc_utt and stc_axi idle in every cycle since the
+  // one that the sequencer saw, and the table flush walk with no request left
+  // on a table link.
+  logic east_idle;
+
+  assign east_idle = utt_idle & axi_idle;
+
+  assert property (@(posedge clk) disable iff (!west_rst_n)
+    (bank_flush | bank_clear | bank_bist) |->
+      east_idle && $past(east_idle, 1) && $past(east_idle, 2) && $past(east_idle, 3) && $past(east_idle, 4));
+
+  assert property (@(posedge clk) disable iff (!east_rst_n)
+    east_walk_flush |-> utt_idle && !(|tbl_req_valid) && !(|utt_req_valid));
 
   stc_ring_node u_ring_node (
     .ring_clk   (ring_clk),

@@ -1704,15 +1704,16 @@ module stc_tb;
 
     // With W held, misses on dirty victims stop once both eviction buffers
     // are full. The three W entries take the first eviction's beats and one
-    // beat of the second, and the slices of banks 0 to 2 one more eviction,
-    // so bank 3 sends three line evictions and the others four.
+    // beat of the second, and the two slices of banks 0 to 2 one more
+    // eviction each, so bank 3 sends three line evictions and the others
+    // five.
     task eviction_buffer_phase(int bank);
       int port;
       int expected;
       int aw_before;
       int ar_before;
       port     = port_of(bank);
-      expected = (bank < 3) ? 4 : 3;
+      expected = (bank < 3) ? 5 : 3;
       l2_normal();
       predict_begin();
       dirty_sets(bank, 22, 29);
