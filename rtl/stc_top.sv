@@ -214,6 +214,7 @@ module stc_top
   logic                            west_bist_done;
   logic [1:0]                      west_bist_fail;
   logic                            east_rst_n;
+  logic                            middle_rst_n;
   logic                            east_open;
   logic                            east_link_up;
   logic [33:0]                     east_base;
@@ -416,7 +417,13 @@ module stc_top
 
   // Table requests and answers of banks 0 to 2. The request slice's
   // registered free space is the bank's tbl_req_ready, and the link queue in
-  // stc_utt is the register at the far end.
+  // stc_utt is the register at the far end. Bank 0's requests pass a second
+  // slice in the middle of the spine, because its run of about 770 um ends
+  // in clock-gate enables at both ends.
+  logic                    spine_req_valid;
+  logic                    spine_req_ready;
+  logic [TBL_REQ_BITS-1:0] spine_req_data;
+
   stc_handshake_slice #(
     .WIDTH (TBL_REQ_BITS)
   ) u_tbl_req_slice [2:0] (
@@ -426,27 +433,42 @@ module stc_top
     .in_valid  (tbl_req_valid[2:0]),
     .in_ready  (tbl_req_ready[2:0]),
     .in_data   (tbl_req_data[2:0]),
-    .out_valid (utt_req_valid[2:0]),
-    .out_ready (utt_req_ready[2:0]),
-    .out_data  (utt_req_data[2:0])
+    .out_valid ({utt_req_valid[2:1], spine_req_valid}),
+    .out_ready ({utt_req_ready[2:1], spine_req_ready}),
+    .out_data  ({utt_req_data[2:1], spine_req_data})
   );
 
-  // The answers of banks 0 and 1 also pass a register at the table end, so
-  // that their runs start from a register. They still reach the bank at
-  // least three cycles ahead of the first fill beat.
-  logic [1:0]                   east_rsp_valid;
-  logic [1:0][TBL_RSP_BITS-1:0] east_rsp_data;
+  stc_handshake_slice #(
+    .WIDTH (TBL_REQ_BITS)
+  ) u_tbl_req_mid (
+    .clk       (clk),
+    .rst_n     (middle_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (spine_req_valid),
+    .in_ready  (spine_req_ready),
+    .in_data   (spine_req_data),
+    .out_valid (utt_req_valid[0]),
+    .out_ready (utt_req_ready[0]),
+    .out_data  (utt_req_data[0])
+  );
+
+  // The answers of banks 0 and 1 also pass a register midway between the
+  // table logic and the bank, because their runs end in the clock gate of the
+  // register above the bank. They still reach the bank at least two cycles
+  // ahead of the first fill beat.
+  logic [1:0]                   middle_rsp_valid;
+  logic [1:0][TBL_RSP_BITS-1:0] middle_rsp_data;
 
   stc_spine_slice #(
     .WIDTH (TBL_RSP_BITS)
-  ) u_tbl_rsp_east [1:0] (
+  ) u_tbl_rsp_mid [1:0] (
     .clk       (clk),
-    .rst_n     (east_rst_n),
+    .rst_n     (middle_rst_n),
     .scan_en   (scan_en),
     .in_valid  (utt_rsp_valid[1:0]),
     .in_data   (utt_rsp_data),
-    .out_valid (east_rsp_valid),
-    .out_data  (east_rsp_data)
+    .out_valid (middle_rsp_valid),
+    .out_data  (middle_rsp_data)
   );
 
   stc_spine_slice #(
@@ -455,8 +477,8 @@ module stc_top
     .clk       (clk),
     .rst_n     (bank_rst_n[2:0]),
     .scan_en   (scan_en),
-    .in_valid  ({utt_rsp_valid[2], east_rsp_valid}),
-    .in_data   ({utt_rsp_data, east_rsp_data}),
+    .in_valid  ({utt_rsp_valid[2], middle_rsp_valid}),
+    .in_data   ({utt_rsp_data, middle_rsp_data}),
     .out_valid (tbl_rsp_valid[2:0]),
     .out_data  (tbl_rsp_data[2:0])
   );
@@ -509,8 +531,8 @@ module stc_top
   assign fill_data[3]  = axi_fill_data;
 
   // Fill credits of banks 0 to 2. Bank 0's credit passes a second register
-  // in the AXI column, because its run of about 900 um ends in the credit
-  // logic of stc_axi.
+  // in the middle of the spine, because its run of about 900 um ends in the
+  // credit logic of stc_axi.
   logic [2:0] spine_fill_credit;
 
   stc_link_reg #(
@@ -524,9 +546,9 @@ module stc_top
 
   stc_link_reg #(
     .WIDTH (1)
-  ) u_fill_credit_east (
+  ) u_fill_credit_mid (
     .clk       (clk),
-    .rst_n     (east_rst_n),
+    .rst_n     (middle_rst_n),
     .in_level  (spine_fill_credit[0]),
     .out_level (axi_fill_credit[0])
   );
@@ -740,7 +762,6 @@ module stc_top
   localparam int EAST_LEVELS = 51;
   localparam int WEST_LEVELS = 8;
 
-  logic                   middle_rst_n;
   logic [EAST_LEVELS-1:0] east_levels_middle;
   logic [WEST_LEVELS-1:0] west_levels_east;
   logic [WEST_LEVELS-1:0] west_levels_middle;
@@ -810,7 +831,7 @@ module stc_top
       east_idle && $past(east_idle, 1) && $past(east_idle, 2) && $past(east_idle, 3) && $past(east_idle, 4));
 
   assert property (@(posedge clk) disable iff (!east_rst_n)
-    east_walk_flush |-> utt_idle && !(|tbl_req_valid) && !(|utt_req_valid));
+    east_walk_flush |-> utt_idle && !(|tbl_req_valid) && !(|utt_req_valid) && !spine_req_valid);
 
   stc_ring_node u_ring_node (
     .ring_clk   (ring_clk),

@@ -1607,9 +1607,9 @@ module stc_tb;
 
     // One lone miss in each bank at a fixed L2 latency. The banks differ only
     // in the link registers of specification section 6.3: bank 0 has a second
-    // fill slice, and bank 3 neither a fill slice nor a table request slice.
-    // Bank 0 therefore answers one cycle after banks 1 and 2, and bank 3 two
-    // cycles before them.
+    // fill slice and a second table request slice, and bank 3 neither a fill
+    // slice nor a table request slice. Bank 0 therefore answers two cycles
+    // after banks 1 and 2, and bank 3 two cycles before them.
     localparam int LONE_LATENCY = 40;
 
     task lone_miss_banks();
@@ -1619,7 +1619,7 @@ module stc_tb;
         lone_miss(bank, LONE_LATENCY);
         took[bank] = response_latency[port_of(bank)];
       end
-      if (took[2] != took[1] || took[0] != took[1] + 1 || took[3] != took[1] - 2) begin
+      if (took[2] != took[1] || took[0] != took[1] + 2 || took[3] != took[1] - 2) begin
         fail($sformatf("lone misses of banks 0 to 3 took %0d, %0d, %0d and %0d cycles", took[0],
                        took[1], took[2], took[3]));
       end
