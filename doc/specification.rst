@@ -992,9 +992,10 @@ core (section 8.2). A bank's port budget leaves the top 300 ps between its
 own register and a bank pin, which covers about 215 um of buffered spine
 wire, and a buffered run costs about 0.9 ps/um at SS on global-route
 parasitics. Every link whose far end lies more than 215 um from a bank's
-pins therefore has a register in the spine above those pins, and a run to
-the far end that leaves less than the far end's logic within the cycle has
-a second register there. The floorplan's macro stage places every link
+pins therefore has a register in the spine above those pins. A run between
+two registers is kept below about 600 um, or about 450 um where logic sits
+at either end, so a link to the far end takes a second register there or in
+the middle of the spine. The floorplan's macro stage places every link
 register and keeps it FIRM. The distances from each bank's pins to the far
 end of each link, in um, and the registers are listed below. The far ends
 are the west end for the request, credit and return links, the AXI column
@@ -1011,14 +1012,11 @@ request, ``in_*``              48       280      511      742      1, every
 return, ``out_*``              55       286      517      748      2, every
                                                                    bank
 fill, ``fill_*``               896      665      434      202      2, 1, 1, 0
-``fill_credit``                896      665      434      202      1, banks 0
-                                                                   to 2
-eviction, ``evict_*``          822      591      360      129      1, banks 0
-                                                                   to 2
-table, ``tbl_req_*``,          766      535      304      73       1 at each
-``tbl_rsp_*``                                                      end, banks
-                                                                   0 to 2
-commands, status, reset                                            1, every
+``fill_credit``                896      665      434      202      2, 1, 1, 0
+eviction, ``evict_*``          822      591      360      129      2, 2, 2, 0
+table request, ``tbl_req_*``   766      535      304      73       3, 2, 2, 0
+table answer, ``tbl_rsp_*``    766      535      304      73       2, 2, 1, 0
+commands, status, reset                                            2, every
                                                                    bank
 ============================== ======== ======== ======== ======== ============
 
@@ -1038,45 +1036,97 @@ midway between them, which carries the two bank bits of each beat with its
 data, and bank 0 through a second slice above its own fill pins, loaded from
 the first. The beats of banks 1 and 2 therefore arrive one cycle after those
 of bank 3, and those of bank 0 two cycles after. Each ``fill_credit`` but
-bank 3's passes one register above its bank.
+bank 3's passes one register above its bank, and bank 0's a second one in
+the middle of the spine, because its run ends in the credit logic of
+``stc_axi``. Bank 0's credits therefore return one cycle later than before.
+Its two credits still cover its fill buffers at the rate of section 5.4, and
+the virus run reaches the same rate with and without the second register
+(section 7.2).
 
-The eviction links of banks 0, 1 and 2 each pass a two-entry slice with a
-handshake above the bank's eviction pins. The slice takes both beats of an
-eviction at once, with its registered free space as the bank's
-``evict_ready``, and the grant of ``stc_axi`` takes the beats out of the
-slice. Bank 3 connects its eviction link straight to ``stc_axi``, which
-takes the bus of the bank that holds its registered grant, with the
-multiplexer of the four buses in the AXI column. An OR of the buses would
-not serve, because several banks can offer eviction beats at once, in a
-flush of all banks or with misses in several banks.
+The eviction links of banks 0, 1 and 2 each pass two two-entry slices with a
+handshake, one above the bank's eviction pins and one in the AXI column. The
+first takes both beats of an eviction at once, with its registered free
+space as the bank's ``evict_ready``. The second takes them from the first in
+the same way, and the grant of ``stc_axi`` takes the beats out of it, so the
+grant, the bus multiplexer and the W entries see registers of the AXI column
+only. Bank 3 connects its eviction link straight to ``stc_axi``, which takes
+the bus of the bank that holds its registered grant, with the multiplexer of
+the four buses in the AXI column. The grant is kept in one copy for each 32
+bits of the beat, beside the W entries of those bits, so that no grant
+register drives more than 32 multiplexer inputs. An OR of the buses would not
+serve, because several banks can offer eviction beats at once, in a flush of
+all banks or with misses in several banks. With ``axi_wready`` held low,
+banks 0 to 2 therefore take five line evictions before their lookups stop,
+one more than section 6.8 gives, and bank 3 takes three.
 
 The table links of banks 0, 1 and 2 take a register at each end. Above the
 bank, ``tbl_req_*`` passes a two-entry slice with a handshake, whose
 registered free space is the bank's ``tbl_req_ready``, and ``tbl_rsp_*`` a
 plain register. At ``stc_utt`` the link queue of each bank is the register
 at that end, so that the queue's head, the arbitration and the table read
-stay in the east end. A bank's answer still reaches it ahead of its fill
-beats (section 5.3). Bank 3's table link is direct.
+stay in the east end. Bank 0's requests pass a second two-entry slice in
+the middle of the spine, since a run of its whole length would end in
+clock-gate enables at both ends. This adds one cycle to bank 0's miss round
+trip of section 5.4. The answers of banks 0 and 1 pass a register midway
+between the table logic and the register above the bank, whose clock gate
+would otherwise end their runs. A bank's answer still reaches it ahead of
+its fill beats (section 5.3). An answer and the read that follows it leave
+``stc_utt`` in the same cycle. At the shortest L2 latency the first beat
+reaches bank 3 three cycles later, banks 1 and 2 four and bank 0 five,
+while the answer takes two cycles to banks 0 and 1, one to bank 2 and none
+to bank 3. A uniform answer of banks 0 and 1 arrives one cycle later than
+before. Bank 3's table link is direct.
 
 The commands ``ctl_flush``, ``ctl_clear`` and ``ctl_bist``, the bank reset,
-and ``ctl_done`` and ``bist_fail``, whose runs reach up to 950 um, pass one
-register above every bank, so
-every bank's reset has the same depth. The top's own reset reaches the two
-ends through one register at each end, and every control level that runs
-between the west end and the east end, such as the command sequencer's view
-of the ingress, the reorder buffers, ``stc_utt`` and ``stc_axi``, and the
-configuration that it copies to them, is registered at its receiving end,
-since a run of the whole length and the logic at either end do not fit in
-one cycle.
+and ``ctl_done`` and ``bist_fail`` pass two registers between ``stc_ctrl``
+and each bank, one midway and one above the bank, so every bank's reset has
+the same depth. The top's reset passes two register stages after its
+synchronizer on every path. The first stage is a copy at the west end for
+the west units, a copy in the middle of the spine for the east units and
+the end registers, and the middle command register of each bank. The
+second stage is the copy in each unit, at each end and above each bank, so
+the banks, the link registers and every unit still leave reset on the same
+edge, one cycle later than with a single stage. The middle copy stands
+above the west end of bank 2, so that no run of the reset between two
+stages is planned longer than about 470 um.
 
-The trial runs of the current RTL (run 2026-12-26-trial) showed that this
-is not yet enough. A level with logic at its sending end, such as the AXI
-unit's idle level, missed by 51 ps at placement with a register only at the
-receiving end, and on an overflowing global route the sequencer's levels to
-the east end, the top's reset to the east end, the eviction grant and bank
-0's eviction link missed by 180 to 400 ps. Such levels are to take a
-register at the sending end or in the middle of the spine as well, and bank
-0's eviction link a second register. The RTL does not have these yet.
+Every control level that runs between the west end and the east end passes
+a register in the middle of the spine and one at its receiving end. The
+levels of ``stc_utt``, ``stc_axi`` and the table BIST engine that go west
+also pass a register right behind their logic at the east end.
+``stc_ctrl`` drives the levels that go east from its own registers. The
+sequencer therefore sees the east end's levels three cycles late, and the
+east end sees the sequencer's two cycles late. All levels of one direction
+pass the same registers, so the sequencer sees the east end's levels as they
+stood together in one cycle, and a pulse such as the end of a walk arrives
+together with the idle levels of that cycle.
+
+Two rules keep the sequencer's waits of section 6.7 from acting on a stale
+idle level. First, an action of the sequencer that can make an east unit
+busy, which is the opening of the ports, the start of a table walk or the
+start of the table BIST, reaches the unit's registers three cycles later,
+and the unit's level of that cycle reaches the sequencer three cycles after
+that. The sequencer therefore reads an idle level of the east end only once
+six cycles have passed since its last such action. Without this wait a
+command requested while the ports open could start while the depth port of
+``stc_utt`` was still ready. Second, an event outside the sequencer that can
+make a unit busy must show in the unit's idle level before the sequencer
+learns of the event that it waits for. The banks' table requests are the
+only such events. A bank's ``ctl_done`` of a flush follows its last request
+by at least two cycles and takes three cycles to reach the sequencer, which
+then reads ``stc_utt``'s level of the cycle after the ``ctl_done``. The
+request shows in that level one cycle after it leaves the bank, two for bank
+0 with its second slice, so the read is at least one cycle later than
+needed. A lookup's answer and reads are followed by the return of its block,
+which the ingress sees, so a command never starts ahead of them.
+
+Two assertions in ``stc_top`` check these rules in every testbench run. A
+bank command must start with ``stc_utt`` and ``stc_axi`` idle in that cycle
+and the four before it, which covers the cycle that the sequencer read, and
+the table flush walk must start with every table link empty. With the wait
+shortened to five cycles the first assertion fails in ``test=reset``, where
+a command that is already requested when the ports open is taken in the
+first open cycle.
 
 6.4 Reorder buffers
 -------------------
@@ -1391,7 +1441,14 @@ for misses under traffic the bench reached 1.0 blocks per cycle in
 ``test=stream``, 2.0 in ``test=peak``, and 1.924 blocks and 1.924 AXI beats
 per cycle in ``test=virus``, with a hit latency of 11 cycles
 (``signoff run --only lock,design,bench,mutants,coverage`` on both levels at
-commit d5c0298). The bench figures of the blocking miss that these rules
+commit d5c0298). With the second link registers of section 6.3 the bench
+reached 1.0, 2.0, 1.915 blocks and 1.916 AXI beats per cycle, and 11 cycles
+(``signoff run --only lock,design,bench`` on the top at commit 7c87801).
+Bank 0's second table request slice costs about 0.003 of these, since it
+lengthens the longest miss round trip by one cycle, and the RTL without it
+reached 1.918 blocks and beats per cycle at commit db8a062. A ``test=virus``
+run of that RTL without bank 0's second fill credit register reached 1.918
+as well. The bench figures of the blocking miss that these rules
 replace were 1.0 blocks per cycle in ``test=stream``, 2.0 in ``test=peak``, and
 0.769 blocks and 0.163 AXI beats per cycle in ``test=virus``, in the
 sign-off runs 2026-12-25-bank-route-9 and 2026-12-25-top-route-4.
@@ -2165,6 +2222,7 @@ the Segamat-STC design review, S5 and V1 to V12, gives as the reason, and
 for the link registers of the 6:1 outline (section 6.3). The bench,
 coverage and mutants pass on the RTL of commit d5c0298, which synthesizes
 to 40,503 bank instances and 38,217 cells of the top's own logic (section
-1.2). The RTL is not frozen again yet, because the trial runs of section 6.3
-ask for more link registers, and it will be frozen once those are in and the
-checks pass again.
+1.2). The trial runs of section 6.3 asked for second registers on the runs
+of the whole length, which commits db8a062 and 7c87801 add without changing
+the bank. The bench passes on them (section 7.2). The RTL is not frozen
+again yet, because those registers have not been through a trial layout.
