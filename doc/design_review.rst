@@ -167,11 +167,11 @@ L1   minor    The plan sets ``LANES`` at the   No change. The choice stands as  
 3 First top layout
 ==================
 
-The first clock trees, routes and sign-off runs of the top raised the
-findings below, each with the run that showed it. The fixes of T1 and T2
-change the floorplan of the plan (section 8.2), and the aspect ratio falls
-from about 6:1 to 3.8:1, which misses the outline target and is listed as
-open.
+The first clock trees, routes and sign-off runs of the top, and the trial
+runs of the 6:1 outline, raised the findings below, each with the run that
+showed it. The fixes of T1 and T2 change the floorplan of the plan (section
+8.2). The first routed tops were 3.8:1, and the floorplan scripts now draw
+the 6:1 outline with wider banks.
 
 ==== ======== ================================ ================================ ======================
 No.  Severity Failing case                     Fix or reason                    Covered by
@@ -248,6 +248,26 @@ T9   serious  The bank's timing model carries  The views are written at stated  
               misses setup on top-to-bank
               paths by up to 44.8 ps where the
               top's own run passes them.
+T10  serious  In the trial runs of the 6:1     Every level between the ends     ``test=reset`` and the
+              outline (run 2026-12-26-trial),  passes a register in the middle  two assertions of 6.3
+              levels that ran the whole length of the spine and one at its      in every bench run,
+              with logic at the sending end    receiving end, and the east      run at commit 7c87801;
+              and a register only at the       end's levels one behind their    placed and routed top,
+              receiving end missed setup. The  logic. The reset passes two      planned
+              AXI unit's idle level into the   stages after its synchronizer,
+              west end missed by 51.0 ps at    each bank's commands a middle
+              placement, with 274 ps of logic  register, the eviction links of
+              and 724 ps of wire. On an        banks 0 to 2 a second slice in
+              overflowing global route the     the AXI column with one grant
+              sequencer's levels to the east   copy for each 32 bits, bank 0's
+              end missed by 397.5 ps, the      table requests a second slice,
+              eviction grant and bank 0's      and the table answers of banks 0
+              eviction link by 294.3 ps, the   and 1 and bank 0's fill credit a
+              reset to the east end by 182.4   middle register. The sequencer
+              ps and the table links of banks  reads an idle level of the east
+              0 to 2 by 177.5 ps.              end only six cycles after its
+                                               last action that can make an
+                                               east unit busy (3.1, 6.3).
 ==== ======== ================================ ================================ ======================
 
 4 Review of misses under traffic

@@ -11,91 +11,236 @@ Segamat-STC integration notes
 
 Segamat-STC is the stencil bit-plane cache of one render-backend slice, and
 the GPU carries sixteen of them. Each is one hardened top level,
-``stc_top``, 669.60 um by 174.42 um in ASAP7, holding four placed copies of
-the bank partition ``stc_bank``. Its outline is long and narrow, with the
-depth unit abutting its north edge and the color blender its south edge.
-Ports and registers are given in the Segamat-STC interface description, and
-the design in the Segamat-STC specification. The sizes below are those of
-the first routed top (run 2026-12-25-top-route-2), which is not yet signed
-off. Its outline is 3.8:1 rather than the planned 6:1, since the table SRAMs
-must stand upright (Segamat-STC design review, T1), so the neighbours'
-edges must allow for 174.42 um of height.
+``stc_top``, 1,046.52 um by 174.42 um in ASAP7, which is 6.00:1. It holds
+four placed copies of the bank partition ``stc_bank`` and the two SRAMs of
+the uniform-tile table. Its height is set by the table SRAMs, which stand
+upright, and its length by the aspect ratio, with the depth unit abutting
+the north edge and the color blender the south edge. Ports and registers are
+given in the Segamat-STC interface description, and the design in the
+Segamat-STC specification.
 
-2 Placement
-===========
+The outline, placements and pin places below are those of the floorplan,
+macro and pin stages of the RTL of commit 799a8a6, with the bank abstract of
+the trial build (run 2026-12-26-trial). The top of this RTL has not yet been
+routed, and no level built from it is signed off. Figures that only the
+final routed top can give are marked as pending.
 
-Requests enter on the west edge, pass masks leave on the south edge at the
-west end, the depth port sits on the north edge above the table, AXI leaves
-on the east edge, and ``clk`` and ``rst_n`` enter at the centre of the north
-edge. The pin list by edge and layer is in the Segamat-STC specification,
-section 8.4. The partitions and the table macros are placed as below, with
-the origin at the south-west corner of the outline.
+2 Outline and pins
+==================
 
-=================== ============== ============ =============== ==========
-Instance            Origin (um)    Orientation  Size (um)       Ring node
-=================== ============== ============ =============== ==========
-``u_bank0``         21.60, 1.10    R0           131.76 x 103.68 1
-``u_bank1``         164.16, 1.10   R0           131.76 x 103.68 2
-``u_bank2``         306.72, 1.10   R0           131.76 x 103.68 3
-``u_bank3``         449.28, 1.10   R0           131.76 x 103.68 4
-west table macro    604.26, 1.10   MY           20.33 x 166.6
-east table macro    635.39, 1.10   R0           20.33 x 166.6
-=================== ============== ============ =============== ==========
+2.1 Outline
+-----------
 
-The table macros stand on the south edge at the east end, their pin edges
-facing the table logic between them, and a channel to the east edge carries
-the AXI port wires.
+The core lies 1.08 um inside the die on every side and is 1,044.36 um by
+172.26 um. Its regions are listed below from west to east, with the widths
+of report ``floorplan.txt`` of the floorplan stage.
 
-The top routes signals on M1 to M7 and the banks on M1 to M6. M8 and M9
-carry only power over the whole outline.
+============= ============ ===================================================
+Region        Width (um)   Contents
+============= ============ ===================================================
+west end      46.44        ingress, crossbar, reorder buffers, command
+                           sequencer and ring node 0
+banks         4 x 214.92   ``u_bank0`` to ``u_bank3``, with the spine of link
+                           registers above them
+channels      4 x 10.8     between the banks and east of bank 3
+east end      95.04        the AXI column (28.78 um), the west table SRAM,
+                           the table logic in a 10.8 um gap, the east table
+                           SRAM, 2 um keep-outs and a 10.8 um channel to the
+                           east edge for the AXI wires
+============= ============ ===================================================
+
+The partitions and the table SRAMs are placed as below, with the origin at
+the south-west corner of the die, as read from the placed database.
+
+=================== ================ ============ =============== ==========
+Instance            Origin (um)      Orientation  Size (um)       Ring node
+=================== ================ ============ =============== ==========
+``u_bank0``         47.52, 1.10      R0           214.92 x 92.88  1
+``u_bank1``         273.26, 1.10     R0           214.92 x 92.88  2
+``u_bank2``         498.96, 1.10     R0           214.92 x 92.88  3
+``u_bank3``         724.70, 1.10     R0           214.92 x 92.88  4
+west table SRAM     981.18, 1.10     MY           20.33 x 166.60
+east table SRAM     1,012.31, 1.10   R0           20.33 x 166.60
+=================== ================ ============ =============== ==========
+
+The banks stand in a row on the south edge, 10.82 um apart, and the spine
+above them is 79.4 um high. The table SRAMs stand on the south edge at the
+east end, their pin edges facing the table logic between them. The top
+routes signals on M1 to M7 and the banks on M1 to M6. M8 and M9 carry only
+power over the whole outline.
+
+2.2 Pins
+--------
+
+The pins are listed below by edge, as placed by the pin stage. Places are in
+um along the edge from the south-west corner, as y on the west and east
+edges and as x on the north and south edges. West and east pins are on M4,
+north and south pins on M5.
+
+====== ================================================= ===== =============== =====
+Edge   Pins                                              Count Place (um)      Layer
+====== ================================================= ===== =============== =====
+west   ``scan_en``, ``test_mode``, ``scan_in[46:0]``     49    2.0 to 33.9     M4
+west   ``rst_n``, ``ring_rst_n``, ``ring_clk``           3     34.6 to 36.0    M4
+west   ``ring_in_valid``, ``ring_in_data[7:0]``          9     36.6 to 42.0    M4
+west   ``req0_*``                                        98    42.6 to 107.1   M4
+west   ``req1_*``                                        98    107.8 to 172.4  M4
+south  ``rsp0_*``                                        26    2.0 to 23.8     M5
+south  ``rsp1_*``                                        26    24.7 to 46.5    M5
+north  ``clk``                                           1     523.3           M5
+north  ``dep_req_*``, ``dep_rsp_*``                      23    983.2 to        M5
+                                                                1,030.6
+east   ``axi_aw*``                                       36    2.0 to 11.2     M4
+east   ``axi_w*``                                        259   11.4 to 79.0    M4
+east   ``axi_b*``                                        4     79.2 to 80.0    M4
+east   ``axi_ar*``                                       36    80.3 to 89.4    M4
+east   ``axi_r*``                                        261   89.7 to 157.7   M4
+east   ``ring_out_valid``, ``ring_out_data[7:0]``        9     158.0 to 160.1  M4
+east   ``scan_out[46:0]``                                47    160.3 to 172.4  M4
+====== ================================================= ===== =============== =====
+
+Requests therefore enter on the west edge, pass masks leave on the south edge
+under the west end, the depth port sits on the north edge above the table,
+and the AXI port, the ring output and the scan outputs leave on the east
+edge. The depth pins of requests and answers are interleaved over their
+range. The pin stage places 985 pins in all.
 
 3 Clocks and resets
 ===================
 
+3.1 Clocks
+----------
+
 ``clk`` runs at 1.0 GHz, and at 100 MHz while scan shifts. ``ring_clk`` runs
-at 100 MHz and is asynchronous to ``clk``. Both resets are active low and may
-be asserted and released at any time, because each is synchronized inside.
+at 100 MHz in every mode and is asynchronous to ``clk``. ``clk`` enters at
+the centre of the north edge, where the top's register tree and the trunk
+to the banks' ``clk`` pins begin, and ``ring_clk`` enters on the west edge
+beside the ring input. The top's trees hold the transition at each bank's
+``clk`` and ``ring_clk`` pins within 60 ps, the edge at which the bank's
+timing model is written (Segamat-STC specification, section 2.5). Both
+clocks are timed with 30 ps of setup and 8 ps of hold uncertainty and 5%
+on-chip variation.
+
+The insertion delays below are those of the final routed top with the banks
+in place, from the clock port to the clock pins of the registers and
+SRAMs. The port budgets of section 4 count from the mean arrival at the
+port registers, so a level above aligns its own clock to that arrival.
+
+==================================== ======================================= =======================================
+Clock and sinks                      SS                                      FF
+==================================== ======================================= =======================================
+``clk``, mean at the port registers  FIGURE-PENDING(clk insertion SS)        FIGURE-PENDING(clk insertion FF)
+``clk``, earliest and latest sink    FIGURE-PENDING(clk insertion range SS)  FIGURE-PENDING(clk insertion range FF)
+``ring_clk``, mean at port registers FIGURE-PENDING(ring_clk insertion SS)   FIGURE-PENDING(ring_clk insertion FF)
+==================================== ======================================= =======================================
+
+3.2 Resets
+----------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Both are active low,
+enter on the west edge, and may be asserted and released at any time,
+because each is synchronized inside. The delay from each pin to its
+synchronizer is bounded to 1 ns. The core enters and leaves reset up to 5
+``clk`` cycles after ``rst_n`` changes, two synchronizer stages and two
+distribution stages after the capture, and the ring up to 4 ``ring_clk``
+cycles after ``ring_rst_n`` changes.
 
 The L2 port is reset with the core. ``rst_n`` is the reset of the AXI link,
 and the L2 side of the link must be reset by the same ``rst_n``, not by a
 reset of its own. A core reset abandons every burst in progress on both
 sides. The design's AXI valid and ready outputs reach their reset values
-within 4 ``clk`` cycles after ``rst_n`` falls, while the L2 is already in
+within 5 ``clk`` cycles after ``rst_n`` falls, while the L2 is still in
 reset, and every output of the port is driven straight from a flip-flop.
 
-The minimum lengths are given in the Segamat-STC specification, section 3.5.
-They are 5 ``clk`` cycles (5 ns) for ``rst_n`` and 80 ns for ``ring_rst_n``.
-The L2's own minimum reset length applies to ``rst_n`` as well. The request
-and depth ports open no later than 2,080 ``clk`` cycles after ``rst_n`` rises,
-which ``STATUS.open`` shows. The ring takes bytes from the fifth ``ring_clk``
-cycle after ``ring_rst_n`` rises.
+The minimum lengths are derived in the Segamat-STC specification, section
+3.5, and are listed below. The L2's own minimum reset length applies to
+``rst_n`` as well.
 
-4 Register ring
-===============
+================ ================================= ==========================
+Reset            Minimum length                    Set by
+================ ================================= ==========================
+``rst_n``        5 ``clk`` cycles, 5 ns at 1.0 GHz the L2 side, still in reset
+                 and 50 ns at 100 MHz              when the AXI port registers
+                                                   clear
+``ring_rst_n``   8 ``ring_clk`` cycles, 80 ns      the ring registers and the
+                                                   core's ring reset flag
+================ ================================= ==========================
 
-``ring_in`` enters on the west edge and ``ring_out`` leaves on the east edge.
-Node 0 is the top and nodes 1 to 4 are banks 0 to 3. Each node holds the
-stream for one ``ring_clk`` cycle, so a byte leaves ``ring_out`` five cycles
-after it enters. The node number in a header counts only these five nodes.
-A packet to node 5, 6 or 7 passes unchanged, so a chip-level ring can go on
-from ``ring_out``.
+The request and depth ports open no later than 2,080 ``clk`` cycles after
+``rst_n`` rises, once the tag and table sweeps have ended, which
+``STATUS.open`` shows. A ``COMMAND`` write that node 0 stores 36 ns or more
+after ``rst_n`` rises is a new command and runs after the sweeps. The ring
+takes every byte from the fifth ``ring_clk`` cycle after ``ring_rst_n``
+rises. A ring reset alone leaves traffic and the core's configuration copy
+untouched.
 
-5 Configuration changes
-=======================
+4 Port budgets
+==============
 
-The rules below keep the core's copy of the configuration consistent.
+Each interface's budget below is the time that the logic outside the port
+may take of the cycle, for inputs and outputs alike, counted from the mean
+clock arrival at the port registers (section 3.1). Every input is timed
+behind a ``BUFx4_ASAP7_75t_R`` and every output with a 5 fF load. The
+minimum delay outside every port is 0, so hold is checked with no delay
+outside. Three modes are signed off, with the values below held by case
+analysis.
 
-* Registers 0 to 4 are written only while ``STATUS.open`` is 1,
-  ``STATUS.busy`` is 0 and both request ports are idle.
-* A flush is run before the base address changes, and before BIST if the
-  cached data are to be kept. A clear and a BIST discard every dirty line.
-* After a ring reset all five of registers 0 to 4 are written again, because
-  the core keeps its old copy until the next write, which copies all five.
-* One command is started at a time, while ``STATUS.busy`` is 0, and
-  ``STATUS`` is read after busy has fallen.
+========= =========== =========== ============= =====================================
+Mode      ``clk``     ``scan_en`` ``test_mode`` Also held
+========= =========== =========== ============= =====================================
+``func``  1.0 GHz     0           0
+``shift`` 100 MHz     1           1
+``bist``  1.0 GHz     0           0             the BIST select register, so that
+                                                every SRAM is timed from its engine
+========= =========== =========== ============= =====================================
 
-6 AXI attributes
-================
+The budgets of the three modes are listed below.
+
+============ ====================================== ======== ======== ========
+Clock        Ports                                  ``func`` ``bist`` ``shift``
+============ ====================================== ======== ======== ========
+``clk``      ``req*``                               450 ps   450 ps   4 ns
+``clk``      ``rsp*``                               400 ps   400 ps   4 ns
+``clk``      ``dep_*``                              400 ps   400 ps   4 ns
+``clk``      ``axi_*``                              550 ps   550 ps   4 ns
+``ring_clk`` ``ring_in_*``, ``ring_out_*``          4 ns     4 ns     4 ns
+``clk``      ``scan_en``, ``test_mode``, and        4 ns     4 ns     4 ns
+             ``scan_in`` and ``scan_out`` of every
+             chain but the five below
+``ring_clk`` ``scan_in`` and ``scan_out`` of chains 4 ns     4 ns     4 ns
+             11, 20, 29, 38 and 47
+============ ====================================== ======== ======== ========
+
+In ``func`` and ``bist`` the scan paths are removed, since ``test_mode`` at 0
+gates both ends of every chain. Crossings between ``clk`` and ``ring_clk``
+inside the design are bounded to 1 ns and have no hold check.
+
+5 AXI port
+==========
+
+5.1 Use
+-------
+
+Every transfer is one 64-byte line in a burst of two beats with ID 0, so the
+L2 returns read data and write responses in request order. At most 32 writes
+and 32 reads are outstanding. A read of a line is never issued while a write
+of that line waits for its response, and W may come before AW. A response
+other than OKAY sets ``STATUS.axi_error``, and the data are used as given.
+``axi_rready`` may be low between reads while a bank has no free fill
+buffer, never within a burst, and ``axi_bready`` and ``axi_rready`` are low
+during a core reset and the sweeps after it.
+
+The port carries one read beat and one write beat in every cycle under the
+virus load when the L2 returns the first R beat within 32 cycles of the AR
+handshake and the write response within 32 cycles of the last W beat
+(Segamat-STC specification, section 12.5). The testbench's virus run, whose
+L2 model draws each read latency from 8 to 32 cycles, reaches 1.916 AXI
+beats per cycle (specification, section 7.2). At a longer read latency
+``L`` the reorder buffers bound each request port to about 64 / (``L`` + 31)
+blocks per cycle, and the AXI rate falls in proportion.
+
+5.2 Attributes
+--------------
 
 The AXI signals that never change are left out of the port list. The
 interconnect ties them to the values below.
@@ -117,14 +262,58 @@ address bits 5 to 0            0, as every address is 64-byte aligned
 ============================== =========================================
 
 The L2 must return every read and write response with ID 0 in request order.
-W may come before AW. A response other than OKAY sets ``STATUS.axi_error``,
-and the data are used as given.
 
-7 Scan and BIST
-===============
+6 Register ring, BIST and scan
+==============================
 
-The 47 chains enter on ``scan_in[46:0]`` at the west edge and leave on
-``scan_out[46:0]`` at the east edge, and are mapped as in the Segamat-STC
+6.1 Ring
+--------
+
+``ring_in`` enters on the west edge and ``ring_out`` leaves on the east edge.
+Node 0 is the top and nodes 1 to 4 are banks 0 to 3. Each node holds the
+stream for one ``ring_clk`` cycle, so a byte leaves ``ring_out`` five cycles
+after it enters. A packet is three bytes, the header ``{write, node[2:0],
+address[3:0]}`` and data bits 15:8 and 7:0. The node number in a header
+counts only these five nodes. A packet to node 5, 6 or 7 passes unchanged,
+so a chip-level ring can go on from ``ring_out``.
+
+6.2 Configuration changes
+-------------------------
+
+The rules below keep the core's copy of the configuration consistent.
+
+* Registers 0 to 4 are written only while ``STATUS.open`` is 1,
+  ``STATUS.busy`` is 0 and both request ports are idle.
+* A flush is run before the base address changes, and before BIST if the
+  cached data are to be kept. A clear and a BIST discard every dirty line.
+* After a ring reset all five of registers 0 to 4 are written again, because
+  the core keeps its old copy until the next write, which copies all five.
+* One command is started at a time, while ``STATUS.busy`` is 0, and
+  ``STATUS`` is read after busy has fallen.
+
+6.3 BIST
+--------
+
+BIST runs March C- over all 38 SRAMs at 1.0 GHz in functional operation and
+ends with the sweeps of a core reset, so that afterwards every line is
+invalid, every tile non-uniform and every depth state 0. It takes about
+22,600 ``clk`` cycles with its sweeps. It is run through the ring as below.
+
+#. Wait for ``STATUS.open`` at 1 and ``STATUS.busy`` at 0 (read header
+   ``0x06``). Run a flush first if the cached data are to be kept.
+#. Write ``0x0004`` to ``COMMAND`` (header ``0x85``). The request and depth
+   ports close, and the blocks already accepted complete first.
+#. Read ``STATUS`` until ``busy`` is 0.
+#. Read ``bist_done``, ``bist_fail``, ``bank_fail`` and ``table_fail`` in
+   ``STATUS``. A fault names its bank or the pair of table SRAMs.
+#. For a failing bank ``k``, read its ``BIST_STATUS`` (header ``0x10`` +
+   ``0x10 * k``), which names the plane SRAM or the tag SRAM.
+
+6.4 Scan
+--------
+
+The 48 chains enter on ``scan_in[47:0]`` at the west edge and leave on
+``scan_out[47:0]`` at the east edge, and are mapped as in the Segamat-STC
 interface description, section 8. Each chain holds at most 1,200 flip-flops
 of one clock. ``test_mode`` is 1 throughout test and gates both ends of every
 chain, so ``scan_out`` is 0 while it is 0. ``scan_en`` is 1 to shift and opens
@@ -132,21 +321,67 @@ every clock gate. Both clocks run at 100 MHz while shifting. In functional
 operation ``scan_en`` and ``test_mode`` are tied to 0. The order and polarity
 of every chain are read from the final netlist.
 
-BIST runs March C- over all 38 SRAMs at 1.0 GHz in functional operation. It
-is started by ``COMMAND`` bit 2 and read from ``STATUS`` and the banks'
-``BIST_STATUS``, and takes about 22,600 ``clk`` cycles with its sweeps.
-
-8 Power
+7 Power
 =======
 
 Bumps lie on a 50 um pitch over the whole outline, the first 25 um from the
 south-west corner in both axes. The bump in column ``i`` and row ``j``,
-counted from 0, is VDD where ``i + j`` is even and VSS elsewhere, which puts
-23 VDD and 22 VSS bumps inside the outline. The top's supply pins are its M9
-straps. The static drop within Segamat-STC is held to 2.4% at the virus
-power, 1.6% in the top and 0.8% in a bank, which is 3% at 1.25 times that
-power. The drop outside the bumps is not included. The virus power is
-estimated at 200 mW, of which the SRAMs take 112 mW.
+counted from 0, is VDD where ``i + j`` is even and VSS elsewhere. The
+outline holds 21 columns, at x = 25 to 1,025 um, and 3 rows, at y = 25, 75
+and 125 um, which is 32 VDD and 31 VSS bumps. The top's supply pins are its
+M9 straps, 2.0 um wide, which run north-south with the straps of each net
+6.102 um apart, as read from the grid stage's database. The layers of the
+top's grid are listed below.
+
+====== ========== ================================== ======================
+Layer  Direction  Use                                Width, pitch (um)
+====== ========== ================================== ======================
+M9     vertical   mesh fed at every bump             2.0, 6.102
+M8     horizontal mesh, on the bank pin pitch        1.7, 5.4
+M7     vertical   to the top's M6 and the banks' M6  0.544, 10.8, and more
+                  supply pins                        over each bank's
+                                                     centre
+M6     horizontal top cells and table SRAMs          0.288, 5.4
+====== ========== ================================== ======================
+
+The static drop limit is 3% on VDD and on VSS at 1.25 times the virus power.
+The drop is linear in current, so the limit is 2.4% at the virus power that
+sign-off simulates, and the drops of the two levels add. The shares are
+listed below with the drops of the final routed top, at the virus power of
+FIGURE-PENDING(virus power, whole design).
+
+================================ ============ ========================================= =========================================
+Level                            Share        Drop, VDD                                 Drop, VSS
+================================ ============ ========================================= =========================================
+bank                             0.8%         FIGURE-PENDING(IR drop bank VDD)          FIGURE-PENDING(IR drop bank VSS)
+top, banks in place              1.6%         FIGURE-PENDING(IR drop top VDD)           FIGURE-PENDING(IR drop top VSS)
+total at virus power             2.4%         FIGURE-PENDING(IR drop total VDD)         FIGURE-PENDING(IR drop total VSS)
+total at 1.25 times virus power  3.0%         FIGURE-PENDING(IR drop total VDD 1.25x)   FIGURE-PENDING(IR drop total VSS 1.25x)
+================================ ============ ========================================= =========================================
+
+The drop outside the bumps is not included. The SRAMs are counted at 3 mW
+for each plane SRAM, 1.5 mW for each tag SRAM and 5 mW for each table SRAM,
+112 mW in all, which are estimates at one access per cycle.
+
+8 Open items
+============
+
+The items below are open on the current RTL and outline.
+
+* The design is not signed off. The top of the current RTL has been taken
+  through its floorplan, macro, pin and grid stages only, and the layout
+  result of its second link registers is to come from the closure runs. The
+  global route of the earlier RTL's top on this outline did not converge in
+  the west end (run 2026-12-26-trial).
+* The bump feed points of the top's sign-off configuration were written for
+  the earlier outline, with a bank pitch of 231.12 um and an M9 pitch of
+  6.084 um, and are to be written again from this grid.
+* The insertion delays of section 3.1, the virus power and the drops of
+  section 7 are to be taken from the final routed top.
+* Flat timing across both levels with the bank views at their stated edges
+  has not been measured on a final top (specification, section 2.6).
+* The hand-off views of section 9 are those of commit ``d571440``, the RTL
+  with the blocking miss on the 3.84:1 outline.
 
 9 Hand-off views
 ================

@@ -342,8 +342,8 @@ requested when a core reset ends is acknowledged without being run, and
 ``STATUS.aborted`` is set. Taken against the ``ring_clk`` edge on which
 node 0 stores the ``COMMAND`` write, a write stored while ``rst_n`` is low
 never runs, and is either ignored or acknowledged with ``STATUS.aborted``
-set. A write stored 35 ns or more after ``rst_n`` rises is a new command,
-which runs once the sweeps of the reset have ended. In the 35 ns between,
+set. A write stored 36 ns or more after ``rst_n`` rises is a new command,
+which runs once the sweeps of the reset have ended. In the 36 ns between,
 the write can be ignored, aborted or run, and ``COMMAND`` reads the code
 afterwards only if the command will run. A flush is required before the base address
 changes and before BIST, if the data in the cache is to be kept.
@@ -392,12 +392,12 @@ Port                  Dir   Description
 ===================== ===== ==================================================
 ``scan_en``           in    1 to shift every chain
 ``test_mode``         in    1 in test; gates every chain's input and output
-``scan_in[46:0]``     in    chain inputs
-``scan_out[46:0]``    out   chain outputs, 0 while ``test_mode`` is 0
+``scan_in[47:0]``     in    chain inputs
+``scan_out[47:0]``    out   chain outputs, 0 while ``test_mode`` is 0
 ===================== ===== ==================================================
 
-Chains 0 to 9 hold the top's ``clk`` flip-flops and chain 10 its
-``ring_clk`` flip-flops. Chains ``11 + 9k`` to ``19 + 9k`` are those of bank
+Chains 0 to 10 hold the top's ``clk`` flip-flops and chain 11 its
+``ring_clk`` flip-flops. Chains ``12 + 9k`` to ``20 + 9k`` are those of bank
 ``k``, with the bank's chains 0 to 7 on ``clk`` and chain 8 on
 ``ring_clk``. Every chain
 holds at most 1,200 flip-flops of one clock. Clock gates are open while

@@ -50,7 +50,11 @@ L1). The RTL for misses under traffic synthesizes to 40,503 bank instances
 with 8,414 flip-flops, and to 38,217 cells of the top's own logic with
 10,374 flip-flops, against the top's planned 30,000 (run 2026-12-26-trial).
 Its 32-entry bank FIFO, eviction and fill buffers, 64-entry reorder buffers,
-AXI queues and link registers take most of the growth.
+AXI queues and link registers take most of the growth. The second link
+registers of section 6.3 leave the bank unchanged and bring the top's own
+logic to 42,032 cells with 12,151 flip-flops (``make top-synth`` on the RTL
+of commit 799a8a6), of which the second eviction slices of banks 0 to 2
+take 1,545 flip-flops.
 
 1.3 Units
 ---------
@@ -320,29 +324,41 @@ without an access point, in both attempts (run 2026-12-26-baseline).
 3.1 Distribution
 ----------------
 
-The raw ``rst_n`` passes a two-stage ``stc_sync`` on ``clk``, which loads
-one distribution register above each bank, which drives the bank's
-``rst_n`` port, one at each end of the top, and one in each top unit,
-``stc_ingress``, ``stc_xbar``, ``stc_return``, ``stc_utt``, ``stc_axi`` and
-``stc_ctrl``. The banks, the link registers and every unit therefore leave
-reset on the same edge. The port registers of a unit clear straight from the
-synchronizer's output as well as from the unit's copy, so they clear one
-cycle ahead of the unit's other registers and leave reset with them. They are
-the ready registers of the request and depth ports, the valid registers of
-the response and depth ports, and the valid and ready registers of the AXI
-port. Every output of these ports is driven straight from a flip-flop, with
-no gate. Equal depth matters because the crossbar's credits and the bank
-input FIFOs must be cleared on the same edge. If the flow copies a
-distribution register further, every copy is loaded from the one
-synchronizer.
+The raw ``rst_n`` passes a two-stage ``stc_sync`` on ``clk`` and then two
+distribution stages, so that no run between two reset registers is longer
+than about half the core (section 6.3). The first stage is a register at the
+west end, which loads the copies of the west end, a register in the middle
+of the spine, which loads the copies of the east end and of the middle of
+the spine, and the middle command register of each bank, which loads the
+command register above that bank. The second stage is the copy in each top
+unit (``stc_ingress``, ``stc_xbar``, ``stc_return`` and ``stc_ctrl`` at the
+west end, ``stc_utt`` and ``stc_axi`` at the east end), the copies that
+reset the link registers at each end and in the middle of the spine, and the
+command register above each bank, whose copy resets the link registers above
+the bank and drives the bank's ``rst_n`` port. Every reset reaches its
+registers through exactly two stages, so the banks, the link registers and
+every unit leave reset on the same edge. The port registers of a unit clear
+from the first stage, which is the unit's reset input, as well as from the
+unit's copy, so they clear one cycle ahead of the unit's other registers and
+leave reset with them. They are the ready registers of the request and depth
+ports, the valid registers of the response and depth ports, and the valid
+and ready registers of the AXI port. Every output of these ports is driven
+straight from a flip-flop, with no gate. The levels of the middle command
+registers clear and leave reset with the first stage, one cycle early, but
+the registers that feed them are still in reset then, so they keep their
+reset values until the rest of the core leaves reset. Equal depth matters
+because the crossbar's credits and the bank input FIFOs must be cleared on
+the same edge. If the flow copies a distribution register further, every
+copy of a stage is loaded from the stage before it.
 
-The raw ``ring_rst_n`` is treated the same way on ``ring_clk`` and reaches
-the top's ring node and each bank's ``ring_rst_n`` port. Every reset is
-synchronous. Every control register is reset. Wide data registers are not,
-where a reset valid bit guards them, and no register behind a clock gate has
-a reset. Every gate's enable is decoded from reset control state and from the
-valid inputs of the level (``in_valid`` and ``fill_valid`` in a bank), so no
-gate needs a cycle of its own to clear.
+The raw ``ring_rst_n`` passes a two-stage ``stc_sync`` on ``ring_clk`` and
+one distribution register, which reaches the top's ring node and each bank's
+``ring_rst_n`` port. Every reset is synchronous. Every control register is
+reset. Wide data registers are not, where a reset valid bit guards them, and
+no register behind a clock gate has a reset. Every gate's enable is decoded
+from reset control state and from the valid inputs of the level
+(``in_valid`` and ``fill_valid`` in a bank), so no gate needs a cycle of its
+own to clear.
 
 3.2 Core reset alone
 --------------------
@@ -399,48 +415,69 @@ With both resets asserted, as at power-up, both sets of effects apply.
 ------------------
 
 A reset pin is sampled on the first edge of its clock after it changes, and
-that edge can miss it, so each change takes up to one cycle to be captured,
-two cycles in the synchronizer and one in the distribution register. The
-logic therefore enters reset up to four cycles after the pin falls and leaves
-it up to four cycles after the pin rises. The port registers clear on the
-edge on which the distribution registers fall. Transfers in the cycles
-before the internal reset takes effect are ended by it. No port accepts or
-offers a transfer while the logic behind it is in reset.
+that edge can miss it, so each change takes up to one cycle to be captured
+and two cycles in the synchronizer. ``rst_n`` then takes two cycles in the
+distribution stages, so the core enters reset up to five cycles after the
+pin falls and leaves it up to five cycles after the pin rises. ``ring_rst_n``
+takes one cycle in its distribution register, so the ring enters and leaves
+reset up to four cycles after its pin changes. The port registers clear on
+the edge on which the second stage falls. Transfers in the cycles before
+the internal reset takes effect are ended by it. No port accepts or offers a
+transfer while the logic behind it is in reset.
 
 3.5 Minimum lengths
 -------------------
 
 Each reset must be held long enough to be captured, pass the synchronizer
-and the distribution register, and clear every register and handshake behind
-it. The steps for ``rst_n`` are listed below. Because no gated register has a
-reset (section 3.1), the clock gates add no step.
+and the distribution stages, and clear every register and handshake behind
+it. The steps of ``rst_n`` are listed below, counted from the fall of the
+pin. Because no gated register has a reset (section 3.1), the clock gates
+add no step.
 
 ======================================================= ============
 Step                                                    ``clk``
-                                                        cycles
+                                                        cycles, at
+                                                        most
 ======================================================= ============
 capture of the asynchronous assertion                   1
-synchronizer                                            2
-distribution registers, port registers cleared          1
-every other register cleared on the next edge           1
-minimum length of ``rst_n``                             5
+synchronizer output low                                 3
+first distribution stage low                            4
+second stage low, port registers cleared                5
+every other register cleared                            6
 ======================================================= ============
 
-The derivation holds with a copy of the distribution register in each top
-unit, because every copy is loaded from the synchronizer at the depth of the
-one register that the banks, slices and table BIST take. The port registers
-are cleared from the synchronizer's output and so reach their reset values
-one step earlier. The AXI port's valid outputs have therefore fallen within 4
-cycles, while the L2 side of the link, reset by the same pin, is already in
-reset. ``rst_n`` must still be low when the last step ends, so that every
-register behind it has been cleared. The minimum is therefore 5 ``clk``
-cycles, which is 5 ns with ``clk`` at 1.0 GHz and 50 ns with ``clk`` at
-100 MHz. No ``ring_clk`` length is needed. While a command is requested, the
-acknowledge that the core reset sets stays high until the ring has seen it
-and dropped the request, so the ring always sees it. With no request high,
-the ring need not see it. The core's synchronizers of the ring's levels are
-not cleared by the core reset and keep sampling through it, so the levels are
-valid when the reset ends. The L2's own minimum reset length applies as well.
+The two distribution stages are plain registers of the reset level, with no
+other input (``stc_link_reg`` and the reset copy of ``stc_control_reg``),
+and each unit's copy is one more such register. They pass a low pulse on
+with its length, one cycle later at each stage. Once the synchronizer has
+captured the fall, every register behind it is therefore cleared, whatever
+the pin does afterwards, and no step after the capture needs the pin still
+low for the core's own sake. The pin must be held for the L2 side of the AXI
+link, which the same pin resets. The L2 must still be in reset when the AXI
+port's valid and ready registers clear, so that no transfer begun before the
+reset reaches an L2 that has already left it. Those registers clear from the
+first stage, in step 5 of the table. The minimum length of ``rst_n`` is
+therefore 5 ``clk`` cycles, which is 5 ns with ``clk`` at 1.0 GHz and 50 ns
+with ``clk`` at 100 MHz. The second stage adds one cycle to the reset's
+latency but not to its minimum length. The other registers of ``stc_axi``
+clear in step 6, when the L2 may have left reset, but the port registers
+stay cleared from the unit's copy until it rises, and the port then stays
+quiet until the sweeps end (section 3.2), so the L2 sees no transfer in
+between. While a command is requested, the acknowledge that the core reset
+sets stays high until the ring has seen it and dropped the request, so the
+ring always sees it. With no request high, the ring need not see it. The
+core's synchronizers of the ring's levels are not cleared by the core reset
+and keep sampling through it, so the levels are valid when the reset ends.
+The L2's own minimum reset length applies as well.
+
+``test=reset`` of the testbench holds every core reset for exactly 5
+``clk`` cycles, with the L2 model reset by ``rst_n``: alone and in
+mid-traffic, together with the ring reset and overlapping it, in an open
+write burst with fills outstanding, with fills and evictions outstanding in
+every bank, and at each offset around a command write and a configuration
+write. The testbench samples the pin without metastability, so it captures
+the fall on the first edge and does not exercise the missed capture of the
+first step.
 
 The ring reset must clear the ring, which takes the same steps as above on
 ``ring_clk``, and the core's ring reset flag must still hold while the
@@ -816,7 +853,7 @@ Step                                                              Cycles
 allocation in the second cycle of B                               1
 victim read, behind the one write-back of the tile before         2
 victim compare, request sent from the miss queue                  1
-request slice above the bank                                      1
+request slices above the bank and in the middle of the spine      2
 table link register in ``stc_utt``                                1
 selection, table read, answer and read queued at ``stc_axi``      3
 read queue to the AR register, AR handshake                       1
@@ -825,21 +862,22 @@ second beat                                                       1
 fill slices for bank 0, fill buffer register                      3
 fill write, behind a write-back                                   2
 block in P                                                        1
-round trip                                                        49
+round trip                                                        50
 ================================================================= ==========
 
-At one missing tile every eight cycles a bank therefore has at most seven
-misses outstanding, which the eight-entry miss queue holds. Selection in
-``stc_utt`` can add up to three cycles when all four banks send at once, and
-reads of other banks can wait ahead on R, which the eighth entry covers.
-About 26
-blocks at 0.5 blocks per cycle waiting between B and P. With the two cycles
-of A and B and the eight cycles of the credit loop of section 6.2, the
-crossbar needs 30 credits, and the FIFO has 32
-entries. Two eviction buffers and two fill buffers each cover one miss while
-the next one's victim or beats arrive. The W channel then carries one beat
-in every cycle, and it bounds the rate, since every missing tile of the
-virus run evicts a dirty line of two beats.
+The round trip of banks 1 and 2, with one request slice and one fill slice,
+is two cycles shorter, and that of bank 3, with neither, four cycles
+shorter, as the lone misses of ``test=miss`` check. At one missing tile
+every eight cycles a bank therefore has at most seven misses outstanding,
+which the eight-entry miss queue holds. Selection in ``stc_utt`` can add up
+to three cycles when all four banks send at once, and reads of other banks
+can wait ahead on R, which the eighth entry covers. About 26 blocks wait
+between B and P at 0.5 blocks per cycle. With the two cycles of A and B and
+the eight cycles of the credit loop of section 6.2, the crossbar needs 30
+credits, and the FIFO has 32 entries. Two eviction buffers and two fill
+buffers each cover one miss while the next one's victim or beats arrive. The
+W channel then carries one beat in every cycle, and it bounds the rate,
+since every missing tile of the virus run evicts a dirty line of two beats.
 
 The ports of the plane and tag SRAMs are counted below for one missing tile
 of the virus run of section 13.1, in which each tile takes four
@@ -1057,7 +1095,7 @@ register drives more than 32 multiplexer inputs. An OR of the buses would not
 serve, because several banks can offer eviction beats at once, in a flush of
 all banks or with misses in several banks. With ``axi_wready`` held low,
 banks 0 to 2 therefore take five line evictions before their lookups stop,
-one more than section 6.8 gives, and bank 3 takes three.
+and bank 3 takes three (section 6.8).
 
 The table links of banks 0, 1 and 2 take a register at each end. Above the
 bank, ``tbl_req_*`` passes a two-entry slice with a handshake, whose
@@ -1148,19 +1186,21 @@ Step                                                              Cycles
 ================================================================= ==========
 ingress, crossbar and slice registers                             3
 lookup in A and B                                                 2
-wait for the line, the miss round trip of section 5.4             49
+wait for the line, the miss round trip of section 5.4             50
 stages C to E, return slice and register, reorder buffer output   6
 entry freed and counted by the ingress                            1
-longest time a block is outstanding, without waits                61
+longest time a block is outstanding, without waits                62
 ================================================================= ==========
 
 The table leaves out the wait of a block behind older blocks of its port,
 which return in order while the L2 latency varies. In the virus run on the
-RTL with the link registers of section 6.3, a block was outstanding for 65.5
-cycles on average and 70 at most, both ports held 63 or 64 blocks for 98% of
-the window, and each port took about 0.96 blocks per cycle, so the 64 entries
-bound the rate there (run of section 7.2). With ``rspN_ready`` low, a port
-stops at 64 and never stops the other port.
+RTL of commit d5c0298, with the first link registers of section 6.3, a block
+was outstanding for 65.5 cycles on average and 70 at most, both ports held
+63 or 64 blocks for 98% of the window, and each port took about 0.96 blocks
+per cycle, so the 64 entries bound the rate there (run of section 7.2). Bank
+0's second request slice adds one cycle to its blocks' time outstanding,
+which costs the virus run about 0.003 blocks per cycle (section 7.2). With
+``rspN_ready`` low, a port stops at 64 and never stops the other port.
 
 6.5 Table unit
 --------------
@@ -1327,41 +1367,58 @@ acknowledge crosses.
 
 The depths of the links are listed below.
 
-==================== ======================== ======== ======================
-Link                 Receiver                 Depth    Flow control
-==================== ======================== ======== ======================
-``reqN``             ingress skid buffer      2        registered ready
-crossbar to bank     bank input FIFO          32       32 credits a bank,
-                                                       8-cycle loop
-bank to return       reorder buffer           64 a     entry reserved at
-                                              port     acceptance
-``rspN``             ``stc_return`` output    2 a      ``rspN_ready``
-                     register and spare       port
-table request        bank miss queue, then    8, then  valid/ready
-                     ``stc_utt`` link queue   2 a bank
-table answer         bank miss queue          8        the bank sends at most
-                                                       8 misses
-fill                 bank fill buffers        2 lines  2 fill credits a bank
-                                                       in ``stc_axi``
-eviction, banks 0    bank eviction buffers,   2 lines, registered free space
-to 2                 eviction slice, then the 2 beats, of the slice, then
-                     W buffer                 then 3   grant
-eviction, bank 3     bank eviction buffers,   2 lines, valid/ready, grant
-                     then the W buffer        then 3
-                                              beats
-AXI writes           ``stc_axi`` write queue  32       the table unit waits
-AXI reads            ``stc_axi`` read queue   32       the table unit waits
-depth response       depth response queue     2        entries reserved when
-                                                       taken, then
-                                                       ``dep_req_ready``
-==================== ======================== ======== ======================
+============================ ====================== ======== ==================
+Link                         Receiver               Depth    Flow control
+============================ ====================== ======== ==================
+``reqN``                     ingress skid buffer    2        registered ready
+crossbar to bank             bank input FIFO        32       32 credits a
+                                                             bank, 8-cycle
+                                                             loop
+bank to return               reorder buffer         64 a     entry reserved at
+                                                    port     acceptance
+``rspN``                     ``stc_return`` output  2 a      ``rspN_ready``
+                             register and spare     port
+table request, bank 0        bank miss queue,       8, 2, 2, valid/ready,
+                             request slices above   then 2   registered free
+                             the bank and in the             space of each
+                             middle of the spine,            slice
+                             ``stc_utt`` link queue
+table request, banks 1 and 2 bank miss queue,       8, 2,    valid/ready,
+                             request slice above    then 2   registered free
+                             the bank, ``stc_utt``           space of the
+                             link queue                      slice
+table request, bank 3        bank miss queue,       8, then  valid/ready
+                             ``stc_utt`` link queue 2
+table answer                 bank miss queue        8        the bank sends at
+                                                             most 8 misses
+fill                         bank fill buffers      2 lines  2 fill credits a
+                                                             bank in
+                                                             ``stc_axi``
+eviction, banks 0 to 2       bank eviction          2 lines, registered free
+                             buffers, eviction      2 beats, space of each
+                             slices above the bank  2 beats, slice, then grant
+                             and in the AXI column, then 3
+                             W buffer               beats
+eviction, bank 3             bank eviction          2 lines, valid/ready, grant
+                             buffers, W buffer      then 3
+                                                    beats
+AXI writes                   ``stc_axi`` write      32       the table unit
+                             queue                           waits
+AXI reads                    ``stc_axi`` read queue 32       the table unit
+                                                             waits
+depth response               depth response queue   2        entries reserved
+                                                             when taken, then
+                                                             ``dep_req_ready``
+============================ ====================== ======== ==================
 
 These depths set what is seen at the ports when a far side is held. A port
 whose blocks all go to one bank whose lines are not ready takes 34 blocks
 before ``reqN_ready`` falls, 32 for the credits and 2 in its skid buffer.
-With ``axi_wready`` held low, a bank takes three line evictions before its
+With ``axi_wready`` held low, bank 3 takes three line evictions before its
 lookups stop, two in its eviction buffers and one in the W buffer, and banks
-0 to 2 take four, with one more in their eviction slices.
+0 to 2 take five, with one more in each of their two eviction slices. The
+request slices add no depth that the request ports see, because a miss keeps
+its entry of the miss queue until its line is filled.
 
 6.9 Ring
 --------
@@ -1675,28 +1732,25 @@ and M6 tracks free of macros along its whole length.
 
 The pins are placed as below, spread over the tracks of one layer between
 the given places. West and east pins are on M4, north and south pins on M5.
+The places are those that the pin stage gave the RTL of commit 799a8a6
+(``make top-pins``).
 
-============================================ ======= ================== =====
-Pins                                         Count   Place (um)         Layer
-============================================ ======= ================== =====
-``scan_en``, ``test_mode``, ``scan_in``,     42      west, 2.0 to 31.5  M4
-``rst_n``, ``ring_rst_n``, ``ring_clk``,
-``ring_in_*``
-``req0_*``, ``req1_*``                       196     west, 32.2 to      M4
-                                                     172.4
-``rsp0_*``, ``rsp1_*``                       52      south, west end,   M5
-                                                     2.0 to 35.7
-``clk``                                      1       north, centre,     M5
-                                                     523.3
-``dep_req_*``, ``dep_rsp_*``                 23      north, above the   M5
-                                                     table, 983.2 to
-                                                     1,030.6
-``axi_*``                                    596     east, 2.0 to 162.4 M4
-``ring_out_*``, ``scan_out``                 37      east, 162.7 to     M4
-                                                     172.4
-============================================ ======= ================== =====
+====== ============================================ ===== ================ =====
+Edge   Pins                                         Count Place (um)       Layer
+====== ============================================ ===== ================ =====
+west   ``scan_en``, ``test_mode``, ``scan_in``,     61    2.0 to 42.0      M4
+       ``rst_n``, ``ring_rst_n``, ``ring_clk``,
+       ``ring_in_*``
+west   ``req0_*``, ``req1_*``                       196   42.6 to 172.4    M4
+south  ``rsp0_*``, ``rsp1_*``, at the west end      52    2.0 to 46.5      M5
+north  ``clk``, at the centre                       1     523.3            M5
+north  ``dep_req_*``, ``dep_rsp_*``, above the      23    983.2 to 1,030.6 M5
+       table
+east   ``axi_*``                                    596   2.0 to 157.7     M4
+east   ``ring_out_*``, ``scan_out``                 56    158.0 to 172.4   M4
+====== ============================================ ===== ================ =====
 
-The 596 AXI pins take 18% of the 3,340 M4 tracks of the east edge below the
+The 596 AXI pins take 18% of the 3,250 M4 tracks of the east edge below the
 ring and scan outputs.
 
 9 Power
@@ -1708,10 +1762,14 @@ ring and scan outputs.
 Bumps lie on a 50 um pitch over the whole outline, the first 25 um from the
 south-west corner in both axes. A bump in column ``i`` and row ``j``,
 counted from 0, is VDD where ``i + j`` is even and VSS elsewhere. The outline
-holds 21 columns by 3 rows, the last row 3 um inside the north edge, which is
-32 VDD and 31 VSS bumps, fed in the sign-off configuration at 420 VDD and
-405 VSS points. For the IR analysis each bump feeds the M9 straps
-of its own net under a 16 um square centred on it.
+holds 21 columns by 3 rows, at x = 25 to 1,025 um and y = 25, 75 and
+125 um, which is 32 VDD and 31 VSS bumps. For the IR analysis each bump
+feeds the M9 straps of its own net under a 16 um square centred on it. The
+feed points follow the straps, whose places follow the banks, so they are
+generated again for each outline (``make top-power-sources``). Those of the
+sign-off configuration, 420 VDD and 405 VSS points, were generated on the
+outline of commit 39ed385, with a bank pitch of 231.12 um, and do not yet
+follow the current bank pitch of 225.74 um.
 
 9.2 Grid
 --------
@@ -1723,7 +1781,7 @@ pair side by side.
 ======== ===== ========== =============================== ====================
 Layer    Level Direction  Use                             Width, pitch (um)
 ======== ===== ========== =============================== ====================
-M9       top   vertical   mesh, at the deck's limits      2.0, 6.084
+M9       top   vertical   mesh, at the deck's limits      2.0, 6.102
 M8       top   horizontal mesh, on the bank pin pitch     1.7, 5.4
 M7       top   vertical   to the top's M6                 0.544, 10.8
 M7       top   vertical   to the banks' M6 pins, on       0.544, 10.8
@@ -1764,16 +1822,18 @@ The first routed top dropped 12.1% on VDD and 8.2% on VSS, with 31 mA along
 a single 1.6 um M9 strap beside a bump over a bank (run
 2026-12-25-top-route-2). The banks draw about 4 W/mm2, so M8 and M9, which
 carry power only, are drawn at the deck's limits of 2.0 um width and 1.0 um
-spacing. The M9 pitch is the bank pitch of 231.12 um over 38, the number of
-6 um pairs of straps that fit, so that every bank sees the same straps. The bank's abstract writes its supply straps as 10.8 um
-segments (Segamat-STC integration notes, section 9), since the drop analysis
-draws a block's current at the middle of each pin shape. A study of this
-grid on the routed top of run 2026-12-25-top-route-2, with the segments
-added beside the whole straps, gave 1.05% on VDD and VSS, and the sign-off
-of run 2026-12-25-top-route-4 gave 1.07% on VDD and 0.90% on VSS at
-242.3 mW. Every via between
-M7 and M8, and between M8 and M9, is an array at the deck's pitch, about
-2.7 million cuts in all.
+spacing. The M9 pitch is the bank pitch over the number of 6 um pairs of
+straps that fit, so that every bank sees the same straps. With the bank
+pitch of 225.74 um of the current outline that is 37 pairs and 6.102 um, as
+the grid stage of the RTL of commit 799a8a6 drew it. The bank's abstract
+writes its supply straps as 10.8 um segments (Segamat-STC integration notes,
+section 9), since the drop analysis draws a block's current at the middle of
+each pin shape. A study of this grid on the routed top of run
+2026-12-25-top-route-2, with the segments added beside the whole straps,
+gave 1.05% on VDD and VSS, and the sign-off of run 2026-12-25-top-route-4
+gave 1.07% on VDD and 0.90% on VSS at 242.3 mW. Every via between M7 and M8,
+and between M8 and M9, is an array at the deck's pitch, about 2.7 million
+cuts in all.
 
 9.3 IR drop
 -----------
@@ -1861,17 +1921,22 @@ Segamat-STC interface description, section 8, and are listed below.
 ==================== ====== ============ ===============
 Chains               Level  Clock        Capacity (flops)
 ==================== ====== ============ ===============
-0 to 9               top    ``clk``      12,000
-10                   top    ``ring_clk`` 1,200
-11+9k to 18+9k       bank k ``clk``      9,600
-19+9k                bank k ``ring_clk`` 1,200
+0 to 10              top    ``clk``      13,200
+11                   top    ``ring_clk`` 1,200
+12+9k to 19+9k       bank k ``clk``      9,600
+20+9k                bank k ``ring_clk`` 1,200
 ==================== ====== ============ ===============
 
-The chain counts follow from the flip-flops of the RTL for misses under
+The chain counts were set from the flip-flops of the RTL for misses under
 traffic, 8,414 in a bank and 10,374 in the top's own logic at synthesis,
-which eight and ten ``clk`` chains hold at about 1,050 each. A scan shift
-simulation through every chain of the final netlists runs in ``make
-signoff`` (``make scan-sim``).
+which eight and ten ``clk`` chains hold at about 1,050 each. With the second
+link registers of section 6.3 the top's own logic has 12,151 flip-flops at
+synthesis, 12,026 of them on ``clk`` and 125 on ``ring_clk`` (``make
+top-synth`` on the RTL of commit 799a8a6). That is more than the 12,000
+that ten chains of 1,200 hold, so the top takes an eleventh ``clk`` chain,
+which gives about 1,093 flops a chain, and the ports widen to 48 chains.
+A scan shift simulation through every chain of the final
+netlists runs in ``make signoff`` (``make scan-sim``).
 
 11.2 BIST
 ---------
@@ -1924,8 +1989,10 @@ seen the request low, and only once its sweeps have ended.
 
 The outcome of a ``COMMAND`` write is set by the ``ring_clk`` edge Tw on
 which node 0 stores it, against the fall F and rise R of ``rst_n``, as listed
-below. The window of 35 ns is 5 ``clk`` cycles for the reset to reach the
-acknowledge and 3 ``ring_clk`` cycles for the acknowledge to reach the ring.
+below. The window of 36 ns is 6 ``clk`` cycles for the end of the reset to
+reach the acknowledge, which are the capture, the two synchronizer stages,
+the two distribution stages and the acknowledge register of ``stc_ctrl``,
+and 3 ``ring_clk`` cycles for the acknowledge to reach the ring.
 
 ============================== ==============================================
 Tw                             Outcome
@@ -1934,8 +2001,8 @@ before F                       runs, or is ended by the reset and reported
                                aborted
 from F to R                    never runs: ignored while busy reads 1, else
                                acknowledged and reported aborted
-from R to R + 35 ns            ignored, aborted or run
-R + 35 ns or later             a new command, run after the sweeps end
+from R to R + 36 ns            ignored, aborted or run
+R + 36 ns or later             a new command, run after the sweeps end
 ============================== ==============================================
 
 The ``reset`` run of the testbench sweeps the write over these windows and

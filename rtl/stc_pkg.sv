@@ -32,7 +32,7 @@ package stc_pkg;
 
   // Scan chains
   localparam int BANK_SCAN_CHAINS = 9;
-  localparam int TOP_SCAN_CHAINS  = 11;
+  localparam int TOP_SCAN_CHAINS  = 12;
   localparam int ALL_SCAN_CHAINS  = TOP_SCAN_CHAINS + 4 * BANK_SCAN_CHAINS;
 
   // Request fields

@@ -119,7 +119,7 @@ module stc_tb;
     cycle++;
     bits = rand32();
     if (!scan_shift) begin
-      scan_in = 47'({bits, bits});
+      scan_in = 48'({bits, bits});
     end
   end
 
@@ -3013,7 +3013,7 @@ module stc_tb;
     // a chain of L flops gives back each bit L - 1 samples after it went in,
     // inverted when L is odd, because every scan flop drives QN. Each chain is
     // therefore matched at every offset up to its 1,200 flops.
-    localparam int SCAN_CHAINS    = 47;
+    localparam int SCAN_CHAINS    = 48;
     localparam int SCAN_FLOPS_MAX = 1200;
     localparam int SCAN_WINDOW    = 64;
     localparam int SCAN_CYCLES    = SCAN_FLOPS_MAX + SCAN_WINDOW;
@@ -3021,9 +3021,9 @@ module stc_tb;
     logic scan_sent [SCAN_CHAINS][SCAN_CYCLES];
     logic scan_seen [SCAN_CHAINS][SCAN_CYCLES];
 
-    // Chain 10 and the last chain of each bank run on ring_clk
+    // Chain 11 and the last chain of each bank run on ring_clk
     function bit ring_chain(int chain);
-      return chain == 10 || (chain > 10 && (chain - 11) % 9 == 8);
+      return chain == 11 || (chain > 11 && (chain - 12) % 9 == 8);
     endfunction
 
     // Each sample is taken on the falling edge, before the next bit goes in

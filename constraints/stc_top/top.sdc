@@ -61,15 +61,15 @@ set axi_outputs      [get_ports {
 set ring_inputs      [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs     [get_ports {ring_out_valid ring_out_data[*]}]
 
-# The last chain of each level holds its ring_clk flops: chain 10 of the top
-# and chain 8 of each bank (ports 19, 28, 37 and 46). Their ends are timed
+# The last chain of each level holds its ring_clk flops: chain 11 of the top
+# and chain 8 of each bank (ports 20, 29, 38 and 47). Their ends are timed
 # against ring_clk, the other chains and the scan controls against clk.
 set scan_inputs       [get_ports {scan_en test_mode}]
 set scan_outputs      {}
 set ring_scan_inputs  {}
 set ring_scan_outputs {}
-for {set chain 0} {$chain < 47} {incr chain} {
-  set ring_chain [expr {$chain == 10 || ($chain > 10 && ($chain - 11) % 9 == 8)}]
+for {set chain 0} {$chain < 48} {incr chain} {
+  set ring_chain [expr {$chain == 11 || ($chain > 11 && ($chain - 12) % 9 == 8)}]
   if {$ring_chain} {
     set ring_scan_inputs  [concat $ring_scan_inputs [get_ports "scan_in\[$chain\]"]]
     set ring_scan_outputs [concat $ring_scan_outputs [get_ports "scan_out\[$chain\]"]]

@@ -1,11 +1,11 @@
 # ============================================================================
-# scan_lengths.py     Chain lengths of the top's 47 scan ports
+# scan_lengths.py     Chain lengths of the top's 48 scan ports
 # ============================================================================
 
 import re
 import sys
 
-TOP_CHAINS  = 11
+TOP_CHAINS  = 12
 BANK_CHAINS = 9
 BANKS       = 4
 
@@ -39,7 +39,7 @@ top_report, bank_report, output = sys.argv[1:4]
 top = read_report(top_report, TOP_CHAINS)
 bank = read_report(bank_report, BANK_CHAINS)
 
-# Top chains first, then bank k's chains at 11 + 9k to 19 + 9k
+# Top chains first, then bank k's chains at 12 + 9k to 20 + 9k
 lengths = [top[number][1] for number in range(TOP_CHAINS)]
 for _bank_index in range(BANKS):
     lengths += [bank[number][1] for number in range(BANK_CHAINS)]

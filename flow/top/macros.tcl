@@ -305,6 +305,48 @@ place_registers control_east [list [under u_ctl_east]] $axi_left $axi_right
 place_registers fill_register [list {u_axi/fill_data\[*\]_reg} {u_axi/fill_valid\[*\]_reg}] $axi_left \
   $axi_right
 
+# Second registers of the whole-length runs
+# A run of the whole length does not fit one cycle even between two
+# registers (run 2026-12-26-trial), so the levels between the two ends, the
+# first reset stage of the east end and every bank's command register take
+# a register in the middle of their run, as do bank 0's table links and
+# fill credit. The reset synchronizer stands between the west end and the
+# middle of the spine, which keeps every run to its first-stage copies within
+# reach. The second eviction slices and the sending register of the west-bound
+# levels stand at the AXI column beside the logic they serve.
+set west_centre  [expr {($west_left + $west_right) / 2}]
+set axi_centre   [expr {($axi_left + $axi_right) / 2}]
+set table_logic  [expr {([microns [[[lindex $tables 0] getBBox] xMax]] \
+  + [microns [[[lindex $tables 1] getBBox] xMin]]) / 2}]
+set spine_middle [expr {($west_centre + $axi_centre) / 2}]
+proc place_between {name patterns from to} {
+  global margin
+  set middle [expr {($from + $to) / 2}]
+  place_registers $name $patterns [expr {$middle - $margin}] [expr {$middle + $margin}]
+}
+proc pin_centre {bank pins} {
+  lassign [pin_span $bank $pins] left right
+  return [expr {($left + $right) / 2}]
+}
+
+place_registers spine_middle [list [under u_reset_mid] [under u_ctl_east_mid] [under u_ctl_west_mid]] \
+  [expr {$spine_middle - 2 * $margin}] [expr {$spine_middle + 2 * $margin}]
+place_between reset_synchronizer [list {u_core_reset_sync*} core_reset_sync_n_reg] $west_centre $spine_middle
+dict for {index bank} $banks {
+  place_between control_middle_$index [list [under u_ctl_mid\[$index\]]] $west_centre \
+    [pin_centre $bank {rst_n ctl_flush ctl_clear ctl_bist ctl_done bist_fail}]
+}
+set bank0 [dict get $banks 0]
+place_between table_request_middle [list [under u_tbl_req_mid]] [pin_centre $bank0 tbl_req_*] $table_logic
+foreach index {0 1} {
+  place_between table_answer_middle_$index [list [under u_tbl_rsp_mid\[$index\]]] \
+    [pin_centre [dict get $banks $index] tbl_rsp_*] $table_logic
+}
+place_between fill_credit_middle [list [under u_fill_credit_mid]] [pin_centre $bank0 fill_credit] $axi_centre
+place_registers control_west_send [list [under u_ctl_west_send]] $axi_left $axi_right
+place_registers eviction_east [list [under u_evict_east\[*\]]] [expr {$axi_left - 6 * $margin}] $axi_right
+place_registers reset_west [list [under u_reset_west]] $west_left $west_right
+
 # Command sequencer and ring registers
 # The ring enters at the west edge through the top's ring node, and the
 # command sequencer reads the ingress directly, so both belong to the west

@@ -94,7 +94,7 @@ module stc_reset_tb;
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
-    .scan_in        (47'd0),
+    .scan_in        (48'd0),
     .scan_out       (scan_out)
   );
 

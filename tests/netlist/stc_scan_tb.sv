@@ -6,7 +6,7 @@
 
 module stc_scan_tb;
 
-  localparam int CHAINS      = 47;
+  localparam int CHAINS      = 48;
   localparam int TAIL        = 256;
   localparam int MAX_CYCLES  = 4096;
   localparam int HALF_PERIOD = 5;
