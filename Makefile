@@ -214,16 +214,21 @@ bank-route: bank-cts
 	$(call stage,$(BANK_DIR),bank-route,flow/route.tcl $(LATE_TCL) $(BANK_SDC) $(BANK_DIR)/8_cts.odb,\
 	  $(BANK_DIR)/9_route.odb,$(BANK_LATE) $(OPENROAD_RUN) flow/route.tcl)
 
-# Misses that only extracted wires show are mended on the routed database.
+# Misses that only extracted wires show are mended on the routed database,
+# the last ones by threshold swaps on re-extracted wires.
 bank-eco: bank-route
 	$(call stage,$(BANK_DIR),bank-extract,flow/extract.tcl $(COMMON_TCL) $(BANK_DIR)/9_route.odb,\
 	  $(BANK_DIR)/9_route.spef,$(BANK_LATE) $(OPENROAD_RUN) flow/extract.tcl)
 	$(call stage,$(BANK_DIR),bank-eco,flow/eco.tcl flow/eco_route.tcl $(LATE_TCL) $(BANK_SDC) $(BANK_DIR)/9_route.odb \
 	  $(BANK_DIR)/9_route.spef,$(BANK_DIR)/9_eco.odb,$(BANK_LATE) $(OPENROAD_RUN) flow/eco.tcl)
+	$(call stage,$(BANK_DIR),bank-extract2,flow/extract.tcl $(COMMON_TCL) $(BANK_DIR)/9_eco.odb,\
+	  $(BANK_DIR)/9_eco.spef,$(BANK_LATE) CHECKPOINT=9_eco $(OPENROAD_RUN) flow/extract.tcl)
+	$(call stage,$(BANK_DIR),bank-eco2,flow/eco_vt.tcl $(LATE_TCL) $(BANK_SDC) $(BANK_DIR)/9_eco.odb \
+	  $(BANK_DIR)/9_eco.spef,$(BANK_DIR)/9_eco2.odb,$(BANK_LATE) $(OPENROAD_RUN) flow/eco_vt.tcl)
 
 # Sign-off reads the final database and GDS under the names 6_final.*.
 bank-final: bank-eco
-	$(call stage,$(BANK_DIR),bank-final,flow/final.tcl flow/arrivals.tcl $(LATE_TCL) $(BANK_SDC) $(BANK_DIR)/9_eco.odb,\
+	$(call stage,$(BANK_DIR),bank-final,flow/final.tcl flow/arrivals.tcl $(LATE_TCL) $(BANK_SDC) $(BANK_DIR)/9_eco2.odb,\
 	  $(BANK_DIR)/10_final.odb $(BANK_DIR)/10_final.def $(BANK_DIR)/10_final.v $(BANK_DIR)/10_final.spef,$(BANK_LATE) $(OPENROAD_RUN) flow/final.tcl)
 	$(call stage,$(BANK_DIR),bank-gds,flow/stream.py $(BANK_DIR)/10_final.def,$(BANK_DIR)/10_final.gds,\
 	  env DESIGN=stc_bank PLATFORM_DIR=$(PLATFORM_DIR) $(STREAM_RUN) $(BANK_DIR)/10_final.def $(BANK_DIR)/10_final.gds)

@@ -20,8 +20,8 @@ given in the Segamat-STC interface description, and the design in the
 Segamat-STC specification.
 
 The outline, placements and pin places below are those of the floorplan,
-macro and pin stages of the RTL of commit 799a8a6, with the bank abstract of
-the trial build (run 2026-12-26-trial). The top of this RTL has not yet been
+macro and pin stages of the top of commit cd98521, with 48 scan chains, on
+the bank of run 2026-12-26-closure. The top of this RTL has not yet been
 routed, and no level built from it is signed off. Figures that only the
 final routed top can give are marked as pending.
 
@@ -80,30 +80,30 @@ north and south pins on M5.
 ====== ================================================= ===== =============== =====
 Edge   Pins                                              Count Place (um)      Layer
 ====== ================================================= ===== =============== =====
-west   ``scan_en``, ``test_mode``, ``scan_in[46:0]``     49    2.0 to 33.9     M4
-west   ``rst_n``, ``ring_rst_n``, ``ring_clk``           3     34.6 to 36.0    M4
-west   ``ring_in_valid``, ``ring_in_data[7:0]``          9     36.6 to 42.0    M4
-west   ``req0_*``                                        98    42.6 to 107.1   M4
-west   ``req1_*``                                        98    107.8 to 172.4  M4
+west   ``scan_en``, ``test_mode``, ``scan_in[47:0]``     50    2.0 to 34.5     M4
+west   ``rst_n``, ``ring_rst_n``, ``ring_clk``           3     35.1 to 36.5    M4
+west   ``ring_in_valid``, ``ring_in_data[7:0]``          9     37.2 to 42.4    M4
+west   ``req0_*``                                        98    43.1 to 107.4   M4
+west   ``req1_*``                                        98    108.1 to 172.4  M4
 south  ``rsp0_*``                                        26    2.0 to 23.8     M5
 south  ``rsp1_*``                                        26    24.7 to 46.5    M5
 north  ``clk``                                           1     523.3           M5
 north  ``dep_req_*``, ``dep_rsp_*``                      23    983.2 to        M5
                                                                 1,030.6
 east   ``axi_aw*``                                       36    2.0 to 11.2     M4
-east   ``axi_w*``                                        259   11.4 to 79.0    M4
-east   ``axi_b*``                                        4     79.2 to 80.0    M4
-east   ``axi_ar*``                                       36    80.3 to 89.4    M4
-east   ``axi_r*``                                        261   89.7 to 157.7   M4
-east   ``ring_out_valid``, ``ring_out_data[7:0]``        9     158.0 to 160.1  M4
-east   ``scan_out[46:0]``                                47    160.3 to 172.4  M4
+east   ``axi_w*``                                        259   11.4 to 78.8    M4
+east   ``axi_b*``                                        4     79.1 to 79.9    M4
+east   ``axi_ar*``                                       36    80.2 to 89.3    M4
+east   ``axi_r*``                                        261   89.5 to 157.5   M4
+east   ``ring_out_valid``, ``ring_out_data[7:0]``        9     157.7 to 159.9  M4
+east   ``scan_out[47:0]``                                48    160.1 to 172.4  M4
 ====== ================================================= ===== =============== =====
 
 Requests therefore enter on the west edge, pass masks leave on the south edge
 under the west end, the depth port sits on the north edge above the table,
 and the AXI port, the ring output and the scan outputs leave on the east
 edge. The depth pins of requests and answers are interleaved over their
-range. The pin stage places 985 pins in all.
+range. The pin stage places 987 pins in all.
 
 3 Clocks and resets
 ===================

@@ -120,6 +120,8 @@ reason = "the block's face bit, which the ingress has already applied at the top
 # ----------------------------------------------------------------------------
 
 # The activity is u_bank0's in the virus run of the top's bench, which sends
-# its blocks to all four banks.
+# its blocks to all four banks, over the virus window that the run prints.
 [power]
 workload = "test=virus"
+from_ns  = "virus_window_start_ns"
+to_ns    = "virus_window_end_ns"

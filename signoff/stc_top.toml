@@ -128,7 +128,9 @@ lib  = { slow = "$bank_dir/stc_bank_slow.lib", fast = "$bank_dir/stc_bank_fast.l
 # Power
 # ----------------------------------------------------------------------------
 
-# The virus run of the testbench gives the activity; the bumps feed the M9
-# straps (generated include).
+# The virus run of the testbench gives the activity over the virus window
+# that it prints; the bumps feed the M9 straps (generated include).
 [power]
 workload = "+test=virus"
+from_ns  = "virus_window_start_ns"
+to_ns    = "virus_window_end_ns"
