@@ -28,15 +28,13 @@ foreach inst [[block] getInsts] {
 }
 
 # Clock tree
-# Leaves of at most 16 sinks within 30 um: with the defaults (20, 50 um) a
-# gated leaf of 16 registers reached 59.7 ps of clock slew at TT against the
-# limit of 60 (run 2026-12-26-bank-trial-full).
+# Leaves of at most 16 sinks within 30 um gave more tree levels and put the
+# latest port register 69.8 ps after the mean at the tree stage, against
+# 44.5 ps with the defaults (run 2026-12-26-closure), so the defaults stay.
 clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
-  -sink_clustering_size 16 \
-  -sink_clustering_max_diameter 30 \
   -apply_ndr none \
   -dont_use_dummy_load \
   -repair_clock_nets

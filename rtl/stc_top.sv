@@ -826,12 +826,25 @@ module stc_top
 
   assign east_idle = utt_idle & axi_idle;
 
-  assert property (@(posedge clk) disable iff (!west_rst_n)
+`ifndef SYNTHESIS
+  // Gate-level runs start every register from a random state, in which the
+  // reset copies may read high before any reset, so the checks hold off
+  // until a core reset has been seen.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!west_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!west_rst_n || !checks_armed)
     (bank_flush | bank_clear | bank_bist) |->
       east_idle && $past(east_idle, 1) && $past(east_idle, 2) && $past(east_idle, 3) && $past(east_idle, 4));
 
-  assert property (@(posedge clk) disable iff (!east_rst_n)
+  assert property (@(posedge clk) disable iff (!east_rst_n || !checks_armed)
     east_walk_flush |-> utt_idle && !(|tbl_req_valid) && !(|utt_req_valid) && !spine_req_valid);
+`endif
 
   stc_ring_node u_ring_node (
     .ring_clk   (ring_clk),
