@@ -121,18 +121,22 @@ timing model is written (Segamat-STC specification, section 2.5). Both
 clocks are timed with 30 ps of setup and 8 ps of hold uncertainty and 5%
 on-chip variation.
 
-The insertion delays below are those of the final routed top with the banks
-in place, from the clock port to the clock pins of the registers and
-SRAMs. The port budgets of section 4 count from the mean arrival at the
-port registers, so a level above aligns its own clock to that arrival.
+The insertion delays of the final routed top, with the banks in place, are
+not yet measured on the current RTL. The figures below are those of the top
+of run 2026-12-26-closure after its clock tree and before its repair,
+estimated on placement parasitics, from the clock port to the clock pins of
+the registers. The port budgets of section 4 count from the mean arrival at
+the port registers, so a level above aligns its own clock to that arrival.
+The spread of ``clk`` is still open (Segamat-STC specification, section
+10).
 
-==================================== ======================================= =======================================
-Clock and sinks                      SS                                      FF
-==================================== ======================================= =======================================
-``clk``, mean at the port registers  FIGURE-PENDING(clk insertion SS)        FIGURE-PENDING(clk insertion FF)
-``clk``, earliest and latest sink    FIGURE-PENDING(clk insertion range SS)  FIGURE-PENDING(clk insertion range FF)
-``ring_clk``, mean at port registers FIGURE-PENDING(ring_clk insertion SS)   FIGURE-PENDING(ring_clk insertion FF)
-==================================== ======================================= =======================================
+==================================== ======================= =======================
+Clock and sinks                      SS (ps)                 FF (ps)
+==================================== ======================= =======================
+``clk``, mean at the registers       667.2                   420.8
+``clk``, earliest and latest sink    650.6 and 805.4         408.1 and 503.0
+``ring_clk``, mean at the registers  692.6                   413.5
+==================================== ======================= =======================
 
 3.2 Resets
 ----------
@@ -347,17 +351,19 @@ M6     horizontal top cells and table SRAMs          0.288, 5.4
 The static drop limit is 3% on VDD and on VSS at 1.25 times the virus power.
 The drop is linear in current, so the limit is 2.4% at the virus power that
 sign-off simulates, and the drops of the two levels add. The shares are
-listed below with the drops of the final routed top, at the virus power of
-FIGURE-PENDING(virus power, whole design).
+listed below with the drops measured so far. The bank's figures are those of
+its sign-off run in run 2026-12-26-closure, at 64.19 mW over the window of
+the full-rate virus. The top of the current RTL has not yet been routed, so
+its drop and the totals are not yet measured.
 
-================================ ============ ========================================= =========================================
-Level                            Share        Drop, VDD                                 Drop, VSS
-================================ ============ ========================================= =========================================
-bank                             0.8%         FIGURE-PENDING(IR drop bank VDD)          FIGURE-PENDING(IR drop bank VSS)
-top, banks in place              1.6%         FIGURE-PENDING(IR drop top VDD)           FIGURE-PENDING(IR drop top VSS)
-total at virus power             2.4%         FIGURE-PENDING(IR drop total VDD)         FIGURE-PENDING(IR drop total VSS)
-total at 1.25 times virus power  3.0%         FIGURE-PENDING(IR drop total VDD 1.25x)   FIGURE-PENDING(IR drop total VSS 1.25x)
-================================ ============ ========================================= =========================================
+================================ ============ ================ ================
+Level                            Share        Drop, VDD        Drop, VSS
+================================ ============ ================ ================
+bank                             0.8%         0.62%            0.51%
+top, banks in place              1.6%         not measured     not measured
+total at virus power             2.4%         not measured     not measured
+total at 1.25 times virus power  3.0%         not measured     not measured
+================================ ============ ================ ================
 
 The drop outside the bumps is not included. The SRAMs are counted at 3 mW
 for each plane SRAM, 1.5 mW for each tag SRAM and 5 mW for each table SRAM,

@@ -29,3 +29,6 @@ run,date,commit,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,
 2026-12-26-bank-trial-2,2026-12-26,5e9ac67 (flow/cts.tcl and route.tcl uncommitted then),stc_bank,global route,2.6,0.0,12.5,0,,10143,,52.6,misses-under-traffic RTL (40503 instances) on the 6:1 outline; core 212.76 x 90.72 um; SRAM clocks on leaf buffer copies; 5935 hold buffers
 2026-12-26-top-trial-3,2026-12-26,5e9ac67 (flow/top/macros.tcl uncommitted then),stc_top,placed,-51.0,-51.0,30.7,,,,55882,52.6,6:1 outline on placed-bank views; sequencer in the west end; global route of top-trial-2 did not converge (GRT-0116 775 overflows in the west end)
 2026-12-26-bank-trial-full,2026-12-26,fcb3e62 (bank sources),stc_bank,routed (final),1.6,0.0,8.7,0,0,7120.2,50466,52.6,misses-under-traffic RTL on the 6:1 bank outline built to GDS; extracted -65.0 ps before the routed ECO; not signed off
+2026-12-26-closure-bank,2026-12-26,c6dc2b0 (bank sources; second ECO round of 571ced0),stc_bank,routed (final),3.1,0.0,-14.1,0,0,7080.7,50351,52.3,bank of the misses-under-traffic RTL built by make on the 6:1 outline; leaves of 16 within 30 um; sign-off FAIL on one hold endpoint and gatesim (assertion before reset; fixed in 02281f2); clocks open (port skew 74.2 ps; slew 66.1 ps); IR 0.616% at 64.19 mW over the virus window
+2026-12-26-closure-density,2026-12-26,c6dc2b0,stc_top,global route,0.6,0.0,,0,,,,,top-trial-3 placement database placed again at density 0.30 (earlier RTL); global route converged with no overflow (was 775 at 0.60); routability-driven placement at 0.30 stopped on GPL-0305
+2026-12-26-closure-top,2026-12-26,cd98521,stc_top,global route (stopped in its repair),-673.6,-181337.3,-56.9,0,,,61291,53.0,second link registers and 48 chains on the closure bank; placed +0.2 ps; after the tree -139.3 ps on AXI inputs behind hold buffers (25 east-end registers 150 ps late); global route 0 overflow after 26 extra iterations

@@ -25,45 +25,51 @@ The design is **not signed off**.
   and reorder buffers are sized for one missing tile every eight cycles a
   bank at an L2 read latency of 32 cycles. The change was reviewed before
   its RTL (design review, V1 to V12) and model-checked (specification,
-  section 13.2). Bench, coverage and mutants pass on both levels.
-- The floorplan scripts draw the 6:1 outline of the specification, section
-  8, and the top's RTL has the link registers that its lengths need
-  (section 6.3). The bank of the current RTL was built to GDS on the new
-  outline at +1.6 ps setup (SS) and +8.7 ps hold (FF), 52.6% utilization,
-  with no route violation, but not signed off; the top was placed, and its
-  global route does not yet converge in the crowded west end
-  (`runs/2026-12-26-outline.rst`, `runs/2026-12-26-trial.rst`).
+  section 13.2).
+- Every run of the whole spine length now has a second register (the
+  specification, section 6.3, and design review T10), the sequencer reads
+  the east end's idle levels only after a settle count, and the top has 48
+  scan chains. Bench, coverage and mutants pass on both levels.
+- Run `2026-12-26-closure` (`runs/2026-12-26-closure.rst`) built the bank of
+  the current RTL to GDS on the 6:1 outline by make. Its sign-off failed on
+  one hold endpoint (-14.1 ps at FF) and, open in `signoff/pending`, on port
+  skew and clock slew from a tree setting that the scripts no longer use;
+  every other check passed, among them IR drop 0.62% at 64.2 mW over the
+  virus window. The top of the current RTL was placed at +0.2 ps on that
+  bank; its clock tree spread the register arrivals over 155 ps at SS, and
+  its AXI inputs then missed setup by up to 139 ps behind hold buffers.
 - The bank's timing views are written at stated late edges, and the top
   holds the nets into the bank pins to them (section 2.5), which flat
   timing has not yet measured on a final top (`runs/2026-12-26-baseline.rst`).
 
 The RTL is not frozen again yet (specification, section 13.3). The figures
 below name the run that made them. Bench figures are of the current RTL;
-layout figures are of the last signed-off build unless a trial run is named.
+layout figures are of the last signed-off build unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| peak throughput | at least 1.98 blocks per cycle | 2.0 | bench `test=peak`, `signoff run --only lock,design,bench,mutants,coverage` on both levels at commit d5c0298 |
-| hit latency | at most 12 cycles | 11 | same runs |
-| stream on one tile | 1 block per cycle | 1.0 | bench `test=stream`, same runs |
-| virus blocks | at least 1.9 blocks per cycle | 1.924 | bench `test=virus`, same runs |
-| virus AXI beats | at least 1.9 beats per cycle | 1.924 | same |
-| mutants | the sign-off bars | top 29 of 30 and 20 of 20 control, bank 30 of 30 and 19 of 20 control | `--only mutants` after the bench's fault run was added (commit 39872af) |
-| coverage | the sign-off bars | pass | first runs above |
-| top cells of its own | 30,000 planned (sign-off allows 1.5 times) | 38,217 at synthesis | trial run `2026-12-26-trial` |
-| bank cells | 48,000 planned | 40,503 at synthesis | same |
-| bank setup, SS | no negative slack | +8.5 ps, TNS 0 | `make signoff`, run `2026-12-25-bank-route-9` (blocking-miss RTL) |
-| bank hold, FF | no negative slack | +6.8 ps | same run |
-| bank IR drop at virus power | at most 0.8% | 0.30% VDD, 0.26% VSS | same run, 53.72 mW at the old virus rate |
-| bank utilization, routed | 53% | 53.2% | `make targets`, same run |
-| bank of the current RTL, routed on the 6:1 outline | no negative slack | setup +1.6 ps SS, hold +8.7 ps FF, 52.6%, 0 route violations | trial run `2026-12-26-bank-trial-full` (not signed off) |
-| top setup, SS | no negative slack | +0.4 ps, TNS 0 | `make signoff`, run `2026-12-25-top-route-4` (blocking-miss RTL) |
+| peak throughput | at least 1.98 blocks per cycle | 2.0 | bench `test=peak`, `signoff run --only design,bench` on the top at commit cd98521 |
+| hit latency | at most 12 cycles | 11 | same run |
+| stream on one tile | 1 block per cycle | 1.0 | bench `test=stream`, same run |
+| virus blocks | at least 1.9 blocks per cycle | 1.915 | bench `test=virus`, same run |
+| virus AXI beats | at least 1.9 beats per cycle | 1.916 | same |
+| mutants | the sign-off bars | top 28 of 30 and 19 of 20 control; bank pass | `--only mutants,coverage` on the top at commit 7c87801; bank sign-off of run `2026-12-26-closure` |
+| coverage | the sign-off bars | pass (top 99.7% lines, 99.7% branches) | same runs |
+| top cells of its own | 30,000 planned (sign-off allows 1.5 times) | 42,032 at synthesis | `make top-synth`, commit 799a8a6 |
+| bank cells | 48,000 planned | 40,503 at synthesis | run `2026-12-26-closure` |
+| bank setup, SS | no negative slack | +3.1 ps, TNS 0 | bank sign-off, run `2026-12-26-closure` (not signed off) |
+| bank hold, FF | no negative slack | -14.1 ps, one endpoint (open) | same run |
+| bank clock skew at port registers, SS | at most 50 ps | 74.2 ps (open) | same run |
+| bank clock-pin slew, TT | at most 60 ps | 66.1 ps (open) | same run |
+| bank IR drop at virus power | at most 0.8% | 0.62% VDD, 0.51% VSS at 64.19 mW over the virus window | same run |
+| bank utilization, routed | 53% (the project holds ±0.5) | 52.3% (open) | final stage of the same run |
+| top setup, SS | no negative slack | +0.4 ps, TNS 0 on the last signed-off build; the current top is not routed | `make signoff`, run `2026-12-25-top-route-4` (blocking-miss RTL) |
 | top hold, FF | no negative slack | +9.8 ps | same run |
 | top clock-pin slew, TT | at most 60 ps | 43.9 ps | same run |
 | top IR drop at virus power | at most 1.6% | 1.07% VDD, 0.90% VSS | same run, 242.3 mW at the old virus rate |
-| DRC and LVS, both levels | clean | 0 judged markers on the windows that the deck ran; LVS pass (metal traced) | same runs |
+| DRC and LVS, both levels | clean | 0 judged markers on the windows that the deck ran; LVS pass (metal traced) | same runs; the bank of run `2026-12-26-closure` passed both too |
 | flat timing across both levels | no negative slack | setup -46.6 ps SS (89 endpoints), hold +7.7 ps FF (open) | `make flat-timing`, run `2026-12-26-baseline` |
-| top aspect ratio | about 6:1 | 3.84:1 on the last build; 6.00:1 in the scripts (open) | run `2026-12-25-top-route-4`; trial runs |
+| top aspect ratio | about 6:1 | 3.84:1 on the last signed-off build; 6.00:1 (1,046.52 by 174.42 um) on the current top, not yet routed | run `2026-12-25-top-route-4`; run `2026-12-26-closure` |
 | channels between banks | at most 12 um | 10.8 um | `make targets`, run `2026-12-25-top-route-4` |
 | SLVT share | at most 35% | 26.0% bank, 13.2% top | same run |
 | static IR drop, both levels | 3% at 1.25 x virus power | 1.71% VDD, 1.46% VSS | same run |
@@ -129,11 +135,21 @@ The items below are open. Those that a sign-off or project check judges
 stand in `signoff/pending`.
 
 - No level built from the current RTL and floorplan has been signed off;
-  the next `make signoff` run rebuilds both. A sign-off run on the routed
-  bank of the current RTL (trial run `2026-12-26-bank-trial-full`) failed
-  on port skew (50.5 ps against 50) and on the bench's fault run at gate
-  level, whose plane and tag stuck cells are not planted in the netlists;
-  both stand in `signoff/pending`.
+  the next `make signoff` run rebuilds both. The bank of run
+  `2026-12-26-closure` misses hold by 14.1 ps at FF on one endpoint, whose
+  capture clock comes 58 ps after its launch; threshold swaps cannot cover
+  it, and the routed ECO that would add a hold buffer stops on DRT-1231 (a
+  scan flop beside the change loses its pin access) and then reroutes the
+  whole bank. Its clock tree, built with leaves of 16 sinks within 30 um,
+  missed port skew (74.2 ps) and clock slew (66.1 ps); the default leaves in
+  the scripts now measure 44.5 ps at the tree stage, not yet through
+  sign-off, with about 5,700 hold buffers against about 100. Its routed
+  utilization is 52.3% against the project's 53 +/- 0.5.
+- The top of the current RTL spreads its register clock arrivals over
+  155 ps at SS after the tree (run `2026-12-26-closure`), so the hold
+  repair puts buffers on the AXI inputs, whose setup then fails by up to
+  139 ps. The top's clock tree is to be balanced again for the 6:1 outline
+  and the placement density of 0.30 before the top is routed.
 - Flat timing on the last build misses setup by 46.6 ps at SS on 89
   endpoints, 80 of them inside the banks on paths from the top (run
   `2026-12-26-baseline`). The views at stated edges that answer it took
@@ -143,19 +159,27 @@ stand in `signoff/pending`.
 - The bank's own sign-off times its inputs behind the `BUFx4` driver that
   the sign-off command requires, so the bank's slack at the stated 150 ps
   edge is measured apart (specification, section 2.5).
-- The top's own logic synthesizes to 38,217 cells against the 30,000
+- The top's own logic synthesizes to 42,032 cells against the 30,000
   planned, mostly in the 64-entry reorder buffers, the AXI queues and the
-  link registers of the long outline; the sign-off size check allows 1.5
-  times the plan.
+  link registers of the long outline (1,545 flops in the second eviction
+  slices alone); the sign-off size check allows 1.5 times the plan.
 - In the virus run the reorder buffers bind the rate: both ports hold 63 or
-  64 blocks for 98% of the window, and the run reaches 1.924 blocks and
-  1.924 AXI beats per cycle against 1.9 (specification, section 6.4).
+  64 blocks for most of the window, and the run reaches 1.915 blocks and
+  1.916 AXI beats per cycle against 1.9 (specification, sections 6.4 and
+  7.2); every added cycle on bank 0's miss path costs about 0.2%.
+- A mutant of the sequencer's drain check survives, since the bench runs
+  mutants without assertions and no case gets a depth request in while a
+  command starts (`tb/README.rst` section 6).
+- The power check adds the specification's per-access macro power to the
+  SRAMs' own Liberty power, so the SRAM share of power and IR drop (51.0 of
+  64.2 mW in the bank) is pessimistic; the IR report says so.
 - The Murphi message model holds one bank, since two did not finish within
   five minutes, so cross-bank order at the table and the AXI port is
   covered only by the bench. Two bench cases (F1 and F3 of specification
   13.2) pass with their rules removed, so they do not show those rules to
   be needed; the pipeline model does.
-- Two mutants survive, each with its reason in `tb/README.rst` section 6.
+- Two mutants survived the bench of commit 39872af, each with its reason in
+  `tb/README.rst` section 6.
 - The flow's own shift-mode timing reads the kit's clock-gate model, in
   which OpenSTA passes no rising edge while `scan_en` is 1, so registers
   behind a gate are untimed there; `signoff` and the flat-timing check time
@@ -165,4 +189,5 @@ stand in `signoff/pending`.
   windows were not checked.
 - The SRAMs have no layout, a typical timing view and power from the
   specification's per-access figures, so paths, power and IR drop through
-  them are estimates. The IR figures above are of the old virus rate.
+  them are estimates. The top's IR figures above are of the old virus rate;
+  the bank's are of the full-rate virus, over its window.
