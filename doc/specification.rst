@@ -2091,7 +2091,10 @@ Run or model               Content                                          Cove
                            and V10, and F2 again over two banks whose
                            evictions change one table word; a lone miss in
                            every bank at one L2 latency, whose round trips
-                           differ by the link registers of section 6.3
+                           differ by the link registers of section 6.3; a
+                           writing hit waiting behind a miss in P while a
+                           miss in its set takes a victim, at every FIFO
+                           entry and way
 ``test=depth``             depth reads and writes with eviction updates on  S4
                            the same words, after clear and reset
 ``test=ring``              configuration writes, flush with a base change,  R10, S1,
@@ -2100,7 +2103,9 @@ Run or model               Content                                          Cove
                            while fills and evictions are outstanding,
                            flushes whose last request is an evict uniform
                            of the last set walked, in every bank and in
-                           one bank behind line evictions held by B
+                           one bank behind line evictions held by B; a
+                           miss answered without an L2 read right after a
+                           clear, so that no table walk runs on
 ``test=reset``             each reset alone and both together at the        R7, R10,
                            minimum length, from a random start, in          R11, S3
                            mid-traffic, in each cycle of a crossing and of

@@ -1876,6 +1876,71 @@ module stc_tb;
       l2_normal();
     endtask
 
+    // A way whose only user is a looked-up block waiting in the FIFO. The
+    // miss A in another set holds P, the hit X on the pointer's way of the
+    // set waits behind it, and the miss Y in that set must take the next
+    // way. Each round puts three blocks into the bank's FIFO, so X takes
+    // every entry in 32 rounds, and a lone miss after every 32 rounds moves
+    // the pointer by one, so X takes every way at every entry in 128 rounds.
+    // The ways are followed here in pointer order from the four misses that
+    // fill the set, because the cache model cannot tell that X still waits.
+    localparam int WAITING_ROUNDS = 128;
+
+    function int waiting_fresh(int bank, int set, int resident [WAYS]);
+      int tile;
+      bit found;
+      do begin
+        tile  = miss_tile(bank, set);
+        found = 1'b0;
+        foreach (resident[w]) begin
+          found = found || resident[w] == tile;
+        end
+      end while (found);
+      return tile;
+    endfunction
+
+    task waiting_way_phase(int bank, int set, int other_set);
+      int port;
+      int ways [WAYS];
+      int pointer;
+      int blocker;
+      int victim;
+      port = port_of(bank);
+      l2_normal();
+      drain();
+      if (!cache_known(tile_at(bank, set, 0))) begin
+        fail($sformatf("bank %0d set %0d: contents unknown before the waiting-way rounds", bank, set));
+        return;
+      end
+
+      // Fill the set from its pointer
+      for (int w = 0; w < WAYS; w++) begin
+        ways[w] = waiting_fresh(bank, set, ways);
+        send(port, dirty_block(ways[w]));
+        drain();
+      end
+      pointer = 0;
+
+      for (int round = 0; round < WAITING_ROUNDS; round++) begin
+        if (round > 0 && round % 32 == 0) begin
+          ways[pointer] = waiting_fresh(bank, set, ways);
+          send(port, dirty_block(ways[pointer]));
+          pointer = (pointer + 1) % WAYS;
+          drain();
+        end
+
+        // A, X and Y back to back
+        blocker = miss_tile(bank, other_set);
+        victim  = (pointer + 1) % WAYS;
+        send(port, clean_block(blocker));
+        send(port, dirty_block(ways[pointer]));
+        ways[victim] = waiting_fresh(bank, set, ways);
+        send(port, clean_block(ways[victim]));
+        pointer = (victim + 1) % WAYS;
+        drain();
+      end
+    endtask
+
     // Reorder buffer of port 0 full of misses while port 1 goes on
     task rob_miss_phase();
       longint base [2];
@@ -2251,6 +2316,7 @@ module stc_tb;
       read_queue_phase();
       set_full_phase(3, 9);
       rob_miss_phase();
+      waiting_way_phase(0, 28, 29);
       miss_random_phase(2000);
       flush();
     endtask
@@ -2561,6 +2627,25 @@ module stc_tb;
       predict_end($sformatf("%s, reads after the flush", what));
     endtask
 
+    // The clear walk ends before the ports reopen, and no walk runs while
+    // they are open, so the first miss after a clear, on a tile that is now
+    // uniform, is answered within the lone-miss round trip without an L2 read
+    task cleared_miss(int bank);
+      int tile;
+      int port;
+      int reads_before;
+      port         = port_of(bank);
+      tile         = tile_at(bank, 30, 5);
+      reads_before = l2_reads;
+      send(port, random_block(tile));
+      drain();
+      note($sformatf("miss after a clear in bank %0d: %0d cycles", bank, response_latency[port]));
+      if (response_latency[port] > MISS_OVERHEAD || l2_reads != reads_before) begin
+        fail($sformatf("the first miss after a clear took %0d cycles and %0d L2 reads",
+                       response_latency[port], l2_reads - reads_before));
+      end
+    endtask
+
     task test_ring();
       logic [15:0] status;
       logic [15:0] data;
@@ -2669,8 +2754,9 @@ module stc_tb;
       set_surface(SURFACE_BASE);
       config_write(4, CLEAR_SETTING);
 
-      // Clear, traffic, then the full flush of every uniform tile
+      // Clear, a lone miss, traffic, then the full flush of every uniform tile
       clear(CLEAR_SETTING);
+      cleared_miss(0);
       mixed_phase(200, 50);
       flush();
       expect_open("ring");
