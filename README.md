@@ -53,7 +53,7 @@ layout figures are of the last signed-off build unless another run is named.
 | stream on one tile | 1 block per cycle | 1.0 | bench `test=stream`, same run |
 | virus blocks | at least 1.9 blocks per cycle | 1.915 | bench `test=virus`, same run |
 | virus AXI beats | at least 1.9 beats per cycle | 1.916 | same |
-| mutants | the sign-off bars | top 28 of 30 and 19 of 20 control; bank pass | `--only mutants,coverage` on the top at commit 7c87801; bank sign-off of run `2026-12-26-closure` |
+| mutants | the sign-off bars | top 29 of 30 and 20 of 20 control; bank pass | `--only mutants` on the top of commit 02281f2 with the bench of commit bfbf111; bank sign-off of run `2026-12-26-closure` |
 | coverage | the sign-off bars | pass (top 99.7% lines, 99.7% branches) | same runs |
 | top cells of its own | 30,000 planned (sign-off allows 1.5 times) | 42,032 at synthesis | `make top-synth`, commit 799a8a6 |
 | bank cells | 48,000 planned | 40,503 at synthesis | run `2026-12-26-closure` |
@@ -167,9 +167,6 @@ stand in `signoff/pending`.
   64 blocks for most of the window, and the run reaches 1.915 blocks and
   1.916 AXI beats per cycle against 1.9 (specification, sections 6.4 and
   7.2); every added cycle on bank 0's miss path costs about 0.2%.
-- A mutant of the sequencer's drain check survives, since the bench runs
-  mutants without assertions and no case gets a depth request in while a
-  command starts (`tb/README.rst` section 6).
 - The power check adds the specification's per-access macro power to the
   SRAMs' own Liberty power, so the SRAM share of power and IR drop (51.0 of
   64.2 mW in the bank) is pessimistic; the IR report says so.
@@ -178,8 +175,9 @@ stand in `signoff/pending`.
   covered only by the bench. Two bench cases (F1 and F3 of specification
   13.2) pass with their rules removed, so they do not show those rules to
   be needed; the pipeline model does.
-- Two mutants survived the bench of commit 39872af, each with its reason in
-  `tb/README.rst` section 6.
+- One mutant of the top's draw survives, the first stage of the ring
+  toggle's synchronizer inverted, with its reason in `tb/README.rst`
+  section 6, where the bank's survivor is given too.
 - The flow's own shift-mode timing reads the kit's clock-gate model, in
   which OpenSTA passes no rising edge while `scan_en` is 1, so registers
   behind a gate are untimed there; `signoff` and the flat-timing check time
