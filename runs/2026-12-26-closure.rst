@@ -115,9 +115,26 @@ D       leaves of 16 within 30 um, nearest leaf       57.4                    3,
 E       C, and drivers of slow or late nets sized up  46.0         58.9       5,734
 ======= ============================================= ============ ========== ============
 
-Variant C is in ``flow/cts.tcl``. Its bank is being built to the end in a
-folder of its own to see its sign-off clocks; the top of section 6 was
-built on the bank of variant B.
+Variant C is in ``flow/cts.tcl`` (commit 02281f2). Its bank was then built
+to the final stage by hand, stage by stage with the committed scripts and 4
+threads, in a folder of its own (run ``2026-12-26-closure-bank-c``); make
+runs these stages with 8 threads, which can place and route differently.
+Its tree stage inserted 5,731 hold buffers and ended at setup +3.9 ps (SS)
+and hold +13.8 ps (FF); its global route repaired to +11.2 ps and +14.1 ps;
+extracted before the ECO, setup -38.1 ps on 54 endpoints. This time the
+routed ECO met no DRT-1231 and ended with no router marker. The final stage
+read setup +4.2 ps at SS and hold +7.9 ps at FF, 52.5% utilization, and the
+registers' latest arrival 38.4 ps after their mean at SS.
+
+A sign-off run of clocks, slack and electrical on that bank (``signoff
+run signoff/stc_bank.toml --only clocks,slack,electrical``, own folder)
+passed every item: port skew 38.4 ps at SS (at most 50), clock slew 59.6 ps
+at TT (at most 60, on ``u_fifo/g_entry[29].stored[53]_reg``), setup +4.2 ps
+(``u_fifo/head_ptr[1]_reg`` to ``c_operands[57]_reg``, the FIFO read mux)
+and hold +7.9 ps (``e_line[365]_reg`` into plane 5's write data) in every
+mode. It failed only on the two pending rows that nothing fails under. No
+GDS or views were written from it, and the other checks were not run on
+it. The top of section 6 was built on the bank of variant B.
 
 4 Top placement density
 =======================
@@ -226,8 +243,10 @@ inside the table unit and the ingress that the low density spreads::
 7 Open after these runs
 =======================
 
-* The bank's clock tree of variant C through sign-off (its bank is being
-  built), its hold miss, and a pin-access fix for the routed ECO.
+* The bank of the committed scripts built by make with 8 threads and
+  signed off in full; its clock slew (59.6 ps against 60) has almost no
+  margin; a pin-access fix for the routed ECO, which reroutes the whole
+  bank after DRT-1231.
 * The top's leaf balance for the latest leaves, then its global-route
   repair and detailed route.
 * The second link registers' runs that remain long: the eviction links of

@@ -35,7 +35,10 @@ The design is **not signed off**.
   one hold endpoint (-14.1 ps at FF) and, open in `signoff/pending`, on port
   skew and clock slew from a tree setting that the scripts no longer use;
   every other check passed, among them IR drop 0.62% at 64.2 mW over the
-  virus window. The top of the current RTL was placed at +0.2 ps on that
+  virus window. The bank of the committed scripts, built by hand with 4
+  threads, passed clocks, slack and electrical (setup +4.2 ps, hold +7.9
+  ps, port skew 38.4 ps, clock slew 59.6 ps against 60); make, with 8
+  threads, has not yet built it. The top of the current RTL was placed at +0.2 ps on that
   bank; its clock tree spread the register arrivals over 155 ps at SS, and
   its AXI inputs then missed setup by up to 139 ps behind hold buffers.
 - The bank's timing views are written at stated late edges, and the top
@@ -141,10 +144,11 @@ stand in `signoff/pending`.
   it, and the routed ECO that would add a hold buffer stops on DRT-1231 (a
   scan flop beside the change loses its pin access) and then reroutes the
   whole bank. Its clock tree, built with leaves of 16 sinks within 30 um,
-  missed port skew (74.2 ps) and clock slew (66.1 ps); the default leaves in
-  the scripts now measure 44.5 ps at the tree stage, not yet through
-  sign-off, with about 5,700 hold buffers against about 100. Its routed
-  utilization is 52.3% against the project's 53 +/- 0.5.
+  missed port skew (74.2 ps) and clock slew (66.1 ps). The default leaves
+  of the committed scripts passed both on a bank built by hand (run
+  `2026-12-26-closure-bank-c`), with about 5,700 hold buffers against about
+  100, and with 0.4 ps of clock-slew margin. The routed utilization is
+  52.3% and 52.5% on the two builds against the project's 53 +/- 0.5.
 - The top of the current RTL spreads its register clock arrivals over
   155 ps at SS after the tree (run `2026-12-26-closure`), so the hold
   repair puts buffers on the AXI inputs, whose setup then fails by up to
