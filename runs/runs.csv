@@ -36,3 +36,5 @@ run,date,commit,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,
 2026-12-26-closure-2-bank,2026-12-26,c973224,stc_bank,routed (final),4.2,0.0,7.9,0,0,7109.1,50355,52.5,bank of the committed scripts built by make (8 threads from the tree on); sign-off FAIL only on its two emptied pending rows and the recorded figures: port skew 38.4 ps; clock slew 59.6 ps; IR 0.511% at 64.59 mW; DRC LVS gatesim mutants pass
 2026-12-26-closure-2-top,2026-12-26,1466cb6,stc_top,global route (repair not finished),-565.9,-149239.0,-116.8,0,,,,53.0,placed +10 ps; tree with registers within 48.8 ps at SS and no electrical violation (ring_clk tails); after the tree -54.2 ps on 19 inputs behind hold buffers; global route 0 overflow after 26 extra iterations; worst paths at the east end (AXI nets about six times their span); clock spread 176.6 ps on the global route
 2026-12-26-closure-2-top-gr,2026-12-26,9ec15c9 (route stage by hand with 3 threads; global route only),stc_top,global route (before repair),-60.9,-3296.0,-8.4,0,,,,53.0,resistance-aware global route with the most critical tenth first on the clock-tree database of 2026-12-26-closure-2-top; clock spread 73.8 ps at SS (176.6 stock); 54 minutes
+2026-12-26-closure-3-top,2026-12-26,43e5305,stc_top,routed (routed ECO not ended),-264.3,-24736.2,-48.2,0,0,,,54.0,route stage by make with the resistance-aware global route (11589 s); repair on the global route -201.3 ps after the incremental route; detailed route with no marker and no antenna violation; extracted figures before the routed ECO; the ECO's detailed route stopped on DRT-1231 and its retry routed the whole top again
+2026-12-26-closure-3-top-nogr,2026-12-26,43e5305 (route stage without repair_design on the global route; own folder),stc_top,routed (trial),-117.1,-11906.1,-34.1,0,0,,,54.0,same clock-tree database; -38.6 ps after the incremental route; extracted with 848 pins over the slew limit against 207 for the make run; the stage was left unchanged

@@ -40,14 +40,17 @@ The design is **not signed off**.
   takes the final `make signoff` run.
 - The top of the current RTL was placed on that bank at +10 ps (ideal
   clocks) and clock-treed with its register arrivals within 48.8 ps at SS
-  (run `2026-12-26-closure-2`). Its AXI and request inputs missed setup by
-  up to 54 ps after the tree, behind hold buffers. Its global route
-  converged with no overflow but, before repair, missed setup by 565.9 ps
-  at SS on 1,573 endpoints, most at the east end, where nets of the AXI
-  unit ran about six times their span on the lower layers. Resistance-aware
-  global routing (now in the route stage) took that to -60.9 ps on 217
-  endpoints in a trial on the same database; the top has not been routed
-  in detail.
+  (run `2026-12-26-closure-2`). The route stage by make, with the
+  resistance-aware global route, then routed it in detail on the 6.00:1
+  outline with no marker and no antenna violation (run
+  `2026-12-26-closure-3`, `runs/2026-12-26-closure-3.rst`). Extracted, it
+  missed setup by 264.3 ps at SS on 556 endpoints, on nets that the routed
+  wires load far beyond the global route's estimate at the east end, and
+  hold by 48.2 ps at FF on bank outputs into the response slices. The
+  routed ECO's repair fixed those in its own estimate, but its detailed
+  route stopped on DRT-1231 (a scan pin without an access point), and the
+  retry's first pass left as many markers as a first route of the whole
+  top; the ECO and final stages have not ended.
 - The bank's timing views are written at stated late edges, and the top
   holds the nets into the bank pins to them (section 2.5), which flat
   timing has not yet measured on a final top (`runs/2026-12-26-baseline.rst`).
@@ -73,13 +76,13 @@ layout figures are of the last signed-off build unless another run is named.
 | bank clock-pin slew, TT | at most 60 ps | 59.6 ps | same run |
 | bank IR drop at virus power | at most 0.8% | 0.51% VDD, 0.42% VSS at 64.59 mW over the virus window | same run |
 | bank utilization, routed | 53% (the project holds ±0.5) | 52.5% | `flow/signoff/targets.py` on the final database of the same run |
-| top setup, SS | no negative slack | +0.4 ps, TNS 0 on the last signed-off build; the current top is not routed | `make signoff`, run `2026-12-25-top-route-4` (blocking-miss RTL) |
+| top setup, SS | no negative slack | +0.4 ps, TNS 0 on the last signed-off build; the current top, routed and extracted before its ECO, -264.3 ps on 556 endpoints | `make signoff`, run `2026-12-25-top-route-4` (blocking-miss RTL); run `2026-12-26-closure-3` |
 | top hold, FF | no negative slack | +9.8 ps | same run |
 | top clock-pin slew, TT | at most 60 ps | 43.9 ps | same run |
 | top IR drop at virus power | at most 1.6% | 1.07% VDD, 0.90% VSS | same run, 242.3 mW at the old virus rate |
 | DRC and LVS, both levels | clean | 0 judged markers on the windows that the deck ran; LVS pass (metal traced) | same runs; the bank of run `2026-12-26-closure-2` passed both too |
 | flat timing across both levels | no negative slack | setup -46.6 ps SS (89 endpoints), hold +7.7 ps FF (open) | `make flat-timing`, run `2026-12-26-baseline` |
-| top aspect ratio | about 6:1 | 3.84:1 on the last signed-off build; 6.00:1 (1,046.52 by 174.42 um) on the current top, globally routed, not yet routed in detail | run `2026-12-25-top-route-4`; run `2026-12-26-closure-2` |
+| top aspect ratio | about 6:1 | 3.84:1 on the last signed-off build; 6.00:1 (1,046.52 by 174.42 um) on the current top, routed in detail, routed ECO not ended | run `2026-12-25-top-route-4`; run `2026-12-26-closure-3` |
 | channels between banks | at most 12 um | 10.8 um | `make targets`, run `2026-12-25-top-route-4` |
 | SLVT share | at most 35% | 26.0% bank, 13.2% top | same run |
 | static IR drop, both levels | 3% at 1.25 x virus power | 1.71% VDD, 1.46% VSS | same run |
@@ -150,22 +153,28 @@ stand in `signoff/pending`.
   60 at TT) and 52.5% routed utilization, at the lower edge of the
   project's 53 +/- 0.5; its routed ECO met no DRT-1231 in that run, but
   the router can still stop there when a change lands beside a scan flop.
-- The top's clock tree of run `2026-12-26-closure-2` holds its register
-  arrivals within 48.8 ps at SS (155 ps before the leaf-balance fix). Its
-  hold repair overshoots on input paths: it put three hold buffers on the
-  path from `req0_data[77]` to `u_ingress` `tail_q[77]`, whose hold slack
-  at FF was then 80.7 ps, and a hold buffer costs about 2.4 times its FF
-  delay at SS, so 19 request and AXI inputs missed setup by up to 54 ps
-  after the tree; the route stage's repair and the routed ECO's threshold swaps are
-  to take them, which is not yet seen.
-- The top's east end: its wires cross the table macros, which block M1
-  to M4 over 166.6 um of the 174.4 um height, to reach the AXI pins on the
-  east edge. On the stock global route the AXI unit's nets ran about six
-  times their span (777 ps on the worst net), and the register clock
-  arrivals spread from 48.8 ps at the tree's estimate to 176.6 ps; the
-  resistance-aware global route gave -60.9 ps and 73.8 ps (run
-  `2026-12-26-closure-2`). The route stage by make, its repair and the
-  detailed route have not run with it.
+- The top's routed ECO: its detailed route stopped on DRT-1231 (the scan
+  input of `u_axi/g_write_entry[21].tile_q[1]_reg` without an access
+  point, in the third pass), and the retry in `flow/eco_route.tcl` then
+  left 43,551 markers on its first pass, as many as the route stage's
+  first pass over the whole top (41,553), against 5,073 on the ECO's own
+  first pass (run `2026-12-26-closure-3`). The failed route appears to
+  leave the database without the wires that it was to keep, so the retry
+  routes the whole top again. The retry has to start from the database as
+  it was before the failed route, or the cause of the missing access point
+  has to be removed before the route.
+- The top's extracted timing is far from its global route's estimate at
+  the east end: -201.3 ps after the route stage's repair against -264.3 ps
+  extracted, with 207 pins over the slew limit, the worst on nets of
+  `u_axi` and of the eviction slices that weak cells drive over 40 to 50 fF
+  of routed wire (run `2026-12-26-closure-3`). The table macros block M1
+  to M4 over 166.6 um of the 174.4 um height there, and the AXI pins lie
+  behind them on the east edge.
+- The top's hold repair at the clock tree overshoots on input paths (three
+  hold buffers from `req0_data[77]` to `u_ingress` `tail_q[77]`, 80.7 ps of
+  hold slack left at FF, run `2026-12-26-closure-2`); the route stage's
+  setup repair took the inputs from -60.9 ps to its target, but whether
+  they hold once extracted is not yet seen.
 - Flat timing on the last build misses setup by 46.6 ps at SS on 89
   endpoints, 80 of them inside the banks on paths from the top (run
   `2026-12-26-baseline`). The views at stated edges that answer it took
