@@ -94,8 +94,26 @@ the wires of that cell's nets and routed again, and its first pass left
 43,551 markers, as many as the route stage's first pass over the whole top
 (41,553), with as many wires in track assignment. The failed route appears
 to leave the database without the wires that it was to keep, so that the
-retry routes the whole top again from the global route's guides. The
-stage was still in that route when this record was written.
+retry routes the whole top again from the global route's guides. That
+route took 82 minutes and did not converge: 8,584 markers after its third
+pass, 294 after its eighth and 294 after each later pass to its last (138
+shorts, 86 end-of-line keep-outs, 36 spacing, the rest cut spacing and
+end-of-line spacing). About 160 of them lie at x 900 to 950 um, at the
+east end over the AXI unit, on M2 to M4 most; the others are single shorts
+on M2 along the spine. The route stage's own route of the same region had
+ended with none. ``detailed_route`` returned without error, so the stage
+ended (7,616 s) and wrote its database with those markers.
+
+Extracted again (``9_eco.spef``), as the second ECO read it::
+
+   extracted    slow   setup      -139.4      -3475.3      114
+   extracted    slow   hold          3.1          0.0        0
+   extracted    fast   setup       129.5          0.0        0
+   extracted    fast   hold         -2.6         -2.6        1
+
+The second ECO was running when this record was written; its detailed
+route is the next chance to clear the markers, since the router then
+works where they are.
 
 5 Layout
 ========
@@ -112,7 +130,8 @@ unit and the tables at the east end.
 * The routed ECO's retry after DRT-1231: it has to start from the
   database as it was before the failed route (a route in a process of its
   own, on a database written before it), or the cause of the missing
-  access point has to be removed before the route.
+  access point has to be removed before the route. The stage also has to
+  fail when its route ends with markers, which it did not here (294).
 * The gap between the global route's estimate and the extracted wires at
   the east end (section 4), and the weak cells there that drive 40 to
   50 fF of routed wire.

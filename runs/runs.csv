@@ -38,3 +38,4 @@ run,date,commit,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,
 2026-12-26-closure-2-top-gr,2026-12-26,9ec15c9 (route stage by hand with 3 threads; global route only),stc_top,global route (before repair),-60.9,-3296.0,-8.4,0,,,,53.0,resistance-aware global route with the most critical tenth first on the clock-tree database of 2026-12-26-closure-2-top; clock spread 73.8 ps at SS (176.6 stock); 54 minutes
 2026-12-26-closure-3-top,2026-12-26,43e5305,stc_top,routed (routed ECO not ended),-264.3,-24736.2,-48.2,0,0,,,54.0,route stage by make with the resistance-aware global route (11589 s); repair on the global route -201.3 ps after the incremental route; detailed route with no marker and no antenna violation; extracted figures before the routed ECO; the ECO's detailed route stopped on DRT-1231 and its retry routed the whole top again
 2026-12-26-closure-3-top-nogr,2026-12-26,43e5305 (route stage without repair_design on the global route; own folder),stc_top,routed (trial),-117.1,-11906.1,-34.1,0,0,,,54.0,same clock-tree database; -38.6 ps after the incremental route; extracted with 848 pins over the slew limit against 207 for the make run; the stage was left unchanged
+2026-12-26-closure-3-top-eco,2026-12-26,43e5305,stc_top,routed ECO (294 markers),-139.4,-3475.3,-2.6,,294,,,,routed ECO by make (7616 s): 1757 threshold swaps; repair on extracted wires with 225 hold buffers; its route stopped on DRT-1231 and the retry routed the whole top again for 82 minutes and ended with 294 markers (about 160 at the east end); figures extracted from its database; second ECO not ended

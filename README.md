@@ -50,7 +50,11 @@ The design is **not signed off**.
   routed ECO's repair fixed those in its own estimate, but its detailed
   route stopped on DRT-1231 (a scan pin without an access point), and the
   retry's first pass left as many markers as a first route of the whole
-  top; the ECO and final stages have not ended.
+  top; that route ended after 82 minutes with 294 markers, about half of
+  them at the east end, and the stage wrote its database with them.
+  Extracted again, the top missed setup by 139.4 ps at SS on 114
+  endpoints and hold by 2.6 ps at FF on one. The second ECO and the final
+  stages have not ended.
 - The bank's timing views are written at stated late edges, and the top
   holds the nets into the bank pins to them (section 2.5), which flat
   timing has not yet measured on a final top (`runs/2026-12-26-baseline.rst`).
@@ -160,9 +164,11 @@ stand in `signoff/pending`.
   first pass over the whole top (41,553), against 5,073 on the ECO's own
   first pass (run `2026-12-26-closure-3`). The failed route appears to
   leave the database without the wires that it was to keep, so the retry
-  routes the whole top again. The retry has to start from the database as
+  routes the whole top again; that route ended with 294 markers and the
+  stage did not fail on them. The retry has to start from the database as
   it was before the failed route, or the cause of the missing access point
-  has to be removed before the route.
+  has to be removed before the route, and the stage has to fail when its
+  route ends with markers.
 - The top's extracted timing is far from its global route's estimate at
   the east end: -201.3 ps after the route stage's repair against -264.3 ps
   extracted, with 207 pins over the slew limit, the worst on nets of
