@@ -45,10 +45,10 @@ endef
 
 # $(top_views): the top's abstract and timing models, one corner a session
 define top_views
-	$(foreach corner,$(VIEW_CORNERS),$(call stage,$(VIEWS_WORK)/stc_top,stc_top-view-$(corner),$(VIEW_TCL) \
+	$(foreach corner,$(VIEW_CORNERS),$(call stage,$(VIEWS_WORK)/stc_top,stc_top-view-$(corner),flow/top/view.tcl $(VIEW_TCL) \
 	  $(COMMON_TCL) $(TOP_SDC) $(VIEWS_WORK)/stc_top/10_final.odb $(VIEWS_WORK)/stc_top/10_final.spef \
 	  $(subst CORNER,$(corner),$(VIEWS_BANK_LIB)),$(VIEWS_WORK)/stc_top/stc_top_$(corner).lib $(VIEWS_WORK)/stc_top/stc_top.lef,\
-	  $(VIEWS_TOP_ENV) VIEW_CORNER=$(corner) $(OPENROAD_RUN) flow/abstract.tcl)
+	  $(VIEWS_TOP_ENV) VIEW_CORNER=$(corner) $(OPENROAD_RUN) flow/top/view.tcl)
 	)
 endef
 
