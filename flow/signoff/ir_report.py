@@ -272,7 +272,10 @@ def macro_views(folder):
         path = os.path.join(folder, "power", f"macro{index}.lib")
         text = read_text(path)
         library = search(r"^library\s*\(\s*(\S+?)\s*\)", text, path, "library name").group(1)
-        conditions = search(r"operating_conditions\s*\(\s*(\S+?)\s*\)", text, path, "operating conditions").group(1)
+        # A timing model that write_timing_model wrote (the bank's, at the
+        # top) states a nominal voltage but names no operating conditions.
+        found = re.search(r"operating_conditions\s*\(\s*(\S+?)\s*\)", text)
+        conditions = found.group(1) if found else None
         voltage = search(r"^\s*nom_voltage\s*:\s*([0-9.]+)", text, path, "nominal voltage").group(1)
         views.append((library, conditions, voltage))
         index += 1
@@ -578,7 +581,9 @@ def main():
     figures = power["figures"]
     bench = power["bench"]
     window_ns = bench["bench_virus_window_end_ns"] - bench["bench_virus_window_start_ns"]
-    lines = title(f"{level} virus power and static IR drop", "=")
+    lines = [".. Written by make ir-report (flow/signoff/ir_report.py) from the level's sign-off run;",
+             ".. not edited by hand.", ""]
+    lines += title(f"{level} virus power and static IR drop", "=")
 
     lines += title("1 Run", "-")
     lines.append(f"The figures are those of the sign-off run of ``{report['name']}`` in ``{folder}`` "
@@ -697,8 +702,8 @@ def main():
     for note in power["notes"] + ir["notes"]:
         lines.append(f"- {sentence(note)}")
     for library, conditions, voltage in views:
-        lines.append(f"- The power check read one Liberty view of ``{library}``, operating conditions "
-                     f"``{conditions}`` at {voltage} V.")
+        stated = f"operating conditions ``{conditions}``" if conditions else "no operating conditions named"
+        lines.append(f"- The power check read one Liberty view of ``{library}``, {stated}, at {voltage} V.")
     for key, group in sorted(groups.items()):
         if key == "standard cells":
             continue
