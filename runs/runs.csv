@@ -43,3 +43,5 @@ run,date,commit,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,
 2026-12-27-closure-4-top,2026-12-27,527878b,stc_top,final,-155.6,-404.3,9.8,,0,10448.9,74594,54.1,second ECO (2166 s; 37 hold buffers; 180 nets routed again with no marker) and final by make; 39 pins over the slew limit; flat timing -140.4 ps SS setup and -54.3 ps FF hold on 480 endpoints (bank outputs into the top's slices); targets pass but IR; scan 48 chains and reset simulation pass; top sign-off: slack and electrical fail, DRC, LVS and IR not ended when recorded
 2026-12-27-closure-5-top-eco,2026-12-27,d6ad483,stc_top,routed ECO,-91.9,-2139.4,-23.3,,0,,,,routed ECO by make on the route stage of 2026-12-26-closure-3 with the bank's early views for hold and a resistance-aware incremental global route (7898 s): 1747 setup and 221 hold threshold swaps; repair on extracted wires with 2943 hold buffers; 4208 nets routed again; DRT-1231 in the stage and in retry 1; retry 2 (442 nets cleared) ended with no marker; figures extracted from its database on the early views
 2026-12-27-closure-5-top,2026-12-27,4029464,stc_top,final,-34.4,-49.0,-6.3,,0,10654.6,77450,54.2,second ECO (2808 s; 11 delay buffers in front of 8 clock gates whose enables missed setup; 157 hold buffers; 332 nets routed again with no marker) and final by make; hold on the early views; 52 pins over the slew limit; flat timing setup -19.2 ps SS on 8 endpoints and hold met in every mode (+8.2 ps FF)
+2026-12-27-closure-6-top-eco3,2026-12-27,24c1ed7,stc_top,routed ECO,-73.1,-225.7,0.6,,0,,77505,,third routed ECO by make on the second ECO of 2026-12-27-closure-5 (2000 s): 4 registers moved to earlier clock taps (fill register 50.7 ps); 23 slew buffers on 16 nets sized on extracted wires; setup repair to a 10 ps margin (92 cells resized) and 31 hold buffers; 170 nets routed again with no marker and no DRT-1231; figures from the final stage on its database: a resized buffer's two nets routed again longer (155 against 125 um) and -73.1 ps on that spine path; one slew pin
+2026-12-27-closure-6-top,2026-12-27,fbf46ca,stc_top,final,2.5,0.0,6.0,,0,10663.6,77506,54.2,threshold swaps (96 and 9; no wire changed) and one routed slew buffer (2 nets routed again with no marker) after the third ECO; final by make: setup +2.5 ps SS and hold +6.0 ps FF on the early views with no electrical violation; make signoff --record from a clean clone: stc_bank SIGNOFF PASS; stc_top SIGNOFF FAIL on clocks alone (port skew 62.5 ps SS against 50; setup +2.47 ps; hold +5.99 ps; IR 0.88% VDD 0.82% VSS)
