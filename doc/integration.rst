@@ -121,23 +121,27 @@ timing model is written (Segamat-STC specification, section 2.5). Both
 clocks are timed with 30 ps of setup and 8 ps of hold uncertainty and 5%
 on-chip variation.
 
-The insertion delays of the final routed top, with the banks in place, are
-not yet measured on the current RTL. The figures below are those of the top
-of run 2026-12-26-closure-2 after its clock tree and before its repair,
-estimated on placement parasitics, from the clock port to the clock pins of
-the registers. On that top's resistance-aware global route the ``clk``
-registers spread from 605.9 to 679.7 ps at SS, mean 636.3 ps. The port budgets of section 4 count from the mean arrival at
-the port registers, so a level above aligns its own clock to that arrival.
-The spread of ``clk`` is still open (Segamat-STC specification, section
-10).
+The insertion delays below are those of the final routed top of run
+2026-12-27-closure-6, with the banks in place, from the clock port to the
+clock pins, on the extracted wires of its final stage
+(``reports/final_arrivals.txt``). The port budgets of section 4 count from
+the mean arrival at the registers, so a level above aligns its own clock to
+that arrival. The bank pins see ``clk`` early by the bank's own insertion
+delay, which its timing model carries (section 9). The registers spread
+over 185.3 ps at SS. Besides the leaf balance, the routed ECOs move some
+away from the mean for setup: delay buffers in front of eight clock gates
+(run 2026-12-27-closure-5) and four registers moved to earlier points of
+their branches (run 2026-12-27-closure-6).
 
-==================================== ======================= =======================
-Clock and sinks                      SS (ps)                 FF (ps)
-==================================== ======================= =======================
-``clk``, mean at the registers       667.7                   422.5
-``clk``, earliest and latest sink    650.8 and 699.6         408.2 and 443.1
-``ring_clk``, mean at the registers  692.6                   413.5
-==================================== ======================= =======================
+========================================= ================= =================
+Clock and sinks                           SS (ps)           FF (ps)
+========================================= ================= =================
+``clk``, mean at the 12,026 registers     680.0             430.7
+``clk``, earliest and latest register     618.0 and 803.3   392.9 and 500.5
+``clk``, the two table SRAMs              638.0 and 659.1   409.5 and 424.2
+``clk``, the four bank pins               248.9 to 345.5    161.7 to 208.5
+``ring_clk``, mean at the 125 registers   677.7             405.4
+========================================= ================= =================
 
 3.2 Resets
 ----------
@@ -352,20 +356,25 @@ M6     horizontal top cells and table SRAMs          0.288, 5.4
 The static drop limit is 3% on VDD and on VSS at 1.25 times the virus power.
 The drop is linear in current, so the limit is 2.4% at the virus power that
 sign-off simulates, and the drops of the two levels add. The shares are
-listed below with the drops measured so far. The bank's figures are those of
-its sign-off run in run 2026-12-26-closure-2, at 64.59 mW over the window of
-the full-rate virus. The top of the current RTL has not yet been routed, so
-its drop and the totals are not yet measured.
+listed below with the drops of the sign-off runs of run 2026-12-27-closure-6
+(``make signoff``, commit fbf46ca): the bank at 64.59 mW and the top, with
+its four banks in place, at 321.85 mW, each over the window of the
+full-rate virus run on its final netlists (reports
+``runs/2026-12-27-closure-6-stc_bank-ir.rst`` and
+``runs/2026-12-27-closure-6-stc_top-ir.rst``, with the drop maps).
 
 ================================ ============ ================ ================
 Level                            Share        Drop, VDD        Drop, VSS
 ================================ ============ ================ ================
 bank                             0.8%         0.51%            0.42%
-top, banks in place              1.6%         not measured     not measured
-total at virus power             2.4%         not measured     not measured
-total at 1.25 times virus power  3.0%         not measured     not measured
+top, banks in place              1.6%         0.88%            0.82%
+total at virus power             2.4%         1.40%            1.24%
+total at 1.25 times virus power  3.0%         1.74%            1.55%
 ================================ ============ ================ ================
 
+The top's worst drop lies at the east end, at a clock buffer of the trunk's
+east branch on VDD (``clkbuf_2_1_0_clk_trunk_east_east_east_clk``, 6.19 mV)
+and a leaf buffer of the same branch on VSS (5.73 mV).
 The drop outside the bumps is not included. The SRAMs are counted at 3 mW
 for each plane SRAM, 1.5 mW for each tag SRAM and 5 mW for each table SRAM,
 112 mW in all, which are estimates at one access per cycle.
@@ -373,22 +382,18 @@ for each plane SRAM, 1.5 mW for each tag SRAM and 5 mW for each table SRAM,
 8 Open items
 ============
 
-The items below are open on the current RTL and outline.
+The items below are open on the current RTL and outline (run
+2026-12-27-closure-6).
 
-* The design is not signed off. The top of the current RTL has been taken
-  through its global route (run 2026-12-26-closure-2): no overflow, and
-  -60.9 ps at SS before repair with the resistance-aware route of the
-  route stage. It has not been routed in detail.
-* The bump feed points of the top's sign-off configuration come from the
-  grid stage (``make top-power-sources``); written again from the grid of
-  run 2026-12-26-closure-2, they did not change. The top's drop on them has
-  not been measured on the current RTL.
-* The insertion delays of section 3.1, the virus power and the drops of
-  section 7 are to be taken from the final routed top.
-* Flat timing across both levels with the bank views at their stated edges
-  has not been measured on a final top (specification, section 2.6).
-* The hand-off views of section 9 are those of commit ``d571440``, the RTL
-  with the blocking miss on the 3.84:1 outline.
+* The design is not signed off. The bank passed its sign-off run; the top
+  failed it on ``clocks`` alone: port skew of ``clk`` 62.5 ps at SS and
+  51.2 ps at TT against 50 ps, 42 of 1,640 port registers over at SS. The
+  port budgets of section 4 count from the mean arrival of section 3.1, so
+  a port register away from that mean gives its port more or less time
+  than the budget states.
+* The top's setup margin is +2.47 ps at SS.
+* The release run has not been made; the views of section 9 are those of
+  run 2026-12-27-closure-6, not of a release.
 
 9 Hand-off views
 ================
@@ -464,7 +469,11 @@ On the top of run ``2026-12-27-closure-4`` it read the worst hold at FF
 side there.
 
 A level above ``stc_top`` reads ``stc_top.lef`` and ``stc_top_CORNER.lib``
-in the same way. The tap cells have no timing model and stay black boxes,
+in the same way. The top's models are written for a 60 ps edge at every
+input and clock pin, which covers the edges that its constraints' ``BUFx4``
+drivers give (up to 41 ps at SS on ``clk``), and carry that as the inputs'
+``max_transition``; the bank's are written for 150 ps on data inputs and
+60 ps on clocks. The tap cells have no timing model and stay black boxes,
 which is expected. Six reserved request bits (``req0_data[95:93]`` and
 ``req1_data[95:93]``) have no load and so no parasitics, and neither have 19
 nets inside the bank whose drivers have no load.

@@ -9,15 +9,16 @@ top level `stc_top` holds the ingress, crossbar, reorder buffers, the
 uniform-tile table in two 2048x39 SRAMs, the AXI4 port to the L2 and the
 configuration ring. It is built in ASAP7 for 1.0 GHz at the SS corner.
 
-![Routed top level with its four banks, run 2026-12-27-closure-5](runs/stc_top-closure-5-route.png)
+![Routed top level with its four banks, run 2026-12-27-closure-6](runs/stc_top-closure-6-route.png)
 
 ## Status
 
-The last `make signoff` run (bank run `2026-12-25-bank-route-9`, top run
-`2026-12-25-top-route-4`) gave `SIGNOFF PASS` at both levels on the RTL
-with a blocking miss and a 3.84:1 outline. Since then the design has
-changed, and no level built from the current sources has been signed off.
-The design is **not signed off**.
+The last `make signoff` run (run `2026-12-27-closure-6`, commit fbf46ca,
+`SIGNOFF_FLAGS=--record`, from a clean clone; `runs/2026-12-27-closure-6.rst`)
+gave `SIGNOFF PASS` for `stc_bank` and `SIGNOFF FAIL` for `stc_top`, whose
+only failed check is `clocks`: the port registers of `clk` spread 62.5 ps
+from their mean at SS, against 50 ps (42 of 1,640 registers over), and
+51.2 ps at TT. The design is **not signed off**.
 
 - The bank's miss no longer blocks (specification, sections 5.3 and 5.4):
   the bank looks its tags up ahead of the pipeline and keeps up to eight
@@ -30,84 +31,77 @@ The design is **not signed off**.
   specification, section 6.3, and design review T10), the sequencer reads
   the east end's idle levels only after a settle count, and the top has 48
   scan chains. Bench, coverage and mutants pass on both levels.
-- The bank of the current RTL, built to GDS on the 6:1 outline by make
-  with the committed scripts (run `2026-12-26-closure-2`,
-  `runs/2026-12-26-closure-2.rst`), passed every check of its sign-off run
-  but `record`, whose recorded figures are of the blocking-miss bank, and
-  the two pending rows that it emptied: setup +4.2 ps at SS, hold +7.9 ps at
-  FF, port skew 38.4 ps, clock slew 59.6 ps against 60, IR drop 0.51% at
-  64.6 mW over the virus window. Its sign-off run was repeated on 27
-  December on the same, byte-identical database (`make signoff-bank`,
-  `signoff` 1.6d): again every check passed but `record`. It is not yet
-  recorded as signed off: that takes the final `make signoff` run.
-- The top of the current RTL was placed on that bank at +10 ps (ideal
-  clocks) and clock-treed with its register arrivals within 48.8 ps at SS
-  (run `2026-12-26-closure-2`), and routed in detail on the 6.00:1 outline
-  with no marker (run `2026-12-26-closure-3`). Make then took it through
-  both routed ECOs, the final stage and GDS again (run
-  `2026-12-27-closure-5`, `runs/2026-12-27-closure-5.rst`), with three
-  changes: the top's hold is timed on the bank's early views (below), the
-  routed ECO's incremental global route is resistance-aware, as the route
-  stage's is, and the second ECO gives clock gates whose enables miss setup
-  a later clock where their registers have the setup to spare. The final
-  top misses setup by 34.4 ps at SS on 8 endpoints (TNS -49.0 ps): the
-  fill path from the AXI unit at the east end to `u_bank3` (-34.4 ps),
-  which launches 747.3 ps into the clock tree 175 um from the bank's pin,
-  and AXI address and queue registers and one output within 4.4 ps. Hold
-  misses by 6.3 ps at FF on one bank output into a slice register, on the
-  early views. 52 pins are over the slew limit, 25 of them scan enables of
-  clock gates in the AXI unit. The routed ECO's detailed route stopped on
-  DRT-1231 twice, on the same two flops of the AXI unit as before, and its
-  second retry ended with no marker. The top's sign-off run on that
-  database passed, among others, DRC, LVS, power, equivalence, gate-level
-  simulation, mutants, crossings and corners, and failed `slack` (setup
-  -34.43 ps at SS on 7 endpoints; hold met on the bank's views) and
-  `electrical` (52 pins over the slew limit at SS); its IR item had not
-  ended at the stop.
+- The bank (database of run `2026-12-26-closure-2`, 6:1 outline) is signed
+  off in that run: setup +4.2 ps at SS, hold +7.9 ps at FF, port skew
+  38.4 ps, clock-pin slew 59.6 ps against 60, IR drop 0.51% on VDD and
+  0.42% on VSS at 64.59 mW over the virus window.
+- The top (6.00:1, 1,046.52 by 174.42 um) was routed in run
+  `2026-12-26-closure-3` and taken through six ECO stages on the routed
+  database by make (runs `2026-12-27-closure-5` and
+  `2026-12-27-closure-6`). The last four, new in run closure-6: a routed
+  repair that moves the clock pins of four registers that launch into
+  setup misses to earlier points of their own branches, buffers the 16
+  nets over the slew limit on their extracted wires and repairs setup to a
+  10 ps margin; threshold swaps only, which leave every wire as it is; one
+  routed buffer on the last net over the slew limit; and the swaps again.
+  In its sign-off the top passed slack (setup +2.47 ps at SS, hold +5.99 ps
+  at FF), electrical, DRC, LVS, IR drop (0.88% VDD, 0.82% VSS against 1.6%,
+  at 321.9 mW), power, routing, equivalence, gate-level simulation,
+  mutants, coverage, crossings and the level check, and failed `clocks` on
+  port skew alone.
 - The bank's timing views give each output one, late, clock-to-output arc.
   An early view of each corner (`make bank-early`, `flow/early_view.tcl`)
   moves each of those tables down to the bank's earliest arrival at that
-  output, and the top's routed ECOs and final stage read it for hold. On
-  the final netlists of run `2026-12-27-closure-5` flat timing meets hold
-  in every mode (+8.2 ps at FF, +15.7 ps at SS; -54.3 ps on 480 endpoints
-  in run `2026-12-27-closure-4`) and the shift mode, and misses setup by
-  19.2 ps at SS on 8 endpoints: two clock-gate enables of the fill buffers
-  inside `u_bank3`, at the end of the fill path, and six registers of the
-  top within 4.4 ps.
+  output, and the top's routed ECOs and final stage read it for hold.
+  In the same `make signoff` run flat timing on the final netlists and
+  SPEF of both levels (`make flat-timing`) met setup and hold in every mode
+  and corner: +2.5 ps setup at SS in func and bist, hold +6.0 ps at FF and
+  +15.7 ps at SS, shift met.
 
-The RTL is not frozen again yet (specification, section 13.3). The figures
-below name the run that made them. Bench figures are of the current RTL;
-layout figures are of the last signed-off build unless another run is named.
+The RTL is not frozen again yet (specification, section 13.3). Every figure
+below is of the `make signoff` run run `2026-12-27-closure-6` (commit fbf46ca, from a clean clone),
+on the bank's database of run `2026-12-26-closure-2` and the top's of run
+`2026-12-27-closure-6`, unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| peak throughput | at least 1.98 blocks per cycle | 2.0 | bench `test=peak`, `signoff run --only design,bench` on the top at commit cd98521 |
-| hit latency | at most 12 cycles | 11 | same run |
-| stream on one tile | 1 block per cycle | 1.0 | bench `test=stream`, same run |
-| virus blocks | at least 1.9 blocks per cycle | 1.915 | bench `test=virus`, same run |
-| virus AXI beats | at least 1.9 beats per cycle | 1.916 | same |
-| mutants | the sign-off bars | top 29 of 30 and 20 of 20 control; bank pass | `--only mutants` on the top of commit 02281f2 with the bench of commit bfbf111; bank sign-off of run `2026-12-26-closure-2` |
-| coverage | the sign-off bars | pass (top 99.7% lines, 99.7% branches) | same runs |
-| top cells of its own | 30,000 planned (sign-off allows 1.5 times) | 42,032 at synthesis | `make top-synth`, commit 799a8a6 |
-| bank cells | 48,000 planned | 40,503 at synthesis | run `2026-12-26-closure` |
-| bank setup, SS | no negative slack | +4.2 ps, TNS 0 | bank sign-off, run `2026-12-26-closure-2` (not recorded) |
-| bank hold, FF | no negative slack | +7.9 ps | same run |
-| bank clock skew at port registers, SS | at most 50 ps | 38.4 ps | same run |
-| bank clock-pin slew, TT | at most 60 ps | 59.6 ps | same run |
-| bank IR drop at virus power | at most 0.8% | 0.51% VDD, 0.42% VSS at 64.59 mW over the virus window | same run |
-| bank utilization, routed | 53% (the project holds ±0.5) | 52.5% | `flow/signoff/targets.py` on the final database of the same run |
-| top setup, SS | no negative slack | +0.4 ps, TNS 0 on the last signed-off build; the current top, final: -34.4 ps, TNS -49.0 ps, 8 endpoints | `make signoff`, run `2026-12-25-top-route-4` (blocking-miss RTL); `reports/final_slack.txt` of run `2026-12-27-closure-5` |
-| top hold, FF | no negative slack | +9.8 ps on the last signed-off build; the current top, final, with the bank's early views: -6.3 ps, one endpoint | same runs |
-| top clock-pin slew, TT | at most 60 ps | 43.9 ps | same run |
-| top IR drop at virus power | at most 1.6% | 1.07% VDD, 0.90% VSS | same run, 242.3 mW at the old virus rate |
-| DRC and LVS, both levels | clean | 0 judged markers on the windows that the deck ran; LVS pass (metal traced) | same runs; the bank of run `2026-12-26-closure-2` passed both too |
-| flat timing across both levels | no negative slack | setup -19.2 ps SS (8 endpoints) (open); hold met in every mode, +8.2 ps FF, +15.7 ps SS | `make flat-timing` on the final netlists of run `2026-12-27-closure-5` (bank of run `2026-12-26-closure-2`) |
-| top aspect ratio | about 6:1 | 6.00:1 (1,046.52 by 174.42 um) on the current final top; 3.84:1 on the last signed-off build | `make targets`, run `2026-12-27-closure-5`; run `2026-12-25-top-route-4` |
-| channels between banks | at most 12 um | 10.78 to 10.82 um | `make targets`, run `2026-12-27-closure-5` |
-| SLVT share | at most 35% | 19.6% bank, 17.8% top (share of standard cells) | same run |
-| static IR drop, both levels | 3% at 1.25 x virus power | 1.71% VDD, 1.46% VSS | `make targets`, run `2026-12-25-top-route-4` |
-| scan shift, every chain | every chain shifts | pass, 48 chains over 1,350 shift cycles | `make scan-sim` on the final netlists of run `2026-12-27-closure-5` |
-| gate-level BIST | every SRAM passes, planted faults named | pass, 38 SRAMs; the three planted faults named | `make bist-sim`, `make bist-sim-fault` on the final netlists of run `2026-12-27-closure-5` |
+| peak throughput | at least 1.98 blocks per cycle | 2.0 | bench `test=peak` in both levels' sign-off runs |
+| hit latency | at most 12 cycles | 11 | same |
+| stream on one tile | 1 block per cycle | 1.0 | bench `test=stream`, same |
+| virus blocks | at least 1.9 blocks per cycle | 1.915 (RTL); 1.906 on the final netlists | bench `test=virus`, same; the top's power check's activity run |
+| virus AXI beats | at least 1.9 beats per cycle | 1.916 (RTL); 1.907 on the final netlists | same |
+| mutants | the sign-off bars | top 29 of 30 (96.7%), 100% control; bank 30 of 30, 95% control | both levels' sign-off runs |
+| coverage | the sign-off bars | top 99.7% lines, 99.7% branches; bank 99.7%, 99.7% | same |
+| top cells of its own | 30,000 planned (sign-off allows 1.5 times) | 42,033 at synthesis | the top's sign-off run (`size`) |
+| bank cells | 48,000 planned | 40,494 at synthesis | the bank's sign-off run |
+| bank setup, SS | no negative slack | +4.2 ps, TNS 0 | the bank's sign-off run: `SIGNOFF PASS` |
+| bank hold, FF | no negative slack | +7.9 ps | same |
+| bank clock skew at port registers, SS | at most 50 ps | 38.4 ps | same |
+| bank clock-pin slew, TT | at most 60 ps | 59.6 ps | same |
+| bank IR drop at virus power | at most 0.8% | 0.51% VDD, 0.42% VSS at 64.59 mW | same; `runs/2026-12-27-closure-6-stc_bank-ir.rst` |
+| bank utilization, routed | 53% (the project holds ±0.5) | 52.5% | `make targets` |
+| top setup, SS | no negative slack | +2.47 ps, TNS 0 (output setup +12.1 ps) | the top's sign-off run: `SIGNOFF FAIL` on `clocks` alone |
+| top hold, FF | no negative slack | +5.99 ps (+17.2 ps at SS) | same |
+| top clock skew at port registers | at most 50 ps | **62.5 ps at SS, 51.2 ps at TT (fail)**; 43.5 ps at FF | same |
+| top clock-pin slew, TT | at most 60 ps | 58.3 ps | same |
+| top IR drop at virus power | at most 1.6% | 0.88% VDD, 0.82% VSS at 321.9 mW | same; `runs/2026-12-27-closure-6-stc_top-ir.rst` |
+| DRC and LVS, both levels | clean | 0 judged markers on the windows that the deck ran (44 of 220 bank, 378 of 1,890 top); LVS pass (metal traced) | both levels' sign-off runs |
+| flat timing across both levels | no negative slack | setup +2.5 ps SS, hold +6.0 ps FF and +15.7 ps SS, in every mode; shift met | `make flat-timing` |
+| top aspect ratio | about 6:1 | 6.00:1 (1,046.52 by 174.42 um) | `make targets` |
+| channels between banks | at most 12 um | 10.78 to 10.82 um | same |
+| SLVT share | at most 35% | 19.6% bank, 18.1% top (share of standard cells) | same |
+| static IR drop, both levels | 3% at 1.25 x virus power | 1.74% VDD, 1.55% VSS | same |
+| scan shift, every chain | every chain shifts | pass, 48 chains over 1,350 shift cycles | `make scan-sim` |
+| gate-level BIST | every SRAM passes, planted faults named | pass, 38 SRAMs; the three planted faults named | `make bist-sim`, `make bist-sim-fault` |
+| four-state reset | control outputs known after the minimum resets | pass | `make netlist-sim` |
+| hand-off views | written and read back | pass, 53 checks; the top on the bank's model within 0 to 2.3 ps of flat timing in func and bist | `make views`, `make views-check` after that run |
+
+In that run `make ir-report` stopped on the top (its script required
+operating conditions in every power view, and the bank's timing model names
+none); with the script corrected (commit 00c22fe) it wrote both
+levels' reports from the same sign-off runs, committed as
+`runs/2026-12-27-closure-6-stc_bank-ir.rst` and
+`runs/2026-12-27-closure-6-stc_top-ir.rst` with their drop maps.
 
 The run records are in `runs/`, and `runs/signoff.csv` holds the figures of
 both levels' sign-off runs in the last `make signoff` run
@@ -135,9 +129,11 @@ final top netlist after reset (`make netlist-sim`), and the targets that
 hand-off views into `build/views/`, and `make views-check` reads them back
 (integration notes, section 9). Each stage is
 redone only when the content of its inputs changed. On a clean checkout on
-15 cores the build of both levels took 1 hour 45 minutes, the two sign-off
-runs 65 minutes at `SIGNOFF_JOBS=10`, and the project's checks 6 minutes
-(run `2026-12-25-top-route-4`).
+15 cores the build of both levels took 1 hour 45 minutes (run
+`2026-12-25-top-route-4`, an earlier RTL); in run `2026-12-27-closure-6`,
+with every stage up to date, the bank's sign-off run took about 15 minutes
+and the top's about 2 hours at `SIGNOFF_JOBS=12`, and the project's checks
+about 15 minutes.
 
 ## Tools
 
@@ -167,75 +163,57 @@ for `make model`, the Debian package `rumur`.
 The items below are open. Those that a sign-off or project check judges
 stand in `signoff/pending`.
 
-- No level built from the current RTL and floorplan has been signed off;
-  the next `make signoff` run rebuilds both. The bank of run
-  `2026-12-26-closure-2` has 0.4 ps of clock-slew margin (59.6 ps against
-  60 at TT) and 52.5% routed utilization, at the lower edge of the
-  project's 53 +/- 0.5; its routed ECO met no DRT-1231 in that run, but
-  the router can still stop there when a change lands beside a scan flop.
-- The top's setup at SS: -34.4 ps on 8 endpoints after both routed ECOs
-  (run `2026-12-27-closure-5`), -155.6 ps in run `2026-12-27-closure-4`.
-  The worst is the fill path from `u_axi` at the east end to `u_bank3`:
-  the fill registers sit beside the AXI pins, some 175 um and three stages
-  from the bank's north-edge pins, and launch on 747.3 ps of clock latency
-  against the bank pin's 244.1 ps and a 246.0 ps setup in the bank's view.
-  The resistance-aware ECO route took its long stage from 214.7 to 96.3 ps;
-  the repair on routed wires cannot rebuffer those nets (RSZ-0075). The fix
-  belongs before the route: the fill registers placed between the AXI pins
-  and the bank, and the east end's clock latency against the bank's fill
-  inputs. Three AXI read-address registers, two request-queue registers,
-  one eviction register and `axi_wdata[168]` miss by 0.3 to 4.4 ps.
-- 52 pins of the final top are over the slew limit at SS (run
-  `2026-12-27-closure-5`), 25 of them the scan-enable pins of the clock
-  gates of `u_axi`'s write entries (up to 680.6 ps against 320 ps), most
-  of the rest in `u_axi` and the eviction slices at the east end.
-- The top's hold at FF misses by 6.3 ps on one bank output
-  (`u_bank1` into `u_evict_slice[1]/tail_q[91]_reg`) on the early views,
-  while flat timing meets it (+8.2 ps); the early view reads the top's
-  worst hold 7 to 18 ps below flat timing (integration notes, section 9.2).
-- The routed ECO's detailed route stops on DRT-1231 on two scan flops of
-  `u_axi` at the east end that the ECO neither moved nor swapped
-  (`g_write_entry[21].tile_q[1]_reg/SI`, `g_write_entry[20].uniform_q_reg/SE`),
-  in four routed ECOs of runs `2026-12-26-closure-3` to
-  `2026-12-27-closure-5`; the second retry, with 3 um around both cleared,
-  has ended it each time, at about 30 minutes a retry. The router raises
-  it for a pin that a worker takes in through a kept wire with no access
-  point inside the worker; why the ECO's pin access moves those points is
-  not shown.
-- `make views` stops at the top's own timing views: `flow/abstract.tcl`
-  writes input slew limits from `input_transition`, which the bank's SDC
-  sets and the top's does not (since commit ece772a), so the top's models,
-  abstract and SDC copies are not written and `make views-check` fails on
-  the missing files (run `2026-12-27-closure-5`). A change to that script
-  writes the bank's views again (below), so it waits for the next rebuild
-  of the top.
+- The top is not signed off: its `clocks` check fails on port skew (run
+  `2026-12-27-closure-6`): 62.5 ps at SS and 51.2 ps at TT against 50 ps,
+  42 of its 1,640 port registers over at SS, the worst
+  `u_utt/g_source[4].tail_q[13]_reg` at 742.5 ps against the mean of
+  680.0. Neither the clock tree stage's leaf balance nor the routed ECOs'
+  clock moves (delay buffers in front of clock gates, registers moved to
+  earlier taps) keep port registers within the window; the fix is a bound
+  on both for port registers, and a new clock ECO on the routed top, then
+  a sign-off run again. No earlier run on this top reached the check.
+- The top's setup margin is +2.47 ps at SS against the +8.5 ps asked (the
+  bank has +4.2 ps). The paths under 10 ps are the AXI read-address
+  selection in `u_axi` (`rq_push_q[3]_reg` to `axi_araddr[7]_reg` and
+  nine more) and the enables of the clock gates of `u_ingress` port 0 from
+  `req0_valid`, which have no cell left to swap under the 15 ps hold rule.
+- The route stage left short nets on long detours at the east end: 15
+  nets of 1 to 5 loads within 1 to 111 um ran 112 to 291 um (run
+  `2026-12-26-closure-3`), and the routed ECOs re-route nets whose cells a
+  repair resizes, which made one spine path 70 ps slower in run
+  `2026-12-27-closure-6`. The ECOs time the nets that they change without
+  wires (EST-0027): placement estimates made before the SPEF stopped the
+  repair (EST-0104).
+- The ECO stages repeat their session set-up, and `flow/top/eco6.tcl` runs
+  `flow/top/eco4.tcl` with its checkpoint names replaced; a change to the
+  older scripts sends the top through its ECOs again, so they are to be
+  made one parameterized set when the top is next rebuilt.
+- The routed ECO's detailed route has stopped on DRT-1231 on two scan
+  flops of `u_axi` (`g_write_entry[21].tile_q[1]_reg/SI`,
+  `g_write_entry[20].uniform_q_reg/SE`) in four routed ECOs of runs
+  `2026-12-26-closure-3` to `2026-12-27-closure-5`, and its second retry
+  ended it each time; the two routed ECOs of run `2026-12-27-closure-6` met
+  no DRT-1231.
+- The bank's clock-pin slew has 0.4 ps of margin (59.6 ps against 60 at TT)
+  and its routed utilization is 52.5%, at the lower edge of the project's
+  53 +/- 0.5.
+- The release run (`signoff run --release` on both levels) has not been
+  made.
 - `write_timing_model` did not write the bank's SS view byte for byte
   again on the same database (the related pin of some setup arcs changed
   between `clk` and `ring_clk`), so a change to `flow/abstract.tcl` would
   write new views and send every top stage after the floorplan through
   again. `flow/early_view.tcl` repeats that script's session set-up for
   this reason.
-- The top's extracted timing is far from its global route's estimate at
-  the east end: -201.3 ps after the route stage's repair against -264.3 ps
-  extracted (run `2026-12-26-closure-3`), and the routed ECO's repair
-  estimate of +0.2 ps came out at -168.7 ps extracted (run
-  `2026-12-27-closure-4`). The table macros block M1 to M4 over 166.6 um
-  of the 174.4 um height there, and the AXI pins lie behind them on the
-  east edge.
 - The top's hold repair at the clock tree overshoots on input paths (three
   hold buffers from `req0_data[77]` to `u_ingress` `tail_q[77]`, 80.7 ps of
   hold slack left at FF, run `2026-12-26-closure-2`); the route stage's
   setup repair took the inputs from -60.9 ps to its target, but whether
   they hold once extracted is not yet seen.
-- Flat timing on the final netlists (run `2026-12-27-closure-5`, bank of
-  run `2026-12-26-closure-2`) misses setup by 19.2 ps at SS on 8
-  endpoints: two clock-gate enables of the fill buffers inside `u_bank3`,
-  at the end of the fill path above, and six top registers within 4.4 ps.
-  Hold is met in every mode.
 - The bank's own sign-off times its inputs behind the `BUFx4` driver that
   the sign-off command requires, so the bank's slack at the stated 150 ps
   edge is measured apart (specification, section 2.5).
-- The top's own logic synthesizes to 42,032 cells against the 30,000
+- The top's own logic synthesizes to 42,033 cells against the 30,000
   planned, mostly in the 64-entry reorder buffers, the AXI queues and the
   link registers of the long outline (1,545 flops in the second eviction
   slices alone); the sign-off size check allows 1.5 times the plan.
@@ -258,10 +236,10 @@ stand in `signoff/pending`.
   which OpenSTA passes no rising edge while `scan_en` is 1, so registers
   behind a gate are untimed there; `signoff` and the flat-timing check time
   them, and the flow repairs shift hold with the scan controls free.
-- `signoff` runs the DRC deck on a sample of windows, 36 of 154 on the bank
-  and 242 of 1,206 on the top in run `2026-12-25-top-route-4`; the other
+- `signoff` runs the DRC deck on a sample of windows, 44 of 220 on the bank
+  and 378 of 1,890 on the top in run `2026-12-27-closure-6`; the other
   windows were not checked.
 - The SRAMs have no layout, a typical timing view and power from the
   specification's per-access figures, so paths, power and IR drop through
-  them are estimates. The top's IR figures above are of the old virus rate;
-  the bank's are of the full-rate virus, over its window.
+  them are estimates. The IR figures of both levels are of the full-rate
+  virus on the final netlists, over its window.
