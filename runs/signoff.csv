@@ -26,16 +26,16 @@ stc_top,bench_stream_blocks_per_cycle,1
 stc_top,bench_virus_blocks_per_cycle,1.915
 stc_top,bench_virus_window_end_ns,8081.5
 stc_top,bench_virus_window_start_ns,3821.5
-stc_top,cell_area_um2,10663.6
+stc_top,cell_area_um2,10665.3
 stc_top,core_area_um2,179901
 stc_top,die_area_um2,182534
 stc_top,excepted_endpoints,408
 stc_top,exceptions,13
-stc_top,hold_slack_ns,0.005989
+stc_top,hold_slack_ns,0.00536
 stc_top,max_delays_ns,1
 stc_top,period_ns,1
-stc_top,power_mw,321.854
-stc_top,setup_slack_ns,0.002473
+stc_top,power_mw,321.888
+stc_top,setup_slack_ns,0.002385
 stc_top,synth_cells,42033
 stc_top,timed_endpoints,83006
-stc_top,wire_length_um,2.25898e+06
+stc_top,wire_length_um,2.25899e+06
