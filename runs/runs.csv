@@ -45,3 +45,4 @@ run,date,commit,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,
 2026-12-27-closure-5-top,2026-12-27,4029464,stc_top,final,-34.4,-49.0,-6.3,,0,10654.6,77450,54.2,second ECO (2808 s; 11 delay buffers in front of 8 clock gates whose enables missed setup; 157 hold buffers; 332 nets routed again with no marker) and final by make; hold on the early views; 52 pins over the slew limit; flat timing setup -19.2 ps SS on 8 endpoints and hold met in every mode (+8.2 ps FF)
 2026-12-27-closure-6-top-eco3,2026-12-27,24c1ed7,stc_top,routed ECO,-73.1,-225.7,0.6,,0,,77505,,third routed ECO by make on the second ECO of 2026-12-27-closure-5 (2000 s): 4 registers moved to earlier clock taps (fill register 50.7 ps); 23 slew buffers on 16 nets sized on extracted wires; setup repair to a 10 ps margin (92 cells resized) and 31 hold buffers; 170 nets routed again with no marker and no DRT-1231; figures from the final stage on its database: a resized buffer's two nets routed again longer (155 against 125 um) and -73.1 ps on that spine path; one slew pin
 2026-12-27-closure-6-top,2026-12-27,fbf46ca,stc_top,final,2.5,0.0,6.0,,0,10663.6,77506,54.2,threshold swaps (96 and 9; no wire changed) and one routed slew buffer (2 nets routed again with no marker) after the third ECO; final by make: setup +2.5 ps SS and hold +6.0 ps FF on the early views with no electrical violation; make signoff --record from a clean clone: stc_bank SIGNOFF PASS; stc_top SIGNOFF FAIL on clocks alone (port skew 62.5 ps SS against 50; setup +2.47 ps; hold +5.99 ps; IR 0.88% VDD 0.82% VSS)
+2026-12-27-closure-7-top,2026-12-27,a3c751c,stc_top,final,2.5,0.0,5.4,,0,10665.3,77523,54.2,routed clock edit on the last database of 2026-12-27-closure-6 (1706 s): 26 groups of port registers moved into the window around the mean clock arrival (6 tree delay buffers taken out in front of 4 late clock gates; 20 delay buffers in front of 17 early gates; 5 late registers one stage earlier) and 3 hold buffers; 53 nets routed again with no marker; swaps after it (0); final by make: setup +2.5 ps SS and hold +5.4 ps FF on the early views; make signoff --record from a clean clone of a3c751c: stc_bank and stc_top SIGNOFF PASS (top port skew 39.5 ps SS; setup +2.39 ps; hold +5.36 ps); scan-sim failed on a Verilator build race and passed when run again
