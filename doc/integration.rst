@@ -21,9 +21,12 @@ Segamat-STC specification.
 
 The outline, placements and pin places below are those of the floorplan,
 macro and pin stages of the top of commit cd98521, with 48 scan chains, on
-the bank of run 2026-12-26-closure. The top of this RTL has not yet been
-routed, and no level built from it is signed off. Figures that only the
-final routed top can give are marked as pending.
+the bank of run 2026-12-26-closure; the later changes to those stages
+(commits 52e1b55 and 1466cb6) keep rows open in the channels beside the
+banks' ``ring_clk`` pins and move no pin or macro. The top of this RTL was
+routed in run 2026-12-26-closure-3, and both levels passed their sign-off
+runs in run 2026-12-27-closure-7; the figures that only the routed top
+gives are of that run where no other is named.
 
 2 Outline and pins
 ==================
@@ -122,22 +125,26 @@ clocks are timed with 30 ps of setup and 8 ps of hold uncertainty and 5%
 on-chip variation.
 
 The insertion delays below are those of the final routed top of run
-2026-12-27-closure-6, with the banks in place, from the clock port to the
+2026-12-27-closure-7, with the banks in place, from the clock port to the
 clock pins, on the extracted wires of its final stage
 (``reports/final_arrivals.txt``). The port budgets of section 4 count from
 the mean arrival at the registers, so a level above aligns its own clock to
 that arrival. The bank pins see ``clk`` early by the bank's own insertion
 delay, which its timing model carries (section 9). The registers spread
-over 185.3 ps at SS. Besides the leaf balance, the routed ECOs move some
+over 172.8 ps at SS. Besides the leaf balance, the routed ECOs move some
 away from the mean for setup: delay buffers in front of eight clock gates
 (run 2026-12-27-closure-5) and four registers moved to earlier points of
-their branches (run 2026-12-27-closure-6).
+their branches (run 2026-12-27-closure-6). The registers on port paths
+are held closer: in the top's sign-off run of run 2026-12-27-closure-7
+they lie within 39.5 ps of the mean at SS, 31.7 ps at TT and 27.9 ps at
+FF, against the 50 ps that the sign-off allows, after a clock edit that
+moved 26 groups of them (run 2026-12-27-closure-7).
 
 ========================================= ================= =================
 Clock and sinks                           SS (ps)           FF (ps)
 ========================================= ================= =================
-``clk``, mean at the 12,026 registers     680.0             430.7
-``clk``, earliest and latest register     618.0 and 803.3   392.9 and 500.5
+``clk``, mean at the 12,026 registers     680.2             430.8
+``clk``, earliest and latest register     630.5 and 803.3   395.6 and 500.5
 ``clk``, the two table SRAMs              638.0 and 659.1   409.5 and 424.2
 ``clk``, the four bank pins               248.9 to 345.5    161.7 to 208.5
 ``ring_clk``, mean at the 125 registers   677.7             405.4
@@ -356,12 +363,12 @@ M6     horizontal top cells and table SRAMs          0.288, 5.4
 The static drop limit is 3% on VDD and on VSS at 1.25 times the virus power.
 The drop is linear in current, so the limit is 2.4% at the virus power that
 sign-off simulates, and the drops of the two levels add. The shares are
-listed below with the drops of the sign-off runs of run 2026-12-27-closure-6
-(``make signoff``, commit fbf46ca): the bank at 64.59 mW and the top, with
-its four banks in place, at 321.85 mW, each over the window of the
+listed below with the drops of the sign-off runs of run 2026-12-27-closure-7
+(``make signoff``, commit a3c751c): the bank at 64.59 mW and the top, with
+its four banks in place, at 321.89 mW, each over the window of the
 full-rate virus run on its final netlists (reports
-``runs/2026-12-27-closure-6-stc_bank-ir.rst`` and
-``runs/2026-12-27-closure-6-stc_top-ir.rst``, with the drop maps).
+``runs/2026-12-27-closure-7-stc_bank-ir.rst`` and
+``runs/2026-12-27-closure-7-stc_top-ir.rst``, with the drop maps).
 
 ================================ ============ ================ ================
 Level                            Share        Drop, VDD        Drop, VSS
@@ -383,17 +390,21 @@ for each plane SRAM, 1.5 mW for each tag SRAM and 5 mW for each table SRAM,
 ============
 
 The items below are open on the current RTL and outline (run
-2026-12-27-closure-6).
+2026-12-27-closure-7). Both levels passed their sign-off runs in that
+run's ``make signoff``.
 
-* The design is not signed off. The bank passed its sign-off run; the top
-  failed it on ``clocks`` alone: port skew of ``clk`` 62.5 ps at SS and
-  51.2 ps at TT against 50 ps, 42 of 1,640 port registers over at SS. The
-  port budgets of section 4 count from the mean arrival of section 3.1, so
-  a port register away from that mean gives its port more or less time
-  than the budget states.
-* The top's setup margin is +2.47 ps at SS.
-* The release run has not been made; the views of section 9 are those of
-  run 2026-12-27-closure-6, not of a release.
+* The top's setup margin is +2.39 ps at SS (the bank's +4.2 ps), against
+  the 8.5 ps that the top is to keep: the enables of the clock gates of
+  ``u_ingress`` port 0 from ``req0_valid``, and the AXI read-address
+  selection of ``u_axi``, whose launching register is late by the clock
+  tree's own delay buffers. A port whose path lies that close to its
+  budget leaves the level above no margin on it.
+* No single ``make signoff`` run has yet passed every step on this top:
+  in run 2026-12-27-closure-7 the scan shift simulation stopped on a
+  Verilator build race, and passed on the same netlists once the build was
+  fixed.
+* Release 1.0 is not marked: the top's release run has no result recorded
+  yet. The views of section 9 are those of run 2026-12-27-closure-7.
 
 9 Hand-off views
 ================
@@ -484,9 +495,9 @@ They carry no arc and are left unconnected in the netlists.
 In the ``shift`` mode, OpenSTA with the kit's clock-gate model leaves every
 register behind a clock gate unclocked, because the model's rising-edge arc
 holds only while ``SE`` is 0 and ``scan_en`` is 1 there. Read so, the
-``shift`` views show 4,828 unconstrained endpoints in the bank and 8,027 in
-the top. The project's flat timing reads a copy of the model without that
-condition.
+``shift`` views show 9,476 unconstrained endpoints in the bank and 14,569
+in the top (``make views-check`` of run 2026-12-27-closure-7). The
+project's flat timing reads a copy of the model without that condition.
 
 The abstracts block every metal layer that the level uses over the whole
 outline. The bank's abstract blocks M1 to M6 and has its pins on M4 to M6,
@@ -512,29 +523,39 @@ the four ``stc_bank`` instances, with 8 plane SRAMs and 1 tag SRAM a bank and
 and FF and sets the top's figures beside those of ``make flat-timing`` on the
 same databases, which must have run before.
 
-The check was run on the final databases of commit ``d571440``, the RTL
-with the blocking miss on the 3.84:1 outline (the views of that build, ``make views`` and ``make views-check`` on 26 December 2026)
-and passed 53 of 53 items. The top timed on the bank's timing model is
-compared with flat timing of both netlists below, in ps.
+The check was run on the final databases of run 2026-12-27-closure-7
+(``make views VIEWS_RUN=2026-12-27-closure-7`` and ``make views-check`` in a
+clean clone of commit 65f2fa5, after that run's ``make signoff``, on its
+flat-timing results) and passed 53 of 53 items. The top timed on the bank's
+timing model is compared with flat timing of both netlists below, in ps.
 
 ====== ====== ====== =========== ========== ============
 Mode   Corner Check  On model    Flat       Difference
 ====== ====== ====== =========== ========== ============
-func   SS     setup  +0.4        -46.6      +47.0
-func   FF     hold   +10.5       +7.7       +2.8
-shift  SS     setup  +82.4       +82.5      -0.1
-shift  FF     hold   +10.8       +7.7       +3.1
-bist   SS     setup  +0.4        -46.6      +47.0
-bist   FF     hold   +10.5       +7.7       +2.8
+func   SS     setup  +2.4        +2.4       +0.0
+func   SS     hold   +11.7       +11.7      +0.0
+func   FF     setup  +164.2      +173.3     -9.1
+func   FF     hold   +5.4        +5.4       +0.0
+shift  SS     setup  +646.2      +646.2     +0.0
+shift  SS     hold   +25.7       +11.7      +14.0
+shift  FF     setup  +789.9      +789.9     +0.0
+shift  FF     hold   +8.9        +5.4       +3.5
+bist   SS     setup  +2.4        +2.4       +0.0
+bist   SS     hold   +11.7       +11.7      +0.0
+bist   FF     setup  +164.2      +173.3     -9.1
+bist   FF     hold   +5.4        +5.4       +0.0
 ====== ====== ====== =========== ========== ============
 
-The bank's timing model is 47.0 ps optimistic for setup at SS on the paths
-from the top into the banks, on which flat timing fails 89 endpoints, and
-2.8 ps optimistic for hold at FF. The model's setup constraints are taken at
-an ideal input edge, while the top's long nets reach the bank pins with slow
-edges (Segamat-STC design review, T9). Until the model carries that edge, a
-level that times the top on its views must allow 47 ps of setup on those
-paths.
+In func and bist the top on the bank's model gives the flat figures at SS
+and for hold at FF, and is 9.1 ps pessimistic for setup at FF. In shift it
+is optimistic for hold, by 14.0 ps at SS and 3.5 ps at FF: a level that
+times shift on the views should keep that much hold margin on the scan
+paths into the banks. On the earlier build of commit ``d571440`` (blocking
+miss, 3.84:1 outline) the bank's model had been 47.0 ps optimistic for
+setup at SS on the paths into the banks, since its setup constraints were
+taken at an ideal input edge; the bank's views are now written for a
+stated edge (150 ps on data inputs, 60 ps on clocks, section 9.2) and the
+top holds its nets into the bank pins to it.
 
 9.4 BIST on the final netlists
 ------------------------------

@@ -2296,5 +2296,11 @@ coverage and mutants pass on the RTL of commit d5c0298, which synthesizes
 to 40,503 bank instances and 38,217 cells of the top's own logic (section
 1.2). The trial runs of section 6.3 asked for second registers on the runs
 of the whole length, which commits db8a062 and 7c87801 add without changing
-the bank. The bench passes on them (section 7.2). The RTL is not frozen
-again yet, because those registers have not been through a trial layout.
+the bank. The bench passes on them (section 7.2). The RTL is frozen
+again from commit 02281f2, the last change to it, on which both levels were
+built to GDS and passed their sign-off runs (run 2026-12-27-closure-7). At
+synthesis it gives 40,494 bank cells and 42,033 cells of the top's own
+logic (the synthesized cell counts of that run's sign-off runs; 37,285 and
+38,126 with buffers and ties aside). A change to the RTL after
+that commit needs its reason in the Segamat-STC design review, as the
+lifted freeze had.

@@ -9,16 +9,16 @@ top level `stc_top` holds the ingress, crossbar, reorder buffers, the
 uniform-tile table in two 2048x39 SRAMs, the AXI4 port to the L2 and the
 configuration ring. It is built in ASAP7 for 1.0 GHz at the SS corner.
 
-![Routed top level with its four banks, run 2026-12-27-closure-6](runs/stc_top-closure-6-route.png)
+![Routed top level with its four banks, run 2026-12-27-closure-7](runs/stc_top-closure-7-route.png)
 
 ## Status
 
-The last `make signoff` run (run `2026-12-27-closure-6`, commit fbf46ca,
-`SIGNOFF_FLAGS=--record`, from a clean clone; `runs/2026-12-27-closure-6.rst`)
-gave `SIGNOFF PASS` for `stc_bank` and `SIGNOFF FAIL` for `stc_top`, whose
-only failed check is `clocks`: the port registers of `clk` spread 62.5 ps
-from their mean at SS, against 50 ps (42 of 1,640 registers over), and
-51.2 ps at TT. The design is **not signed off**.
+The last `make signoff` run (run `2026-12-27-closure-7`, commit a3c751c,
+`SIGNOFF_FLAGS=--record`, from a clean clone; `runs/2026-12-27-closure-7.rst`)
+gave `SIGNOFF PASS` for `stc_bank` and for `stc_top`. Every project check
+of that run passed but `make scan-sim`, whose Verilator build raced with
+itself and stopped; with the build fixed it passed on the same netlists
+(below).
 
 - The bank's miss no longer blocks (specification, sections 5.3 and 5.4):
   the bank looks its tags up ahead of the pipeline and keeps up to eight
@@ -31,37 +31,37 @@ from their mean at SS, against 50 ps (42 of 1,640 registers over), and
   specification, section 6.3, and design review T10), the sequencer reads
   the east end's idle levels only after a settle count, and the top has 48
   scan chains. Bench, coverage and mutants pass on both levels.
-- The bank (database of run `2026-12-26-closure-2`, 6:1 outline) is signed
-  off in that run: setup +4.2 ps at SS, hold +7.9 ps at FF, port skew
-  38.4 ps, clock-pin slew 59.6 ps against 60, IR drop 0.51% on VDD and
-  0.42% on VSS at 64.59 mW over the virus window.
+- The bank (database of run `2026-12-26-closure-2`, 6:1 outline): setup
+  +4.2 ps at SS, hold +7.9 ps at FF, port skew 38.4 ps, clock-pin slew
+  59.6 ps against 60, IR drop 0.51% on VDD and 0.42% on VSS at 64.59 mW
+  over the virus window.
 - The top (6.00:1, 1,046.52 by 174.42 um) was routed in run
-  `2026-12-26-closure-3` and taken through six ECO stages on the routed
-  database by make (runs `2026-12-27-closure-5` and
-  `2026-12-27-closure-6`). The last four, new in run closure-6: a routed
-  repair that moves the clock pins of four registers that launch into
-  setup misses to earlier points of their own branches, buffers the 16
-  nets over the slew limit on their extracted wires and repairs setup to a
-  10 ps margin; threshold swaps only, which leave every wire as it is; one
-  routed buffer on the last net over the slew limit; and the swaps again.
-  In its sign-off the top passed slack (setup +2.47 ps at SS, hold +5.99 ps
-  at FF), electrical, DRC, LVS, IR drop (0.88% VDD, 0.82% VSS against 1.6%,
-  at 321.9 mW), power, routing, equivalence, gate-level simulation,
-  mutants, coverage, crossings and the level check, and failed `clocks` on
-  port skew alone.
+  `2026-12-26-closure-3` and taken through eight ECO stages on the routed
+  database by make (runs `2026-12-27-closure-5` to
+  `2026-12-27-closure-7`). The last two, new in run closure-7: a routed
+  clock edit that moves whole groups of port registers, a clock gate or
+  leaf at a time, into the sign-off's window around the mean clock
+  arrival (delay buffers of the tree taken out in front of four late gates,
+  20 put in front of 17 early gates, five late registers one stage
+  earlier, hold repair alone), and the threshold swaps after it. Port skew
+  went from 62.5 to 39.5 ps at SS (31.7 at TT, 27.9 at FF) against 50.
+  The top's sign-off: setup +2.39 ps at SS, output setup +13.5 ps, hold
+  +5.36 ps at FF, clock-pin slew 58.3 ps against 60, IR drop 0.88% VDD and
+  0.82% VSS against 1.6% at 321.9 mW, DRC, LVS, routing, equivalence,
+  gate-level simulation, mutants, coverage, crossings and the level check.
 - The bank's timing views give each output one, late, clock-to-output arc.
   An early view of each corner (`make bank-early`, `flow/early_view.tcl`)
   moves each of those tables down to the bank's earliest arrival at that
   output, and the top's routed ECOs and final stage read it for hold.
   In the same `make signoff` run flat timing on the final netlists and
   SPEF of both levels (`make flat-timing`) met setup and hold in every mode
-  and corner: +2.5 ps setup at SS in func and bist, hold +6.0 ps at FF and
-  +15.7 ps at SS, shift met.
+  and corner: +2.4 ps setup at SS in func and bist, hold +5.4 ps at FF and
+  +11.7 ps at SS, shift met.
 
-The RTL is not frozen again yet (specification, section 13.3). Every figure
-below is of the `make signoff` run run `2026-12-27-closure-6` (commit fbf46ca, from a clean clone),
+The RTL is frozen again from commit 02281f2 (specification, section 13.3). Every figure
+below is of the `make signoff` run run `2026-12-27-closure-7` (commit a3c751c, from a clean clone),
 on the bank's database of run `2026-12-26-closure-2` and the top's of run
-`2026-12-27-closure-6`, unless another run is named.
+`2026-12-27-closure-7`, unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -78,30 +78,35 @@ on the bank's database of run `2026-12-26-closure-2` and the top's of run
 | bank hold, FF | no negative slack | +7.9 ps | same |
 | bank clock skew at port registers, SS | at most 50 ps | 38.4 ps | same |
 | bank clock-pin slew, TT | at most 60 ps | 59.6 ps | same |
-| bank IR drop at virus power | at most 0.8% | 0.51% VDD, 0.42% VSS at 64.59 mW | same; `runs/2026-12-27-closure-6-stc_bank-ir.rst` |
+| bank IR drop at virus power | at most 0.8% | 0.51% VDD, 0.42% VSS at 64.59 mW | same; `runs/2026-12-27-closure-7-stc_bank-ir.rst` |
 | bank utilization, routed | 53% (the project holds ±0.5) | 52.5% | `make targets` |
-| top setup, SS | no negative slack | +2.47 ps, TNS 0 (output setup +12.1 ps) | the top's sign-off run: `SIGNOFF FAIL` on `clocks` alone |
-| top hold, FF | no negative slack | +5.99 ps (+17.2 ps at SS) | same |
-| top clock skew at port registers | at most 50 ps | **62.5 ps at SS, 51.2 ps at TT (fail)**; 43.5 ps at FF | same |
+| top setup, SS | no negative slack | +2.39 ps, TNS 0 (output setup +13.5 ps) | the top's sign-off run: `SIGNOFF PASS` |
+| top setup margin, SS | about +8.5 ps, like the bank's | **+2.39 ps (open)** | same |
+| top hold, FF | no negative slack | +5.36 ps (+11.7 ps at SS) | same |
+| top clock skew at port registers | at most 50 ps | 39.5 ps at SS, 31.7 ps at TT, 27.9 ps at FF | same |
 | top clock-pin slew, TT | at most 60 ps | 58.3 ps | same |
-| top IR drop at virus power | at most 1.6% | 0.88% VDD, 0.82% VSS at 321.9 mW | same; `runs/2026-12-27-closure-6-stc_top-ir.rst` |
+| top IR drop at virus power | at most 1.6% | 0.88% VDD, 0.82% VSS at 321.9 mW | same; `runs/2026-12-27-closure-7-stc_top-ir.rst` |
 | DRC and LVS, both levels | clean | 0 judged markers on the windows that the deck ran (44 of 220 bank, 378 of 1,890 top); LVS pass (metal traced) | both levels' sign-off runs |
-| flat timing across both levels | no negative slack | setup +2.5 ps SS, hold +6.0 ps FF and +15.7 ps SS, in every mode; shift met | `make flat-timing` |
+| flat timing across both levels | no negative slack | setup +2.4 ps SS, hold +5.4 ps FF and +11.7 ps SS, in every mode; shift met | `make flat-timing` |
 | top aspect ratio | about 6:1 | 6.00:1 (1,046.52 by 174.42 um) | `make targets` |
 | channels between banks | at most 12 um | 10.78 to 10.82 um | same |
 | SLVT share | at most 35% | 19.6% bank, 18.1% top (share of standard cells) | same |
 | static IR drop, both levels | 3% at 1.25 x virus power | 1.74% VDD, 1.55% VSS | same |
-| scan shift, every chain | every chain shifts | pass, 48 chains over 1,350 shift cycles | `make scan-sim` |
+| scan shift, every chain | every chain shifts | **fail in the run** (the Verilator build raced with itself); pass, 48 chains over 1,350 shift cycles, on the same netlists with the build fixed (commit ad4fe57) | `make scan-sim` |
 | gate-level BIST | every SRAM passes, planted faults named | pass, 38 SRAMs; the three planted faults named | `make bist-sim`, `make bist-sim-fault` |
 | four-state reset | control outputs known after the minimum resets | pass | `make netlist-sim` |
-| hand-off views | written and read back | pass, 53 checks; the top on the bank's model within 0 to 2.3 ps of flat timing in func and bist | `make views`, `make views-check` after that run |
+| hand-off views | written and read back | pass, 53 checks; the top on the bank's model equal to flat timing at SS and for hold at FF in func and bist (setup at FF 9.1 ps pessimistic; shift hold 14.0 ps optimistic at SS) | `make views VIEWS_RUN=2026-12-27-closure-7`, `make views-check` in a clean clone of 65f2fa5 after that run |
 
-In that run `make ir-report` stopped on the top (its script required
-operating conditions in every power view, and the bank's timing model names
-none); with the script corrected (commit 00c22fe) it wrote both
-levels' reports from the same sign-off runs, committed as
-`runs/2026-12-27-closure-6-stc_bank-ir.rst` and
-`runs/2026-12-27-closure-6-stc_top-ir.rst` with their drop maps.
+In that run `make scan-sim` failed on its build: Verilator's makefile for a
+hierarchical build verilates the bank in one rule with two targets, a
+parallel make ran it twice at once, and the compiler read the bank's header
+while the second run was still writing it. The builds of `make scan-sim` and
+`make bist-sim` now compile with one job (commit ad4fe57), and `make
+scan-sim` passed on the same netlists, as did `make bist-sim` and `make
+bist-sim-fault` built again with the change. `make ir-report` wrote both
+levels' reports from the run's sign-off runs, committed with the run names
+as `runs/2026-12-27-closure-7-stc_bank-ir.rst` and
+`runs/2026-12-27-closure-7-stc_top-ir.rst` with their drop maps.
 
 The run records are in `runs/`, and `runs/signoff.csv` holds the figures of
 both levels' sign-off runs in the last `make signoff` run
@@ -130,10 +135,10 @@ hand-off views into `build/views/`, and `make views-check` reads them back
 (integration notes, section 9). Each stage is
 redone only when the content of its inputs changed. On a clean checkout on
 15 cores the build of both levels took 1 hour 45 minutes (run
-`2026-12-25-top-route-4`, an earlier RTL); in run `2026-12-27-closure-6`,
+`2026-12-25-top-route-4`, an earlier RTL); in run `2026-12-27-closure-7`,
 with every stage up to date, the bank's sign-off run took about 15 minutes
-and the top's about 2 hours at `SIGNOFF_JOBS=12`, and the project's checks
-about 15 minutes.
+and the top's about 2 hours 30 minutes at `SIGNOFF_JOBS=12`, and the
+project's checks about 20 minutes.
 
 ## Tools
 
@@ -163,20 +168,27 @@ for `make model`, the Debian package `rumur`.
 The items below are open. Those that a sign-off or project check judges
 stand in `signoff/pending`.
 
-- The top is not signed off: its `clocks` check fails on port skew (run
-  `2026-12-27-closure-6`): 62.5 ps at SS and 51.2 ps at TT against 50 ps,
-  42 of its 1,640 port registers over at SS, the worst
-  `u_utt/g_source[4].tail_q[13]_reg` at 742.5 ps against the mean of
-  680.0. Neither the clock tree stage's leaf balance nor the routed ECOs'
-  clock moves (delay buffers in front of clock gates, registers moved to
-  earlier taps) keep port registers within the window; the fix is a bound
-  on both for port registers, and a new clock ECO on the routed top, then
-  a sign-off run again. No earlier run on this top reached the check.
-- The top's setup margin is +2.47 ps at SS against the +8.5 ps asked (the
-  bank has +4.2 ps). The paths under 10 ps are the AXI read-address
-  selection in `u_axi` (`rq_push_q[3]_reg` to `axi_araddr[7]_reg` and
-  nine more) and the enables of the clock gates of `u_ingress` port 0 from
-  `req0_valid`, which have no cell left to swap under the 15 ps hold rule.
+- The top's setup margin is +2.39 ps at SS against the +8.5 ps asked (the
+  bank has +4.2 ps); sign-off passes, but the top leaves no margin on its
+  paths from `req0_valid` and on the AXI read-address selection. Tried:
+  setup repair to a 10 ps margin with launch skew on four registers (run
+  `2026-12-27-closure-6`, third ECO; the rerouted nets of resized cells
+  gave the margin back), threshold swaps of the data path and the capturing
+  register (runs `2026-12-27-closure-6` and `2026-12-27-closure-7`, no cell
+  left under the 15 ps hold rule). What limits it is clock placement, not
+  logic: the enables of the clock gates of `u_ingress` port 0 (+2.39 ps
+  the worst at sign-off) are captured at gates some 50 ps before the mean arrival that
+  the input budget counts from, and `u_axi/rq_push_q[3]_reg`, which
+  launches the read-address paths (+2.5 to +3.7 ps at the flow's final
+  stage), sits behind six delay buffers of the tree stage's leaf balance
+  with 402 ps of setup to spare at its input. The next step is a routed
+  clock edit for setup: delay in front of those gates, and that register
+  one delay earlier, with hold repaired (its outputs have 26.3 ps of hold
+  at FF).
+- In the `make signoff` run of run `2026-12-27-closure-7`, `make scan-sim`
+  failed on a Verilator build race (above); it passed once the build was
+  fixed, but no single `make signoff` run has yet passed every step on
+  this top.
 - The route stage left short nets on long detours at the east end: 15
   nets of 1 to 5 loads within 1 to 111 um ran 112 to 291 um (run
   `2026-12-26-closure-3`), and the routed ECOs re-route nets whose cells a
@@ -184,21 +196,26 @@ stand in `signoff/pending`.
   `2026-12-27-closure-6`. The ECOs time the nets that they change without
   wires (EST-0027): placement estimates made before the SPEF stopped the
   repair (EST-0104).
-- The ECO stages repeat their session set-up, and `flow/top/eco6.tcl` runs
-  `flow/top/eco4.tcl` with its checkpoint names replaced; a change to the
-  older scripts sends the top through its ECOs again, so they are to be
-  made one parameterized set when the top is next rebuilt.
+- The ECO stages repeat their session set-up, and `flow/top/eco6.tcl` and
+  `flow/top/eco8.tcl` run `flow/top/eco4.tcl` with its checkpoint names
+  replaced; a change to the older scripts sends the top through its ECOs
+  again, so they are to be made one parameterized set when the top is next
+  rebuilt. The clock tree stage's leaf balance does not bound port
+  registers to the sign-off's window; the routed clock edit
+  (`flow/top/eco7.tcl`) does that after routing, and the tree stage should.
 - The routed ECO's detailed route has stopped on DRT-1231 on two scan
   flops of `u_axi` (`g_write_entry[21].tile_q[1]_reg/SI`,
   `g_write_entry[20].uniform_q_reg/SE`) in four routed ECOs of runs
   `2026-12-26-closure-3` to `2026-12-27-closure-5`, and its second retry
-  ended it each time; the two routed ECOs of run `2026-12-27-closure-6` met
-  no DRT-1231.
+  ended it each time; the routed ECOs of runs `2026-12-27-closure-6` and
+  `2026-12-27-closure-7` met no DRT-1231.
 - The bank's clock-pin slew has 0.4 ps of margin (59.6 ps against 60 at TT)
   and its routed utilization is 52.5%, at the lower edge of the project's
   53 +/- 0.5.
-- The release run (`signoff run --release` on both levels) has not been
-  made.
+- Release 1.0 is not marked: the bank's release run (`signoff run
+  --release` in a clean clone of commit 65f2fa5) gave `SIGNOFF PASS`, 28
+  checks with the record compared (22 of 22 figures), but the top's release
+  run, started on the same clone, has no result recorded here.
 - `write_timing_model` did not write the bank's SS view byte for byte
   again on the same database (the related pin of some setup arcs changed
   between `clk` and `ring_clk`), so a change to `flow/abstract.tcl` would
