@@ -25,8 +25,10 @@ the bank of run 2026-12-26-closure; the later changes to those stages
 (commits 52e1b55 and 1466cb6) keep rows open in the channels beside the
 banks' ``ring_clk`` pins and move no pin or macro. The top of this RTL was
 routed in run 2026-12-26-closure-3, and both levels passed their sign-off
-runs in run 2026-12-27-closure-7; the figures that only the routed top
-gives are of that run where no other is named.
+runs in run 2026-12-27-closure-7 and their sign-off and release runs, with
+the same figures, in run 2026-12-28-release-1 (release 1.0, commit
+7994cf1); the figures that only the routed top gives are of those runs
+where no other is named.
 
 2 Outline and pins
 ==================
@@ -364,7 +366,8 @@ The static drop limit is 3% on VDD and on VSS at 1.25 times the virus power.
 The drop is linear in current, so the limit is 2.4% at the virus power that
 sign-off simulates, and the drops of the two levels add. The shares are
 listed below with the drops of the sign-off runs of run 2026-12-27-closure-7
-(``make signoff``, commit a3c751c): the bank at 64.59 mW and the top, with
+(``make signoff``, commit a3c751c; the sign-off and release runs of run
+2026-12-28-release-1 gave the same drops): the bank at 64.59 mW and the top, with
 its four banks in place, at 321.89 mW, each over the window of the
 full-rate virus run on its final netlists (reports
 ``runs/2026-12-27-closure-7-stc_bank-ir.rst`` and
@@ -389,22 +392,22 @@ for each plane SRAM, 1.5 mW for each tag SRAM and 5 mW for each table SRAM,
 8 Open items
 ============
 
-The items below are open on the current RTL and outline (run
-2026-12-27-closure-7). Both levels passed their sign-off runs in that
-run's ``make signoff``.
+The items below are open on release 1.0 (commit 7994cf1, the design of run
+2026-12-27-closure-7; sign-off and release runs of run
+2026-12-28-release-1). Both levels passed their sign-off and release runs.
 
 * The top's setup margin is +2.39 ps at SS (the bank's +4.2 ps), against
   the 8.5 ps that the top is to keep: the enables of the clock gates of
   ``u_ingress`` port 0 from ``req0_valid``, and the AXI read-address
-  selection of ``u_axi``, whose launching register is late by the clock
-  tree's own delay buffers. A port whose path lies that close to its
-  budget leaves the level above no margin on it.
-* No single ``make signoff`` run has yet passed every step on this top:
-  in run 2026-12-27-closure-7 the scan shift simulation stopped on a
-  Verilator build race, and passed on the same netlists once the build was
+  selection of ``u_axi``, captured early by the clock tree. A port whose
+  path lies that close to its budget leaves the level above no margin on
+  it. A routed clock edit after the release delays those capturing gates
+  and registers (SETUP_EDIT_FIGURE); it is not in release 1.0.
+* No single ``make signoff`` run has yet passed every project check on this
+  top: the scan shift simulation stopped on Verilator build faults in runs
+  2026-12-27-closure-7 and 2026-12-28-release-1 (the BIST simulations too
+  in the latter), and each passed on the same netlists once its build was
   fixed.
-* Release 1.0 is not marked: the top's release run has no result recorded
-  yet. The views of section 9 are those of run 2026-12-27-closure-7.
 
 9 Hand-off views
 ================
@@ -524,10 +527,12 @@ and FF and sets the top's figures beside those of ``make flat-timing`` on the
 same databases, which must have run before.
 
 The check was run on the final databases of run 2026-12-27-closure-7
-(``make views VIEWS_RUN=2026-12-27-closure-7`` and ``make views-check`` in a
-clean clone of commit 65f2fa5, after that run's ``make signoff``, on its
-flat-timing results) and passed 53 of 53 items. The top timed on the bank's
-timing model is compared with flat timing of both netlists below, in ps.
+(``make views VIEWS_RUN=2026-12-28-release-1`` and ``make views-check`` in a
+clean clone of commit 7994cf1, release 1.0, after the ``make signoff`` of run
+2026-12-28-release-1, on its flat-timing results) and passed 53 of 53
+items; the views of run 2026-12-27-closure-7 gave the same figures. The
+top timed on the bank's timing model is compared with flat timing of both
+netlists below, in ps.
 
 ====== ====== ====== =========== ========== ============
 Mode   Corner Check  On model    Flat       Difference

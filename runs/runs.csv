@@ -46,3 +46,4 @@ run,date,commit,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,
 2026-12-27-closure-6-top-eco3,2026-12-27,24c1ed7,stc_top,routed ECO,-73.1,-225.7,0.6,,0,,77505,,third routed ECO by make on the second ECO of 2026-12-27-closure-5 (2000 s): 4 registers moved to earlier clock taps (fill register 50.7 ps); 23 slew buffers on 16 nets sized on extracted wires; setup repair to a 10 ps margin (92 cells resized) and 31 hold buffers; 170 nets routed again with no marker and no DRT-1231; figures from the final stage on its database: a resized buffer's two nets routed again longer (155 against 125 um) and -73.1 ps on that spine path; one slew pin
 2026-12-27-closure-6-top,2026-12-27,fbf46ca,stc_top,final,2.5,0.0,6.0,,0,10663.6,77506,54.2,threshold swaps (96 and 9; no wire changed) and one routed slew buffer (2 nets routed again with no marker) after the third ECO; final by make: setup +2.5 ps SS and hold +6.0 ps FF on the early views with no electrical violation; make signoff --record from a clean clone: stc_bank SIGNOFF PASS; stc_top SIGNOFF FAIL on clocks alone (port skew 62.5 ps SS against 50; setup +2.47 ps; hold +5.99 ps; IR 0.88% VDD 0.82% VSS)
 2026-12-27-closure-7-top,2026-12-27,a3c751c,stc_top,final,2.5,0.0,5.4,,0,10665.3,77523,54.2,routed clock edit on the last database of 2026-12-27-closure-6 (1706 s): 26 groups of port registers moved into the window around the mean clock arrival (6 tree delay buffers taken out in front of 4 late clock gates; 20 delay buffers in front of 17 early gates; 5 late registers one stage earlier) and 3 hold buffers; 53 nets routed again with no marker; swaps after it (0); final by make: setup +2.5 ps SS and hold +5.4 ps FF on the early views; make signoff --record from a clean clone of a3c751c: stc_bank and stc_top SIGNOFF PASS (top port skew 39.5 ps SS; setup +2.39 ps; hold +5.36 ps); scan-sim failed on a Verilator build race and passed when run again
+2026-12-28-release-1,2026-12-28,7994cf1,stc_top,release,2.4,0.0,5.4,,0,10665.3,77523,54.2,no stage built again (databases of 2026-12-27-closure-7); make signoff --record from a clean clone of 7994cf1: stc_bank SIGNOFF PASS (27) and stc_top SIGNOFF PASS (29) with every figure equal to closure-7; signoff run --release of both levels from a clean clone of 7994cf1: SIGNOFF PASS (28 and 30; record 22 of 22 each); views PASS (53); scan-sim and both BIST checks failed on Verilator builds that recursed on old object folders and passed on the same netlists with the builds fixed (f40dd7f); release 1.0

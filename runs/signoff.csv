@@ -39,3 +39,5 @@ stc_top,setup_slack_ns,0.002385
 stc_top,synth_cells,42033
 stc_top,timed_endpoints,83006
 stc_top,wire_length_um,2.25899e+06
+release,stc_bank,1.0
+release,stc_top,1.0

@@ -13,12 +13,19 @@ configuration ring. It is built in ASAP7 for 1.0 GHz at the SS corner.
 
 ## Status
 
-The last `make signoff` run (run `2026-12-27-closure-7`, commit a3c751c,
-`SIGNOFF_FLAGS=--record`, from a clean clone; `runs/2026-12-27-closure-7.rst`)
-gave `SIGNOFF PASS` for `stc_bank` and for `stc_top`. Every project check
-of that run passed but `make scan-sim`, whose Verilator build raced with
-itself and stopped; with the build fixed it passed on the same netlists
-(below).
+Release 1.0 is commit 7994cf1, the design of run `2026-12-27-closure-7`.
+In run `2026-12-28-release-1` (`runs/2026-12-28-release-1.rst`), `make
+signoff SIGNOFF_FLAGS=--record` from a clean clone of that commit gave
+`SIGNOFF PASS` for `stc_bank` (27 checks) and for `stc_top` (29 checks),
+every figure equal to run closure-7's, and `signoff run --release` of both
+levels from a second clean clone of the same commit gave `SIGNOFF PASS`
+(`stc_bank` 28 checks, `stc_top` 30), the record check comparing 22 of 22
+figures at each level with nothing pending. `make views` and `make
+views-check` after it: VIEWS PASS, 53 checks. Of the project's checks in
+that run, flat timing, the four-state netlist simulation, the targets and
+the IR reports passed; the scan shift simulation and both BIST simulations
+failed on their Verilator builds (below) and passed on the same netlists
+once each build started from an empty object folder (commit f40dd7f).
 
 - The bank's miss no longer blocks (specification, sections 5.3 and 5.4):
   the bank looks its tags up ahead of the pipeline and keeps up to eight
@@ -58,9 +65,10 @@ itself and stopped; with the build fixed it passed on the same netlists
   and corner: +2.4 ps setup at SS in func and bist, hold +5.4 ps at FF and
   +11.7 ps at SS, shift met.
 
-The RTL is frozen again from commit 02281f2 (specification, section 13.3). Every figure
-below is of the `make signoff` run run `2026-12-27-closure-7` (commit a3c751c, from a clean clone),
-on the bank's database of run `2026-12-26-closure-2` and the top's of run
+The RTL is frozen again from commit 02281f2 (specification, section 13.3).
+Every figure below is of the `make signoff` run of run
+`2026-12-28-release-1` (commit 7994cf1, from a clean clone), on the bank's
+database of run `2026-12-26-closure-2` and the top's of run
 `2026-12-27-closure-7`, unless another run is named.
 
 | Target | Limit | Measured | Run |
@@ -92,25 +100,32 @@ on the bank's database of run `2026-12-26-closure-2` and the top's of run
 | channels between banks | at most 12 um | 10.78 to 10.82 um | same |
 | SLVT share | at most 35% | 19.6% bank, 18.1% top (share of standard cells) | same |
 | static IR drop, both levels | 3% at 1.25 x virus power | 1.74% VDD, 1.55% VSS | same |
-| scan shift, every chain | every chain shifts | **fail in the run** (the Verilator build raced with itself); pass, 48 chains over 1,350 shift cycles, on the same netlists with the build fixed (commit ad4fe57) | `make scan-sim` |
-| gate-level BIST | every SRAM passes, planted faults named | pass, 38 SRAMs; the three planted faults named | `make bist-sim`, `make bist-sim-fault` |
+| scan shift, every chain | every chain shifts | **fail in the run** (the Verilator build recursed, below); pass, 48 chains over 1,350 shift cycles, on the same netlists with the build fixed (commit f40dd7f) | `make scan-sim` |
+| gate-level BIST | every SRAM passes, planted faults named | **fail in the run** (the same build fault); pass on the same netlists with the build fixed: 38 SRAMs pass, and the three planted faults are named | `make bist-sim`, `make bist-sim-fault` |
 | four-state reset | control outputs known after the minimum resets | pass | `make netlist-sim` |
-| hand-off views | written and read back | pass, 53 checks; the top on the bank's model equal to flat timing at SS and for hold at FF in func and bist (setup at FF 9.1 ps pessimistic; shift hold 14.0 ps optimistic at SS) | `make views VIEWS_RUN=2026-12-27-closure-7`, `make views-check` in a clean clone of 65f2fa5 after that run |
+| hand-off views | written and read back | pass, 53 checks; the top on the bank's model equal to flat timing at SS and for hold at FF in func and bist (setup at FF 9.1 ps pessimistic; shift hold 14.0 ps optimistic at SS) | `make views VIEWS_RUN=2026-12-28-release-1`, `make views-check` in a clean clone of 7994cf1 after that run |
+| release bars | `signoff run --release` passes at both levels | `SIGNOFF PASS`: `stc_bank` 28 checks, `stc_top` 30; record compared 22 of 22 figures at each level, nothing pending | `signoff run --release` in a clean clone of 7994cf1 |
 
-In that run `make scan-sim` failed on its build: Verilator's makefile for a
-hierarchical build verilates the bank in one rule with two targets, a
-parallel make ran it twice at once, and the compiler read the bank's header
-while the second run was still writing it. The builds of `make scan-sim` and
-`make bist-sim` now compile with one job (commit ad4fe57), and `make
-scan-sim` passed on the same netlists, as did `make bist-sim` and `make
-bist-sim-fault` built again with the change. `make ir-report` wrote both
-levels' reports from the run's sign-off runs, committed with the run names
-as `runs/2026-12-27-closure-7-stc_bank-ir.rst` and
+In that run `make scan-sim`, `make bist-sim` and `make bist-sim-fault`
+failed on their builds: started on the object folders of earlier builds,
+Verilator's makefile for a hierarchical build verilated the bank from no
+sources and launched the top's verilation again, 10,772 levels deep in the
+scan build until make failed (the BIST build was stopped by hand at about
+11,000 processes, and with it the fault run's build). Each build now starts
+from an empty object folder (commit f40dd7f), and the three checks passed
+on the same netlists. In run `2026-12-27-closure-7` the scan build had
+failed on another fault of the same makefile (two verilations of the bank
+at once under a parallel make; the builds compile with one job since
+commit ad4fe57). `make ir-report` wrote both levels' reports, with the
+figures of run closure-7's reports, which are committed as
+`runs/2026-12-27-closure-7-stc_bank-ir.rst` and
 `runs/2026-12-27-closure-7-stc_top-ir.rst` with their drop maps.
 
 The run records are in `runs/`, and `runs/signoff.csv` holds the figures of
 both levels' sign-off runs in the last `make signoff` run
-(`SIGNOFF_FLAGS=--record`).
+(`SIGNOFF_FLAGS=--record`). Its last two rows (`release,stc_bank,1.0` and
+`release,stc_top,1.0`) mark release 1.0 of both levels; the record check
+of `signoff run` reads only the rows named after a level.
 
 ## Test command
 
@@ -185,10 +200,11 @@ stand in `signoff/pending`.
   clock edit for setup: delay in front of those gates, and that register
   one delay earlier, with hold repaired (its outputs have 26.3 ps of hold
   at FF).
-- In the `make signoff` run of run `2026-12-27-closure-7`, `make scan-sim`
-  failed on a Verilator build race (above); it passed once the build was
-  fixed, but no single `make signoff` run has yet passed every step on
-  this top.
+- No single `make signoff` run has yet passed every step on this top: in
+  run `2026-12-27-closure-7` `make scan-sim` failed on a Verilator build
+  race, and in run `2026-12-28-release-1` the scan and both BIST builds
+  recursed on the object folders of earlier builds (above). Each passed on
+  the same netlists once its build was fixed.
 - The route stage left short nets on long detours at the east end: 15
   nets of 1 to 5 loads within 1 to 111 um ran 112 to 291 um (run
   `2026-12-26-closure-3`), and the routed ECOs re-route nets whose cells a
@@ -212,10 +228,6 @@ stand in `signoff/pending`.
 - The bank's clock-pin slew has 0.4 ps of margin (59.6 ps against 60 at TT)
   and its routed utilization is 52.5%, at the lower edge of the project's
   53 +/- 0.5.
-- Release 1.0 is not marked: the bank's release run (`signoff run
-  --release` in a clean clone of commit 65f2fa5) gave `SIGNOFF PASS`, 28
-  checks with the record compared (22 of 22 figures), but the top's release
-  run, started on the same clone, has no result recorded here.
 - `write_timing_model` did not write the bank's SS view byte for byte
   again on the same database (the related pin of some setup arcs changed
   between `clk` and `ring_clk`), so a change to `flow/abstract.tcl` would
