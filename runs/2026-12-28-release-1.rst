@@ -67,8 +67,8 @@ targets PASS, ir-report PASS; the run ended non-zero.
   and bist +2.4 ps setup at SS and +173.3 ps at FF, hold +11.7 ps at SS and
   +5.4 ps at FF; shift +646.2 ps setup at SS. No unconstrained endpoint; 80
   drivers without parasitics.
-* ``make scan-sim``: the build failed. Started on the object folder of the
-  build of the day before, Verilator's makefile for a hierarchical build
+* ``make scan-sim``: the build failed. Started on the object folder of an
+  earlier build, Verilator's makefile for a hierarchical build
   verilated the bank from no sources ("0 modules") and launched the top's
   verilation again, over and over, until make failed at level 10,772
   (``Error 127``; ``build/scripts/scan/build.log``).
