@@ -402,7 +402,8 @@ The items below are open on release 1.0 (commit 7994cf1, the design of run
   selection of ``u_axi``, captured early by the clock tree. A port whose
   path lies that close to its budget leaves the level above no margin on
   it. A routed clock edit after the release delays those capturing gates
-  and registers (SETUP_EDIT_FIGURE); it is not in release 1.0.
+  and registers (+9.8 ps at SS at the flow's final stage, run
+  2026-12-28-closure-8); it is not in release 1.0 and not yet signed off.
 * No single ``make signoff`` run has yet passed every project check on this
   top: the scan shift simulation stopped on Verilator build faults in runs
   2026-12-27-closure-7 and 2026-12-28-release-1 (the BIST simulations too

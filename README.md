@@ -27,6 +27,16 @@ the IR reports passed; the scan shift simulation and both BIST simulations
 failed on their Verilator builds (below) and passed on the same netlists
 once each build started from an empty object folder (commit f40dd7f).
 
+After release 1.0 the top's flow adds a routed clock edit for setup
+(`flow/top/eco9.tcl`, with the threshold swaps of `flow/top/eco10.tcl`
+after it): delay in front of the clock gates and registers that capture the
+top's closest paths early. In run `2026-12-28-closure-8`
+(`runs/2026-12-28-closure-8.rst`) the final stage of the top gave setup
++9.8 ps at SS and hold +4.4 ps at FF, against +2.5 and +5.4 ps for release
+1.0, and `signoff run --only slack` on it +8.44 ps at SS. That top has
+not been through `make signoff` or the release runs: the figures and the
+table below are of release 1.0 where no other run is named.
+
 - The bank's miss no longer blocks (specification, sections 5.3 and 5.4):
   the bank looks its tags up ahead of the pipeline and keeps up to eight
   fills and two evictions outstanding, and the top's table unit, AXI queues
@@ -183,23 +193,28 @@ for `make model`, the Debian package `rumur`.
 The items below are open. Those that a sign-off or project check judges
 stand in `signoff/pending`.
 
-- The top's setup margin is +2.39 ps at SS against the +8.5 ps asked (the
-  bank has +4.2 ps); sign-off passes, but the top leaves no margin on its
-  paths from `req0_valid` and on the AXI read-address selection. Tried:
-  setup repair to a 10 ps margin with launch skew on four registers (run
-  `2026-12-27-closure-6`, third ECO; the rerouted nets of resized cells
-  gave the margin back), threshold swaps of the data path and the capturing
-  register (runs `2026-12-27-closure-6` and `2026-12-27-closure-7`, no cell
-  left under the 15 ps hold rule). What limits it is clock placement, not
-  logic: the enables of the clock gates of `u_ingress` port 0 (+2.39 ps
-  the worst at sign-off) are captured at gates some 50 ps before the mean arrival that
-  the input budget counts from, and `u_axi/rq_push_q[3]_reg`, which
-  launches the read-address paths (+2.5 to +3.7 ps at the flow's final
-  stage), sits behind six delay buffers of the tree stage's leaf balance
-  with 402 ps of setup to spare at its input. The next step is a routed
-  clock edit for setup: delay in front of those gates, and that register
-  one delay earlier, with hold repaired (its outputs have 26.3 ps of hold
-  at FF).
+- The top's setup margin in release 1.0 is +2.39 ps at SS against the
+  +8.5 ps asked (the bank has +4.2 ps). What limits it is clock placement,
+  not logic: the enables of the clock gates of `u_ingress` port 0 from
+  `req0_valid`, captured some 50 ps before the mean arrival that the input
+  budget counts from, and the AXI read-address selection of `u_axi`,
+  captured near the mean but launched from a leaf behind six delay buffers
+  of the tree stage. Tried: setup repair to a 10 ps margin with launch skew
+  on four registers (run `2026-12-27-closure-6`; the rerouted nets of
+  resized cells gave the margin back), threshold swaps (runs closure-6 and
+  closure-7, no cell left under the 15 ps hold rule), and, on a copy, one
+  launching register moved earlier (run `2026-12-28-closure-8`; the other
+  registers of its leaf launch the same endpoints). The routed clock edit
+  at the capturing side (`flow/top/eco9.tcl`, after the release) gave
+  +9.8 ps at the flow's final stage and +8.44 ps in `signoff`'s own timing
+  (`--only slack`), 0.06 ps short of the 8.5 asked, on an input path that
+  the flow timed at +10.1 ps. A second build that asked 12 ps of paths from
+  input ports delayed a port register 55.2 ps past the mean arrival
+  against the 50 allowed, since one delay buffer moves a clock pin by 30 to
+  40 ps where the edit counts 20; the stage keeps the first build's 10 ps.
+  The edit is signed off once `make signoff` and the release runs pass on
+  it; the input paths want a margin that the edit can give without
+  pushing port registers out of the window (a measured buffer delay).
 - No single `make signoff` run has yet passed every step on this top: in
   run `2026-12-27-closure-7` `make scan-sim` failed on a Verilator build
   race, and in run `2026-12-28-release-1` the scan and both BIST builds
@@ -212,9 +227,10 @@ stand in `signoff/pending`.
   `2026-12-27-closure-6`. The ECOs time the nets that they change without
   wires (EST-0027): placement estimates made before the SPEF stopped the
   repair (EST-0104).
-- The ECO stages repeat their session set-up, and `flow/top/eco6.tcl` and
-  `flow/top/eco8.tcl` run `flow/top/eco4.tcl` with its checkpoint names
-  replaced; a change to the older scripts sends the top through its ECOs
+- The ECO stages repeat their session set-up, and `flow/top/eco6.tcl`,
+  `flow/top/eco8.tcl` and `flow/top/eco10.tcl` run `flow/top/eco4.tcl` with
+  its checkpoint names replaced, and `flow/top/eco9.tcl` repeats the
+  register search of `flow/top/eco7.tcl`; a change to the older scripts sends the top through its ECOs
   again, so they are to be made one parameterized set when the top is next
   rebuilt. The clock tree stage's leaf balance does not bound port
   registers to the sign-off's window; the routed clock edit
