@@ -16,11 +16,11 @@
 # Moving the launching register one stage earlier did not help: the other
 # registers of its leaf launch the same endpoints (trial on a copy of this
 # database, recorded with run 2026-12-28-closure-8). This round therefore
-# delays the capturing side only. Each endpoint under margin_ps at SS gets
-# ceil((margin_ps - slack) / insert_step) delay buffers in front of its
-# clock pin:
+# delays the capturing side only. Each endpoint under its margin at SS gets
+# ceil((margin - slack) / insert_step) delay buffers in front of its clock
+# pin:
 #   a clock gate:  in front of the gate, if the port registers behind it stay
-#                  within aim_ps of the mean arrival and the setup from the
+#                  within aim_ps of the mean arrival after insert_shift each and the setup from the
 #                  registers behind it keeps setup_floor;
 #   a register:    a buffer chain of its own, on the same conditions.
 # Hold is repaired by repair_routed's hold repair alone; its setup and slew
@@ -53,15 +53,24 @@ read_constraints $sdc_file
 report_corner_slack extracted $reports/eco9_before_slack.txt
 
 # margin_ps:   endpoints under it at SS are moved, and it is the aim
+# input_margin_ps: the same for paths from input ports; the sign-off times
+#              them behind its own input driver, which gave 1.7 ps less than
+#              this flow on req0_valid into u_ingress (run
+#              2026-12-28-closure-8, first build of this stage)
 # aim_ps:      port registers stay this close to the mean arrival
-#              (the sign-off allows 50 ps)
+#              (the sign-off allows 50 ps; the rest covers a buffer that
+#              moves its sink more than insert_shift)
 # setup_floor: setup left at the outputs of the registers that a move delays
-# insert_step: delay of one inserted buffer at SS, an estimate
+# insert_step: the least that one inserted buffer delays its sink at SS, and
+# insert_shift: the most, for the window: 24.3 to 26.2 ps on the extracted
+#              wires of run 2026-12-28-closure-8 (first build, 17 buffers)
 set skew_clock  clk
 set margin_ps   10.0
-set aim_ps      30.0
+set input_margin_ps 12.0
+set aim_ps      42.0
 set setup_floor 10.0
-set insert_step 20.0
+set insert_step 24.0
+set insert_shift 27.0
 set insert_cell BUFx4_ASAP7_75t_L
 proc pin_slack {pin side} {
   set slack [get_property $pin $side]
@@ -238,10 +247,11 @@ proc insert_delays {input loads count x y} {
   }
 }
 
-# Endpoints under margin_ps at SS: {endpoint_pin startpoint slack}
+# Endpoints under the larger margin at SS: {startpoint endpoint slack}
 proc near_paths {} {
-  global margin_ps
-  tee -quiet -variable report "report_checks -path_delay max -scenes slow -slack_max $margin_ps \
+  global margin_ps input_margin_ps
+  set limit [expr {max($margin_ps, $input_margin_ps)}]
+  tee -quiet -variable report "report_checks -path_delay max -scenes slow -slack_max $limit \
     -group_path_count 10000 -endpoint_path_count 1 -format full -digits 3"
   set paths {}
   set start ""
@@ -256,11 +266,11 @@ proc near_paths {} {
   return $paths
 }
 
-# Setup moves: each capturing clock gate or flop under margin_ps at SS takes
+# Setup moves: each capturing clock gate or flop under its margin at SS takes
 # delay buffers, where the registers behind it keep setup_floor at their
 # outputs and port registers stay within aim_ps of the mean arrival.
 proc choose_setup_moves {report_file} {
-  global port_set mean aim_ps setup_floor insert_step margin_ps
+  global port_set mean aim_ps setup_floor insert_step insert_shift margin_ps input_margin_ps
   set registers [port_registers]
   set port_set {}
   foreach name $registers { dict set port_set $name 1 }
@@ -276,12 +286,18 @@ proc choose_setup_moves {report_file} {
     set after $slack
     set move ""
     set cell [get_cells -quiet $end]
-    if {$after < $margin_ps && [llength $cell] == 1 && ![dict exists $capture $end]} {
+    set margin [expr {[llength [get_ports -quiet $start]] ? $input_margin_ps : $margin_ps}]
+    if {$after < $margin && [llength $cell] == 1 && ![dict exists $capture $end]} {
       dict set capture $end 1
       set inst [sta::sta_to_db_inst $cell]
+      # The database keeps the escapes of bus indices in instance names
+      # (u_axi/axi_araddr\[7\]_reg), the timer's report drops them: the port
+      # registers are looked up by the database's name.
+      set db_name [$inst getName]
       set master [[$inst getMaster] getName]
-      set count [expr {int(ceil(($margin_ps - $after) / $insert_step))}]
-      set shift [expr {$count * $insert_step}]
+      set count [expr {int(ceil(($margin - $after) / $insert_step))}]
+      set gain [expr {$count * $insert_step}]
+      set shift [expr {$count * $insert_shift}]
       if {[string match ICG* $master]} {
         set members [group_members [$inst getName]]
         set latest $mean_slow
@@ -291,7 +307,7 @@ proc choose_setup_moves {report_file} {
         }
         if {$latest + $shift <= $mean_slow + $aim_ps && $room_later - $shift >= $setup_floor} {
           lappend moves [list gate_delay [$inst getName] $count {}]
-          set after [expr {$after + $shift}]
+          set after [expr {$after + $gain}]
           append move "gate delay $count"
         } else {
           append move "gate: no room"
@@ -299,11 +315,11 @@ proc choose_setup_moves {report_file} {
       } elseif {[is_flop $inst]} {
         lassign [register_slacks $end] in_setup in_hold out_setup out_hold
         set arrival [lindex [arrival_pair [get_pins $end/CLK]] 0]
-        if {(![dict exists $port_set $end] || $arrival + $shift <= $mean_slow + $aim_ps)
+        if {(![dict exists $port_set $db_name] || $arrival + $shift <= $mean_slow + $aim_ps)
             && $out_setup - $shift >= $setup_floor} {
           set driver [[[[[$inst findITerm CLK] getNet] getFirstOutput] getInst] getName]
           lappend moves [list sink_delay $driver $count [list [$inst getName]]]
-          set after [expr {$after + $shift}]
+          set after [expr {$after + $gain}]
           append move "capture delay $count"
         } else {
           append move "capture: no room"
