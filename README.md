@@ -33,7 +33,12 @@ after it): delay in front of the clock gates and registers that capture the
 top's closest paths early. In run `2026-12-28-closure-8`
 (`runs/2026-12-28-closure-8.rst`) the final stage of the top gave setup
 +9.8 ps at SS and hold +4.4 ps at FF, against +2.5 and +5.4 ps for release
-1.0, and `signoff run --only slack` on it +8.44 ps at SS. That top has
+1.0, and `signoff run --only slack` on it +8.44 ps at SS. Run
+`2026-12-28-closure-9` (`runs/2026-12-28-closure-9.rst`, picture
+`runs/stc_top-closure-9-route.png`) fixed the edit's port-register window
+and built it again with 12 ps for paths from input ports: final stage
++9.8 ps setup at SS, hold +4.4 ps at FF, port registers within 43.2 ps of
+the mean at SS; `signoff run --only slack` on it: PASS, +9.8 ps at SS. That top has
 not been through `make signoff` or the release runs: the figures and the
 table below are of release 1.0 where no other run is named.
 
@@ -210,11 +215,15 @@ stand in `signoff/pending`.
   (`--only slack`), 0.06 ps short of the 8.5 asked, on an input path that
   the flow timed at +10.1 ps. A second build that asked 12 ps of paths from
   input ports delayed a port register 55.2 ps past the mean arrival
-  against the 50 allowed, since one delay buffer moves a clock pin by 30 to
-  40 ps where the edit counts 20; the stage keeps the first build's 10 ps.
-  The edit is signed off once `make signoff` and the release runs pass on
-  it; the input paths want a margin that the edit can give without
-  pushing port registers out of the window (a measured buffer delay).
+  against the 50 allowed. The cause (run `2026-12-28-closure-9`): the edit
+  looked port registers up under the timer's names, which drop the escapes
+  of bus indices that the database's names keep, so no register with a
+  bus index was held to the window; and it counted 20 ps a buffer where
+  24.3 to 26.2 ps were measured. Fixed, and built again with 12 ps for
+  input paths: +9.8 ps at SS in the flow and in `signoff run --only
+  slack` (PASS), port registers within 43.2 ps of the mean in the project's
+  own reading (the clocks check gave no result in that partial run). The edit is signed off once
+  `make signoff` and the release runs pass on it.
 - No single `make signoff` run has yet passed every step on this top: in
   run `2026-12-27-closure-7` `make scan-sim` failed on a Verilator build
   race, and in run `2026-12-28-release-1` the scan and both BIST builds
