@@ -77,6 +77,7 @@
       "+test=depth",
       "+test=ring",
       "+test=reset",
+      "+test=handshake",
       "+test=fault +fakeram7_128x64_stuck=\"stc_tb.dut.u_bank2.g_plane[5].u_sram.u_macro 127 63 1\" +fakeram_32x46_stuck=\"stc_tb.dut.u_bank0.u_tag.u_sram.u_macro 31 45 1\" +fakeram7_2048x39_stuck=\"stc_tb.dut.u_utt.g_macro[1].u_table.u_macro 2047 12 0\""
     ]
   },

@@ -855,6 +855,26 @@ module stc_bank #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Fault check
+  // The ring takes the fault bits while it sees the valid level high, so
+  // they hold from the end of a BIST until the next one starts, across a
+  // core reset too. The check starts once a core reset has ended.
+  logic reset_seen   = 1'b0;
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_armed)
+    bist_result_valid && !bist_start |=> $stable(bist_fault));
+`endif
+
   // The bank's result stands until its next command
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -133,10 +133,11 @@ module stc_bist #(
     end
   end
 
+  // The fault bits have no reset. They cross to the ring qualified by a
+  // level that a core reset drops, and they must hold while the ring can
+  // still see that level high.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fail <= '0;
-    end else if (start_run) begin
+    if (start_run) begin
       fail <= '0;
     end else if (bist_check) begin
       fail <= fail | mismatch;

@@ -187,6 +187,9 @@ module stc_ctrl (
 
   assign drained = ingress_idle & utt_idle & axi_idle & settled;
 
+  // The ring takes the result while the acknowledge is high, so a core reset
+  // loads the reset code only with the acknowledge low, together with its
+  // rise, or while the ring is held in reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q      <= ST_SWEEP_START;
@@ -195,7 +198,9 @@ module stc_ctrl (
       running_q    <= 1'b0;
       open_q       <= 1'b0;
       link_up_q    <= 1'b0;
-      result_q     <= RESULT_RESET;
+      if (!ack_q || !ring_reset_sync_n) begin
+        result_q <= RESULT_RESET;
+      end
       bank_done_q  <= '0;
       walk_done_q  <= 1'b0;
       bist_done_q  <= 1'b0;
@@ -247,8 +252,11 @@ module stc_ctrl (
           state_q   <= ST_OPEN;
         end
 
+        // A request with code 0 only asks for the last result
         ST_OPEN: begin
-          if (request_sync && !ack_q) begin
+          if (request_sync && !ack_q && command_code == 3'd0) begin
+            ack_q <= 1'b1;
+          end else if (request_sync && !ack_q) begin
             code_q      <= command_code;
             running_q   <= 1'b1;
             open_q      <= 1'b0;
@@ -332,8 +340,10 @@ module stc_ctrl (
           end
         end
 
+        // The acknowledge answers a request. With none, the ring has been
+        // reset and asks with code 0 if it saw the command running.
         default: begin
-          ack_q     <= 1'b1;
+          ack_q     <= request_sync;
           running_q <= 1'b0;
           open_q    <= 1'b1;
           state_q   <= ST_OPEN;
@@ -357,6 +367,30 @@ module stc_ctrl (
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Result check
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // The ring takes the result in any cycle of a high acknowledge, so a core
+  // reset must leave it alone then, unless the ring is held in reset. Every
+  // register starts unknown at power-up, so the check starts once a core
+  // reset has ended.
+  logic reset_seen   = 1'b0;
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_armed)
+    ack_q && ring_reset_sync_n |=> $stable(result_q));
+`endif
 
   // --------------------------------------------------------------------------
   // Outputs

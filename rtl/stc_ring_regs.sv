@@ -47,8 +47,6 @@ module stc_ring_regs (
   logic        toggle_q;
   logic        request_q;
   logic [2:0]  code_q;
-  logic        seen_running_q;
-  logic        ack_seen_q;
   logic        aborted_q;
   logic        bist_done_q;
   logic        bist_fail_q;
@@ -64,7 +62,6 @@ module stc_ring_regs (
   logic        config_write;
   logic        command_start;
   logic        command_one_hot;
-  logic        ack_rise;
 
   // --------------------------------------------------------------------------
   // Synchronizers from the core
@@ -87,7 +84,6 @@ module stc_ring_regs (
   assign busy            = request_q | ack_sync | running_sync;
   assign command_one_hot = (reg_wdata == 16'h0001) | (reg_wdata == 16'h0002) | (reg_wdata == 16'h0004);
   assign command_start   = reg_write & (reg_addr == ADDR_COMMAND) & command_one_hot & !busy;
-  assign ack_rise        = ack_sync & !ack_seen_q;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -119,22 +115,20 @@ module stc_ring_regs (
   // Command request and result capture
   // --------------------------------------------------------------------------
 
-  // Results are sampled on the rising acknowledge of a command this side
-  // requested or saw running, so an acknowledge that a core reset raises
-  // with no command pending leaves the status alone.
+  // Results are taken when the acknowledge answers the request. A command
+  // seen running with no request, as after a ring reset, raises the request
+  // with code 0, so that the core holds its acknowledge until the result has
+  // been taken here; the core serves code 0 without running anything.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      request_q      <= 1'b0;
-      code_q         <= '0;
-      seen_running_q <= 1'b0;
-      ack_seen_q     <= 1'b0;
-      aborted_q      <= 1'b0;
-      bist_done_q    <= 1'b0;
-      bist_fail_q    <= 1'b0;
-      bank_fail_q    <= '0;
-      table_fail_q   <= 1'b0;
+      request_q    <= 1'b0;
+      code_q       <= '0;
+      aborted_q    <= 1'b0;
+      bist_done_q  <= 1'b0;
+      bist_fail_q  <= 1'b0;
+      bank_fail_q  <= '0;
+      table_fail_q <= 1'b0;
     end else begin
-      ack_seen_q <= ack_sync;
       if (command_start) begin
         request_q    <= 1'b1;
         code_q       <= reg_wdata[2:0];
@@ -143,14 +137,11 @@ module stc_ring_regs (
         bist_fail_q  <= 1'b0;
         bank_fail_q  <= '0;
         table_fail_q <= 1'b0;
-      end else if (ack_sync) begin
+      end else if (request_q && ack_sync) begin
         request_q <= 1'b0;
-      end
-      if (ack_rise && (request_q || seen_running_q)) begin
         {table_fail_q, bank_fail_q, bist_fail_q, bist_done_q, aborted_q} <= command_result;
-        seen_running_q <= 1'b0;
       end else if (running_sync && !ack_sync) begin
-        seen_running_q <= 1'b1;
+        request_q <= 1'b1;
       end
     end
   end

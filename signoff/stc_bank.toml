@@ -69,7 +69,7 @@ reason = "BIST result flag, a level set at the end of a run, into the ring node'
 scheme = "qualified"
 from   = ["u_bist.fail[*]_reg"]
 to     = ["bist_status[*]_reg"]
-reason = "fault bits stand still while the result flag is high; the ring side loads them once, after the synchronized flag"
+reason = "fault bits stand still while the result flag is high and through a core reset, which drops only the flag; the ring side loads them once, after the synchronized flag"
 
 # ----------------------------------------------------------------------------
 # Port budgets of the partition

@@ -79,7 +79,7 @@ scheme = "qualified"
 from   = ["u_ctrl.command_result[*]_reg"]
 to     = ["u_ring_regs.aborted_q_reg", "u_ring_regs.bank_fail_q[*]_reg", "u_ring_regs.bist_done_q_reg",
           "u_ring_regs.bist_fail_q_reg", "u_ring_regs.table_fail_q_reg"]
-reason = "command results held still before the acknowledge changes, taken after the synchronized acknowledge"
+reason = "command results held from before the acknowledge rises until it falls, a core reset included, taken when the synchronized acknowledge answers the request"
 
 [[crossing]]
 scheme = "qualified"

@@ -241,6 +241,7 @@ module stc_tb;
 
   bit     core_in_reset   = 1'b1;
   longint core_fall       = 0;
+  real    core_fall_ns    = 0.0;
   longint core_rise       = -1;
   bit     core_swept      = 1'b0;
   bit     ring_in_reset   = 1'b1;
@@ -271,6 +272,19 @@ module stc_tb;
         quiet_reported = 1'b1;
       end
     end
+  end
+
+  // Request ports reopening, taken on the falling edge after the rise
+  longint reopen_count = 0;
+  real    reopen_ns    = 0.0;
+  bit     both_ready   = 1'b0;
+
+  always @(negedge clk) begin
+    if (req0_ready && req1_ready && !both_ready) begin
+      reopen_count++;
+      reopen_ns = $realtime - period_ns / 2.0;
+    end
+    both_ready = req0_ready && req1_ready;
   end
 
   always @(posedge ring_clk) begin
@@ -318,6 +332,7 @@ module stc_tb;
       rst_n          = 1'b0;
       core_in_reset  = 1'b1;
       core_fall      = cycle;
+      core_fall_ns   = $realtime;
       core_swept     = 1'b0;
       core_hold      = 1'b1;
       offer_in_hold  = 1'b0;
@@ -365,13 +380,25 @@ module stc_tb;
     // byte may be taken. It may be dropped, but if it returns it must read 0,
     // because no BIST result stands after a core reset until a BIST ends.
     task ring_reset_release(bit probe = 1'b0);
-      packet_t p;
       @(posedge ring_clk);
       #2.0;
+      ring_release_now(probe, 1'b1);
+    endtask
+
+    // Release at any time. Between a falling and a rising edge the bench
+    // opens the ring one cycle later than needed, because ring_cycle counts
+    // falling edges. The packet that the reset must drop goes out only with
+    // dropped set, since away from the usual phase its last byte can be taken.
+    task ring_release_now(bit probe, bit dropped);
+      packet_t p;
       ring_rst_n      = 1'b1;
       ring_in_reset   = 1'b0;
       ring_rise       = ring_cycle;
       ring_open_cycle = ring_cycle + RING_DEAF + 1;
+      ring_hold       = 1'b0;
+      if (!dropped) begin
+        return;
+      end
       p.id            = 0;
       p.header        = 8'h11;
       p.data          = 16'h0000;
@@ -383,7 +410,6 @@ module stc_tb;
         p.send_at        = ring_cycle + RING_DEAF;
       end
       ring_inject_queue.push_back(p);
-      ring_hold       = 1'b0;
     endtask
 
     task ring_reset(int length = RING_RESET_MIN, bit probe = 1'b0);
@@ -595,6 +621,244 @@ module stc_tb;
       if (!status[0] || status[1]) begin
         fail($sformatf("%s: STATUS %04h, expected open and not busy", what, status));
       end
+    endtask
+
+    // ==========================================================================
+    // Command handshake timing
+    // ==========================================================================
+
+    // Node 0 takes a header half a ring cycle after it goes out, the last byte
+    // two cycles later, and stores the write on the next edge
+    localparam real WRITE_STORED_HALVES = 7.0;
+
+    // The bench's fall of rst_n is captured on the next clk edge, and the
+    // core's registers load the reset four edges after that, one less than
+    // the specification's worst case because the capture is never missed.
+    // The acknowledge rises with the open level, which the ready registers of
+    // the request ports follow one edge later.
+    localparam int RESET_LANDING = 5;
+    localparam int ACK_TO_READY  = 1;
+
+    // The specification does not fix the ready registers' delay, so a reset
+    // landing with the acknowledge or one cycle after it may give either result
+    localparam int ACK_MARGIN    = 1;
+
+    localparam logic [8:0] RESULT_ABORTED = 9'h001;
+
+    int ack_predictions = 0;
+    int ack_misses      = 0;
+
+    function real clk_edge_after(real t);
+      return ($floor(t / period_ns - 0.5) + 1.5) * period_ns;
+    endfunction
+
+    task command_write(int kind, output real stored_ns);
+      int          id;
+      logic [15:0] unused;
+      real         sent_ns;
+      command_start(kind);
+      ring_send(1'b1, 0, 5, 16'(kind), id);
+      ring_wait_sent(id, unused, sent_ns);
+      stored_ns = sent_ns + WRITE_STORED_HALVES * RING_HALF_NS;
+    endtask
+
+    // Cycles from the first clk edge after node 0 stores the write to the
+    // rise of both request ports' ready
+    task command_length(int kind, string what, output int cycles, output logic [15:0] status);
+      real         stored_ns;
+      longint      opened;
+      wait_not_busy(what);
+      opened = reopen_count;
+      command_write(kind, stored_ns);
+      command_poll(what, status);
+      if (reopen_count != opened + 1) begin
+        fail($sformatf("%s: request ports reopened %0d times", what, reopen_count - opened));
+      end
+      cycles = $rtoi((reopen_ns - clk_edge_after(stored_ns)) / period_ns + 0.5);
+      note($sformatf("%s: ports reopen %0d cycles after the command write", what, cycles));
+    endtask
+
+    // Command written with busy 0, then a core reset whose registers load the
+    // reset a given number of cycles after the command's acknowledge. The
+    // ports reopen only when the reset lands a few cycles after the
+    // acknowledge or later, and then that edge replaces the prediction. With
+    // ring_delay set, a ring reset comes that many cycles after the write,
+    // and every BIST_STATUS must then show its bank's result again.
+    task reset_after_ack(int kind, string what, int cycles, int target, bit watch_banks,
+                         int ring_delay, output int landed, output logic [15:0] status);
+      real         stored_ns;
+      real         ready_ns;
+      real         edge_ns;
+      real         delay_ns;
+      longint      opened;
+      int          reads [$];
+      int          id;
+      logic [15:0] data;
+      opened = reopen_count;
+      command_write(kind, stored_ns);
+      ready_ns = clk_edge_after(stored_ns) + cycles * period_ns;
+      edge_ns  = ready_ns + (target - RESET_LANDING - ACK_TO_READY) * period_ns;
+
+      if (ring_delay > 0) begin
+        clk_wait(ring_delay);
+        ring_reset();
+        for (int bank = 0; bank < 4; bank++) begin
+          ring_read(1 + bank, 0, data);
+          if (data != bank_results[bank]) begin
+            fail($sformatf("%s, after a ring reset: bank %0d BIST_STATUS %04h, expected %04h",
+                           what, bank, data, bank_results[bank]));
+          end
+        end
+      end
+
+      delay_ns = edge_ns - period_ns / 2.0 - $realtime;
+      if (delay_ns <= 0.0) begin
+        fail($sformatf("%s: the ring took too long to return the command write", what));
+        delay_ns = 0.0;
+      end
+      #(delay_ns);
+
+      // Bank results read while the reset acts
+      if (watch_banks) begin
+        for (int k = 0; k < 8; k++) begin
+          ring_send(1'b0, 1 + k % 4, 0, 16'h0000, id);
+          reads.push_back(id);
+        end
+      end
+      core_reset();
+
+      if (reopen_count > opened && reopen_ns > ready_ns - 3.0 * period_ns &&
+          reopen_ns < ready_ns + 3.0 * period_ns) begin
+        ack_predictions++;
+        if (reopen_ns != ready_ns) begin
+          ack_misses++;
+        end
+        ready_ns = reopen_ns;
+      end
+      landed = $rtoi($floor((core_fall_ns - period_ns / 4.0 + RESET_LANDING * period_ns -
+                             (ready_ns - ACK_TO_READY * period_ns)) / period_ns + 0.5));
+
+      foreach (reads[k]) begin
+        ring_wait(reads[k], data);
+        bank_result_check($sformatf("%s, reset %0d cycles after the acknowledge", what, landed),
+                          k % 4, data, 1'b0);
+      end
+      wait_open(what);
+      command_poll(what, status);
+    endtask
+
+    // Either the whole result or aborted alone, by where the reset landed
+    function void ack_result_check(string what, int landed, logic [15:0] status,
+                                   logic [8:0] whole);
+      string where;
+      where = $sformatf("%s, core reset %0d cycles after the acknowledge", what, landed);
+      if (status[1]) begin
+        fail($sformatf("%s: STATUS %04h, still busy", where, status));
+      end
+      if (status[10:2] != whole && status[10:2] != RESULT_ABORTED) begin
+        fail($sformatf("%s: STATUS %04h, neither the whole result %03h nor aborted alone", where,
+                       status, whole));
+      end else if (landed <= -ACK_MARGIN && status[10:2] != RESULT_ABORTED) begin
+        fail($sformatf("%s: STATUS %04h, expected aborted alone", where, status));
+      end else if (landed > ACK_MARGIN && status[10:2] != whole) begin
+        fail($sformatf("%s: STATUS %04h, expected the whole result %03h in bits 10:2", where,
+                       status, whole));
+      end
+    endfunction
+
+    // Core reset landing at each cycle from a little before the acknowledge to
+    // 40 cycles after it, a cycle missed by the prediction being tried again
+    task ack_sweep(int kind, string what, int first, int last, logic [8:0] whole,
+                   output int cycles);
+      logic [15:0] status;
+      int          landed;
+      int          whole_count;
+      bit          seen [int];
+      int          missing [$];
+      command_length(kind, what, cycles, status);
+      whole_count = 0;
+      for (int target = first; target <= last; target++) begin
+        reset_after_ack(kind, what, cycles, target, 1'b0, 0, landed, status);
+        ack_result_check(what, landed, status, whole);
+        seen[landed] = 1'b1;
+        whole_count += (status[10:2] == whole);
+      end
+      for (int target = first; target <= last; target++) begin
+        if (!seen.exists(target)) begin
+          missing.push_back(target);
+        end
+      end
+      foreach (missing[k]) begin
+        reset_after_ack(kind, what, cycles, missing[k], 1'b0, 0, landed, status);
+        ack_result_check(what, landed, status, whole);
+        seen[landed] = 1'b1;
+        if (!seen.exists(missing[k])) begin
+          fail($sformatf("%s: no core reset landed %0d cycles after the acknowledge", what,
+                         missing[k]));
+        end
+      end
+      note($sformatf("%s: %0d core resets from %0d to %0d cycles after the acknowledge", what,
+                     last - first + 1 + missing.size(), first, last));
+      note($sformatf("%s: %0d kept the whole result, %0d of %0d reopenings seen as predicted",
+                     what, whole_count, ack_predictions - ack_misses, ack_predictions));
+    endtask
+
+    // A bank's BIST_STATUS is either its whole result or 0
+    logic [15:0] bank_results [4] = '{default: 16'h0001};
+
+    function void bank_result_check(string what, int bank, logic [15:0] data, bit cleared);
+      if (data != 16'h0000 && (cleared || data != bank_results[bank])) begin
+        fail($sformatf("%s: bank %0d BIST_STATUS %04h, expected %s", what, bank, data,
+                       cleared ? "0" : $sformatf("%04h or 0", bank_results[bank])));
+      end
+    endfunction
+
+    // BIST with the ring reset held for its minimum length some cycles after
+    // the command write. Node 0 then sees the command running and asks for
+    // its result with code 0.
+    task bist_ring_reset(string what, int delay, logic [8:0] whole);
+      logic [15:0] status;
+      logic [15:0] expected;
+      logic [15:0] data;
+      longint      start;
+      wait_not_busy(what);
+      read_status(status);
+      if (status[1:0] != 2'b01) begin
+        fail($sformatf("%s: STATUS %04h before the command, expected open and not busy", what,
+                       status));
+      end
+      command_start(BIST);
+      ring_write(0, 5, BIST);
+      clk_wait(delay);
+      ring_reset();
+
+      start = cycle;
+      do begin
+        clk_wait(300);
+        read_status(status);
+        if (cycle - start > COMMAND_TIMEOUT) begin
+          fail($sformatf("%s did not end", what));
+          break;
+        end
+      end while (status[1]);
+      command_effect();
+
+      expected = {5'd0, whole, 2'b01};
+      if (status != expected) begin
+        fail($sformatf("%s: STATUS %04h, expected %04h", what, status, expected));
+      end
+      ring_read(0, 5, data);
+      if (data != 16'd0) begin
+        fail($sformatf("%s: COMMAND reads %04h", what, data));
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        ring_read(1 + bank, 0, data);
+        if (data != bank_results[bank]) begin
+          fail($sformatf("%s: bank %0d BIST_STATUS %04h, expected %04h", what, bank, data,
+                         bank_results[bank]));
+        end
+      end
+      note($sformatf("%s: STATUS %04h", what, status));
     endtask
 
     // ==========================================================================
@@ -3077,18 +3341,96 @@ module stc_tb;
       restore_config();
       traffic(200, 50);
       drain();
-      wait_not_busy("BIST");
-      command_start(BIST);
-      ring_write(0, 5, BIST);
-      clk_wait(3000);
-      ring_reset();
-      command_poll("BIST under ring reset", status);
+      bist_ring_reset("BIST under ring reset", 2900, 9'h002);
       value_probe(1);
       depth_random(32, GROUPS);
       drain();
       restore_config();
       traffic(200, 40);
       flush();
+    endtask
+
+    // ==========================================================================
+    // Run handshake
+    // ==========================================================================
+
+    // Ring reset held from well inside a command and released a given time
+    // from the ports' reopening, so that node 0 sees the command running
+    // early, late or not at all. The command must end once, busy must fall
+    // and COMMAND read 0. With check_core set, a core reset follows, which
+    // finds no request and must leave STATUS alone.
+    localparam real RING_HOLD_NS         = 600.0;
+    localparam real RELEASE_STEP_NS      = 7.5;
+    localparam real RELEASE_EARLY_NS [3] = '{-60.0, -80.0, -100.0};
+
+    task ring_release_at_end(int kind, string what, int cycles, real offset_ns, bit check_core);
+      logic [15:0] status;
+      logic [15:0] data;
+      real         stored_ns;
+      real         ready_ns;
+      real         release_ns;
+      longint      opened;
+      wait_not_busy(what);
+      opened = reopen_count;
+      command_write(kind, stored_ns);
+      ready_ns = clk_edge_after(stored_ns) + cycles * period_ns;
+      #(ready_ns - RING_HOLD_NS - $realtime);
+      ring_reset_assert();
+      #(ready_ns + offset_ns - $realtime);
+      ring_release_now(1'b0, 1'b0);
+      release_ns = $realtime;
+      wait_not_busy(what);
+
+      // A request with code 0 taken as a command would close the ports again
+      clk_wait(300);
+      command_effect();
+      if (reopen_count != opened + 1) begin
+        fail($sformatf("%s, ring reset released %0.1f ns from the end: ports reopened %0d times",
+                       what, offset_ns, reopen_count - opened));
+      end
+      ring_read(0, 5, data);
+      if (data != 16'd0) begin
+        fail($sformatf("%s, ring reset released %0.1f ns from the end: COMMAND reads %04h", what,
+                       offset_ns, data));
+      end
+      read_status(status);
+      if (status != 16'h0001) begin
+        fail($sformatf("%s, ring reset released %0.1f ns from the end: STATUS %04h, expected 0001",
+                       what, offset_ns, status));
+      end
+      note($sformatf("%s: ring reset released %0.1f ns from the reopening, STATUS %04h", what,
+                     release_ns - reopen_ns, status));
+
+      if (check_core) begin
+        core_reset();
+        wait_open(what);
+        read_status(status);
+        if (status[10:2] != 9'd0) begin
+          fail($sformatf("%s: STATUS %04h after a core reset with no command pending", what,
+                         status));
+        end
+      end
+    endtask
+
+    task test_handshake();
+      int cycles;
+      start_run();
+
+      // Core reset at each cycle around a clear's acknowledge
+      ack_sweep(CLEAR, "clear", -3, 40, 9'd0, cycles);
+
+      // Ring reset released around a clear's end. The step of 7.5 ns meets
+      // ring_clk at four phases, because the end keeps its phase to the
+      // write. The earliest releases come last, each followed by a core
+      // reset. The last one leaves no valid line and no uniform tile, so the
+      // run ends without a flush.
+      for (int k = 0; k < 11; k++) begin
+        ring_release_at_end(CLEAR, "clear", cycles, 20.0 - RELEASE_STEP_NS * k, 1'b0);
+      end
+      foreach (RELEASE_EARLY_NS[k]) begin
+        ring_release_at_end(CLEAR, "clear", cycles, RELEASE_EARLY_NS[k], 1'b1);
+      end
+      expect_open("handshake");
     endtask
 
     // ==========================================================================
@@ -3214,7 +3556,14 @@ module stc_tb;
       return -1;
     endfunction
 
-    task bist_faults();
+    logic [8:0] fault_status;
+
+    // Core reset landings after the BIST's acknowledge, and ring reset times
+    // after its write (0 for none)
+    localparam int FAULT_ACK_TARGETS [2] = '{2, 12};
+    localparam int FAULT_RING_DELAYS [2] = '{0, 2000};
+
+    task bist_faults(output int cycles);
       string       text;
       logic [15:0] status;
       logic [15:0] data;
@@ -3264,10 +3613,7 @@ module stc_tb;
       status_expected[2]   = named > 0;
 
       // BIST and its results
-      wait_not_busy("BIST with stuck cells");
-      command_start(BIST);
-      ring_write(0, 5, BIST);
-      command_poll("BIST with stuck cells", status);
+      command_length(BIST, "BIST with stuck cells", cycles, status);
       if (status[10:2] != status_expected) begin
         fail($sformatf("STATUS %04h after BIST with stuck cells, expected bits 10:2 %03h", status,
                        status_expected));
@@ -3280,14 +3626,92 @@ module stc_tb;
         end
       end
       note($sformatf("BIST, stuck cells named %0d: STATUS %04h", named, status));
+      fault_status = status_expected;
+      bank_results = bist_expected;
     endtask
 
-    // The BIST leaves every line invalid and every tile non-uniform, so the
-    // run ends without a flush
+    // Core reset landing while bank 0's node takes its result again after a
+    // ring reset. The node leaves reset on the fourth ring_clk edge after the
+    // pin rises, the valid level passes its synchronizer on the next two, and
+    // the fault bits are taken on the edge after that. The read goes out in
+    // the first cycle in which every byte is taken, so bank 0 reads its
+    // register on the edge after the take. The offsets are counted from the
+    // ring_clk edge before the release to the edge on which the core's
+    // registers load the reset.
+    localparam int RETAKE_OFFSETS_NS [3] = '{40, 48, 56};
+
+    task fault_retake(int offset_ns);
+      string       what;
+      logic [15:0] status;
+      logic [15:0] data;
+      real         edge_ns;
+      int          id;
+      what = $sformatf("core reset %0d ns after a ring reset, bank results valid", offset_ns);
+      wait_not_busy(what);
+      command_start(BIST);
+      ring_write(0, 5, BIST);
+      clk_wait(BIST_BANK_CYCLES + 300);
+
+      ring_reset_assert();
+      repeat (RING_RESET_MIN - 1) begin
+        @(posedge ring_clk);
+      end
+      ring_reset_release();
+      edge_ns = $realtime - 2.0;
+      ring_send(1'b0, 1, 0, 16'h0000, id);
+      #(edge_ns + offset_ns - (RESET_LANDING + 0.5) * period_ns - $realtime);
+      core_reset();
+
+      ring_wait(id, data);
+      bank_result_check(what, 0, data, 1'b0);
+      wait_open(what);
+      command_poll(what, status);
+      if (status[1] || (status[10:2] != 9'd0 && status[10:2] != RESULT_ABORTED)) begin
+        fail($sformatf("%s: STATUS %04h, expected no result or aborted alone", what, status));
+      end
+      note($sformatf("%s: bank 0 BIST_STATUS %04h, STATUS %04h", what, data, status));
+    endtask
+
+    // The BISTs and core resets leave every line invalid and every tile
+    // non-uniform, so the run ends without a flush
     task test_fault();
+      logic [15:0] status;
+      logic [15:0] data;
+      int          cycles;
+      int          landed;
+      string       what;
       start_run();
       scan_phase();
-      bist_faults();
+      bist_faults(cycles);
+
+      // Ring reset while the BIST runs
+      bist_ring_reset("BIST with stuck cells under ring reset", 2500, fault_status);
+
+      // Core reset just after the BIST's acknowledge, with the bank results
+      // read while it acts and after the sweeps. The second BIST also has a
+      // ring reset, so that node 0 asks for the result with code 0.
+      foreach (FAULT_ACK_TARGETS[k]) begin
+        what = FAULT_RING_DELAYS[k] > 0 ? "BIST with stuck cells under ring reset" :
+                                          "BIST with stuck cells";
+        reset_after_ack(BIST, what, cycles, FAULT_ACK_TARGETS[k], 1'b1, FAULT_RING_DELAYS[k],
+                        landed, status);
+        ack_result_check(what, landed, status, fault_status);
+        for (int bank = 0; bank < 4; bank++) begin
+          ring_read(1 + bank, 0, data);
+          bank_result_check($sformatf("%s, after a core reset and its sweeps", what), bank, data,
+                            1'b1);
+        end
+        note($sformatf("%s: core reset %0d cycles after the acknowledge, STATUS %04h", what,
+                       landed, status));
+      end
+
+      // Core reset while bank 0's node takes its result again
+      if (bank_results[0][10:1] == 10'd0) begin
+        fail("no stuck cell in bank 0, whose result is read after the ring reset");
+      end
+      foreach (RETAKE_OFFSETS_NS[k]) begin
+        fault_retake(RETAKE_OFFSETS_NS[k]);
+      end
     endtask
 
   endclass
@@ -3303,15 +3727,16 @@ module stc_tb;
     seed_random(seed);
     test_name = test;
     case (test)
-      "random": watchdog_limit = 400000;
-      "stream": watchdog_limit = 100000;
-      "peak":   watchdog_limit = 100000;
-      "virus":  watchdog_limit = 150000;
-      "miss":   watchdog_limit = 500000;
-      "depth":  watchdog_limit = 150000;
-      "ring":   watchdog_limit = 600000;
-      "reset":  watchdog_limit = 600000;
-      "fault":  watchdog_limit = 100000;
+      "random":    watchdog_limit = 400000;
+      "stream":    watchdog_limit = 100000;
+      "peak":      watchdog_limit = 100000;
+      "virus":     watchdog_limit = 150000;
+      "miss":      watchdog_limit = 500000;
+      "depth":     watchdog_limit = 150000;
+      "ring":      watchdog_limit = 600000;
+      "reset":     watchdog_limit = 600000;
+      "handshake": watchdog_limit = 400000;
+      "fault":     watchdog_limit = 200000;
       default: begin
         fail($sformatf("unknown run %s", test));
         finish_run();
@@ -3319,16 +3744,17 @@ module stc_tb;
     endcase
     runner = new();
     case (test)
-      "random": runner.test_random();
-      "stream": runner.test_stream();
-      "peak":   runner.test_peak();
-      "virus":  runner.test_virus();
-      "miss":   runner.test_miss();
-      "depth":  runner.test_depth();
-      "ring":   runner.test_ring();
-      "reset":  runner.test_reset();
-      "fault":  runner.test_fault();
-      default:  ;
+      "random":    runner.test_random();
+      "stream":    runner.test_stream();
+      "peak":      runner.test_peak();
+      "virus":     runner.test_virus();
+      "miss":      runner.test_miss();
+      "depth":     runner.test_depth();
+      "ring":      runner.test_ring();
+      "reset":     runner.test_reset();
+      "handshake": runner.test_handshake();
+      "fault":     runner.test_fault();
+      default:     ;
     endcase
     runner.drain();
     finish_run();
