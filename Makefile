@@ -229,7 +229,8 @@ bank-route: bank-cts
 	  $(BANK_DIR)/9_route.odb,$(BANK_LATE) $(OPENROAD_RUN) flow/route.tcl)
 
 # Misses that only extracted wires show are mended on the routed database,
-# the last ones by threshold swaps on re-extracted wires.
+# then by threshold swaps on re-extracted wires, and the last nets over the
+# slew limit by a buffer at their driver.
 bank-eco: bank-route
 	$(call stage,$(BANK_DIR),bank-extract,flow/extract.tcl $(COMMON_TCL) $(BANK_DIR)/9_route.odb,\
 	  $(BANK_DIR)/9_route.spef,$(BANK_LATE) $(OPENROAD_RUN) flow/extract.tcl)
@@ -239,10 +240,14 @@ bank-eco: bank-route
 	  $(BANK_DIR)/9_eco.spef,$(BANK_LATE) CHECKPOINT=9_eco $(OPENROAD_RUN) flow/extract.tcl)
 	$(call stage,$(BANK_DIR),bank-eco2,flow/eco_vt.tcl $(LATE_TCL) $(BANK_SDC) $(BANK_DIR)/9_eco.odb \
 	  $(BANK_DIR)/9_eco.spef,$(BANK_DIR)/9_eco2.odb,$(BANK_LATE) $(OPENROAD_RUN) flow/eco_vt.tcl)
+	$(call stage,$(BANK_DIR),bank-extract3,flow/extract.tcl $(COMMON_TCL) $(BANK_DIR)/9_eco2.odb,\
+	  $(BANK_DIR)/9_eco2.spef,$(BANK_LATE) CHECKPOINT=9_eco2 $(OPENROAD_RUN) flow/extract.tcl)
+	$(call stage,$(BANK_DIR),bank-eco3,flow/bank/eco3.tcl flow/eco_slew.tcl flow/eco_route.tcl $(LATE_TCL) $(BANK_SDC) \
+	  $(BANK_DIR)/9_eco2.odb $(BANK_DIR)/9_eco2.spef,$(BANK_DIR)/9_eco3.odb,$(BANK_LATE) $(OPENROAD_RUN) flow/bank/eco3.tcl)
 
 # Sign-off reads the final database and GDS under the names 6_final.*.
 bank-final: bank-eco
-	$(call stage,$(BANK_DIR),bank-final,flow/final.tcl flow/arrivals.tcl $(LATE_TCL) $(BANK_SDC) $(BANK_DIR)/9_eco2.odb,\
+	$(call stage,$(BANK_DIR),bank-final,flow/final.tcl flow/arrivals.tcl $(LATE_TCL) $(BANK_SDC) $(BANK_DIR)/9_eco3.odb,\
 	  $(BANK_DIR)/10_final.odb $(BANK_DIR)/10_final.def $(BANK_DIR)/10_final.v $(BANK_DIR)/10_final.spef,$(BANK_LATE) $(OPENROAD_RUN) flow/final.tcl)
 	$(call stage,$(BANK_DIR),bank-gds,flow/stream.py $(BANK_DIR)/10_final.def,$(BANK_DIR)/10_final.gds,\
 	  env DESIGN=stc_bank PLATFORM_DIR=$(PLATFORM_DIR) $(STREAM_RUN) $(BANK_DIR)/10_final.def $(BANK_DIR)/10_final.gds)

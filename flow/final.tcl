@@ -7,7 +7,7 @@ source $flow_dir/electrical.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/arrivals.tcl
 
-load_checkpoint 9_eco2 {slow fast}
+load_checkpoint 9_eco3 {slow fast}
 set reports $out_dir/reports
 suppress_message STA 1111
 set ::clock_tree_built 1
