@@ -313,10 +313,10 @@ V5   minor    The request queue's space was    The request fields are kept in   
               the victim read, so three        sent from it in order, and B     table link held
               requests could reach one free    holds when it is full (5.3).
               entry.
-V6   minor    With 8 lanes a tile takes nine   The 8-lane rate, 4/9 blocks per  rate table (7.2)
-              cycles in the virus pattern, so  cycle a bank, is stated, and the
-              the design reaches 1.78 blocks   goals hold only with 16 lanes
-              per cycle, not 2.                (5.4, 7.2).
+V6   minor    With 8 lanes a tile takes nine   The 8-lane rate, about 4/11      rate table (7.2)
+              cycles in the virus pattern, so  blocks per cycle a bank, is
+              the design reaches 1.78 blocks   stated, and the goals hold only
+              per cycle, not 2.                with 16 lanes (5.4, 7.2).
 V7   minor    The virus window began with an   The window begins once every     ``test=virus``
               empty cache, whose first 512     bank has sent a write on AW
               misses evict nothing, so a short (7.2).
@@ -357,4 +357,47 @@ V11  minor    The users of a line were still   The missed block's FIFO entry    
 V12  minor    The dirty-bit row gave a reason  The reason names every block on  document
               that a left-out write-back no    the line and the last write-back
               longer supports.                 (5.2).
+==== ======== ================================ ================================ ======================
+
+5 Command handshake across the resets
+=====================================
+
+After release 1.0 the crossing of the command handshake between ``clk`` and
+``ring_clk`` was worked through for a ring reset during a command and for a
+core reset just after an acknowledge, and the hand-off views for hold at the
+level above the top. This raised H1 to H4 below. Every fix is in the
+Segamat-STC specification and in the RTL or the flow.
+
+==== ======== ================================ ================================ ======================
+No.  Severity Failing case                     Fix                              Covered by
+==== ======== ================================ ================================ ======================
+H1   serious  A ring reset clears the node's   After a ring reset the node      ``test=reset`` and
+              request. When the command ended, raises its request with code 0   ``test=fault``, a ring
+              the core raised its acknowledge  when it sees a command running   reset during a BIST;
+              and dropped it in the next cycle without an acknowledge. The core ``test=handshake``, a
+              for want of a request, and the   acknowledges the end of a        ring reset released
+              node, which recorded the result  command only while it sees the   around a clear's end
+              on a rising synchronized         request high, and answers code
+              acknowledge, saw that pulse      0 with the acknowledge alone
+              about one time in ten, so        (6.7, 3.3).
+              ``STATUS`` lost the outcome of a
+              BIST, faults included.
+H2   serious  A core reset loaded the aborted  The result holds from the rise   assertion in
+              code while the acknowledge stood of the acknowledge until its     ``stc_ctrl``;
+              high, so the node could take old fall. A core reset loads the     ``test=handshake`` and
+              and new result bits together,    aborted code only with the       ``test=fault``, a core
+              and a failing BIST could read as acknowledge low or the core's    reset after the
+              a pass.                          ring reset flag asserted (6.7).  acknowledge
+H3   serious  A core reset cleared a bank's    The BIST engine's fault bits     assertion in
+              fault bits on the edge on which  have no reset and change only    ``stc_bank``;
+              it dropped their valid level,    when the next BIST starts        ``test=fault``, a core
+              while the bank's node could      (6.9).                           reset while a node
+              still see that level high and                                     takes its result
+              load the cleared bits.
+H4   serious  The top's timing models give     Early views of the top at SS     ``make views-check``
+              each output the arc of its       and FF, as for the bank, and a
+              latest path, so a level above    check that times each level's
+              that reads them times hold       early view against its netlist
+              against late arrivals.           for hold (integration notes,
+                                               section 9).
 ==== ======== ================================ ================================ ======================

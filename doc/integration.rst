@@ -186,7 +186,8 @@ Reset            Minimum length                    Set by
 
 The request and depth ports open no later than 2,080 ``clk`` cycles after
 ``rst_n`` rises, once the tag and table sweeps have ended, which
-``STATUS.open`` shows. A ``COMMAND`` write that node 0 stores 36 ns or more
+``STATUS.open`` shows. A ``COMMAND`` write that node 0 stores 6 ``clk``
+cycles and 3 ``ring_clk`` cycles (36 ns with ``clk`` at 1.0 GHz) or more
 after ``rst_n`` rises is a new command and runs after the sweeps. The ring
 takes every byte from the fifth ``ring_clk`` cycle after ``ring_rst_n``
 rises. A ring reset alone leaves traffic and the core's configuration copy

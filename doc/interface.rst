@@ -228,8 +228,9 @@ transaction has ID 0, the L2 returns read data and write responses in
 request order. The AXI unit counts the beats of each read and does not read
 ``axi_rlast``.
 
-The line of tile ``t`` lies at byte address ``BASE + 64*t``, where ``BASE``
-is the surface base address of the configuration registers. Byte ``j`` of
+The line of tile ``t`` lies at byte address ``BASE + 64*t``, taken modulo
+2^40, where ``BASE`` is the surface base address of the configuration
+registers. Byte ``j`` of
 beat 0 holds the stencil value of pixel ``j``, and byte ``j`` of beat 1 that
 of pixel ``32 + j``.
 
@@ -274,7 +275,10 @@ The ring passes node 0 (the top), then nodes 1 to 4 (banks 0 to 3), and
 leaves at ``ring_out``. Each node delays the stream by one ``ring_clk`` cycle
 and passes every packet on. A node named in a header acts on the
 packet: for a write it stores the data and passes the packet unchanged, and
-for a read it replaces the two data bytes with the register's value. A
+for a read it replaces the two data bytes with the register's value. Node 0
+stores a write on the ``ring_clk`` edge after the one that samples the
+packet's third byte, and the outcomes of section 7.4 are taken against that
+edge. A
 packet to node 5, 6 or 7 returns unchanged. A write to a read-only register,
 or to an address that is not listed, changes nothing. A read of an address
 that is not listed returns 0.
@@ -283,13 +287,15 @@ The ring reset is synchronized before it acts. ``ring_out_valid`` is low
 from the fifth ``ring_clk`` edge after ``ring_rst_n`` falls until the reset
 has ended. Bytes that arrive in that time, or in the first four cycles after
 ``ring_rst_n`` rises, may be dropped, and every byte from the fifth cycle on
-is taken.
+is taken. These cycles are counted from the first ``ring_clk`` edge that
+samples ``ring_rst_n`` high, which is cycle 1.
 
 7.3 Registers of node 0
 -----------------------
 
 The top's registers are listed below. Registers marked RW reset to 0 on the
-ring reset, except ``STENCIL_CTRL``, which resets to 3.
+ring reset, except ``STENCIL_CTRL``, which resets to 3. Bits outside the
+listed fields read 0.
 
 ======= ================ ====== ==============================================
 Address Name             Access Fields
@@ -302,13 +308,15 @@ Address Name             Access Fields
 4       ``CLEAR_VALUE``  RW     ``[7:0]`` stencil value, ``[10:8]`` depth
                                 state, used by the clear command
 5       ``COMMAND``      RW     ``[0]`` flush, ``[1]`` clear, ``[2]`` BIST;
-                                read back as the pending request
+                                read back as the pending request, 0 while
+                                none is pending
 6       ``STATUS``       R      section 7.5
 ======= ================ ====== ==============================================
 
 The core takes a copy of registers 0 to 4 after every write to any of them,
-and once after each core reset, before its ports open. A request accepted
-before a write has completed uses the old or the new configuration, so
+and once after each core reset, before its ports open. A write has
+completed once its packet has left ``ring_out``. A request accepted before
+a write has completed uses the old or the new configuration, so
 software changes the configuration only while the request ports are idle,
 ``STATUS.open`` is 1 and ``STATUS.busy`` is 0, and after a flush. After a
 ring reset, the next write to any of registers 0 to 4 copies all five,
@@ -338,13 +346,16 @@ BIST        March C- on all 38 SRAMs, then the sweeps of a core reset, so
 =========== =================================================================
 
 A command that has started always runs to its end, even if the ring reset is
-asserted meanwhile. A core reset ends a running command. A command still
+asserted meanwhile, and its result reaches ``STATUS`` whenever node 0 sees
+it running after the ring reset. A core reset ends a running command, and
+leaves the result of a command that has just ended. A command still
 requested when a core reset ends is acknowledged without being run, and
 ``STATUS.aborted`` is set. Taken against the ``ring_clk`` edge on which
 node 0 stores the ``COMMAND`` write, a write stored while ``rst_n`` is low
 never runs, and is either ignored or acknowledged with ``STATUS.aborted``
-set. A write stored 36 ns or more after ``rst_n`` rises is a new command,
-which runs once the sweeps of the reset have ended. In the 36 ns between,
+set. A write stored 6 ``clk`` cycles and 3 ``ring_clk`` cycles (36 ns with
+``clk`` at 1.0 GHz) or more after ``rst_n`` rises is a new command, which
+runs once the sweeps of the reset have ended. In the time between,
 the write can be ignored, aborted or run, and ``COMMAND`` reads the code
 afterwards only if the command will run. A flush is required before the base address
 changes and before BIST, if the data in the cache is to be kept.
@@ -359,7 +370,8 @@ the ring reset and by the start of the next command.
 Bit    Name           Meaning
 ====== ============== =======================================================
 0      ``open``       the request ports are open (not in reset, sweep or
-                      command)
+                      command), synchronized, so it follows the ports by
+                      up to three ``ring_clk`` cycles
 1      ``busy``       a command is pending or running
 2      ``aborted``    the last command was ended by a core reset, sticky
 3      ``bist_done``  the last BIST has completed, sticky
@@ -372,7 +384,8 @@ Bit    Name           Meaning
 7.6 Registers of nodes 1 to 4
 -----------------------------
 
-Each bank's node holds the registers below, all read-only.
+Each bank's node holds the registers below, all read-only. Bits outside
+the listed fields read 0.
 
 ======= =============== ======================================================
 Address Name            Fields

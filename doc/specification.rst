@@ -129,7 +129,7 @@ Three modes are signed off. Each holds the values below by case analysis.
 ``bist_select`` is the output pin of the BIST engine's select register, so
 that in ``bist`` every SRAM is timed from its engine. Every chain's scan input
 and output is gated by ``test_mode`` at each level's ports, so the scan paths
-are removed in ``func`` and ``bist``. The top gates the bank chains 8 to 27
+are removed in ``func`` and ``bist``. The top gates the bank chains 12 to 47
 at its own ports as well, because the bank's timing model carries no gate.
 
 ========= ============ =========== ============= =============== ==============
@@ -381,8 +381,9 @@ without touching the ring's registers.
   sweep, before its ports open, and takes the synchronized configuration
   toggle as already seen.
 * A running command ends. Because the acknowledge resets to 1, a pending
-  request is acknowledged without being run, and ``STATUS.aborted`` is set
-  (section 6.7).
+  request is acknowledged without being run. Both are recorded as
+  ``STATUS.aborted`` alone, while a command whose acknowledge is still high
+  keeps its result (section 6.7).
 
 3.3 Ring reset alone
 --------------------
@@ -398,12 +399,14 @@ A ring reset clears the ring without disturbing traffic.
   including the reset values of those not rewritten.
 * A command that has started finishes and then acknowledges. Its outcome is
   recorded in ``STATUS`` only if the ring node sees it still running after
-  the ring reset. ``STATUS.busy`` stays 1 until that acknowledge has
-  fallen.
+  the ring reset, and then always, since the node raises its request with
+  code 0 for it (section 6.7). ``STATUS.busy`` stays 1 until that
+  acknowledge has fallen.
 * Bytes in the ring are dropped, and so are bytes that arrive while the
   reset is asserted. Bytes in the first four ``ring_clk`` cycles after it
   ends can be dropped, and every byte from the fifth cycle on is taken, but
-  none before the fourth. ``ring_out_valid`` is low from the fifth
+  none before the fourth. Cycle 1 is that of the first ``ring_clk`` edge
+  that samples ``ring_rst_n`` high. ``ring_out_valid`` is low from the fifth
   ``ring_clk`` edge after ``ring_rst_n`` falls until bytes that entered after
   the reset reach the output.
 * The core drops its AXI error request while its synchronized copy of
@@ -905,9 +908,13 @@ the next cycle and is counted among the four. Without the combined
 write-backs the plane port would need seven cycles a tile, and the P cycles
 lost to the fill write and the victim read behind four write-backs in a row
 would stretch a tile to nine cycles. With 8 lanes P passes a block every two
-cycles, so the four blocks of a tile take all eight cycles, and a fill write
-or victim read that meets a tile's first read costs it a cycle. A bank then
-sustains between 4/9 and 1/2 blocks per cycle in this pattern.
+cycles, so passing the four blocks of a tile and waiting for the lanes
+take eight cycles. Because P passes a block only while C is empty and holds
+while a fill write or victim read waits (sections 5.2 and 5.3), each
+missing tile also loses about 1.8 cycles to its fill write, 0.8 to its
+victim read and 0.2 behind a write-back in E. A tile then takes about 11
+cycles, and an 8-lane bank sustains about 4/11 (0.36 to 0.37) blocks per
+cycle in this pattern.
 
 5.5 Bank commands
 -----------------
@@ -1333,7 +1340,9 @@ The command crosses between the clocks as the levels below.
 Level                 Driven by Reset  Meaning
 ===================== ========= ====== =======================================
 request               ring node 0      a command is requested, its code held
-                                       while the level is high
+                                       while the level is high; code 0 asks
+                                       only for the result of a command seen
+                                       running
 acknowledge           core      1      the request has been served, falls
                                        once the request has been seen low
 running               core      0      a command is being run
@@ -1349,18 +1358,24 @@ error acknowledge     ring node 0      follows the synchronized AXI error
 The ring node accepts a ``COMMAND`` write only while ``STATUS.busy`` is 0,
 where busy is the request or the synchronized acknowledge or running level.
 When it sees the acknowledge with its request high, it drops the request and
-records ``aborted`` and the BIST results into ``STATUS``. It records them too
-when the acknowledge follows a command that it saw running, which is the case
-after a ring reset. The core takes a command only in its open state, after
-its sweeps, and only while its acknowledge is low. After the ring reset, the
-ring-side synchronizers hold the core's levels again before any write can
-complete, since no byte is taken before the fourth cycle and a packet takes
-three. The ring node sets ``STATUS.axi_error`` when it sees the AXI error
-request.
+records ``aborted`` and the BIST results into ``STATUS``. After a ring reset
+the node has no request, so when it sees a command running without an
+acknowledge it raises the request with code 0. The core acknowledges the end
+of a command only while it sees the request high, and answers a request with
+code 0 in its open state by raising the acknowledge alone, so the node
+records the result of every command that it saw running. The core takes a
+command only in its open state, after its sweeps, and only while its
+acknowledge is low. After the ring reset, the ring-side synchronizers hold
+the core's levels again before any write can complete, since no byte is
+taken before the fourth cycle and a packet takes three. The ring node sets
+``STATUS.axi_error`` when it sees the AXI error request.
 
-A core reset in the first 40 ns after a command has acknowledged can record
-that command as aborted, because the ring samples ``aborted`` after the
-acknowledge crosses.
+The result holds from the rise of the acknowledge until its fall. A core
+reset therefore loads the aborted code only while the acknowledge is low,
+together with its rise, or while the core's ring reset flag is asserted. A
+core reset just after a command has acknowledged leaves that command's whole
+result in ``STATUS``. One that comes while a request with code 0 waits for
+its acknowledge records the command as aborted.
 
 6.8 Queue and credit depths
 ---------------------------
@@ -1430,7 +1445,9 @@ enters ``ring_in``. The top node holds registers 0 to 6 and the request side
 of the command handshake, and changes its configuration toggle after each
 write to registers 0 to 4. A bank node holds ``BANK_ID`` and
 ``BIST_STATUS``, which holds the result of the bank's last BIST from the end
-of that BIST until the next one starts or a core reset. After a ring reset
+of that BIST until the next one starts or a core reset. A core reset drops
+only the valid bit and leaves the fault bits, which have no reset, so the
+register reads either the whole result or 0. After a ring reset
 the node takes the result again within four ``ring_clk`` cycles, because the
 result is a level held in the core domain and qualified by a synchronized
 valid bit. Registers 0 to 4 are written only while ``STATUS.open`` is
@@ -1482,7 +1499,7 @@ one bank, lines that must be read, writing      0.5             0.4
 one bank, lines that must be read, no writes    1               0.5
 stream on one tile                              1               0.5
 peak, each port on two banks, one tile each     2               2
-virus, every tile a miss, section 5.4           2               1.78 to 2
+virus, every tile a miss, section 5.4           2               about 1.45
 =============================================== =============== ============
 
 Peak is two blocks, 32 pixels, per cycle. The peak run must reach at least
@@ -1492,7 +1509,7 @@ per cycle (``bench_virus_blocks_per_cycle`` and
 ``bench_axi_beats_per_cycle``, R and W beats together). Both are measured
 over a window that begins once every bank has sent a write on AW, since the
 misses that fill an empty cache evict nothing, and ends with the last block
-accepted. With 8 lanes a bank can take nine cycles for the four blocks of
+accepted. With 8 lanes a bank takes about 11 cycles for the four blocks of
 a tile (section 5.4), so the goals are held only with 16 lanes. On the RTL
 for misses under traffic the bench reached 1.0 blocks per cycle in
 ``test=stream``, 2.0 in ``test=peak``, and 1.924 blocks and 1.924 AXI beats
@@ -1520,69 +1537,55 @@ The bank is as wide as the top's length budget allows and as high as its
 area asks at the 53% utilization of the specification, where utilization is
 standard cells and taps plus macros over the core, measured on the routed
 partition. The top is six times as long as it is high (section 8.2), which
-is 1,044.36 um of core. The two ends take 35.64 um and 82.46 um, sized for
-the top's units at its limit of 30,000 cells, and the four channels east of
-each bank take 10.8 um each. The four banks share the rest.
+is 1,044.36 um of core. The bank's floorplan stage takes the two ends as
+46.44 um and 92.18 um. These are the widths that the top's floorplan gives
+its west end and, with an AXI column of 25.92 um, its east end, for the top
+synthesized with misses under traffic (run 2026-12-26-top-trial-1). The four
+channels east of each bank take 10.8 um each, and the four banks share the
+rest.
 
 =============================================== ================
 Item                                            Length (um)
 =============================================== ================
 top core, 6 x 174.42 - 2 x 1.08                 1,044.36
-west end                                        35.64
-east end                                        82.46
+west end                                        46.44
+east end, budget                                92.18
 channels, 4 x 10.8                              43.20
-bank, a quarter of the rest                     220.76
-bank core, rounded down to 20 sites             218.16
-bank, with a margin of 1.08 um on every side    220.32
+bank, a quarter of the rest                     215.63
+bank core, rounded down to 20 sites             212.76
+bank, with a margin of 1.08 um on every side    214.92
 =============================================== ================
 
-The height follows from the synthesized area. The routed bank of the two
-plane columns grew by 13% of its synthesized area beyond the scan swap, in
-clock, repair and hold buffers (run 2026-12-25-bank-route-9). On the wide
-outline the bank took 29% more hold buffers after its clock tree, most of
-them between neighbours on a scan chain, and reached 7,048.2 um2 after the
-clock tree (run 2026-12-26-bank-outline-1). With the 64.6 um2 that run
-2026-12-25-bank-route-9 added from its clock tree to the routed database,
-7,112.8 um2 are expected on routing. The floorplan script allows 18.5%,
-whose estimate of 7,107.5 um2, with its tap count, lies within 0.1% of that
-figure. The figures
-below are those of the current RTL at 16 lanes (report ``floorplan.txt`` of
-run 2026-12-26-bank-outline-2), with 26,270 instances, 9 of them macros, and
-3,704 flip-flops.
+Rounding the bank down leaves 2.86 um more for the east end, which the top
+builds 95.04 um wide. The height follows from the synthesized area. Clock,
+repair and hold buffers are allowed 18.5% of the standard-cell area, the
+growth that a bank of this width showed from synthesis to global routing
+with 65 um2 added after its clock tree (runs 2026-12-26-bank-outline-1 and
+2026-12-25-bank-route-9), and each flip-flop gains 0.0729 um2 in the scan
+swap. The figures below are those of the bank's floorplan stage in run
+2026-12-28-handshake (report ``floorplan.txt``), with 40,498 instances, 9
+of them macros, and 8,414 flip-flops.
 
 =============================================== ================
 Item                                            Area (um2)
 =============================================== ================
-standard cells at synthesis                     3,213.5
-hold and clock buffers, 18.5%                   594.5
-scan flops, 3,704 x 0.0729                      270.0
-taps and end caps, estimated                    72.2
-plane macros, 8 x 361.2                         2,889.2
-tag macro                                       68.1
-placed area                                     7,107.5
-core at 53%                                     13,410.4
-chosen core, 218.16 x 61.56 um, 228 rows        13,429.9 (52.9%)
+standard cells at synthesis                     5,507.7
+hold and clock buffers, 18.5%                   1,018.9
+scan flops, 8,414 x 0.0729                      613.4
+taps and end caps, estimated                    106.5
+plane macros and tag macro                      2,957.3
+placed area                                     10,203.8
+core at 53%                                     19,252.5
+chosen core, 212.76 x 90.72 um, 336 rows        19,301.6 (52.9%)
 =============================================== ================
 
-With a margin of 1.08 um on every side the bank is 220.32 um by 63.72 um.
-The bank is therefore expected to route at 7,112.8 / 13,429.9 = 53.0%.
-This is an estimate until a bank on this outline is routed. The tap
-estimate is 25 um2 above the taps placed, which the allowance absorbs.
-
-The RTL that replaces the blocking miss will add area. The script derives
-the height again from each synthesis, so the bank stays at 53%. Its height
-can grow until the spine above it no longer holds the east-west wiring of
-section 8.3, about 26 um at 80% of the free tracks, and the lowest 20 um
-that the top's cells take in the placed top, so a bank core of about 125 um,
-twice today's, still fits the outline. With 30% more standard-cell area
-and flip-flops than today the core would be 218.16 um by 72.36 um (268
-rows) and the spine 97.7 um high, and on today's outline the same bank
-would fill 62.1% of its core.
+With a margin of 1.08 um on every side the bank is 214.92 um by 92.88 um.
+The routed bank of run 2026-12-26-closure-2 fills 52.5% of this core.
 
 The eight plane macros stand in one row along the south edge, in four pairs,
 planes 0 and 1 at the west end. The west plane of each pair is mirrored (MY)
 and the east one is R0, so both pin edges face the channel between them,
-21.06 um wide, where the read data are registered and the write data driven.
+19.71 um wide, where the read data are registered and the write data driven.
 The backs of neighbouring pairs abut, and the outer planes stand at the
 core's west and east edges. The lanes and the rest of stages C to F lie
 above the row, where every pixel takes one bit from every plane within half
@@ -1591,55 +1594,22 @@ middle, its pins facing west towards the way compare. All bank ports are on
 M5 on the north edge, with ``clk`` at its centre, except the ring, which
 enters on the west edge and leaves on the east on M4, above the plane row.
 The pins are spread over the north edge in the order of the spine, as
-listed below, in um from the bank's west edge.
+listed below, in um from the bank's west edge, as placed by the bank's pin
+stage in run 2026-12-28-handshake.
 
 =============================================== ================
 Pins                                            Place (um)
 =============================================== ================
-``rst_n``, scan inputs, controls                2.0 to 5.7
-``in_valid``, ``in_data``                       5.7 to 30.5
-``in_credit``                                   30.8
-``out_valid``, ``out_data``                     31.1 to 37.3
-``fill_valid``, ``fill_data``                   37.6 to 109.1
-``clk``                                         110.2
-``evict_*``                                     111.2 to 203.6
-``tbl_req_*``, ``tbl_rsp_*``                    203.9 to 215.8
-``ctl_done``, ``bist_fail``, scan outputs       215.8 to 218.3
+scan inputs, ``rst_n``, controls                2.0 to 6.3
+``in_valid``, ``in_data``                       6.6 to 30.7
+``in_credit``                                   30.9
+``out_valid``, ``out_data``                     31.2 to 37.4
+``fill_valid``, ``fill_data``, ``fill_credit``  37.6 to 106.4
+``clk``                                         107.5
+``evict_*``                                     108.5 to 193.7
+``tbl_req_*``, ``tbl_rsp_*``                    194.0 to 209.2
+``ctl_done``, ``bist_fail``, scan outputs       209.6 to 212.9
 =============================================== ================
-
-The figures of the bank on this outline are given below. Run
-2026-12-26-bank-outline-1 used the core of the 13% allowance, 218.16 um by
-59.94 um, and was taken through the clock tree and global routing. Run
-2026-12-26-bank-outline-2 used the chosen core and was placed. Timing is at
-the slow corner for setup and the fast corner for hold, in ``func``, on
-placement or global-route estimates. The figures of run
-2026-12-26-bank-outline-1 after the clock tree are those of a copy of the
-clock tree stage whose hold repair may insert buffers for 40% of the
-instances, since the stage itself stopped at its default limit (RSZ-0060)
-after 5,563 buffers.
-
-=============================================== ============ ============
-Item                                            Outline-1    Outline-2
-=============================================== ============ ============
-core                                            218.16 x     218.16 x
-                                                59.94 um     61.56 um
-worst setup slack, placed                       +66.8 ps     +34.4 ps
-half-perimeter wire length, placed              238,958 um
-hold buffers after the clock tree               6,309
-worst setup slack after the clock tree          +13.7 ps
-worst hold slack after the clock tree, FF       +13.9 ps
-global route overflow                           0
-global route wire length                        343,014 um
-worst setup slack, global route, repaired       +24.4 ps
-worst hold slack, global route, repaired, FF    +15.0 ps
-utilization, placed                             49.6%        48.3%
-utilization, global route, repaired             54.2%
-=============================================== ============ ============
-
-The bank of two plane columns, built from the same netlist, placed with a
-half-perimeter wire length of 245,096 um, took 4,884 hold buffers after its
-clock tree, and routed globally with 368,235 um of wire, 44% of M5 and 10%
-of M6. The wide bank's global route used 22% of M5 and 20% of M6.
 
 8.2 Top outline
 ---------------
@@ -1654,42 +1624,41 @@ data flow, and the top's units lie at the two ends. Requests enter at the
 west end, where the ingress, crossbar and return lie, and misses leave at
 the east end, where the table and the AXI port lie. The floorplan script takes
 the core's length from the ratio, the ends from the synthesized netlist and
-the banks from the bank's abstract (report ``floorplan.txt`` of run
-2026-12-26-top-outline-2). The regions are listed below from west to east.
+the banks from the bank's abstract (report ``floorplan.txt`` of the top's
+floorplan stage in run 2026-12-28-handshake). The regions are listed below
+from west to east.
 
 ============= ============ ===================================================
 Region        Width (um)   Contents
 ============= ============ ===================================================
-west end      35.64        ingress, crossbar and return, 3,193.5 um2 at the
-                           cell limit (52.0% of the region)
-banks         4 x 220.32   ``u_bank0`` to ``u_bank3``, orientation R0
+west end      46.44        ingress, crossbar and return, 4,206.5 um2 with
+                           their growth (53% of the region)
+banks         4 x 214.92   ``u_bank0`` to ``u_bank3``, orientation R0
 channels      4 x 10.8     between the banks and east of bank 3
-east end      84.24        the AXI logic beside bank 3 in 17.98 um (16.2 um
-                           needed for 1,456.3 um2), the west table macro (MY,
+east end      95.04        the AXI logic beside bank 3 in 28.78 um (24.84 um
+                           needed for 2,211.7 um2), the west table macro (MY,
                            pins east), the table logic in a 10.8 um gap
-                           (506.3 um2), the east table macro (R0, pins west),
+                           (565.5 um2), the east table macro (R0, pins west),
                            2 um keep-outs and a 10.8 um channel to the east
                            edge
 total         1,044.36     core
 ============= ============ ===================================================
 
 Each end is sized at the target utilization over the full core height for
-its units at the top's limit of 30,000 cells. The current top synthesizes to
-24,251 cells, so each unit's area is scaled by 30,000 / 24,251 = 1.237, and
-the routed top grew 44% beyond its scan netlist in port, repair, hold and
-clock buffers (run 2026-12-25-top-route-4), which is allowed too. The script
-sizes the west end from its units, gives the east end what the banks leave,
-and stops if the AXI column is then narrower than its units need. The
-margins of the outline are therefore the AXI column's 1.78 um (11%) and the
-growth that the cell limit still allows, about 24% over the current count.
-The rest of the top's logic, the slices, the command sequencer, the ring
-node and the BIST engine, lies in the spine.
+its units, with 44% for the port, repair, hold and clock buffers by which
+the routed top grew beyond its scan netlist (run 2026-12-25-top-route-4).
+The plan sized the ends for the top's limit of 30,000 cells, but the top
+synthesizes to 42,589 cells, so the areas are taken as synthesized. The
+script sizes the west end from its units, gives the east end what the banks
+leave, and stops if the AXI column is then narrower than its units need,
+which leaves the AXI column a margin of 3.94 um (16%). The rest of the top's
+logic, the slices, the command sequencer, the ring node and the BIST engine,
+lies in the spine.
 
 The outline is 1,046.52 um by 174.42 um, 6.00:1. The banks leave a spine of
-172.26 - 63.72 = 108.54 um above them, far more than the wiring needs
-(section 8.3). In the placed top (run 2026-12-26-top-outline-2) the top's
-cells lie in the lowest 20 um or so of the spine, near the bank pins, and in
-the ends, and the rest of the spine holds only wires.
+172.26 - 92.88 = 79.38 um above them, which the wiring of section 8.3 fills
+to 29% of its tracks. The top's cells lie in the spine near the bank pins
+and in the ends.
 
 Both table macros face the table logic with their pin edges, so that the
 read-modify-write loop through either macro stays within one column. The
@@ -1721,11 +1690,11 @@ total                                                              1,390
 =================================================== ======= ====== ========
 
 The spine holds 59.5 free tracks per um on M2, M4 and M6, counted as
-before, so its 108.54 um hold 6,458 tracks, of which these wires take 22%.
-Global routing of the placed top with the registers of the current RTL
-ended with no overflow, using 21.8% of M2, 18.9% of M4 and 18.7% of M6 over
-the whole top (run 2026-12-26-top-outline-2). The spine keeps its M2, M4
-and M6 tracks free of macros along its whole length.
+before, so its 79.38 um hold 4,723 tracks, of which these wires take 29%.
+The global route of the top on this outline ended with no overflow, using
+39.7% of M2, 36.1% of M4 and 30.4% of M6 over the whole top (route stage of
+run 2026-12-26-closure-2). The spine keeps its M2, M4 and M6 tracks free of
+macros along its whole length.
 
 8.4 Pin sides
 -------------
@@ -1766,10 +1735,9 @@ holds 21 columns by 3 rows, at x = 25 to 1,025 um and y = 25, 75 and
 125 um, which is 32 VDD and 31 VSS bumps. For the IR analysis each bump
 feeds the M9 straps of its own net under a 16 um square centred on it. The
 feed points follow the straps, whose places follow the banks, so they are
-generated again for each outline (``make top-power-sources``). Those of the
-sign-off configuration, 420 VDD and 405 VSS points, were generated on the
-outline of commit 39ed385, with a bank pitch of 231.12 um, and do not yet
-follow the current bank pitch of 225.74 um.
+generated again for each outline (``make top-power-sources``). The sign-off
+configuration holds 425 VDD and 400 VSS points, generated on the current
+grid, with a bank pitch of 225.74 um and M9 straps on a 6.102 um pitch.
 
 9.2 Grid
 --------
@@ -1794,7 +1762,9 @@ M5       top   vertical   to the rails                    0.12, 5.4
 M6       bank  horizontal supply pins                     0.288, 5.4
 M5       bank  vertical   to the rails                    0.12, 5.4
 M5       bank  vertical   macro grid over every SRAM      0.216, 1.35
-M6       top   horizontal macro grid over the table       0.288, 2.7
+M5       top   vertical   macro grid over the table       0.216, 1.35
+                          SRAMs
+M6       top   horizontal macro grid over the table       0.288, 5.4
                           SRAMs
 M1, M2   both  rows       followpin rails                 0.018, 0.54
 ======== ===== ========== =============================== ====================
@@ -1804,9 +1774,10 @@ data between the columns. The drop then reached 2.0% at the tag SRAM and
 1.2% at the planes, because an SRAM's current ran up to 5.4 um along a thin
 M5 strap to the nearest pin, while M6 carried only 9% of the routing demand
 (run 2026-12-25-bank-route-4). At 5.4 um, with the wider macro straps, the
-bank's drop is 0.33% (run 2026-12-25-bank-route-5). Once turned, the table
-macros' M4 supply pins run north-south, so their macro grid crosses them
-with M6.
+bank's drop is 0.33% (run 2026-12-25-bank-route-5). The table macros stand
+upright, so their M4 supply rails run east-west, as in the bank's SRAMs.
+Their macro grid crosses the rails with M5 straps and carries them up to M7
+with M6 straps at the core's pitch.
 
 On the wide bank of section 8.1 the plane data leave each SRAM's pin edge on
 M4 into the channel of its pair and rise there on M3 and M5, and only the
@@ -1989,10 +1960,11 @@ seen the request low, and only once its sweeps have ended.
 
 The outcome of a ``COMMAND`` write is set by the ``ring_clk`` edge Tw on
 which node 0 stores it, against the fall F and rise R of ``rst_n``, as listed
-below. The window of 36 ns is 6 ``clk`` cycles for the end of the reset to
-reach the acknowledge, which are the capture, the two synchronizer stages,
-the two distribution stages and the acknowledge register of ``stc_ctrl``,
-and 3 ``ring_clk`` cycles for the acknowledge to reach the ring.
+below. The window W is 6 ``clk`` cycles for the end of the reset to reach
+the acknowledge, which are the capture, the two synchronizer stages, the
+two distribution stages and the acknowledge register of ``stc_ctrl``, and 3
+``ring_clk`` cycles for the acknowledge to reach the ring, which is 36 ns
+with ``clk`` at 1.0 GHz.
 
 ============================== ==============================================
 Tw                             Outcome
@@ -2001,8 +1973,8 @@ before F                       runs, or is ended by the reset and reported
                                aborted
 from F to R                    never runs: ignored while busy reads 1, else
                                acknowledged and reported aborted
-from R to R + 36 ns            ignored, aborted or run
-R + 36 ns or later             a new command, run after the sweeps end
+from R to R + W                ignored, aborted or run
+R + W or later                 a new command, run after the sweeps end
 ============================== ==============================================
 
 The ``reset`` run of the testbench sweeps the write over these windows and
@@ -2115,14 +2087,23 @@ Run or model               Content                                          Cove
                            by ``rst_n``, each reset alone and both together
                            with fills and evictions outstanding in every
                            bank, an access in the first cycle after each
-                           reset ends
+                           reset ends, a ring reset during a BIST with its
+                           result read in ``STATUS``
+``test=handshake``         a core reset in each cycle from just before a    H1, H2
+                           clear's acknowledge to 40 ns after it, a ring
+                           reset released in steps around a clear's end,
+                           ``STATUS`` either the whole result or aborted
+                           alone
 ``test=fault``             scan shift through every chain in                scan,
-                           ``test_mode``, each output matched against its   BIST
-                           input at any chain length up to 1,200 flops;
+                           ``test_mode``, each output matched against its   BIST,
+                           input at any chain length up to 1,200 flops;     H1 to H3
                            BIST with a stuck cell planted in a plane SRAM,
                            a tag SRAM and a table SRAM through the macro
                            models, each fault read in ``STATUS`` and
-                           ``BIST_STATUS``
+                           ``BIST_STATUS``; the same BIST with a ring
+                           reset during it, with a core reset just after
+                           its acknowledge and with both, and a core reset
+                           while a bank's node takes its result
 macro model test           short write and read pattern on each macro       R3
                            model, seen to fail on an OR-write model
 lane four-state check      ``stc_pixel_lane`` in Icarus with the inputs of  lane
@@ -2303,4 +2284,9 @@ synthesis it gives 40,494 bank cells and 42,033 cells of the top's own
 logic (the synthesized cell counts of that run's sign-off runs; 37,285 and
 38,126 with buffers and ties aside). A change to the RTL after
 that commit needs its reason in the Segamat-STC design review, as the
-lifted freeze had.
+lifted freeze had. The command handshake across the resets was changed
+after release 1.0 for that review's H1 to H3: the node's request after a
+ring reset, the core's acknowledge and its reset of the result in
+``stc_ctrl`` and ``stc_ring_regs``, and the BIST fault bits of
+``stc_bist``, which lost their reset. The bench passes on that RTL
+(``signoff run --only bench``).
