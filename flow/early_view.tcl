@@ -90,7 +90,10 @@ proc table_value {indices values index} {
 # Paths from input ports (test_mode through to scan_out, for one) are no
 # clock-to-output arcs and would hide the registers' paths, so they are cut
 # first; the session serves no other purpose by then. Every output takes the
-# load given, at which the tables are anchored.
+# load given. The model gives each output the capacitance of its own net,
+# which a timer adds to the load outside, so the tables are anchored at the
+# sum: anchored at the outside load alone, the bank's views lay up to 42.4 ps
+# at SS behind its earliest arrivals (evict_data[136], 24.9 fF of its own).
 proc write_early_view {view early_view load} {
   set_false_path -from [all_inputs -no_clocks]
   set_load $load [all_outputs]
@@ -114,6 +117,8 @@ proc write_early_view {view early_view load} {
     } elseif {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> port]} {
       set related ""
       set clocked 0
+      set pin_capacitance 0.0
+    } elseif {[regexp {^\s*capacitance : ([\d.]+);} $line -> pin_capacitance]} {
     } elseif {[regexp {related_pin : "(\w+)"} $line -> related]} {
     } elseif {[regexp {timing_type : (\w+)} $line -> type]} {
       set clocked [expr {$type eq "rising_edge"}]
@@ -130,7 +135,8 @@ proc write_early_view {view early_view load} {
       } elseif {[llength $indices] != [llength $values] || [llength $values] < 2} {
         error "early view: unread table of $key"
       } else {
-        set offset [expr {[table_value $indices $values $load] - [dict get $arrivals $key]}]
+        set offset [expr {[table_value $indices $values [expr {$load + $pin_capacitance}]] \
+          - [dict get $arrivals $key]}]
         set values [lmap value $values {format %.5f [expr {$value - $offset}]}]
         set line "$head[join $values ,]$tail"
         lappend offsets $offset
@@ -149,7 +155,7 @@ proc write_early_view {view early_view load} {
 
   set handle [open $early_view w]
   puts $handle "/* Generated: flow/early_view.tcl from [file tail $view], each clock-to-output table moved down"
-  puts $handle "   to the earliest arrival at its output at $load fF ($moved tables). For hold checks only,"
+  puts $handle "   to the earliest arrival at its output at $load fF outside ($moved tables). For hold checks only,"
   puts $handle "   read with read_liberty -min beside the view. Not edited by hand. */"
   puts -nonewline $handle [join $out "\n"]
   close $handle

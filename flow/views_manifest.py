@@ -20,6 +20,8 @@ CONTENTS = [
     ("stc_top_slow.lib",     "top timing model, SS 0.63 V 100 C"),
     ("stc_top_typical.lib",  "top timing model, TT 0.70 V 25 C"),
     ("stc_top_fast.lib",     "top timing model, FF 0.77 V 0 C"),
+    ("stc_top_slow_early.lib", "top earliest clock-to-output arcs for hold, SS"),
+    ("stc_top_fast_early.lib", "top earliest clock-to-output arcs for hold, FF"),
     ("stc_bank.v",           "final bank netlist"),
     ("stc_top.v",            "final top netlist, banks as stc_bank instances"),
     ("stc_bank.spef",        "extracted bank parasitics, every corner"),
@@ -65,6 +67,9 @@ def main():
         "The kit has one set of extraction rules, so one SPEF a level serves SS,",
         "TT and FF. The SDC files are the project's constraints of each mode as",
         "read on the routed database, with the port budgets resolved.",
+        "Each early view is its level's model with every clock-to-output table",
+        "moved down to the earliest arrival. It is read with read_liberty -min",
+        "beside the model and serves hold checks only.",
         "",
         f"{'File':<22} {'Bytes':>12}  {'SHA-256':<16}  Content",
     ]

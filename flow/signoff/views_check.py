@@ -13,6 +13,7 @@ import odb
 
 LEVELS = ("stc_bank", "stc_top")
 CORNERS = {"slow": (0.63, 100.0), "typical": (0.70, 25.0), "fast": (0.77, 0.0)}
+EARLY_CORNERS = ("slow", "fast")
 MODES = ("func", "shift", "bist")
 SUPPLIES = ("VDD", "VSS")
 
@@ -281,12 +282,14 @@ def check_pins_across_views(level, views, lef_pins):
         record(f"{level} netlist ports match the abstract", ports == signal,
                f"{len(ports)} ports, {len(signal)} signal pins; only in netlist {sorted(ports - signal)[:5]}, "
                f"only in abstract {sorted(signal - ports)[:5]}")
-    for corner, (volts, degrees) in CORNERS.items():
-        path = os.path.join(views, f"{level}_{corner}.lib")
+    views_of_corners = [(corner, corner) for corner in CORNERS] + [(corner, f"{corner}_early") for corner in EARLY_CORNERS]
+    for corner, view in views_of_corners:
+        volts, degrees = CORNERS[corner]
+        path = os.path.join(views, f"{level}_{view}.lib")
         cell, voltage, temperature, pins = liberty_pins(path)
-        record(f"{level} {corner} Liberty cell and corner", cell == level and voltage == volts and temperature == degrees,
+        record(f"{level} {view} Liberty cell and corner", cell == level and voltage == volts and temperature == degrees,
                f"cell {cell}, {voltage} V, {temperature} C")
-        record(f"{level} {corner} Liberty pins match the abstract", pins == lef_pins,
+        record(f"{level} {view} Liberty pins match the abstract", pins == lef_pins,
                f"{len(pins)} pins; only in Liberty {sorted(pins - lef_pins)[:5]}, "
                f"only in abstract {sorted(lef_pins - pins)[:5]}")
 
@@ -397,6 +400,31 @@ def check_timing(timing_dir, flat_dir):
 
 
 # ----------------------------------------------------------------------------
+# Early views against the netlists
+# ----------------------------------------------------------------------------
+
+def check_early(timing_dir):
+    print()
+    print("Early view and late model against each level's netlist, view minus netlist, ps")
+    for level in LEVELS:
+        for corner in EARLY_CORNERS:
+            run = f"early-{level}-{corner}"
+            log_path = os.path.join(timing_dir, f"{run}.log")
+            status_path = os.path.join(timing_dir, f"{run}.status")
+            if not os.path.isfile(log_path):
+                record(f"early view {level} {corner}", False, "no log")
+                continue
+            with open(log_path) as handle:
+                text = handle.read()
+            status = open(status_path).read().strip() if os.path.isfile(status_path) else "none"
+            for line in re.findall(r"^EARLY .*$", text, re.M):
+                print(line)
+            verdict = re.search(rf"^VIEWS EARLY (PASS|FAIL) {level} {corner}: (.*)$", text, re.M)
+            record(f"early view {level} {corner}", status == "0" and verdict is not None and verdict.group(1) == "PASS",
+                   f"exit {status}, " + (verdict.group(2) if verdict else "no result"))
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -414,6 +442,7 @@ def main():
     for level in LEVELS:
         names += [f"{level}.lef", f"{level}.v", f"{level}.spef"]
         names += [f"{level}_{corner}.lib" for corner in CORNERS]
+        names += [f"{level}_{corner}_early.lib" for corner in EARLY_CORNERS]
         names += [f"{level}_{mode}.sdc" for mode in MODES]
     missing = [name for name in names if not os.path.isfile(os.path.join(args.views, name))]
     record("views present", not missing, f"{len(names) - len(missing)} of {len(names)}, missing {missing}")
@@ -435,6 +464,7 @@ def main():
     if len(blocks) == 2:
         check_gds(args.views, blocks["stc_top"], blocks["stc_bank"])
     check_timing(args.timing, args.flat)
+    check_early(args.timing)
     return finish()
 
 
