@@ -436,6 +436,8 @@ File                           Content                                        Wr
                                ``slow`` and ``fast``, for hold checks only
 ``stc_top_CORNER.lib``         top timing model, the banks by their models,   ``make views``
                                ``slow``, ``typical`` and ``fast``
+``stc_top_CORNER_early.lib``   the top's earliest clock-to-output arcs,       ``make views``
+                               ``slow`` and ``fast``, for hold checks only
 ``stc_bank.v``,                final netlists with scan stitched, the top's   the final stage
 ``stc_top.v``                  banks as ``stc_bank`` instances
 ``stc_bank.spef``,             extracted parasitics                           the final stage
@@ -452,6 +454,17 @@ mode of the level above and keeps the scan arcs. The level above holds
 ``scan_en`` and ``test_mode`` itself. The corners are SS at 0.63 V and 100 C,
 TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C. The SRAMs have a typical
 timing view only, so paths through them are estimates at every corner.
+
+Each early view is written from its level's timing model in an OpenROAD
+session of its own corner, on the routed database and its extracted
+parasitics, at SS and FF, where hold is signed off. Every clock-to-output
+table of the model is moved down to the earliest arrival that the session
+times at that output, at the 5 fF load of the constraints plus the output's
+own capacitance, which the model gives each output pin and a timer adds to
+the load outside. The top's session reads the bank's early view of the same
+corner with ``read_liberty -min``, so that the top's earliest arrivals
+through the banks (``scan_out`` of the bank chains, for one) are the banks'
+earliest.
 
 ASAP7 has one set of extraction rules, so one SPEF of each level serves all
 three corners. The SDC of each mode is the project's constraint file read on
@@ -474,18 +487,18 @@ corner. The files are read in the order below, in OpenSTA or OpenROAD.
 #. ``stc_top.spef``.
 #. ``stc_top_MODE.sdc``.
 
-The timing model gives each bank output one clock-to-output arc, that of the
-latest path, so hold checks on the bank's outputs read from it alone are
-optimistic by up to 395 ps at SS. The early view is the same model with
-each clock-to-output table moved down to the earliest arrival that the bank
-times at that output, at the 5 fF load of its own constraints; read as the
-minimum library, it serves the hold checks and leaves setup on the model.
-On the top of run ``2026-12-27-closure-4`` it read the worst hold at FF
-7.1 ps below flat timing's and at SS 17.9 ps below, so it errs on the safe
-side there.
+The timing model gives each output one clock-to-output arc, that of the
+latest path, so hold checks on a level's outputs read from it alone are
+optimistic. On the bank of run ``2026-12-28-handshake`` the model's arc lies
+up to 365.2 ps at SS and 218.6 ps at FF behind the bank's earliest arrival,
+on ``evict_data`` and ``tbl_req_data`` (section 9.3). The early view is the
+same model with each clock-to-output table moved down to the earliest
+arrival that the level times at that output. Read as the minimum library,
+it serves the hold checks and leaves setup on the model.
 
 A level above ``stc_top`` reads ``stc_top.lef`` and ``stc_top_CORNER.lib``
-in the same way. The top's models are written for a 60 ps edge at every
+in the same way, and at SS and FF ``stc_top_CORNER_early.lib`` with
+``read_liberty -min``. The top's models are written for a 60 ps edge at every
 input and clock pin, which covers the edges that its constraints' ``BUFx4``
 drivers give (up to 41 ps at SS on ``clk``), and carry that as the inputs'
 ``max_transition``; the bank's are written for 150 ps on data inputs and
@@ -528,11 +541,32 @@ the four ``stc_bank`` instances, with 8 plane SRAMs and 1 tag SRAM a bank and
 and FF and sets the top's figures beside those of ``make flat-timing`` on the
 same databases, which must have run before.
 
+It also times each level's outputs for hold from its early view against its
+own netlist, at SS and FF. The netlist side reads ``stc_LEVEL.v`` and
+``stc_LEVEL.spef`` with the cells' Liberty of the corner (for the top, the
+bank's model and its early view at ``-min``) and the ``func`` SDC of the
+views folder, without its driving cells and case analysis, as the views
+were written. The view side times the level as one cell in a wrapper
+netlist, with the model as the maximum library and the early view at
+``-min``, under the same clocks, output loads and input edges. Both sides
+take the earliest arrival at every output for each clock and output edge.
+The early view passes when no arrival lies more than 1.0 ps behind the
+netlist's, and an arrival on one side only, a line that cannot be read or a
+missing file fails the check. On the bank of run ``2026-12-28-handshake``
+(``flow/signoff/views_early.tcl`` run on the bank's final files, outside
+``make views``, which needs the top) every one of the 678 arrivals at its
+339 outputs lay within 0.00 ps of the netlist at SS and at FF, and the late
+model alone lay up to 365.2 ps behind at SS (mean 256.6) and 218.6 ps at FF
+(mean 143.2). With its tables anchored at the 5 fF outside load alone, the
+bank's early view had lain up to 42.4 ps behind at SS on ``evict_data[136]``,
+whose own net carries 24.9 fF. The check has not yet run on the top.
+
 The check was run on the final databases of run 2026-12-27-closure-7
 (``make views VIEWS_RUN=2026-12-28-release-1`` and ``make views-check`` in a
 clean clone of commit 7994cf1, release 1.0, after the ``make signoff`` of run
 2026-12-28-release-1, on its flat-timing results) and passed 53 of 53
-items; the views of run 2026-12-27-closure-7 gave the same figures. The
+items, before the early views of the top and their checks, which make 65;
+the views of run 2026-12-27-closure-7 gave the same figures. The
 top timed on the bank's timing model is compared with flat timing of both
 netlists below, in ps.
 
