@@ -2679,6 +2679,39 @@ module stc_tb;
       end
     endtask
 
+    // Node 0 takes the address of every header that passes it, whichever node
+    // the packet names, and keeps the data of its own last write. BASE_MID is
+    // therefore written before a write of other data to BASE_LO, and must
+    // survive packets at address 1 to every other node and its own reads.
+    localparam logic [15:0] BASE_MID_KEPT = 16'hC35A;
+    localparam logic [15:0] BASE_LO_OTHER = 16'h3CA5;
+
+    task base_mid_kept();
+      logic [15:0] data;
+      ring_write(0, 1, BASE_MID_KEPT);
+      ring_write(0, 0, BASE_LO_OTHER);
+
+      // Address 1 of the other nodes
+      for (int node = 1; node < 8; node++) begin
+        ring_read(node, 1, data);
+      end
+      ring_write(2, 1, 16'h0F0F);
+      ring_write(6, 1, 16'hF0F0);
+
+      // Reads of BASE_MID
+      for (int k = 0; k < 3; k++) begin
+        ring_read(0, 1, data);
+        if (data != BASE_MID_KEPT) begin
+          fail($sformatf("BASE_MID reads %04h after packets at address 1, written %04h", data,
+                         BASE_MID_KEPT));
+        end
+      end
+      ring_read(0, 0, data);
+      if (data != BASE_LO_OTHER) begin
+        fail($sformatf("BASE_LO reads %04h, written %04h", data, BASE_LO_OTHER));
+      end
+    endtask
+
     // BIST_STATUS of the given bank nodes read back to back while a BIST runs.
     // A bank's BIST ends 1,283 cycles after its start, which follows the
     // COMMAND write, so no read taken earlier may show done, whether from this
@@ -2935,6 +2968,7 @@ module stc_tb;
       if (status[10:2] != 9'd0) begin
         fail($sformatf("STATUS %04h after a write to it", status));
       end
+      base_mid_kept();
       for (int address = 0; address < 5; address++) begin
         ring_write(0, address, 16'h0000);
       end
