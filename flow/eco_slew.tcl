@@ -64,7 +64,7 @@ proc buffer_at_driver {net index} {
   if {$driver eq "NULL" || [llength [$net getBTerms]] || [llength $loads] >= $slew_cluster} {
     error "slew edit: [$net getName] ([llength $loads] loads) wants clusters or a port buffer"
   }
-  set name ${::slew_to}_slew_$index
+  set name slew_${::slew_to}_$index
   set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $slew_buffer] $name]
   set output [odb::dbNet_create [block] ${name}_net]
   [$inst findITerm A] connect $net
