@@ -914,7 +914,7 @@ while a fill write or victim read waits (sections 5.2 and 5.3), each
 missing tile also loses about 1.8 cycles to its fill write, 0.8 to its
 victim read and 0.2 behind a write-back in E. A tile then takes about 11
 cycles, and an 8-lane bank sustains about 4/11 (0.36 to 0.37) blocks per
-cycle in this pattern.
+cycle in this pattern, about 1.45 for the design.
 
 5.5 Bank commands
 -----------------

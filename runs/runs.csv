@@ -49,3 +49,5 @@ run,date,commit,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,
 2026-12-28-release-1,2026-12-28,7994cf1,stc_top,release,2.4,0.0,5.4,,0,10665.3,77523,54.2,no stage built again (databases of 2026-12-27-closure-7); make signoff --record from a clean clone of 7994cf1: stc_bank SIGNOFF PASS (27) and stc_top SIGNOFF PASS (29) with every figure equal to closure-7; signoff run --release of both levels from a clean clone of 7994cf1: SIGNOFF PASS (28 and 30; record 22 of 22 each); views PASS (53); scan-sim and both BIST checks failed on Verilator builds that recursed on old object folders and passed on the same netlists with the builds fixed (f40dd7f); release 1.0
 2026-12-28-closure-8-top,2026-12-28,,stc_top,final,9.8,0.0,4.4,,0,,77551,54.3,routed clock edit for setup on the last database of 2026-12-27-closure-7 by make (2194 s): 17 moves (delay buffers in front of 9 clock gates of u_ingress port 0 and 8 capturing axi_araddr registers of u_axi) and 11 hold buffers; 52 nets routed again with no marker; swaps after it (0); final: setup +9.8 ps SS and hold +4.4 ps FF on the early views with no electrical violation; signoff --only slack: setup +8.44 ps SS; not signed off; a second build with 12 ps for input paths put a port register 55.2 ps from the mean and was not kept
 2026-12-28-closure-9-top,2026-12-28,e5a5bf5,stc_top,final,9.8,0.0,4.4,,0,10668.2,77555,54.3,routed clock edit for setup rebuilt by make on the last database of 2026-12-27-closure-7 with the port-register window fixed (names with bus indices) and measured buffer delay (1538 s): 19 moves (delay buffers in front of 11 clock gates of u_ingress port 0 and 8 axi_araddr registers) and 13 hold buffers; 60 nets routed again with no marker; swaps after it (0); final: setup +9.8 ps SS and hold +4.4 ps FF with no electrical violation; port registers within 43.2 ps of the mean at SS (own reading); signoff --only slack: PASS with setup +9.8 ps SS; not signed off
+2026-12-28-handshake-bank,2026-12-29,bbaecd6,stc_bank,final,3.0,0.0,7.2,,0,7113.0,50366,52.5,rebuilt from synthesis on the mended handshake RTL by make; one scan input over the slew limit after the routed repair mended by the new slew edit (bank-eco3); signoff run: SIGNOFF PASS (28) with port skew 49.1 ps and clock-pin slew 59.7 ps; early views within 0.00 ps of the netlist at SS and FF
+2026-12-28-handshake-top,2026-12-29,bbaecd6,stc_top,clock tree,-41.5,-324.1,14.4,,,,,54.0,rebuilt from synthesis on the mended handshake RTL by make (bank of 2026-12-28-handshake-bank); placement 3471 s (4 threads) and clock tree 2388 s (12 threads); 18 setup endpoints failing at SS after the tree; route stage started and stopped with the session

@@ -27,20 +27,41 @@ the IR reports passed; the scan shift simulation and both BIST simulations
 failed on their Verilator builds (below) and passed on the same netlists
 once each build started from an empty object folder (commit f40dd7f).
 
-After release 1.0 the top's flow adds a routed clock edit for setup
+After release 1.0 the top's flow added a routed clock edit for setup
 (`flow/top/eco9.tcl`, with the threshold swaps of `flow/top/eco10.tcl`
-after it): delay in front of the clock gates and registers that capture the
-top's closest paths early. In run `2026-12-28-closure-8`
-(`runs/2026-12-28-closure-8.rst`) the final stage of the top gave setup
-+9.8 ps at SS and hold +4.4 ps at FF, against +2.5 and +5.4 ps for release
-1.0, and `signoff run --only slack` on it +8.44 ps at SS. Run
-`2026-12-28-closure-9` (`runs/2026-12-28-closure-9.rst`, picture
-`runs/stc_top-closure-9-route.png`) fixed the edit's port-register window
-and built it again with 12 ps for paths from input ports: final stage
-+9.8 ps setup at SS, hold +4.4 ps at FF, port registers within 43.2 ps of
-the mean at SS; `signoff run --only slack` on it: PASS, +9.8 ps at SS. That top has
-not been through `make signoff` or the release runs: the figures and the
-table below are of release 1.0 where no other run is named.
+after it). On release 1.0's layout (run `2026-12-28-closure-9`,
+`runs/2026-12-28-closure-9.rst`) it gave +9.8 ps setup at SS, hold +4.4 ps
+at FF and port registers within 43.2 ps of the mean, and `signoff run
+--only slack` on it PASS at +9.8 ps; that top was not taken through `make
+signoff`.
+
+The command handshake between `clk` and `ring_clk` was then mended
+(design review, section 5, H1 to H3; commit eb543c4). After a ring reset
+the node raises its request with code 0 for a command that it sees
+running, the core acknowledges a command's end only while it sees the
+request, a core reset loads the aborted code only with the acknowledge low,
+and the BIST fault bits have no reset. Before the mend a ring reset during
+a BIST left `STATUS` at 0x001 instead of 0x009. The bench, coverage and
+mutants pass on the mended RTL (`signoff run --only
+lock,design,bench,mutants,coverage` on both levels: top 29 of 30 mutants
+and 20 of 20 in control logic with the bench of commit 207de06, 99.7% of
+lines and 99.3% of branches; bank 30 of 30 and 19 of 20 at commit eb543c4,
+coverage pass; the CI run of commit bbaecd6 passed). The top's hand-off
+views gained early views at SS and FF, and `make views-check` times each
+level's early view against its netlist (H4, integration notes, section 9).
+That check found the bank's early views up to 42.4 ps later than its
+earliest arrivals, now mended (commit 8e7021f).
+
+Both levels are being rebuilt from synthesis on the mended RTL in run
+`2026-12-28-handshake` (`runs/2026-12-28-handshake.rst`). The bank is built: `signoff run` on it gave `SIGNOFF PASS`
+with setup +3.0 ps at SS, hold +7.2 ps at FF, port skew 49.1 ps and
+clock-pin slew 59.7 ps, and its early views meet its netlist. The top is
+placed and its clock tree built (setup -41.5 ps at SS on 18 endpoints,
+hold met); its route, routed repairs and final stage remain, then `make signoff SIGNOFF_FLAGS=--record`, the views and
+the release runs. No layout of the mended RTL is signed off yet.
+Until that layout is signed off, release 1.0 (the RTL before the mend)
+is the signed-off design, and the figures and the table below are of
+release 1.0 where no other run is named.
 
 - The bank's miss no longer blocks (specification, sections 5.3 and 5.4):
   the bank looks its tags up ahead of the pipeline and keeps up to eight
@@ -80,7 +101,8 @@ table below are of release 1.0 where no other run is named.
   and corner: +2.4 ps setup at SS in func and bist, hold +5.4 ps at FF and
   +11.7 ps at SS, shift met.
 
-The RTL is frozen again from commit 02281f2 (specification, section 13.3).
+Release 1.0 holds the RTL of commit 02281f2; the handshake mend changed
+the RTL after it (specification, section 13.3).
 Every figure below is of the `make signoff` run of run
 `2026-12-28-release-1` (commit 7994cf1, from a clean clone), on the bank's
 database of run `2026-12-26-closure-2` and the top's of run
@@ -165,7 +187,10 @@ hand-off views into `build/views/`, and `make views-check` reads them back
 (integration notes, section 9). Each stage is
 redone only when the content of its inputs changed. On a clean checkout on
 15 cores the build of both levels took 1 hour 45 minutes (run
-`2026-12-25-top-route-4`, an earlier RTL); in run `2026-12-27-closure-7`,
+`2026-12-25-top-route-4`, an earlier RTL, before the routed ECO stages);
+the bank alone now takes about 2 hours and the top's placement about an
+hour (run `2026-12-28-handshake`), and the top's later stages run with 12
+threads; in run `2026-12-27-closure-7`,
 with every stage up to date, the bank's sign-off run took about 15 minutes
 and the top's about 2 hours 30 minutes at `SIGNOFF_JOBS=12`, and the
 project's checks about 20 minutes.
@@ -198,32 +223,27 @@ for `make model`, the Debian package `rumur`.
 The items below are open. Those that a sign-off or project check judges
 stand in `signoff/pending`.
 
+- The mended RTL has no signed-off layout yet (run
+  `2026-12-28-handshake`: the bank passes its sign-off; the top is not yet
+  routed). Release 1.1 waits for `make signoff SIGNOFF_FLAGS=--record` and
+  the release runs on it.
 - The top's setup margin in release 1.0 is +2.39 ps at SS against the
-  +8.5 ps asked (the bank has +4.2 ps). What limits it is clock placement,
-  not logic: the enables of the clock gates of `u_ingress` port 0 from
-  `req0_valid`, captured some 50 ps before the mean arrival that the input
-  budget counts from, and the AXI read-address selection of `u_axi`,
-  captured near the mean but launched from a leaf behind six delay buffers
-  of the tree stage. Tried: setup repair to a 10 ps margin with launch skew
-  on four registers (run `2026-12-27-closure-6`; the rerouted nets of
-  resized cells gave the margin back), threshold swaps (runs closure-6 and
-  closure-7, no cell left under the 15 ps hold rule), and, on a copy, one
-  launching register moved earlier (run `2026-12-28-closure-8`; the other
-  registers of its leaf launch the same endpoints). The routed clock edit
-  at the capturing side (`flow/top/eco9.tcl`, after the release) gave
-  +9.8 ps at the flow's final stage and +8.44 ps in `signoff`'s own timing
-  (`--only slack`), 0.06 ps short of the 8.5 asked, on an input path that
-  the flow timed at +10.1 ps. A second build that asked 12 ps of paths from
-  input ports delayed a port register 55.2 ps past the mean arrival
-  against the 50 allowed. The cause (run `2026-12-28-closure-9`): the edit
-  looked port registers up under the timer's names, which drop the escapes
-  of bus indices that the database's names keep, so no register with a
-  bus index was held to the window; and it counted 20 ps a buffer where
-  24.3 to 26.2 ps were measured. Fixed, and built again with 12 ps for
-  input paths: +9.8 ps at SS in the flow and in `signoff run --only
-  slack` (PASS), port registers within 43.2 ps of the mean in the project's
-  own reading (the clocks check gave no result in that partial run). The edit is signed off once
-  `make signoff` and the release runs pass on it.
+  +8.5 ps asked. The routed clock edit for setup (`flow/top/eco9.tcl`)
+  gave +9.8 ps at SS on release 1.0's layout in the flow and in `signoff
+  run --only slack` (run `2026-12-28-closure-9`), with port registers
+  within 43.2 ps of the mean in the project's own reading; it runs again
+  on the new layout. Its mean arrival counts every `clk` flop, 4.3 ps later
+  than the mean of the port-skew reading's registers, so its window is
+  wider than it reads.
+- The rebuilt bank's port skew is 49.1 ps against 50 and its clock-pin
+  slew 59.7 ps against 60; its setup margin is +3.0 ps at SS.
+- In an OpenROAD session, a library read with `-min` drops the wire and
+  pin load of the design's own output-port nets from the minimum analysis
+  (on the bank, arrivals 0.45 to 13.1 ps earlier at SS), so the top's
+  early views, written in OpenROAD, come out early by those wires, which is
+  safe for hold; the early-view check has not yet run on the top.
+- The bench runs take about 105 s in all against the 40 s that `signoff`
+  advises, which slows its gate-level and mutant checks.
 - No single `make signoff` run has yet passed every step on this top: in
   run `2026-12-27-closure-7` `make scan-sim` failed on a Verilator build
   race, and in run `2026-12-28-release-1` the scan and both BIST builds
@@ -236,7 +256,8 @@ stand in `signoff/pending`.
   `2026-12-27-closure-6`. The ECOs time the nets that they change without
   wires (EST-0027): placement estimates made before the SPEF stopped the
   repair (EST-0104).
-- The ECO stages repeat their session set-up, and `flow/top/eco6.tcl`,
+- The ECO stages repeat their session set-up (the slew edit alone is
+  shared, `flow/eco_slew.tcl`), and `flow/top/eco6.tcl`,
   `flow/top/eco8.tcl` and `flow/top/eco10.tcl` run `flow/top/eco4.tcl` with
   its checkpoint names replaced, and `flow/top/eco9.tcl` repeats the
   register search of `flow/top/eco7.tcl`; a change to the older scripts sends the top through its ECOs
@@ -250,9 +271,8 @@ stand in `signoff/pending`.
   `2026-12-26-closure-3` to `2026-12-27-closure-5`, and its second retry
   ended it each time; the routed ECOs of runs `2026-12-27-closure-6` and
   `2026-12-27-closure-7` met no DRT-1231.
-- The bank's clock-pin slew has 0.4 ps of margin (59.6 ps against 60 at TT)
-  and its routed utilization is 52.5%, at the lower edge of the project's
-  53 +/- 0.5.
+- The bank's routed utilization is 52.5%, at the lower edge of the
+  project's 53 +/- 0.5.
 - `write_timing_model` did not write the bank's SS view byte for byte
   again on the same database (the related pin of some setup arcs changed
   between `clk` and `ring_clk`), so a change to `flow/abstract.tcl` would
