@@ -5,6 +5,8 @@
 source [file join [file dirname [info script]] .. load.tcl]
 source $flow_dir/electrical.tcl
 source $flow_dir/corners.tcl
+source $flow_dir/top/links.tcl
+source $flow_dir/top/clock.tcl
 
 load_checkpoint 9_route {slow fast}
 source $flow_dir/top/early_views.tcl
@@ -26,6 +28,54 @@ foreach corner {slow fast} {
 # missed (run top-route-3).
 read_constraints $sdc_file
 report_corner_slack extracted $reports/eco_before_slack.txt
+report_sink_arrivals extracted $reports/eco_before_arrivals.txt
+report_bank_links extracted $reports/eco_before_links.txt
+
+# Bank clock pins on the extracted wires
+# The tree stage leads each bank's clock pin by the bank's insertion delay
+# over placement estimates (flow/top/cts.tcl). Its bank trunks, 150 um
+# BUFx16f stages along the spine on the clock layers, are faster once
+# extracted than in that estimate while the register taps stay where they
+# were: on the routed top of run 2026-12-28-handshake the bank pins came
+# 52 ps earlier at SS than in the tree stage's estimate (mean 286.2 against
+# 338.8 ps) and the registers 6 ps later, and the bank outputs wired straight
+# to the link registers missed hold at FF on 734 endpoints (-82.9 ps), for
+# which the repair asked 2,270 hold buffers. Each bank's pin takes the
+# delay buffers that bring it back to its lead, as pad_bank does in the tree
+# stage, counted here from the extracted arrivals at a step of 23 ps, the SS
+# delay of the tree's BUFx4 delay buffers on that database (22.9 to 23.1
+# ps). They are added inside repair_routed's incremental window, before its
+# repairs, so that they are legalized and routed with the rest.
+set bank_step  23.0
+set bank_limit 6
+set bank_pads  {}
+foreach inst [lsort [lmap inst [[block] getInsts] {
+    expr {[[$inst getMaster] getName] eq "stc_bank" ? [$inst getName] : [continue]}}]] {
+  lassign [bank_lateness $inst] lateness arrival target
+  set count 0
+  if {$lateness < -$bank_step / 2} {
+    set count [expr {min($bank_limit, int(round(-$lateness / $bank_step)))}]
+  }
+  dict set bank_pads $inst $count
+  puts [format "eco: %-8s clock pin %7.1f ps at SS, target %7.1f ps, %d delay buffers" \
+    $inst $arrival $target $count]
+}
+
+proc pad_bank_pins {} {
+  global bank_pads
+  set added 0
+  dict for {bank count} $bank_pads {
+    set iterm [[[block] findInst $bank] findITerm clk]
+    lassign [$iterm getAvgXY] found x y
+    for {set i 0} {$i < $count} {incr i} {
+      set net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect [clock_buffer eco_bank_clk_delay_[incr added] $::delay_cell $net \
+        [microns $x] [microns $y]]
+    }
+  }
+  return $added
+}
 
 # Setup swaps
 # The extracted wires cost the top about 60 ps of setup against the global
@@ -134,6 +184,53 @@ puts "eco: [dict size $swaps] threshold swaps"
 # straight to registers have no cell to swap, so the repair runs again on
 # the extracted parasitics, and the nets that it changes are routed again.
 source $flow_dir/eco_route.tcl
+
+# The bank pin delays go in at repair_routed's first repair, inside its
+# incremental window.
+rename repair_design repair_design_of_resizer
+set bank_pins_padded 0
+proc repair_design {args} {
+  global bank_pins_padded
+  if {!$bank_pins_padded} {
+    puts "eco: [pad_bank_pins] bank pin delay buffers"
+    set bank_pins_padded 1
+  }
+  repair_design_of_resizer {*}$args
+}
+
+# Link registers are FIRM in slots of the spine (flow/top/macros.tcl), and
+# repair_routed legalizes only PLACED cells. A link register that the repair
+# sized up kept its place and overlapped its neighbour (DPL-0033 on run
+# 2026-12-28-handshake), so a FIRM cell whose width changed is legalized
+# with the new cells and is FIRM again after.
+set firm_widths {}
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
+    dict set firm_widths [$inst getName] [[$inst getMaster] getWidth]
+  }
+}
+rename detailed_placement detailed_placement_of_placer
+proc detailed_placement {args} {
+  global firm_widths
+  set resized {}
+  dict for {name width} $firm_widths {
+    set inst [[block] findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getWidth] != $width} {
+      $inst setPlacementStatus PLACED
+      lappend resized $inst
+    }
+  }
+  puts "eco: [llength $resized] resized FIRM cells legalized: [lmap inst $resized {$inst getName}]"
+  set failed [catch {detailed_placement_of_placer {*}$args} message]
+  foreach inst $resized {
+    $inst setPlacementStatus FIRM
+  }
+  if {$failed} {
+    catch {check_placement -verbose}
+    error $message
+  }
+}
+
 repair_routed $reports 9_eco 10 1 -resistance_aware
 
 # repair_routed wrote the checkpoint; the final stage times the result afresh.
