@@ -106,11 +106,81 @@ registers; 48.8 ps in run 2026-12-26-closure-2), bank pins 322.4 to
    cts          fast   hold         14.4          0.0        0
 
 Run closure-2's tree stage had ended at -54.2 ps on 19 endpoints, inputs
-that its route stage mended. The route stage had started when these
-records were written and was stopped with the session; it starts again
-from ``8_cts.odb``.
+that its route stage mended. The route stage was stopped with the session
+in which it started and ran again from ``8_cts.odb`` (12,465 s at 12
+threads). Its global route had no overflow after 20 of its 30 extra
+iterations (M2 35.3%, M3 26.8%, M4 36.0%, M5 17.0%, M6 36.3%, M7 6.3%) and
+read, before repair::
 
-5 Open after these runs
+   groute       slow   setup       -55.2      -3420.3      169
+   groute       slow   hold          7.9          0.0        0
+   groute       fast   setup       149.5          0.0        0
+   groute       fast   hold         -7.6        -42.6       16
+
+Its repair on the global route: 1,211 slew violations (1,507 buffers in
+1,173 nets, 102 cells resized), setup on 280 endpoints to +10.0 ps in its
+own estimate (246 cells resized, 25 buffers), hold on 420 endpoints to
++13.2 ps with one hold buffer. Repaired estimate: -153.2 ps setup at SS on
+54 endpoints, hold -8.4 ps at SS (1) and -19.7 ps at FF (8). The detailed
+route took 74 minutes: 34,401 markers after the first pass, then 9,116,
+7,884, 302, 12, 2, 2 and 0; no antenna violation; utilization 54%.
+
+Extracted (``9_route.spef``, 102 s), on the bank's early views for hold::
+
+   extracted    slow   setup      -244.5     -17895.4      418
+   extracted    slow   hold        -86.4      -2582.9      119
+   extracted    fast   setup       158.8          0.0        0
+   extracted    fast   hold        -82.9     -12992.0      734
+
+5 Routed ECO
+============
+
+The first ``top-eco`` (787 s) stopped in legalization with DPL-0033, one
+overlap and one padding miss, after its threshold swaps (1,416 cells), its
+slew repair and a hold repair of 2,270 buffers on 1,059 endpoints. The
+hold misses were bank outputs wired straight to the link registers: on the
+extracted wires the bank clock pins arrived 52 ps earlier at SS than in the
+tree stage's estimate (mean 286.2 against 338.8 ps) while the registers
+moved 6 ps later (``reports/eco_before_arrivals.txt``). Each bank lay
+ahead of its lead, the bank's own insertion delay before its link
+registers, by 79.8, 59.6, 29.2 and 85.7 ps at SS (48.9, 46.8, 33.7 and
+56.2 ps at FF; ``reports/eco_before_links.txt``). The tree stage times its
+bank trunks, BUFx16f stages up to 150 um apart along the spine, on
+placement estimates, which read those wires slower than the router's clock
+layers turned out. Read on the same database in a session of its own, the
+paths into each bank kept 85 to 120 ps of hold at FF and the bank outputs
+of banks 0 to 2 165 to 225 ps of setup at SS; bank 3's outputs to the AXI
+unit missed setup by 180.9 ps through an AO22x1 that drives 45.6 fF with
+a 737 ps slew. The top's 5,174 link registers are FIRM in their slots of
+the spine, and ``repair_routed`` legalizes only PLACED cells, so
+a link register that the repair sized up stayed where it was. That was
+taken as the cause of the overlap; the failed run's placement check did
+not name the cell, and the rerun below legalized two such registers and
+passed.
+
+``flow/top/eco.tcl`` (commit 1fe0770) now puts in front of each bank's
+clock pin the BUFx4 delay buffers that bring it back to its lead, at
+23 ps each (the SS delay of the tree's delay buffers on this database),
+inside ``repair_routed``'s incremental window, and legalizes a FIRM cell
+whose width changed with the new cells. Run again (3,785 s, 12 threads):
+3, 3, 1 and 4 buffers; the same 1,416 swaps; 79 slew violations (32
+buffers, 17 cells resized, 7 buffers sized up); setup repair on 86
+endpoints (185 cells resized, 23 pin swaps, 3 clones); hold repair on
+366 endpoints with 564 buffers; two FIRM registers legalized
+(``u_evict_east[2]/out_data[2]_reg``, ``u_evict_slice[1]/out_valid_reg``);
+670 cells legalized; 1,253 nets routed again, markers 8,081, 878, 606, 23,
+1, 1, 0. The stage's table after the swaps (``eco_after_slack.txt``) reads
+-1,567.3 ps at SS with 86 failing endpoints and -1,172.5 ps at FF with
+none failing, which the timer's own reports do not bear out; it was not
+looked into further. Extracted again (``9_eco.spef``), as the second ECO
+reads it::
+
+   extracted    slow   setup       -92.3      -2494.5      138
+   extracted    slow   hold         -3.0         -3.0        1
+   extracted    fast   setup       129.9          0.0        0
+   extracted    fast   hold        -10.4        -10.7        2
+
+6 Open after these runs
 =======================
 
 * The top's route, routed repairs and final stage, then ``make signoff
