@@ -180,11 +180,38 @@ reads it::
    extracted    fast   setup       129.9          0.0        0
    extracted    fast   hold        -10.4        -10.7        2
 
+The later stages by make, each on the wires extracted after the one
+before (``reports/ecoN_before_slack.txt``):
+
+========== ======== ================= ========== ==========
+Stage      Time     Setup SS (ep)     Hold SS    Hold FF
+========== ======== ================= ========== ==========
+top-eco2   3,316 s  -83.7 ps (49)     -14.3 ps   -9.3 ps
+top-eco3   3,170 s  -25.7 ps (43)     +9.2 ps    +9.3 ps
+top-eco4   284 s    -11.9 ps (6)      +9.2 ps    +7.4 ps
+top-eco5   234 s    no net over the slew limit, nothing changed
+top-eco6   277 s    -11.9 ps (6)      +9.2 ps    +7.4 ps
+top-eco7   2,605 s  -11.9 ps (4)      +9.2 ps    +4.9 ps
+top-eco8   266 s    -11.9 ps (4)      +9.2 ps    +4.9 ps
+========== ======== ================= ========== ==========
+
+Each row gives the figures that the next stage read before its edits;
+the ``top-eco8`` row is its own table after its swaps. ``top-eco2`` put 12
+delay buffers in front of 11 clock gates and 49 hold buffers (186 nets
+routed again); ``top-eco3`` moved one register to an earlier tap and put
+41 slew buffers on 22 nets (200 nets); ``top-eco7`` made 14 clock moves of
+port-register groups (36 nets). Every routed stage ended with no marker.
+The worst endpoint after ``top-eco8`` is ``u_axi/credit_q[0][1]_reg``
+from ``axi_rvalid`` (-11.9 ps), for which the routed clock edit for setup
+(``reports/eco9_setup_skew.txt``) finds no room at the capture side.
+``top-eco9`` was running when these records were written.
+
 6 Open after these runs
 =======================
 
-* The top's route, routed repairs and final stage, then ``make signoff
-  SIGNOFF_FLAGS=--record`` of both levels from a clean clone, the views and
-  their check on the top, and the release runs.
+* The top's last routed ECO stages (``top-eco9``, ``top-eco10``) and final
+  stage, the setup miss from ``axi_rvalid`` into ``u_axi/credit_q``, then
+  ``make signoff SIGNOFF_FLAGS=--record`` of both levels from a clean
+  clone, the views and their check on the top, and the release runs.
 * The bank's port skew margin is 0.9 ps and its clock-pin slew margin
   0.3 ps.

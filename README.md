@@ -56,9 +56,13 @@ Both levels are being rebuilt from synthesis on the mended RTL in run
 `2026-12-28-handshake` (`runs/2026-12-28-handshake.rst`). The bank is built: `signoff run` on it gave `SIGNOFF PASS`
 with setup +3.0 ps at SS, hold +7.2 ps at FF, port skew 49.1 ps and
 clock-pin slew 59.7 ps, and its early views meet its netlist. The top is
-placed and its clock tree built (setup -41.5 ps at SS on 18 endpoints,
-hold met); its route, routed repairs and final stage remain, then `make signoff SIGNOFF_FLAGS=--record`, the views and
-the release runs. No layout of the mended RTL is signed off yet.
+routed (no marker) and through eight of its ten routed ECO stages
+(`top-eco` to `top-eco8`): on the extracted wires after them, setup
+-11.9 ps at SS on 4 endpoints (worst `axi_rvalid` to
+`u_axi/credit_q[0][1]_reg`, which the routed clock edit for setup finds no
+room to move), hold +9.2 ps at SS and +4.9 ps at FF. The clock edit for
+setup (`top-eco9`), its swaps and the final stage, then `make signoff
+SIGNOFF_FLAGS=--record`, the views and the release runs remain. No layout of the mended RTL is signed off yet.
 Until that layout is signed off, release 1.0 (the RTL before the mend)
 is the signed-off design, and the figures and the table below are of
 release 1.0 where no other run is named.
@@ -224,8 +228,9 @@ The items below are open. Those that a sign-off or project check judges
 stand in `signoff/pending`.
 
 - The mended RTL has no signed-off layout yet (run
-  `2026-12-28-handshake`: the bank passes its sign-off; the top is not yet
-  routed). Release 1.1 waits for `make signoff SIGNOFF_FLAGS=--record` and
+  `2026-12-28-handshake`: the bank passes its sign-off; the top is routed
+  and through eight of its ten routed ECO stages, at -11.9 ps setup at SS
+  on 4 endpoints). Release 1.1 waits for `make signoff SIGNOFF_FLAGS=--record` and
   the release runs on it.
 - The top's setup margin in release 1.0 is +2.39 ps at SS against the
   +8.5 ps asked. The routed clock edit for setup (`flow/top/eco9.tcl`)
@@ -260,11 +265,21 @@ stand in `signoff/pending`.
   shared, `flow/eco_slew.tcl`), and `flow/top/eco6.tcl`,
   `flow/top/eco8.tcl` and `flow/top/eco10.tcl` run `flow/top/eco4.tcl` with
   its checkpoint names replaced, and `flow/top/eco9.tcl` repeats the
-  register search of `flow/top/eco7.tcl`; a change to the older scripts sends the top through its ECOs
-  again, so they are to be made one parameterized set when the top is next
-  rebuilt. The clock tree stage's leaf balance does not bound port
+  register search of `flow/top/eco7.tcl`; a change to the older scripts
+  sends the top through its ECOs again. They were to be made one
+  parameterized set at the top's next rebuild; the rebuild of run
+  `2026-12-28-handshake` kept them as they were, and
+  `flow/eco_route.tcl` is also an input of the bank's ECO stages, so the
+  top's first ECO changes its repair through its own script. The clock tree stage's leaf balance does not bound port
   registers to the sign-off's window; the routed clock edit
   (`flow/top/eco7.tcl`) does that after routing, and the tree stage should.
+- The clock tree stage times the bank trunks on placement estimates, and
+  on the routed top of run `2026-12-28-handshake` the bank clock pins
+  arrived 52 ps earlier at SS than that estimate while the registers
+  moved 6 ps, which left 734 hold misses at FF on the bank outputs. The
+  first routed ECO puts delay buffers in front of each bank's pin from the
+  extracted arrivals (3, 3, 1 and 4 there); the tree stage itself still
+  leads the pins by its estimate.
 - The routed ECO's detailed route has stopped on DRT-1231 on two scan
   flops of `u_axi` (`g_write_entry[21].tile_q[1]_reg/SI`,
   `g_write_entry[20].uniform_q_reg/SE`) in four routed ECOs of runs
