@@ -7,7 +7,7 @@ source $flow_dir/electrical.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/top/links.tcl
 
-load_checkpoint 9_eco10 {slow fast}
+load_checkpoint 9_eco11 {slow fast}
 source $flow_dir/top/early_views.tcl
 read_early_views {slow fast}
 set reports $out_dir/reports
