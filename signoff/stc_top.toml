@@ -84,8 +84,9 @@ reason = "command results held from before the acknowledge rises until it falls,
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_regs.command_code[*]_reg"]
-to     = ["u_ctrl.code_q[*]_reg"]
-reason = "command code held while the request is high, taken after the synchronized request"
+to     = ["u_ctrl.code_q[*]_reg", "u_ctrl.command_ack_reg", "u_ctrl.command_result[*]_reg", "u_ctrl.core_open_reg",
+          "u_ctrl.core_running_reg", "u_ctrl.state_q[*]_reg"]
+reason = "command code held while the request is high (a command starts only while the ring side is not busy, and a ring reset clears the code with the request), read only while the synchronized request is high: copied into the code register, or code 0 acknowledged at once"
 
 [[crossing]]
 scheme = "qualified"
