@@ -559,44 +559,51 @@ missing file fails the check. On the bank of run ``2026-12-28-handshake``
 model alone lay up to 365.2 ps behind at SS (mean 256.6) and 218.6 ps at FF
 (mean 143.2). With its tables anchored at the 5 fF outside load alone, the
 bank's early view had lain up to 42.4 ps behind at SS on ``evict_data[136]``,
-whose own net carries 24.9 fF. The check has not yet run on the top.
+whose own net carries 24.9 fF. On the top of the same run (``make
+views-check`` after ``make views VIEWS_RUN=2026-12-28-handshake``) every
+one of the 888 arrivals at its 444 outputs lay within 0.00 ps of the
+netlist at SS and at FF, and the late model alone lay up to 239.5 ps behind
+at SS (mean 151.3) and 168.8 ps at FF (mean 93.6), most on ``axi_wdata``
+(160.5 ps at FF), ``axi_wlast`` (122.7 ps) and the chains' ``scan_out``
+(168.8 ps); the other outputs lay 46 to 67 ps behind at FF.
 
-The check was run on the final databases of run 2026-12-27-closure-7
-(``make views VIEWS_RUN=2026-12-28-release-1`` and ``make views-check`` in a
-clean clone of commit 7994cf1, release 1.0, after the ``make signoff`` of run
-2026-12-28-release-1, on its flat-timing results) and passed 53 of 53
-items, before the early views of the top and their checks, which make 65;
-the views of run 2026-12-27-closure-7 gave the same figures. The
-top timed on the bank's timing model is compared with flat timing of both
-netlists below, in ps.
+The check was run on the final databases of run 2026-12-28-handshake
+(``make views VIEWS_RUN=2026-12-28-handshake`` and ``make views-check`` in a
+clean clone of commit e6a384e, after the flat timing of the same run) and
+passed 65 of 65 items. The top timed on the bank's timing model is compared
+with flat timing of both netlists below, in ps.
 
 ====== ====== ====== =========== ========== ============
 Mode   Corner Check  On model    Flat       Difference
 ====== ====== ====== =========== ========== ============
-func   SS     setup  +2.4        +2.4       +0.0
-func   SS     hold   +11.7       +11.7      +0.0
-func   FF     setup  +164.2      +173.3     -9.1
-func   FF     hold   +5.4        +5.4       +0.0
-shift  SS     setup  +646.2      +646.2     +0.0
-shift  SS     hold   +25.7       +11.7      +14.0
-shift  FF     setup  +789.9      +789.9     +0.0
-shift  FF     hold   +8.9        +5.4       +3.5
-bist   SS     setup  +2.4        +2.4       +0.0
-bist   SS     hold   +11.7       +11.7      +0.0
-bist   FF     setup  +164.2      +173.3     -9.1
-bist   FF     hold   +5.4        +5.4       +0.0
+func   SS     setup  +8.3        -3.9       +12.2
+func   SS     hold   +9.2        +8.7       +0.5
+func   FF     setup  +155.2      +155.5     -0.3
+func   FF     hold   +5.0        +5.0       +0.0
+shift  SS     setup  +599.9      +599.9     +0.0
+shift  SS     hold   +21.7       +8.7       +13.0
+shift  FF     setup  +771.0      +771.0     +0.0
+shift  FF     hold   +7.4        +5.0       +2.4
+bist   SS     setup  +8.3        -3.9       +12.2
+bist   SS     hold   +9.2        +8.7       +0.5
+bist   FF     setup  +155.2      +155.5     -0.3
+bist   FF     hold   +5.0        +5.0       +0.0
 ====== ====== ====== =========== ========== ============
 
-In func and bist the top on the bank's model gives the flat figures at SS
-and for hold at FF, and is 9.1 ps pessimistic for setup at FF. In shift it
-is optimistic for hold, by 14.0 ps at SS and 3.5 ps at FF: a level that
-times shift on the views should keep that much hold margin on the scan
-paths into the banks. On the earlier build of commit ``d571440`` (blocking
-miss, 3.84:1 outline) the bank's model had been 47.0 ps optimistic for
-setup at SS on the paths into the banks, since its setup constraints were
-taken at an ideal input edge; the bank's views are now written for a
-stated edge (150 ps on data inputs, 60 ps on clocks, section 9.2) and the
-top holds its nets into the bank pins to it.
+The check compares the worst figures; it sets no bound on their
+difference. In func and bist the top on the bank's model is 12.2 ps
+optimistic for setup at SS. The flat misses are three paths from
+``u_bank3`` ``evict_data[22]`` into the W entries of ``u_axi``: the bank's
+output buffer drives 42.7 fF through 128.6 ps of the top's wire to a 403 ps
+edge at its load, where the top on the model reads a 267.9 ps edge, and the
+path is 31.6 ps slower flat than on the model. The model's arc takes the
+top's wire as a lumped load at the pin, which a long, resistive net does
+not behave as. A level that drives long nets from a model's outputs should
+time them flat or keep a repeater near the pin. In shift the model is
+optimistic for hold, by 13.0 ps at SS and 2.4 ps at FF: a level that times
+shift on the views should keep that much hold margin on the scan paths
+into the banks. On the top of run 2026-12-27-closure-7 (release 1.0) the
+model had given the flat figures for setup at SS and for hold at FF.
 
 9.4 BIST on the final netlists
 ------------------------------

@@ -193,25 +193,159 @@ top-eco5   234 s    no net over the slew limit, nothing changed
 top-eco6   277 s    -11.9 ps (6)      +9.2 ps    +7.4 ps
 top-eco7   2,605 s  -11.9 ps (4)      +9.2 ps    +4.9 ps
 top-eco8   266 s    -11.9 ps (4)      +9.2 ps    +4.9 ps
+top-eco9   2,687 s  -11.9 ps (2)      +9.2 ps    +5.0 ps
+top-eco10  238 s    -11.9 ps (2)      +9.2 ps    +5.0 ps
+top-eco11  2,478 s  +8.3 ps (0)       +9.2 ps    +5.0 ps
 ========== ======== ================= ========== ==========
 
 Each row gives the figures that the next stage read before its edits;
-the ``top-eco8`` row is its own table after its swaps. ``top-eco2`` put 12
-delay buffers in front of 11 clock gates and 49 hold buffers (186 nets
-routed again); ``top-eco3`` moved one register to an earlier tap and put
-41 slew buffers on 22 nets (200 nets); ``top-eco7`` made 14 clock moves of
+the ``top-eco8`` and ``top-eco10`` rows are their own tables after their
+swaps, and the ``top-eco11`` row is the final stage's table on its own
+extraction (``reports/final_slack.txt``). ``top-eco2`` put 12 delay
+buffers in front of 11 clock gates and 49 hold buffers (186 nets routed
+again); ``top-eco3`` moved one register to an earlier tap and put 41 slew
+buffers on 22 nets (200 nets); ``top-eco7`` made 14 clock moves of
 port-register groups (36 nets). Every routed stage ended with no marker.
-The worst endpoint after ``top-eco8`` is ``u_axi/credit_q[0][1]_reg``
-from ``axi_rvalid`` (-11.9 ps), for which the routed clock edit for setup
-(``reports/eco9_setup_skew.txt``) finds no room at the capture side.
-``top-eco9`` was running when these records were written.
 
-6 Open after these runs
+After ``top-eco8`` the worst endpoint was ``u_axi/credit_q[0][1]_reg``
+from ``axi_rvalid`` (-11.9 ps at SS), for which the routed clock edit for
+setup (``reports/eco9_setup_skew.txt``) found no room: the register is a
+port register and stays in the sign-off's window. ``top-eco9`` put one
+delay buffer in front of each of 14 clock gates (the tail gates of
+``u_ingress`` port 1 from ``req1_valid``, -3.0 ps, and the write-entry
+gates of ``u_axi``), then 19 hold buffers on 17 endpoints, and routed 66
+nets again (markers 76, 12, 8, 0). ``top-eco10`` found no swap to make.
+That left ``credit_q[0][1]`` (-11.9 ps) and ``credit_q[0][0]`` (-6.5 ps).
+
+Read on the database of ``top-eco8`` in a session of its own, the path
+from ``axi_rvalid`` held three hold buffers: two in front of the port's
+input buffer, on the way to every load, whose worst hold path
+(``u_axi/fill_valid[3]_reg``) kept 14.1 ps at FF, and ``u_axi/hold40236``
+on the branch to the credit logic alone, 23.2 ps at SS, whose worst hold
+path, into ``u_axi/r_second_q_reg``, kept 25.8 ps at FF with the buffer's
+12.8 ps in it. Its other large delay is a 53 um wire into the AND3x4 that
+the three credit endpoints share (45.8 ps, 140 ps slew at SS).
+``flow/top/eco11.tcl`` (stage ``top-eco11``, commit e6a384e) takes a hold
+buffer (named ``hold<N>``) off a path under 10 ps at SS when at each
+corner the worst hold slack through it less its cost on that path keeps
+8 ps; the repair's hold margin of 5 ps stays below that, so it puts none
+back. Its table (``reports/eco11_hold_buffers.txt``) kept the two shared
+buffers (14.1 - 12.9 and 14.1 - 14.2 ps at FF) and took
+``u_axi/hold40236`` off (25.8 - 12.8 ps at FF, 86.0 - 21.5 ps at SS). The
+hold repair after it found nothing to do, one net was routed again
+(markers 1, 0), in 2,478 s.
+
+The final stage (456 s) filled and extracted the top and timed it on its
+own SPEF::
+
+   final        slow   setup         8.3          0.0        0
+   final        slow   hold          9.2          0.0        0
+   final        fast   setup       155.8          0.0        0
+   final        fast   hold          5.0          0.0        0
+
+(worst setup ``u_axi/rq_ar_q[2]_reg`` to ``u_axi/axi_araddr[25]_reg``,
+worst hold at FF ``u_return`` ``g_port[1].g_entry[61].pass_q[11]_reg`` to
+``u_ingress/block_data[105]_reg``), with no slew, capacitance or fanout
+violation, 75,765 instances (65,174
+standard cells), 18.2% SLVT among them and 54.2% utilization
+(``reports/final_area.txt``). The registers' ``clk`` arrivals spread from
+608.2 to 750.7 ps at SS (mean 659.5) and the bank pins from 317.8 to
+370.5 ps (``reports/final_arrivals.txt``). The picture of the routed top
+is ``stc_top-handshake-route.png``.
+
+6 Sign-off and checks
+=====================
+
+The record run, 29 and 30 December, ran the steps of ``make signoff`` one
+by one, from clean clones with the build folder linked in and every stage
+up to date: ``make signoff-bank SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4`` in
+a clone of commit 120e882, then ``make signoff-top SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=10`` and the project's checks side by side in a clone of
+commit e6a384e, which differs from 120e882 only in the top's ECO stages.
+
+``stc_bank``: ``SIGNOFF PASS``, 27 checks (3,406 s). Setup +3.0 ps at SS
+(``u_fifo/head_ptr[3]_reg`` to a plane SRAM's ``ce_in``), output setup
++30.8 ps, hold +7.2 ps at FF (``d_operands[84]_reg`` to
+``out_data[22]_reg``), port skew 49.1 ps against 50, clock-pin slew
+59.7 ps against 60, IR drop 0.508% VDD and 0.454% VSS at 64.65 mW, routed
+utilization 52.5%, mutants 30 of 30 and 19 of 20 in control logic (the
+survivor ``u_miss.tag_we`` inverted, as before), coverage 99.68% of lines
+and 99.33% of branches, 40,489 cells at synthesis, DRC with 0 judged
+markers.
+
+``stc_top`` (from 23:55): the crossings check failed, 9 of 11 items: 39
+crossings from ``u_ring_regs.command_code[*]`` into ``u_ctrl``'s
+acknowledge, result, open, running and state registers had no
+``[[crossing]]`` entry. The handshake mend made the core read the code
+while the synchronized request is high to answer code 0 at once, and the
+configuration still named only the code register. The code changes only
+when a command starts, which the ring side allows only while it is not
+busy, and a ring reset clears it with the request, so the scheme stays
+qualified by the request; the entry names those registers now (commit
+5ce73b9), and ``signoff run --only crossings`` on the same layout with it
+passed, 11 of 11 items (339 s). The other checks that had ended by
+02:52 passed: lock, design (14 items), bench (14), coverage, RTL,
+gate-level simulation (20), mutants (one survivor, the first stage of the
+ring toggle's synchronizer, as before), size, structure, equivalence,
+placement, LVS, DRC (378 of 1,890 windows), power, electrical (19),
+parasitics, slack (54 items, every mode and corner), corners and grid. Its
+IR, routing, clocks, SDC and level checks were still running then, and
+their figures are not in this record. The ``--record`` figures of both runs
+were left out of ``runs/signoff.csv``, which holds release 1.0's record.
+
+Flat timing (``make flat-timing``, 779 s) of both final netlists with
+their SPEF:
+
+====== ====== ============ ============
+Mode   Corner Setup        Hold
+====== ====== ============ ============
+func   SS     -3.9 ps (3)  +8.7 ps
+func   FF     +155.5 ps    +5.0 ps
+shift  SS     +599.9 ps    +8.7 ps
+shift  FF     +771.0 ps    +5.0 ps
+bist   SS     -3.9 ps (3)  +8.7 ps
+bist   FF     +155.5 ps    +5.0 ps
+====== ====== ============ ============
+
+The three misses run from ``u_bank3/u_miss`` ``g_evict_group[0].pick[2]``
+through the bank's output buffer ``output533`` (``evict_data[22]``) into
+``beat_q[22]`` of the three W entries of ``u_axi`` (-3.9, -1.4 and
+-0.8 ps). That buffer drives 42.7 fF, 33.2 fF of it the top's wire to
+``u_axi``, and the wire takes 128.6 ps to a 403 ps edge at the AO22 that
+it feeds. On the bank's timing model, as the flow and the sign-off time the
+top, the same path has +27.6 ps and a 267.9 ps edge at that pin. Read
+in a session on the final top, 153 bank output nets have an edge slower
+than 150 ps at a load on the model, 28 of them with less than 60 ps of
+setup, all from ``u_bank3`` to ``u_axi``; flat timing found no other miss,
+and the next worst bank paths had +4.6 ps (``beat_q[40]``) and +6.8 ps
+(``beat_q[163]``), 6.6 and 4.3 ps below the model. The edge of 403 ps is
+over the constraints' 320 ps limit, which the sign-off's electrical check
+reads on the model only.
+
+The scan shift simulation (``make scan-sim``, 503 s) shifted all 48
+chains (62 to 1,094 flops) over 1,350 cycles. ``make bist-sim``: the ports
+opened 2,198.3 ns after the core reset, the BIST command ended within
+22,675.8 ns of its write with ``STATUS`` 0x0009 and every ``BIST_STATUS``
+0x0001; ``make bist-sim-fault``: ``STATUS`` 0x0599, bank 1 0x0023, bank 2
+0x0403, the table pair failing, as planted. ``make netlist-sim``: RESET
+PASS. ``make targets`` and ``make ir-report`` read the top's sign-off report and were not run.
+
+``make views VIEWS_RUN=2026-12-28-handshake`` and ``make views-check``:
+VIEWS PASS, 65 checks. The top's early views lie within 0.00 ps of its
+netlist at all 888 arrivals of its 444 outputs at SS and FF; its late
+model alone lies up to 239.5 ps behind at SS and 168.8 ps at FF. The top
+on the bank's model against flat timing: setup at SS +8.3 against
+-3.9 ps, hold at SS +9.2 against +8.7, at FF equal; in shift, hold at SS
++21.7 against +8.7 ps (integration notes, section 9.3).
+
+7 Open after these runs
 =======================
 
-* The top's last routed ECO stages (``top-eco9``, ``top-eco10``) and final
-  stage, the setup miss from ``axi_rvalid`` into ``u_axi/credit_q``, then
-  ``make signoff SIGNOFF_FLAGS=--record`` of both levels from a clean
-  clone, the views and their check on the top, and the release runs.
+* The top misses flat timing by 3.9 ps at SS on the long nets from
+  ``u_bank3`` to ``u_axi``, with edges over the slew limit that only flat
+  timing sees. The planned mend is a repeater at the bank pin of each bank
+  output net whose edge at a load is slower than 150 ps on the model, by a
+  routed ECO stage after ``top-eco11``; then the whole ``make signoff
+  SIGNOFF_FLAGS=--record``, ``runs/signoff.csv`` and the release runs.
 * The bank's port skew margin is 0.9 ps and its clock-pin slew margin
   0.3 ps.

@@ -51,3 +51,4 @@ run,date,commit,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,
 2026-12-28-closure-9-top,2026-12-28,e5a5bf5,stc_top,final,9.8,0.0,4.4,,0,10668.2,77555,54.3,routed clock edit for setup rebuilt by make on the last database of 2026-12-27-closure-7 with the port-register window fixed (names with bus indices) and measured buffer delay (1538 s): 19 moves (delay buffers in front of 11 clock gates of u_ingress port 0 and 8 axi_araddr registers) and 13 hold buffers; 60 nets routed again with no marker; swaps after it (0); final: setup +9.8 ps SS and hold +4.4 ps FF with no electrical violation; port registers within 43.2 ps of the mean at SS (own reading); signoff --only slack: PASS with setup +9.8 ps SS; not signed off
 2026-12-28-handshake-bank,2026-12-29,bbaecd6,stc_bank,final,3.0,0.0,7.2,,0,7113.0,50366,52.5,rebuilt from synthesis on the mended handshake RTL by make; one scan input over the slew limit after the routed repair mended by the new slew edit (bank-eco3); signoff run: SIGNOFF PASS (28) with port skew 49.1 ps and clock-pin slew 59.7 ps; early views within 0.00 ps of the netlist at SS and FF
 2026-12-28-handshake-top,2026-12-29,bbaecd6,stc_top,clock tree,-41.5,-324.1,14.4,,,,,54.0,rebuilt from synthesis on the mended handshake RTL by make (bank of 2026-12-28-handshake-bank); placement 3471 s (4 threads) and clock tree 2388 s (12 threads); 18 setup endpoints failing at SS after the tree; route stage started and stopped with the session
+2026-12-28-handshake-top-final,2026-12-30,e6a384e,stc_top,final,8.3,0.0,5.0,,0,10565.4,75765,54.2,top-eco9 (2687 s; 14 clock moves, 19 hold buffers), top-eco10 (0 swaps) and the new top-eco11 (2478 s; hold buffer u_axi/hold40236 taken off the axi_rvalid path, 1 net routed again) by make; final 456 s; record run: stc_bank SIGNOFF PASS (27); stc_top crossings FAIL on 39 unlisted command-code crossings (list mended in 5ce73b9; crossings alone then PASS) with IR/routing/clocks/sdc/levels still running at the landing; flat timing -3.9 ps setup SS on 3 endpoints (bank model optimistic on long u_bank3 nets); views-check VIEWS PASS 65

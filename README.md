@@ -9,7 +9,7 @@ top level `stc_top` holds the ingress, crossbar, reorder buffers, the
 uniform-tile table in two 2048x39 SRAMs, the AXI4 port to the L2 and the
 configuration ring. It is built in ASAP7 for 1.0 GHz at the SS corner.
 
-![Routed top level with its four banks, run 2026-12-27-closure-7](runs/stc_top-closure-7-route.png)
+![Routed top level with its four banks, run 2026-12-28-handshake](runs/stc_top-handshake-route.png)
 
 ## Status
 
@@ -52,20 +52,49 @@ level's early view against its netlist (H4, integration notes, section 9).
 That check found the bank's early views up to 42.4 ps later than its
 earliest arrivals, now mended (commit 8e7021f).
 
-Both levels are being rebuilt from synthesis on the mended RTL in run
-`2026-12-28-handshake` (`runs/2026-12-28-handshake.rst`). The bank is built: `signoff run` on it gave `SIGNOFF PASS`
-with setup +3.0 ps at SS, hold +7.2 ps at FF, port skew 49.1 ps and
-clock-pin slew 59.7 ps, and its early views meet its netlist. The top is
-routed (no marker) and through eight of its ten routed ECO stages
-(`top-eco` to `top-eco8`): on the extracted wires after them, setup
--11.9 ps at SS on 4 endpoints (worst `axi_rvalid` to
-`u_axi/credit_q[0][1]_reg`, which the routed clock edit for setup finds no
-room to move), hold +9.2 ps at SS and +4.9 ps at FF. The clock edit for
-setup (`top-eco9`), its swaps and the final stage, then `make signoff
-SIGNOFF_FLAGS=--record`, the views and the release runs remain. No layout of the mended RTL is signed off yet.
-Until that layout is signed off, release 1.0 (the RTL before the mend)
-is the signed-off design, and the figures and the table below are of
-release 1.0 where no other run is named.
+Both levels were rebuilt from synthesis on the mended RTL in run
+`2026-12-28-handshake` (`runs/2026-12-28-handshake.rst`). The top went
+through eleven routed ECO stages; the last, new in this run
+(`flow/top/eco11.tcl`), takes off a hold buffer that a path under the setup
+margin no longer needs, which mended the last miss, `axi_rvalid` into
+`u_axi/credit_q` (-11.9 ps at SS before it). The flow's final timing of the
+top: setup +8.3 ps at SS, hold +9.2 ps at SS and +5.0 ps at FF, no
+electrical violation. In the record run of 29 and 30 December
+(`runs/2026-12-28-handshake.rst`, section 6), from clean clones with every
+stage up to date:
+
+- `stc_bank`: `signoff run` gave `SIGNOFF PASS` (27 checks): setup +3.0 ps
+  at SS, hold +7.2 ps at FF, port skew 49.1 ps, clock-pin slew 59.7 ps, IR
+  drop 0.51% at 64.65 mW, mutants 30 of 30 (19 of 20 in control logic),
+  coverage 99.7% of lines and 99.3% of branches.
+- `stc_top`: `signoff run` failed its crossings check alone: 39
+  crossings of the command code into `u_ctrl`, which the handshake mend
+  made and the configuration's crossing list did not name (mended in
+  commit 5ce73b9; `signoff run --only crossings` then passed, 11 of 11
+  items). Its checks of design, bench, coverage, RTL, gate-level
+  simulation, mutants (one survivor, as before), size, structure,
+  equivalence, placement, LVS, DRC, power, electrical, parasitics, slack
+  (every mode and corner), corners and grid passed; its IR, routing,
+  clocks, SDC and level checks were still running when this status was
+  written, so the run gives no verdict here, and `make targets` and
+  `make ir-report`, which read its report, were not run.
+- The project's checks: the scan shift simulation (48 chains), both BIST
+  simulations and the four-state reset simulation passed on the final
+  netlists; flat timing of both netlists failed at SS by 3.9 ps on three
+  endpoints in func and bist (hold and shift met), from `u_bank3`
+  `evict_data[22]` into the W entries of `u_axi`, where the top on the
+  bank's timing model reads +27.6 ps. The bank's output buffer drives a
+  long, resistive top net that its model takes as a lumped load
+  (integration notes, section 9.3).
+- `make views` and `make views-check`: VIEWS PASS, 65 checks; the top's
+  early views lie within 0.00 ps of its netlist at all 888 arrivals, at SS
+  and FF.
+
+So the layout of the mended RTL is not signed off. Release 1.0 (the RTL
+before the mend) remains the signed-off design, and the figures and the
+first table below are of release 1.0 where no other run is named; the
+second table gives run `2026-12-28-handshake`. `runs/signoff.csv` still
+holds release 1.0's record.
 
 - The bank's miss no longer blocks (specification, sections 5.3 and 5.4):
   the bank looks its tags up ahead of the pipeline and keeps up to eight
@@ -162,6 +191,25 @@ figures of run closure-7's reports, which are committed as
 `runs/2026-12-27-closure-7-stc_bank-ir.rst` and
 `runs/2026-12-27-closure-7-stc_top-ir.rst` with their drop maps.
 
+Run `2026-12-28-handshake`, the mended RTL, in its record run (section 6
+of its run record; not signed off):
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| bank setup, SS | no negative slack | +3.0 ps | the bank's sign-off run: `SIGNOFF PASS`, 27 checks |
+| bank hold, FF | no negative slack | +7.2 ps | same |
+| bank clock skew at port registers, SS | at most 50 ps | 49.1 ps | same |
+| bank clock-pin slew, TT | at most 60 ps | 59.7 ps | same |
+| bank IR drop at virus power | at most 0.8% | 0.51% VDD, 0.45% VSS at 64.65 mW | same |
+| mutants and coverage, bank | the sign-off bars | 30 of 30, 19 of 20 control; 99.7% lines, 99.3% branches | same |
+| top setup and hold, every mode and corner | no negative slack | pass (the sign-off's slack check, 54 items) | the top's sign-off run |
+| top crossings | every crossing listed and of its scheme | **fail in the run** (39 unlisted, the list mended since); pass alone with the mended list, 11 of 11 | same; `signoff run --only crossings` |
+| flat timing across both levels | no negative slack | **-3.9 ps setup at SS on 3 endpoints (func, bist)**; hold +5.0 ps FF, +8.7 ps SS; shift met | `make flat-timing` |
+| scan shift, every chain | every chain shifts | pass, 48 chains over 1,350 shift cycles | `make scan-sim` |
+| gate-level BIST | every SRAM passes, planted faults named | pass; the three planted faults named | `make bist-sim`, `make bist-sim-fault` |
+| four-state reset | control outputs known after the minimum resets | pass | `make netlist-sim` |
+| hand-off views | written and read back | pass, 65 checks; the top's early views within 0.00 ps of its netlist | `make views VIEWS_RUN=2026-12-28-handshake`, `make views-check` |
+
 The run records are in `runs/`, and `runs/signoff.csv` holds the figures of
 both levels' sign-off runs in the last `make signoff` run
 (`SIGNOFF_FLAGS=--record`). Its last two rows (`release,stc_bank,1.0` and
@@ -227,13 +275,24 @@ for `make model`, the Debian package `rumur`.
 The items below are open. Those that a sign-off or project check judges
 stand in `signoff/pending`.
 
-- The mended RTL has no signed-off layout yet (run
-  `2026-12-28-handshake`: the bank passes its sign-off; the top is routed
-  and through eight of its ten routed ECO stages, at -11.9 ps setup at SS
-  on 4 endpoints). Release 1.1 waits for `make signoff SIGNOFF_FLAGS=--record` and
-  the release runs on it.
+- The mended RTL has no signed-off layout yet. On run
+  `2026-12-28-handshake` the bank passes its sign-off; the top's sign-off
+  run of the record run failed only its crossings check, on the
+  configuration's crossing list (mended since, crossings alone then
+  passed), and flat timing of both netlists misses setup at SS by 3.9 ps
+  on three endpoints. Release 1.1 waits for a top that meets flat timing,
+  a whole `make signoff SIGNOFF_FLAGS=--record` and the release runs.
+- The top is closed on the bank's timing model, whose clock-to-output arc
+  takes the top's wire as a lumped load at the bank pin. On long top nets
+  from `u_bank3` to `u_axi` the model reads the edge at the load as 268 ps
+  where flat timing of both netlists reads 403 ps, above the 320 ps limit
+  of the constraints, and the path 31.6 ps faster (run
+  `2026-12-28-handshake`); flat timing is the only check that sees either.
+  A repeater at the bank pin of each such net is the planned mend; it has
+  not been run through the flow.
 - The top's setup margin in release 1.0 is +2.39 ps at SS against the
-  +8.5 ps asked. The routed clock edit for setup (`flow/top/eco9.tcl`)
+  +8.5 ps asked; the flow's final timing of run `2026-12-28-handshake`
+  reads +8.3 ps on the bank's model. The routed clock edit for setup (`flow/top/eco9.tcl`)
   gave +9.8 ps at SS on release 1.0's layout in the flow and in `signoff
   run --only slack` (run `2026-12-28-closure-9`), with port registers
   within 43.2 ps of the mean in the project's own reading; it runs again
@@ -246,7 +305,9 @@ stand in `signoff/pending`.
   pin load of the design's own output-port nets from the minimum analysis
   (on the bank, arrivals 0.45 to 13.1 ps earlier at SS), so the top's
   early views, written in OpenROAD, come out early by those wires, which is
-  safe for hold; the early-view check has not yet run on the top.
+  safe for hold. The early-view check on the top of run
+  `2026-12-28-handshake` found its early views within 0.00 ps of its
+  netlist.
 - The bench runs take about 105 s in all against the 40 s that `signoff`
   advises, which slows its gate-level and mutant checks.
 - No single `make signoff` run has yet passed every step on this top: in
@@ -265,7 +326,8 @@ stand in `signoff/pending`.
   shared, `flow/eco_slew.tcl`), and `flow/top/eco6.tcl`,
   `flow/top/eco8.tcl` and `flow/top/eco10.tcl` run `flow/top/eco4.tcl` with
   its checkpoint names replaced, and `flow/top/eco9.tcl` repeats the
-  register search of `flow/top/eco7.tcl`; a change to the older scripts
+  register search of `flow/top/eco7.tcl` (and `flow/top/eco11.tcl` its
+  session set-up); a change to the older scripts
   sends the top through its ECOs again. They were to be made one
   parameterized set at the top's next rebuild; the rebuild of run
   `2026-12-28-handshake` kept them as they were, and
